@@ -1,0 +1,28 @@
+# Tile: one hardened partition, placed twelve times in rdc_top
+kind = "block"
+kit = "asap7"
+
+# Twice the planned 24,000 cells
+cells = 48000
+
+# The tile's share of the 2% static drop
+[limits]
+ir_drop_pct = 0.8
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# Core clock, 1.47 GHz
+[[timing.clock]]
+name = "*"
+modes = ["func"]
+period_ns = 0.680
+uncertainty_ns = [0.008, 0.020]
+
+# Scan shift, 200 MHz
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.020]
