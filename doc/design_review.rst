@@ -1,0 +1,246 @@
+===========================
+Birchwood-RDC design review
+===========================
+
+The plan was reviewed before design work began, against the statement of work
+alone. Each row below is a case worked through the plan as it then stood,
+step by step, that showed a fault. The fix column gives what the
+specification now says, and no target was eased. The last columns name the
+bench run or the layout check that must show the fix working, and none of
+them has run yet. Run names are those of the top and tile testbenches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 17 6
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - R1
+     - high
+     - Coarse 40 with fraction 63, and an update of two fractional steps,
+       gives coarse 41 with fraction 1. The tiles would apply fraction 1 at
+       once to the three or more words still in flight that were sampled at
+       coarse 40, so at every coarse carry nine or more samples are
+       interpolated a whole coarse step off, and the loop can dither at the
+       boundary. Holding the fraction back instead costs at least three of
+       the 20 loop edges.
+     - The top keeps a history of the ``pi_coarse`` port register and sends
+       each tile the accumulator phase measured from the coarse code of the
+       word now entering its interpolator, saturated to 0 to 63. The entry
+       used is ``hist[3 + pi_delay]``, with ``pi_delay`` (0 to 7) in
+       ``TLOOP``. The subtract and saturate fill an existing cycle, so no
+       edge is added.
+     - ``r1_pi_delay0``, ``r1_pi_delay7``
+     - planned
+   * - R2
+     - high
+     - Every flop is a scan flop without a reset pin. With one actuator
+       stopped, its tiles and reader logic get no clock during a core reset
+       and keep their old state, or X from power-up. With the enable
+       resetting to 1, a one-cycle reset would also miss the tiles behind the
+       registered enable.
+     - Every clock gate at both levels is held open while its reset is
+       active. ``rst_n`` must stay low for at least 16 cycles, and every
+       output reaches its reset value within 16 cycles.
+     - ``r2_reset_stopped``, and the four-state simulation from power-up
+     - planned
+   * - R3
+     - high
+     - A tile outline of 46 by 86 um (3,956 um2) holds 3,000 um2 of cells at
+       75.8% before scan and repair, and at 82 to 94% after the kit's 8 to
+       24% growth, against the 70% target.
+     - The tile outline is the synthesized cell area times the growth,
+       divided by 0.70. The first estimate is 4,900 um2 (about 52 by 95 um),
+       which gives a die of about 455 by 220 um. Trial synthesis and the
+       first placed run replace these figures.
+     - placed tile utilization in the floorplan check, figure pending
+     - planned
+   * - R4
+     - medium
+     - Sync metric 34 at sample 3k+2 (phase 2 of word k) and 40 at 3k+3
+       (phase 0 of word k+1). Arbitration within one word raises a strobe one
+       sample early, and a second one a word later.
+     - Arbitration runs one word later on the reader's whole stream. It takes
+       a local maximum across word boundaries (the earlier sample on a tie)
+       and then ignores hits for the rest of the mark.
+     - ``r4_sync_phases``
+     - planned
+   * - R5
+     - medium
+     - An actuator is stopped and restarted 10,000 cycles later. For about 10
+       cycles the Farrow and FIR windows mix words from before and after the
+       stop, 15 to 30 samples go out with ``det_valid`` high, and the loops
+       and the LMS batch take in their errors.
+     - After a restart or a reset, ``det_valid``, ``det_sync``, the loop
+       terms and the LMS results stay off for ``REFILL_CYCLES`` (32) cycles,
+       in the model too.
+     - ``r5_restart``
+     - planned
+   * - R6
+     - medium
+     - Actuator 1 is stopped, tap 5 of reader 2 is written, and the actuator
+       is restarted. The tiles take the write, but the master copy froze with
+       the gated LMS logic, so a read returns the old value and the next LMS
+       update overwrites the write.
+     - The master copies stay on the free-running clock. An AXI write to a
+       tap wins over the LMS result for that tap, drops the results for it
+       still in the update pipeline, and clears its compensation history.
+     - ``r6_coef_writes``, ``port_collisions``
+     - planned
+   * - R7
+     - medium
+     - Batch length 8 with 14 taps. The sums of batch n+1 are ready while
+       taps 8 to 13 of batch n are still on the one-tap-per-cycle port. A
+       256-sample sum of 9-bit by 8-bit products needs 24 bits against the
+       port's 16, and wraps with the wrong sign.
+     - The batch length is ``32 << batch_code``, from 32 to 1024 samples. The
+       sums are 27 bits, enough for 1024 samples, and the port carries
+       ``sat_16(sum >>> 8)``.
+     - ``r7_batches`` at the synthesized ``EQ_TAPS``, and the model at
+       ``EQ_TAPS`` 6 and 14
+     - planned
+   * - R8
+     - medium
+     - With products at edge 8 and the adder tree at edge 9, as first listed,
+       the FIR stages need about 573 and 605 ps of logic against about 520 ps
+       available at SS with LVT cells.
+     - The products stay in carry-save form across FIR stages 1 and 2, and
+       stage 3 does the one carry-propagate add with the rounding folded in.
+     - runs/ record of the first placed tile (worst FIR path at SS with scan,
+       OCV and uncertainty), figure pending
+     - planned
+   * - R9
+     - medium
+     - SLVT counted over both levels passes with the tiles at 37% and the top
+       at 17% (35.0% overall), but each level signs off on its own share.
+     - Each level holds 35% SLVT by itself, and the tile is planned at about
+       30%.
+     - the Vt-mix check per level, figure pending
+     - planned
+   * - R10
+     - medium
+     - The western 200 um of the spine would hold R2, R3, most of R1, the AXI
+       slave and the register file, about 2,840 um2 of cells in 4,000 um2 (77
+       to 88% after growth), while the eastern spine runs at about 33%.
+     - The AXI slave and the register file move to a column along the west
+       edge. Where two readers share a stretch of spine, their regions split
+       it by height.
+     - top placement density map and the per-region utilization in the runs/
+       record, figure pending
+     - planned
+   * - R11
+     - medium
+     - The latency bench as first written read the coarse code port alone.
+       With a relay in only one of the two paths, or with a coarse change
+       caused by words from before the step, it would report a wrong figure.
+     - The coarse code and the tiles' fractional phase always load on the
+       same edge, and any relay goes into both. The bench feeds two readers
+       the same stream, one with the step, with a gain that moves the phase
+       by more than one coarse step, and counts to the first edge at which
+       their coarse codes differ.
+     - ``phase_step`` (``loop_latency_cycles``)
+     - planned
+   * - R12
+     - low
+     - The gradient for tap 11 at phase 0 needs an interpolated sample 23 to
+       26 positions behind the newest, 9 to 12 more than a stream kept
+       ``EQ_TAPS`` deep.
+     - The stream is kept ``EQ_TAPS`` plus three times the error latency
+       deep, and the extra flops are counted in the per-tap estimate.
+     - ``workload`` and ``tile_workload`` (LMS converging as in the model)
+     - planned
+
+The same review found no fault in the 15-edge loop count, the three-word
+Farrow window, the 24-bit three-operand accumulator (about 320 ps at SS), the
+port budgets against the positions of the port registers, the tile's pin count
+on its spine edge, and the size of both levels against what sign-off can take.
+It did not check hold-buffer counts, channel track counts, the balance between
+the ``clk`` and ``axi_clk`` trees, or the IR-drop split with real bump
+positions. What a transfer between the AXI interface and the register file
+does when either reset asserts in its middle was left open, and row S5 below
+defines it.
+
+Second review
+=============
+
+A second review of the plan, made in the same way, gave the rows below. The
+fix for S1 adds the output ``det_sync_phase``, which is a change to the
+architecture's port list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 17 6
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - S1
+     - medium
+     - ``det_sync`` did not say which of the word's three samples ends the
+       mark, and the alignment of ``det_data`` with the strobe was not
+       defined.
+     - The output ``det_sync_phase`` gives the position of the mark's last
+       sample, and ``det_data`` is delayed so that the strobe comes with the
+       word holding that sample (16 edges after the port).
+     - ``r4_sync_phases``
+     - planned
+   * - S2
+     - high
+     - The coarse step was not given in sample periods, so the Farrow scale,
+       and with it every interpolated sample, was open.
+     - A coarse step is 3T/128, and 64 fractional steps make one coarse step
+       (``mu_T = 3u/8192``). The model's front end samples each word under
+       the coarse code from the history.
+     - ``r1_pi_delay0``, ``r1_pi_delay7``
+     - planned
+   * - S3
+     - medium
+     - An AXI write and an LMS write can fall on the tile's single ``cfg_``
+       port in the same cycle.
+     - LMS writes have priority. The AXI write waits for a cycle without an
+       LMS write, then writes the top's register and the port on one edge,
+       and BVALID waits for it.
+     - ``port_collisions``
+     - planned
+   * - S4
+     - high
+     - Stopping an actuator could freeze a write enable or valid flag high in
+       the gated logic, so the free-running logic behind it would see a write
+       or a valid sample on every cycle.
+     - Every enable that leaves gated logic is qualified by the free-running
+       run flag. ``det_valid`` and ``det_sync`` are free-running and stay low
+       from the stop until the refill ends.
+     - ``r5_restart``, ``r6_coef_writes``
+     - planned
+   * - S5
+     - high
+     - A core reset during an accepted AXI access left the bus waiting for a
+       response, and an AXI reset could be followed by a stale response.
+     - A core reset completes every held or running transfer with SLVERR. An
+       AXI reset cancels the request in the register file and clears both
+       sides' handshake state.
+     - ``core_reset``, ``axi_reset``
+     - planned
+   * - S6
+     - medium
+     - The first LMS batch after a restart used gradient sums from before the
+       stop.
+     - At the end of the refill ``lms_restart`` clears the sums and batch
+       counters of the reader's three tiles together, and any earlier result
+       is discarded.
+     - ``r5_restart``, ``r7_batches``
+     - planned
+
+Pending figures
+===============
+
+The rows R3, R8, R9 and R10 are covered by layout figures. They stay pending
+until the first trial synthesis and the first placed tile and top are recorded
+in runs/.

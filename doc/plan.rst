@@ -1,0 +1,799 @@
+===========================
+Birchwood-RDC specification
+===========================
+
+Birchwood-RDC is the read-channel front end of the disk controller. It takes
+the ADC words of four readers (two actuators with two readers each), recovers
+the sample timing with a cubic Farrow interpolator, equalizes the samples with
+an adaptive FIR and hands 96 bits of equalized samples per cycle to the
+detector. It runs on one core clock of 680 ps (1.47 GHz) in ASAP7 and is a hard
+macro of about 320,000 cells with no SRAM.
+
+The macro has two levels. Twelve copies of one tile (``rdc_tile``, about
+24,000 cells) each own one sample phase of one reader, and the top
+(``rdc_top``, about 32,000 cells of top logic) holds the loops of all four
+readers, sync-mark arbitration, the register file behind a 32-bit AXI4-Lite
+slave, and the ports. The tiles are named ``u_tile_r<R>_p<P>`` for reader R
+(0 to 3) and phase P (0 to 2). The top's logic for one reader sits in one
+``rdc_reader`` (``u_reader_r<R>``), beside the reset pipeline
+(``rdc_reset_pipe``), the AXI slave (``rdc_axi_slave``), the register file
+(``rdc_regfile``) and the actuator control (``rdc_actuator_ctrl``). Actuator 0
+drives readers 0 and 1, and actuator 1 drives readers 2 and 3.
+
+What is seen at the ports and registers, with the collisions between
+requests, is specified in *Birchwood-RDC ports and registers*.
+
+Targets
+=======
+
+These are the specification's limits, taken from the statement of work.
+
+=========================================  ==========================================================
+target                                     value
+=========================================  ==========================================================
+core clock ``clk``                         680 ps (1.47 GHz)
+AXI4-Lite clock ``axi_clk``                1,360 ps, the core clock divided by two, rising edges aligned
+scan shift                                 5 ns (200 MHz) on both clocks
+corners                                    setup at SS (0.63 V, 100 C) with 5% OCV, hold at SS and FF
+clock uncertainty                          20 ps setup, 8 ps hold
+throughput                                 three equalized samples per reader per cycle, 12 in all, no bubbles
+timing loop                                at most 20 cycles from an ADC word at the port to the new phase at the interpolators
+phase accumulator, frequency integrator    each updates in one cycle
+SLVT share                                 at most 35% of the cells, at each level separately
+tile utilization                           70%
+channels between tiles                     plain, at most 10 um wide
+routing layers                             tiles M1 to M6, top M1 to M7, M8 and M9 for power
+static IR drop                             at most 2% per rail, shared as 0.8% in the tile and 1.2% in the top
+=========================================  ==========================================================
+
+The port delays are given with the port budgets in `Pipeline`_.
+
+Sample formats
+==============
+
+Each reader delivers one ADC word per cycle with three 6-bit two's-complement
+samples (-32 to 31). Sample k of a word (k = 0 is the earliest) sits in bits
+6k+5 to 6k of the reader's 18 bits. We number the words of a reader w = 0, 1,
+2 and so on, and the samples of its stream m = 3w + k. Tile P of a reader
+computes the samples with m = 3w + P.
+
+===========================  =====  ==========================================================
+quantity                     width  format
+===========================  =====  ==========================================================
+ADC sample ``x``             6      two's complement, one ADC step per LSB
+interpolated sample ``y``    9      two's complement, a quarter ADC step per LSB (``y = 4`` is one step)
+equalized sample ``z``       8      two's complement, a quarter ADC step per LSB
+coefficient ``c``            10     two's complement Q2.8 (256 is 1.0, range -2.0 to 1.996)
+decision ``d``               2      ternary (-1, 0 or +1)
+===========================  =====  ==========================================================
+
+In the formulas below, ``>>>`` is an arithmetic shift right (floor division by
+a power of two), and ``sat_N`` clamps to -2^(N-1) .. 2^(N-1)-1.
+
+Tile datapath
+=============
+
+ADC window and Farrow interpolator
+----------------------------------
+
+A tile keeps the reader's last three ADC words W2, W1 and W0 (oldest
+first), nine samples ``s[0..8]`` in time order. W1 is the base word. Tile P
+interpolates between ``x0 = s[3+P]`` and ``x1 = s[4+P]`` with the neighbours
+``x_m1 = s[2+P]`` and ``x2 = s[5+P]``. Phases 1 and 2 need samples of the
+following word, so base word w is interpolated once word w+1 has arrived.
+
+The analog phase interpolator spreads its 128 coarse codes over one core
+period, which is three sample periods T, so one coarse step is 3T/128. The
+6-bit fractional phase u (0 to 63) splits a coarse step into 64, so the Farrow
+delay is ``mu_T = 3u/8192`` sample periods (at most 0.023 T). A larger code or
+fraction samples later. In fixed point we use ``t = 3u`` and ``mu_T =
+t/8192``.
+
+The interpolator is the Catmull-Rom (Keys) cubic in Farrow form, in three
+registered stages::
+
+   stage 1   x0
+             d1 = x1 - x_m1                      8 bits
+             d2 = 2 x_m1 - 5 x0 + 4 x1 - x2       11 bits
+             d3 = -x_m1 + 3 x0 - 3 x1 + x2        10 bits
+             t  = 3u                              8 bits, unsigned
+             t2 = t * t                           16 bits, unsigned
+             t3 = (t2 * t) >> 13                  10 bits, unsigned
+
+   stage 2   a0 = x0
+             a1 = d1 * t
+             a2 = (d2 * t2) >>> 13
+             a3 = (d3 * t3) >>> 13
+
+   stage 3   S  = a0 * 2^14 + a1 + a2 + a3
+             y  = (S + 2^11) >>> 12
+
+The result rounds half up, in quarter steps, and always fits 9 bits. At
+``u = 0`` it is ``4 x0``. As an example, take the ramp ``x_m1 = 0``,
+``x0 = 8``, ``x1 = 16``, ``x2 = 24`` at ``u = 63``. Then ``t = 189``,
+``d1 = 16``, ``d2 = d3 = 0``, ``S = 131072 + 3024`` and ``y = 33``, against an
+exact 32.74 quarter steps.
+
+Sample exchange and FIR equalizer
+---------------------------------
+
+Each tile sends its ``y`` to its two siblings and registers theirs, so
+the word ``Y_w = (y[3w], y[3w+1], y[3w+2])`` is complete in all three tiles on
+the same edge. A tile keeps the reader's interpolated stream deep enough for
+the FIR and for the delayed copy that the LMS gradient uses (``EQ_TAPS`` plus
+three times the error latency, in samples). Stream registers reset to 0, so
+samples from before the first word after reset count as 0.
+
+Tile P computes, for ``m = 3w + P``::
+
+   acc  = sum over k = 0 .. EQ_TAPS-1 of c[k] * y[m-k]
+   z[m] = sat_8(rnd(acc / 256))
+
+   rnd(acc / 256) = (acc + 128) >>> 8         for acc >= 0
+                  = -((-acc + 128) >>> 8)     for acc < 0
+
+The division rounds to nearest with ties away from zero, and saturation
+follows the rounding. For example ``acc = 384`` gives 2 and ``acc = -384``
+gives -2, while ``acc = 33,000`` rounds to 129 and saturates to 127. The
+products stay in carry-save form through FIR stages 1 and 2, and stage 3 does
+the one carry-propagate add with the rounding constant folded in, then
+saturates. With the reset coefficients (``c[0] = 256``, the others 0) the
+equalizer passes ``y`` through, saturated to 8 bits.
+
+Slicer and error detectors
+--------------------------
+
+The ternary slicer uses the 7-bit unsigned threshold ``thr`` and target level
+``L`` from the tile's settings::
+
+   d[m]   = +1 if z[m] > thr,  -1 if z[m] < -thr,  else 0
+
+   ted[m] = d[m] * z[m-1] - d[m-1] * z[m]         10 bits
+   ged[m] = d[m] * z[m] - |d[m]| * L              10 bits
+   e[m]   = sat_8(z[m] - d[m] * L)                8 bits
+
+``ted`` is the Mueller-Muller timing error and ``ged`` the gain error. Tile 0
+takes ``z[m-1]`` and ``d[m-1]`` from phase 2 of the previous word, which is why
+the equalized samples are exchanged too. A positive ``ted`` means the samples
+were taken late, and a positive ``ged`` means the amplitude is above the
+target.
+
+LMS gradient accumulation
+-------------------------
+
+For each tap k the tile sums ``e[m] * y[m-k]`` over a batch into 27 bits,
+which holds 1024 samples without overflow. The ``y`` samples come from the
+delayed copy of the stream that lines up with ``e``. The batch length is
+``B = 32 << batch_code`` with ``batch_code`` 0 to 5 (32 to 1024 samples). The
+settings register stores a written code of 6 or 7 as 5.
+
+Batches are counted in the tile from the edge r at which its input register
+takes ``lms_restart``. Let q(m) be the edge at which ``ted[m]`` leaves the
+tile. Batch i holds the B samples with q(m) from ``r + iB`` to
+``r + iB + B - 1``. With ``q_end`` the edge of the batch's last sample, the
+``lms_`` output registers loaded at edge ``q_end + 4 + k`` carry tap k::
+
+   lms_valid = 1
+   lms_tap   = k
+   lms_data  = sat_16(sum_k >>> 8)
+
+On every other edge the three outputs are 0. A batch is at least 32 cycles
+and the port needs at most 14, so the sums of one batch are always out before
+the next batch ends. The tile's reset clears the sums and the batch counter,
+and the top always sends ``lms_restart`` at the end of the refill that follows
+a reset, so the three tiles of a reader count their batches in step.
+
+Sync correlator
+---------------
+
+The correlator compares the last ``SYNC_LEN`` (16) equalized samples with the
+16-bit pattern ``pat``, whose bit 0 pairs with the mark's last sample::
+
+   metric[m] = sum over j = 0 .. 15 of (pat[j] ? z[m-j] : -z[m-j])   13 bits
+   hit[m]    = metric[m] > sync_thr                                   12-bit unsigned threshold
+
+Tile settings
+-------------
+
+Coefficients, the slicer threshold and level, the sync pattern, the sync
+threshold and the batch code are held in the tile's settings registers and
+written over the ``cfg_`` port. These registers and the port stay on the
+free-running clock, so a write to a stopped tile is kept. The address map and
+the write timing are in the tile section of *Birchwood-RDC ports and
+registers*.
+
+Top logic of a reader
+=====================
+
+Timing loop
+-----------
+
+The timing loop adds the three tiles' timing errors of one word and runs a
+proportional-integral update on a 24-bit phase accumulator. The gains are
+powers of two from the ``TLOOP`` register, so both terms are shifts::
+
+   E     = ted_p0 + ted_p1 + ted_p2                  12 bits
+   prop  = en ? sext24(E) << kp_shift : 0            24 bits, wrapping
+   intg  = en ? sext24(E) << ki_shift : 0            24 bits, wrapping
+
+   freq  <= freq - intg                               mod 2^24
+   acc   <= acc + freq - prop                         mod 2^24
+
+``en`` is the loop enable, forced low during refill. The terms are registered
+one edge before the accumulator, so the accumulator is a three-operand add
+with nothing else in its cycle, and ``freq`` and ``acc`` each update in one
+cycle. ``acc`` uses the value of ``freq`` from before the edge. A positive
+error lowers the accumulator and moves the sampling instant earlier. An AXI
+write to ``FREQ`` wins over the integrator update on the same edge.
+
+Bits 23 to 17 of the accumulator are the coarse code and bits 16 to 11 the
+fractional phase. The accumulator register is duplicated. ``acc_loop`` closes
+the loop and is what the ``PHASE`` register reads, and ``acc_fanout`` drives
+the coarse code and the tiles' phases, so the long wires never load the
+adder's feedback. Synthesis keeps both copies by name.
+
+Coarse code history
+-------------------
+
+A new coarse code changes the samples only after the analog delay, but the
+fraction wraps at once. Take coarse 40 with fraction 63 and an update of two
+fractional steps, which gives coarse 41 and fraction 1. The words still in
+flight were sampled at coarse 40, and interpolating them with fraction 1 would
+put them a whole coarse step early.
+
+The top therefore sends each tile the accumulator phase measured from the
+coarse code under which the word now entering its interpolator was sampled.
+The front end is modelled as follows. The ADC word registered at the port at
+edge c was sampled under the coarse code that the ``pi_coarse`` port register
+held after edge ``c - 1 - pi_delay``, where ``pi_delay`` (0 to 7, a field of
+``TLOOP``) is set from the front end's data sheet. The phase register that a
+tile loads at edge j serves base word w with ``c_w = j - 3``, so that word was
+sampled under the code held after edge ``j - 4 - pi_delay``.
+
+The history holds ``hist[0]``, the ``pi_coarse`` port register itself, and ten
+older values ``hist[i]``, the port register's content after edge ``j - 1 - i``
+(``PI_HIST_DEPTH`` = 11 counts the port register). In the cycle before edge j
+the top computes, without a register in between::
+
+   diff = (acc_fanout - {hist[3 + pi_delay], 17'b0}) mod 2^24, read as signed
+   mu   = 0           if diff < 0
+          63          if diff >= 2^17
+          diff[16:11] otherwise
+
+The tiles' phase registers load ``mu`` at edge j, and the ``pi_coarse`` port
+register loads ``acc_fanout[23:17]`` on the same edge. In the example, the
+words sampled at coarse 40 get ``diff = 2^17 + 2^11`` and ``mu = 63``, two
+fractional steps short instead of a whole coarse step off, and from the word
+sampled at coarse 41 on (``pi_delay + 4`` edges after the code changed) they
+get ``mu = 1``. The subtract and saturate fill the cycle between the
+accumulator copy and the phase registers, so the history costs no edge. While
+an actuator is stopped, its history, accumulator and port register freeze
+together.
+
+Gain loop
+---------
+
+The gain loop integrates the three gain errors into an 18-bit integrator whose
+top eight bits are the VGA code::
+
+   G     = ged_p0 + ged_p1 + ged_p2                  12 bits
+   gterm = en ? sext(G) << kg_shift : 0
+
+   gint  <= clamp(gint - gterm, 0, 2^18 - 1)
+   vga_code <= gint[17:10]
+
+A positive gain error lowers the VGA code. The integrator resets to
+``128 << 10``, so ``vga_code`` starts at 128.
+
+LMS update
+----------
+
+The top registers the three tiles' ``lms_`` outputs at edge u and updates one
+tap per cycle::
+
+   edge u      G = l0 + l1 + l2                                   18 bits
+   edge u+1    delta = sat_19((G >>> step_shift) - (dprev[k] >>> comp_shift))
+   edge u+2    c_new = sat_10(master[k] - delta)
+               master[k] <= c_new,  dprev[k] <= delta
+               cfg port <= write of c_new to address k
+
+The new value of tap k reaches the tiles' FIR 10 + k cycles after the batch's
+last error, so part of the next batch is measured with the old
+coefficients. That batch's gradient still holds part of the error that the
+previous update removed, and we subtract the share ``2^-comp_shift`` of the
+previous ``delta`` of the same tap to avoid correcting it twice. Results are
+taken only from a running reader outside refill and with ``lms_en`` set.
+
+The master copies of the coefficients live in the top on the free-running
+clock. Register reads return it, and an AXI write updates it and the three
+tiles together. An AXI write to tap k drops any result for tap k that is still
+in the update pipeline and clears ``dprev[k]``, so the written value is never
+overwritten by an update computed from the old one.
+
+The tiles' ``cfg_`` port carries one write per cycle, and LMS writes have
+priority. An AXI write to a tile setting waits in the register file until a
+cycle without an LMS write on that reader's port, and then the top's copy and
+the port register are written on the same edge. The wait is at most
+``EQ_TAPS`` cycles, because a batch's writes come on consecutive cycles.
+
+Sync arbitration
+----------------
+
+A mark can end on either side of a word boundary, so arbitration works on the
+reader's stream of metrics ``M[m]`` and hits ``H[m]``, one word after the
+correlators report. Sample m is selected when::
+
+   H[m]  and  M[m] > M[m-1]  and  M[m] >= M[m+1]
+
+and m is not among the ``SYNC_LEN - 1`` samples that follow a selected sample.
+A tie between neighbours goes to the earlier sample, and at most one sample
+per word is selected (the earliest). ``det_sync`` then rises together with
+``det_data`` of the word that holds the mark's last sample, and
+``det_sync_phase`` gives its position ``m - 3w``. For example, with metric 34
+at sample ``3k+2`` and 40 at ``3k+3``, a decision per cycle would flag word k
+and then word k+1. Here only ``3k+3`` is selected, and the strobe comes with
+word k+1 at phase 0.
+
+Detector outputs
+----------------
+
+``det_data`` of a reader carries the three ``z`` samples of one word, delayed
+in the top so that the sync strobe can come with the word it belongs to.
+``det_valid`` is high when the reader runs and is not in refill, and
+``det_sync`` and ``det_sync_phase`` are 0 whenever ``det_valid`` is 0.
+
+Pipeline
+========
+
+Every tile input goes straight into a register and every tile output comes
+straight from one, so the paths between the levels are register to register.
+The table counts the edges for the word w that the top's ADC port register
+takes at edge ``c_w``.
+
+============  =========  ==============================================================
+edge          level      register loaded
+============  =========  ==============================================================
+c_w           top        ADC port register at the notch edge
+c_w+1         top        ADC relay register beside the reader's tiles (tile ``adc_word``)
+c_w+2         tile       ADC input register W0
+c_w+4         tile       Farrow stage 1 for base word w (W0 now holds word w+1)
+c_w+5         tile       Farrow stage 2, products
+c_w+6         tile       Farrow stage 3, ``y[3w+P]`` in ``xch_interp_out``
+c_w+7         tile       siblings' ``y`` registered, ``Y_w`` complete
+c_w+8, +9     tile       FIR stages 1 and 2, carry-save
+c_w+10        tile       FIR stage 3, ``z[3w+P]`` in ``eq_sample`` and ``xch_eq_out``
+c_w+11        tile       siblings' ``z`` registered
+c_w+12        tile       ``ted_error`` and ``ged_error``
+c_w+13        tile       ``sync_metric`` and ``sync_hit``
+c_w+13        top        error sums with the proportional, integral and gain terms
+c_w+14        top        both accumulator copies, frequency and gain integrators
+c_w+15        top, tile  ``pi_coarse`` and ``vga_code`` port registers, tiles' phase registers
+c_w+16        top        ``det_data``, ``det_valid``, ``det_sync``, ``det_sync_phase``
+============  =========  ==============================================================
+
+Timing loop budget
+------------------
+
+The loop is measured from the first word that carries a phase step. That word
+(s = w+1) is taken by the port register at ``c_w + 1``, which we count as edge
+1. It enters Farrow stage 1 of base word w as the right-hand samples, so it
+changes ``ted`` of word w, the sums, the accumulator and, at ``c_w + 15``, the
+coarse code. That is edge 15 against the bound of 20.
+
+=========  =========  =======================================================
+edge       level      stage
+=========  =========  =======================================================
+1, 2       top        ADC port and relay registers
+3          tile       ADC input register
+4 to 6     tile       Farrow stages 1 to 3
+7          tile       interpolated exchange
+8 to 10    tile       FIR
+11         tile       equalized exchange
+12         tile       timing and gain error registers
+13         top        error sums and loop terms
+14         top        phase accumulator and frequency integrator
+15         top, tile  coarse code port register and fractional phase registers
+=========  =========  =======================================================
+
+The five spare edges are kept for relays where a wire turns out too long in
+layout. A relay can go on the ADC path between port and relay register, on
+the error return between the tiles and the sums, or on the phase fan-out. The
+coarse code and the three phase registers must always load on the same edge,
+so a relay on the phase fan-out goes into the coarse code path as well, and
+the history index ``3 + pi_delay`` grows by one with it. Each relay adds one
+edge to the loop and to the ``det_`` latency.
+
+Stage and port budgets
+----------------------
+
+At SS a 680 ps stage loses 20 ps to uncertainty and about 34 ps to the 5% OCV
+derate, and the flops' delay takes most of the rest, which leaves about
+520 ps of logic with LVT cells. The accumulator's three-operand 24-bit add
+needs about 320 ps. The FIR would not fit with the products in one stage and
+the tree in the next (about 573 and 605 ps), so it keeps carry-save form
+across two stages and spends the third on the one carry-propagate add.
+
+=============================  ==============  ===================================================
+ports                          external delay  left inside the block (period less delay and 20 ps)
+=============================  ==============  ===================================================
+``adc_data``                   240 ps          420 ps from the pin to the port register at the notch edge
+``vga_code``, ``pi_coarse``    270 ps          390 ps from the port register to the pin
+``det_*``                      340 ps          320 ps from the output register in the north band to the pin
+``s_axi_*``                    680 ps          660 ps, with the AXI slave beside its pins in the west column
+=============================  ==============  ===================================================
+
+The AXI delays are half of the ``axi_clk`` period, as the statement of work
+asks.
+
+Clocks and resets
+=================
+
+Clocks
+------
+
+``clk`` is the only clock of the datapath. ``axi_clk`` is the core clock
+divided by two in the SoC, with its rising edges on every other rising edge of
+``clk``, and it clocks only the AXI4-Lite interface registers. The register
+file is in the core domain. Each crossing between the two is a synchronous
+path of one core period (a core edge to the next ``axi_clk`` edge, or an
+``axi_clk`` edge to the next core edge), timed at the real phase relation with
+no exception. There is no asynchronous input and no synchronizer. In ``shift``
+mode both clock ports are driven at 200 MHz.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``s_axi_aresetn`` the AXI domain. Both are
+active low and synchronous to their clocks, and each acts on its domain
+alone.
+
+* A core reset returns the datapath, the loops, the actuator control and the
+  register file to their reset values. While it lasts the AXI interface
+  accepts no transfer, and a transfer it already holds is answered with
+  SLVERR.
+* An AXI reset returns only the interface to idle and drops any request that
+  the register file has not yet performed. The registers and the datapath run
+  on.
+* An access in the first ``axi_clk`` cycle after either reset ends is
+  accepted.
+
+Every flop is a scan flop without a reset pin, so resets act through the D
+input and need clock edges. ``rst_n`` is registered twice in the top
+(``reset_q1``, ``reset_q2``), and ``reset_q2`` is ``reset_active`` for the
+top's logic. Copies of ``reset_q2``, loaded from ``reset_q1`` like it, go to
+the readers and, inverted, to the tiles' ``rst_n`` pins, and each tile
+registers its pin once more. The clock gates of both levels are held open
+while reset is active (gate enable ``run | reset_active`` in the top,
+``clk_en_q | tile_reset`` in the tile). ``rst_n`` must stay low for at least
+16 cycles, and every output reaches its reset value within 16 cycles of
+``rst_n`` falling. A four-state simulation from power-up checks that no
+control output is unknown after reset.
+
+After a core reset both actuators run and go through a refill. ``act_q``
+resets to 1, and ``run_tile`` and ``run_top`` follow it on every edge without
+a reset of their own, so both are 1 well before a 16-cycle reset ends. The
+refill counter holds 32 through the reset and counts down from the first edge
+after ``reset_active`` falls. With x the edge on which ``reset_active`` falls,
+``lms_restart`` is 1 after edge x+32 and ``det_valid`` rises after edge x+33.
+
+Actuator stop, restart and refill
+=================================
+
+An actuator is stopped by clearing its bit in ``ACT_ENABLE``. The datapath
+clocks of its six tiles and the gated logic of its two readers in the top stop
+on the same edge, and their state is frozen. Everything else stays on the
+free-running clock: the register file, the coefficient master copies, the
+tiles' settings registers and ``cfg_`` port, the refill counter and the
+``det_valid``, ``det_sync`` and ``det_sync_phase`` registers.
+
+The control for actuator a is a short chain of free-running registers:
+
+* ``act_q[a]`` is the ``ACT_ENABLE`` bit.
+* ``run_tile[a] <= act_q[a]`` drives the six tiles' ``clk_en`` pins, and each
+  tile registers it into ``clk_en_q``.
+* ``run_top[a] <= run_tile[a]`` enables the readers' gated logic in the top.
+* The refill counter ``rf[a]`` loads ``REFILL_CYCLES`` (32) while
+  ``reset_active`` is high or ``run_top[a]`` is 0, and otherwise counts down
+  to 0.
+
+A tile and its reader's gated logic therefore receive edge e if
+``run_tile[a]`` was 1 after edge e-2 (an active edge) or reset is active, and
+no other edge. The gated logic holds the ADC port and relay registers, the
+loops, the coarse history, the LMS update pipeline, the sync arbitration state and the
+``det_data`` pipeline, so ``det_data``, ``pi_coarse`` and ``vga_code`` hold
+while the actuator is stopped.
+
+A gated register that holds a write enable or a valid flag would freeze at its
+last value. Every enable that leaves gated logic (the LMS write to the master
+copy and to the ``cfg_`` port, and the tiles' ``lms_valid``) is therefore
+qualified by the free-running run flag.
+
+With the ``ACT_ENABLE`` write performed at edge e (stop) or edge f (restart):
+
+=======  =====================================================================
+edge     stop
+=======  =====================================================================
+e        ``act_q`` clears
+e+1      ``run_tile`` clears and the tiles' ``clk_en`` pins go low
+e+2      ``run_top`` and the tiles' ``clk_en_q`` clear. This is the last active
+         edge, and the ``det_data`` word loaded on it still has ``det_valid`` high
+e+3      first frozen edge. ``det_valid``, ``det_sync`` and ``det_sync_phase``
+         load 0, and ``rf`` loads 32
+=======  =====================================================================
+
+=======  =====================================================================
+edge     restart
+=======  =====================================================================
+f        ``act_q`` sets
+f+1      ``run_tile`` sets
+f+2      ``run_top`` and ``clk_en_q`` set
+f+3      first active edge. The ADC port register takes a fresh word and ``rf``
+         counts to 31
+f+34     ``rf`` reaches 0, and the top's ``lms_restart`` register is 1 for one cycle
+f+35     ``det_valid`` rises with ``det_data`` of the word taken at the port at
+         edge f+19, and the loop terms are no longer forced to 0. The tiles take
+         ``lms_restart`` (edge r of the batch count), clear their sums and batch
+         counters together, and batch 0 starts
+=======  =====================================================================
+
+``det_valid``, ``det_sync`` and ``det_sync_phase`` load
+``run_top & (rf == 0) & !reset_active`` (the sync outputs also need a
+selected sample). The loop terms ``prop``, ``intg`` and ``gterm`` are 0 while
+``rf`` is not 0, LMS results are taken only when ``run_top & (rf == 0)``, and
+``lms_restart`` loads ``run_top & (rf == 1) & !reset_active``. Any LMS result
+from before the stop is discarded.
+
+The refill count must cover a word's trip through the pipeline (16 edges) and
+the words that its sample and its sync metric depend on. At ``EQ_TAPS`` 14 the
+correlator and the FIR together reach 11 words back, so the first clean word
+could go out at f+30. The count of 32 gives five cycles of margin, and no
+sample that mixes words from before the stop with words from after it is used
+by a loop or flagged valid.
+
+Scan
+====
+
+All flops are scan flops, and in ``shift`` mode ``scan_en`` holds each clock
+gate open through its test enable. The top has 21 chains with ports
+``scan_in[20:0]`` and ``scan_out[20:0]`` plus ``scan_en``, all on the west
+edge.
+
+==================  ==============================================================
+chain               path
+==================  ==============================================================
+4R + c (0 to 15)    tile chain c of ``u_tile_r<R>_p0``, then ``_p1``, then ``_p2``
+16 to 19            the top's core-domain flops
+20                  the AXI-domain flops
+==================  ==============================================================
+
+Each tile has four chains, so a reader's chain c runs through its three tiles
+in phase order. Chains never mix ``clk`` and ``axi_clk`` flops. In the RTL the
+chains are wired through the tiles, and the ``scan_out`` ports of the tiles
+and the top are tied to 0. The flow inserts and stitches the real chains by
+location after the floorplan, and a short simulation shifts a pattern through
+every chain.
+
+Floorplan
+=========
+
+Sizes
+-----
+
+The tile outline is the synthesized cell area times the growth from the scan
+netlist to the routed tile (8 to 24% on this kit), divided by 0.70 so that the
+routed tile sits at 70%. The first estimate uses 3,000 um2 of synthesized
+cells (24,000 cells at 0.125 um2) and 15% growth::
+
+   3,000 um2 x 1.15 / 0.70 = 4,929 um2, about 4,900 um2
+   52 um x 95 um = 4,940 um2
+
+The outline is snapped to the row grid, and 95 um is 352 rows of 0.27 um.
+
+The die is built around two rows of tiles with a spine of top logic between
+them. From west to east it holds a column for the AXI slave and register file,
+the eight tiles of the north row with seven channels, and a strip at the east
+end. From south to north it holds the south row, the spine, the north row and
+a band for the detector outputs::
+
+   width    6 + 8 x 52 + 7 x 4 + 5  = 455 um
+   height   95 + 20 + 95 + 10       = 220 um
+
+   south arm   6 + 4 x 52 + 3 x 4 + 4 (column c) = 230 um
+   notch       (455 - 230) x 95     = 225 um x 95 um
+
+   die area    455 x 220 - 225 x 95 = 78,725 um2
+   tiles       12 x 4,940           = 59,280 um2
+
+The top's 32,000 cells come to about 4,600 um2 after 15% growth, at the
+tile's average cell size. The spine, the west column and column c give about
+10,600 um2, so the top logic sits near 43% on average, which leaves room for
+the buffers on the long ADC and error wires. These are first estimates.
+Trial synthesis and the first placed run replace them, and the outline is
+frozen at RTL freeze.
+
+Trial synthesis figures
+-----------------------
+
+======================================  ================================  ==========
+figure                                  first estimate                    measured
+======================================  ================================  ==========
+``EQ_TAPS``                             12                                see runs/
+tile cells                              24,000                            see runs/
+tile synthesized cell area              3,000 um2                         see runs/
+growth, scan netlist to routed tile     15%                               see runs/
+tile outline                            4,900 um2 (52 x 95 um)            see runs/
+tile SLVT share                         about 30%                         see runs/
+top cells, top logic only               32,000                            see runs/
+die                                     455 x 220 um, notch 225 x 95 um   see runs/
+top logic utilization                   about 43%                         see runs/
+======================================  ================================  ==========
+
+Outline and tile slots
+----------------------
+
+The outline is an L, a 2:1 rectangle with its south-east quarter notched out
+for the analog front end (ADC, VGA and phase interpolator), which sits beside
+the preamp bumps. Coordinates below are in um from the die's south-west
+corner.
+
+::
+
+    y 220  +------------------------------------------------------------+
+           | north band: det_* output registers and pins                |
+    y 210  +--+------+------+------+------+------+------+------+------+-+
+           |  |  N0  |  N1  |  N2  |  N3  |  N4  |  N5  |  N6  |  N7  | |
+    y 115  |  +------+------+------+------+------+------+------+------+-+
+           |W | spine: reader regions, relays, LMS update, sync         |
+    y  95  |  +------+------+------+------+-+---------------------------+
+           |  |  S0  |  S1  |  S2  |  S3  |c|  notch: ADC, VGA and
+           |  |      |      |      |      | |  phase interpolator
+    y   0  +--+------+------+------+------+-+
+    x      0  6                         226 230                       455
+
+Tile n of the north row (N0 to N7) spans x from ``6 + 56n`` to ``58 + 56n``
+and y from 115 to 210. The south row (S0 to S3) uses the same columns and y
+from 0 to 95. The channels between neighbours are 4 um wide and plain.
+
+======  ========  ==================  ==============================
+reader  actuator  tiles (p0, p1, p2)  ADC, VGA and coarse code pins
+======  ========  ==================  ==============================
+R0      0         N5, N6, N7          notch north edge, east part
+R1      0         N2, N3, N4          notch north edge, west part
+R2      1         N0, N1, S0          notch west edge
+R3      1         S1, S2, S3          notch west edge
+======  ========  ==================  ==============================
+
+North-row tiles are placed in orientation R0 with their pin edge (south)
+facing the spine. South-row tiles are the same macro mirrored about the x axis
+(MX), so their pin edge faces the spine too. The tile keeps all pins of the
+spine interface (124 of its 175 pins) on that edge, and the exchange pins on
+its east and west edges. Tiles are identical, so ``tile_phase`` comes in on
+two strap pins tied at the top.
+
+Spine and top-logic regions
+---------------------------
+
+The spine is 20 um high between the two rows and runs on along the notch's
+north edge. Each reader's logic is held by a region next to its three
+tiles, so the error return and the phase fan-out are each one short wire and
+one register. Where the tile above and the tile below belong to different
+readers, the regions split the spine by height, with the north half going to
+the north row's reader.
+
+============  ==========  ==========  ================
+x (um)        north half  south half  tiles beside it
+============  ==========  ==========  ================
+6 to 58       R2          R2          N0, S0
+62 to 114     R2          R3          N1, S1
+118 to 226    R1          R3          N2, N3, S2, S3
+226 to 286    R1          R1          N4
+286 to 455    R0          R0          N5, N6, N7
+============  ==========  ==========  ================
+
+The AXI slave and the register file use the west column (x 0 to 6, y 0 to
+210) beside their pins, so the western spine holds only reader logic.
+Column c (x 226 to 230, y 0 to 95) runs along the notch's west edge and holds
+the ADC, VGA and coarse code port registers of actuator 1. Actuator 0's port
+registers sit in the spine along the notch's north edge. The ADC relay
+registers sit in the reader's region. The ``det_`` output registers sit
+in the north band above their reader's tiles.
+
+Pins
+----
+
+=====================================================  ==========================================
+ports                                                  edge
+=====================================================  ==========================================
+``adc_data``, ``vga_code``, ``pi_coarse`` of R0, R1    notch north edge (R0 east of R1)
+``adc_data``, ``vga_code``, ``pi_coarse`` of R2, R3    notch west edge
+``clk``                                                notch inner corner (x 230, y 95)
+``det_*``                                              north edge, above each reader's tiles
+``s_axi_*``, ``axi_clk``, ``s_axi_aresetn``            west edge
+``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``      west edge
+=====================================================  ==========================================
+
+Clock distribution
+------------------
+
+``clk`` enters at the notch's inner corner, which is the middle of the spine,
+and a trunk runs east and west along the spine with one tap per tile clock
+pin. The top's tree delivers the clock to each tile's pin early by that tile's
+insertion delay, so that tile flops and top flops are balanced and timing
+across the levels is flat. ``axi_clk`` enters on the west edge beside the AXI
+slave and has a small tree.
+
+Power
+-----
+
+The tiles route signals on M1 to M6, carry their grid up to M6 and have their
+power pins on M6. The top routes signals on M1 to M7 and owns M7 to M9. M7
+joins the tiles' M6 pins and the top's rows to the M8 and M9 mesh, and the
+block is fed from its M9 straps. The drops of the two levels add, so the 2%
+limit is shared as 0.8% in the tile (5.0 mV at 0.63 V) and 1.2% in the top
+(7.6 mV).
+
+Cells and size
+==============
+
+LVT is the base flavour, and SLVT is used only where a path needs it. Each
+level stays at or under 35% SLVT by itself, and the tile is planned at about
+30% to keep a margin.
+
+The size is set by ``EQ_TAPS`` in the package ``rdc_pkg``. With 12 taps a tile
+is estimated at 24,000 cells, about 1,400 of which follow each tap, so a tile
+is roughly ``7,200 + 1,400 x EQ_TAPS`` cells. After the first synthesis
+``EQ_TAPS`` is set within 6 to 14 to come nearest 24,000 cells per tile.
+Throughput does not change with it. The other package constants are
+``SYNC_LEN`` = 16, ``REFILL_CYCLES`` = 32 and ``PI_HIST_DEPTH`` = 11.
+
+Verification
+============
+
+A bit-exact, cycle-exact Python model comes first and writes the vectors into
+``tests/cases/<run>/``. The self-checking top-level testbench applies stimulus
+line n right after core edge n and compares expectation line n just before
+edge n+1, on the outputs that the line marks for checking. The tile bench replays
+one tile's port traces taken from a whole-top model run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - run
+     - what it drives
+   * - ``workload``
+     - four readers in sustained traffic with all loops and LMS on, prints
+       ``samples_per_cycle`` (12 without bubbles) and gives the activity for
+       power
+   * - ``phase_step``
+     - two readers fed the same stream except for a phase step in one,
+       prints ``loop_latency_cycles``
+   * - ``r1_pi_delay0``, ``r1_pi_delay7``
+     - a frequency offset through many coarse carries at ``pi_delay`` 0 and 7
+   * - ``r2_reset_stopped``
+     - a core reset while one actuator is stopped
+   * - ``r4_sync_phases``
+     - sync marks ending at each of the three phases
+   * - ``r5_restart``
+     - an actuator stopped and restarted in mid-traffic
+   * - ``r6_coef_writes``
+     - coefficient and setting writes to a stopped reader
+   * - ``r7_batches``
+     - the shortest and longest batch
+   * - ``core_reset``, ``axi_reset``
+     - each reset alone in mid-traffic, and an access in the first cycle after
+       it ends
+   * - ``port_collisions``
+     - AXI writes against LMS updates on one tap and one ``cfg_`` port, a read
+       and a write of one register together, and ``FREQ`` writes against the
+       integrator
+   * - ``tile_workload``, ``tile_settings``
+     - one tile in traffic, and its settings writes
+
+In ``phase_step`` the proportional gain is large enough that the step's first
+error moves the phase by more than one coarse step. The first stepped word is
+applied in stimulus line ``n_s`` and taken by the port register at edge
+``n_s + 1``, which counts as edge 1. The figure is the count up to the first
+edge at which the two readers' ``pi_coarse`` differ. Because every equalized
+output is compared with the model in every cycle, the run also pins down when
+the fractional phase reaches the interpolators.
