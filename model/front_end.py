@@ -1,0 +1,91 @@
+"""Read-back signal and ADC of one reader, sampled under the coarse phase code."""
+
+import math
+import random
+
+SYNC_LEN = 16
+
+
+def lorentzian(x, pw50):
+    r = 2.0 * x / pw50
+    return 1.0 / (1.0 + r * r)
+
+
+class ReadChannel:
+    """Ternary symbols at one per sample period T through a Lorentzian pulse,
+    with Gaussian noise. Times are in units of T."""
+
+    def __init__(self, seed, words, pw50=1.4, amplitude=17.0, noise=0.5,
+                 ppm=0.0, offset=0.1, span=12):
+        rng = random.Random(seed)
+        count = 3 * words + 2 * span + 8
+        self.span = span
+        self.pw50 = pw50
+        self.amplitude = amplitude
+        self.ppm = ppm
+        self.offset = offset
+        self.symbols = [rng.choice((-1, 0, 0, 1)) for _ in range(count)]
+        self.noise = [rng.gauss(0.0, noise) for _ in range(3 * words + 3)]
+
+    def insert_mark(self, end_symbol, pattern):
+        """The symbol that ends the mark pairs with pattern bit 0."""
+        for j in range(SYNC_LEN):
+            self.symbols[end_symbol - j] = 1 if (pattern >> j) & 1 else -1
+
+    def waveform(self, t):
+        centre = int(math.floor(t - self.offset))
+        total = 0.0
+        for n in range(max(centre - self.span, 0), min(centre + self.span + 1, len(self.symbols))):
+            symbol = self.symbols[n]
+            if symbol:
+                total += symbol * lorentzian(t - n - self.offset, self.pw50)
+        return total
+
+    def sample_word(self, word, coarse, vga_code, extra_phase=0.0):
+        """ADC word for the word index (the stim line), sampled under the coarse
+        code and with the VGA gain code. Returns three 6-bit signed samples."""
+        gain = vga_code / 128.0
+        scale = 1.0 + self.ppm * 1e-6
+        samples = []
+        for k in range(3):
+            index = 3 * word + k
+            t = index * scale + 3.0 * coarse / 128.0 + extra_phase
+            value = gain * self.amplitude * self.waveform(t) + self.noise[index]
+            code = int(math.floor(value + 0.5))
+            samples.append(max(-32, min(31, code)))
+        return samples
+
+
+class EdgeChannel:
+    """A DC level that falls to a second level at time edge_time and later
+    turns into the data signal of a ReadChannel. The edge time is fixed when
+    the word given as edge_word is first sampled, from the coarse code in use
+    then, so that it falls edge_lead periods after that word's first sample."""
+
+    def __init__(self, data, edge_word, level_before=10.0, level_after=-20.0,
+                 edge_lead=2.25, hold=30.0):
+        self.data = data
+        self.edge_word = edge_word
+        self.level_before = level_before
+        self.level_after = level_after
+        self.edge_lead = edge_lead
+        self.hold = hold
+        self.edge_time = None
+
+    def waveform(self, t):
+        if self.edge_time is None or t < self.edge_time:
+            return self.level_before
+        if t < self.edge_time + self.hold:
+            return self.level_after
+        return self.data.amplitude * self.data.waveform(t)
+
+    def sample_word(self, word, coarse, vga_code, extra_phase=0.0):
+        if word >= self.edge_word and self.edge_time is None:
+            self.edge_time = 3.0 * self.edge_word + 3.0 * coarse / 128.0 + self.edge_lead
+        gain = vga_code / 128.0
+        samples = []
+        for k in range(3):
+            t = 3 * word + k + 3.0 * coarse / 128.0 + extra_phase
+            code = int(round(gain * self.waveform(t)))
+            samples.append(max(-32, min(31, code)))
+        return samples
