@@ -1,0 +1,303 @@
+// AXI4-Lite slave on axi_clk. It holds one write and one read and hands each
+// to the core-domain register file by flipping a request toggle; the register
+// file answers by flipping its own acknowledge toggle. axi_clk is clk divided
+// by two and edge aligned, so both directions are plain synchronous paths. A
+// write goes ahead of a read that arrives with it or while it is open.
+// Addresses are decoded as they arrive and held decoded, which keeps the decode
+// out of the half-period paths into the register file.
+module rdc_axi_slave (
+  input  logic        axi_clk,
+  input  logic        s_axi_aresetn,
+
+  // Write address and data
+  input  logic [11:2] s_axi_awaddr,
+  input  logic        s_axi_awvalid,
+  output logic        s_axi_awready,
+  input  logic [31:0] s_axi_wdata,
+  input  logic [3:0]  s_axi_wstrb,
+  input  logic        s_axi_wvalid,
+  output logic        s_axi_wready,
+
+  // Write response
+  output logic [1:0]  s_axi_bresp,
+  output logic        s_axi_bvalid,
+  input  logic        s_axi_bready,
+
+  // Read
+  input  logic [11:2] s_axi_araddr,
+  input  logic        s_axi_arvalid,
+  output logic        s_axi_arready,
+  output logic [31:0] s_axi_rdata,
+  output logic [1:0]  s_axi_rresp,
+  output logic        s_axi_rvalid,
+  input  logic        s_axi_rready,
+
+  // Core domain
+  input  logic        rst_n,
+  output logic        axi_reset,
+  output logic        write_request,
+  output logic        write_global,
+  output logic [3:0]  write_reader,
+  output logic [3:0]  write_word,
+  output logic        write_coef,
+  output logic        write_mapped,
+  output logic [31:0] write_data,
+  output logic [3:0]  write_strb,
+  input  logic        write_ack,
+  input  logic        write_error,
+  output logic        read_request,
+  output logic        read_global,
+  output logic [3:0]  read_reader,
+  output logic [3:0]  read_word,
+  output logic        read_coef,
+  output logic        read_mapped,
+  input  logic        read_ack,
+  input  logic [31:0] read_data,
+  input  logic        read_error
+);
+
+  localparam logic [1:0] RespOkay = 2'b00;
+  localparam logic [1:0] RespSlaveError = 2'b10;
+
+  logic core_reset;
+  logic aw_held;
+  logic w_held;
+  logic write_busy;
+  logic ar_held;
+  logic read_busy;
+
+  logic accept;
+  logic aw_handshake;
+  logic w_handshake;
+  logic ar_handshake;
+  logic write_issue;
+  logic write_done;
+  logic write_abort;
+  logic write_open;
+  logic read_issue;
+  logic read_done;
+  logic read_abort;
+
+  logic       aw_global;
+  logic [3:0] aw_reader;
+  logic [3:0] aw_word;
+  logic       aw_coef;
+  logic       aw_mapped;
+  logic       ar_global;
+  logic [3:0] ar_reader;
+  logic [3:0] ar_word;
+  logic       ar_coef;
+  logic       ar_mapped;
+
+  // AXI reset
+  always_ff @(posedge axi_clk) begin
+    axi_reset <= !s_axi_aresetn;
+  end
+
+  // Core reset as seen on axi_clk. This flop takes rst_n on the same edge as
+  // the first stage of the core reset pipeline, so at every axi_clk edge it
+  // holds what reset_active held in the clk cycle before that edge. The ready
+  // outputs and the abort logic use it instead of reset_active, which can
+  // change at a clk edge inside an axi_clk cycle and would then miss the
+  // port's half-period output budget.
+  always_ff @(posedge axi_clk) begin
+    core_reset <= !rst_n;
+  end
+
+  // Ready outputs, from registers only
+  assign accept = !axi_reset && !core_reset;
+  assign s_axi_awready = accept && !aw_held && !write_busy && !s_axi_bvalid;
+  assign s_axi_wready = accept && !w_held && !write_busy && !s_axi_bvalid;
+  assign s_axi_arready = accept && !ar_held && !read_busy && !s_axi_rvalid;
+
+  assign aw_handshake = s_axi_awvalid && s_axi_awready;
+  assign w_handshake = s_axi_wvalid && s_axi_wready;
+  assign ar_handshake = s_axi_arvalid && s_axi_arready;
+
+  // Write sequence
+  assign write_issue = !write_busy && (aw_held || aw_handshake) && (w_held || w_handshake);
+  assign write_done = !core_reset && write_busy && (write_request == write_ack);
+  assign write_abort = core_reset && (aw_held || w_held || write_busy);
+  assign write_open = aw_held || w_held || write_busy || aw_handshake || w_handshake;
+
+  always_ff @(posedge axi_clk) begin
+    if (axi_reset || core_reset || write_done) begin
+      aw_held <= 1'b0;
+    end else if (aw_handshake) begin
+      aw_held <= 1'b1;
+    end
+  end
+
+  rdc_reg_decode u_write_decode (
+    .word_addr     (s_axi_awaddr),
+    .global_space  (aw_global),
+    .reader_select (aw_reader),
+    .word          (aw_word),
+    .coef          (aw_coef),
+    .mapped        (aw_mapped)
+  );
+
+  always_ff @(posedge axi_clk) begin
+    if (axi_reset) begin
+      write_global <= 1'b0;
+      write_reader <= 4'd0;
+      write_word <= 4'd0;
+      write_coef <= 1'b0;
+      write_mapped <= 1'b0;
+    end else if (aw_handshake) begin
+      write_global <= aw_global;
+      write_reader <= aw_reader;
+      write_word <= aw_word;
+      write_coef <= aw_coef;
+      write_mapped <= aw_mapped;
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (axi_reset || core_reset || write_done) begin
+      w_held <= 1'b0;
+    end else if (w_handshake) begin
+      w_held <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (axi_reset) begin
+      write_data <= 32'd0;
+      write_strb <= 4'd0;
+    end else if (w_handshake) begin
+      write_data <= s_axi_wdata;
+      write_strb <= s_axi_wstrb;
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (axi_reset || core_reset || write_done) begin
+      write_busy <= 1'b0;
+    end else if (write_issue) begin
+      write_busy <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (axi_reset || core_reset) begin
+      write_request <= 1'b0;
+    end else if (write_issue) begin
+      write_request <= !write_request;
+    end
+  end
+
+  // Write response
+  always_ff @(posedge axi_clk) begin
+    if (axi_reset) begin
+      s_axi_bvalid <= 1'b0;
+    end else if (write_abort || write_done) begin
+      s_axi_bvalid <= 1'b1;
+    end else if (s_axi_bready) begin
+      s_axi_bvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (axi_reset) begin
+      s_axi_bresp <= RespOkay;
+    end else if (write_abort) begin
+      s_axi_bresp <= RespSlaveError;
+    end else if (write_done) begin
+      s_axi_bresp <= write_error ? RespSlaveError : RespOkay;
+    end
+  end
+
+  // Read sequence. A read waits for an open write and is issued at the edge
+  // where that write completes, so it returns the written value.
+  assign read_issue = ((ar_held && !read_busy) || ar_handshake) && (!write_open || write_done);
+  assign read_done = !core_reset && read_busy && (read_request == read_ack);
+  assign read_abort = core_reset && (ar_held || read_busy);
+
+  always_ff @(posedge axi_clk) begin
+    if (axi_reset || core_reset || read_done) begin
+      ar_held <= 1'b0;
+    end else if (ar_handshake) begin
+      ar_held <= 1'b1;
+    end
+  end
+
+  rdc_reg_decode u_read_decode (
+    .word_addr     (s_axi_araddr),
+    .global_space  (ar_global),
+    .reader_select (ar_reader),
+    .word          (ar_word),
+    .coef          (ar_coef),
+    .mapped        (ar_mapped)
+  );
+
+  always_ff @(posedge axi_clk) begin
+    if (axi_reset) begin
+      read_global <= 1'b0;
+      read_reader <= 4'd0;
+      read_word <= 4'd0;
+      read_coef <= 1'b0;
+      read_mapped <= 1'b0;
+    end else if (ar_handshake) begin
+      read_global <= ar_global;
+      read_reader <= ar_reader;
+      read_word <= ar_word;
+      read_coef <= ar_coef;
+      read_mapped <= ar_mapped;
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (axi_reset || core_reset || read_done) begin
+      read_busy <= 1'b0;
+    end else if (read_issue) begin
+      read_busy <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (axi_reset || core_reset) begin
+      read_request <= 1'b0;
+    end else if (read_issue) begin
+      read_request <= !read_request;
+    end
+  end
+
+  // Read response
+  always_ff @(posedge axi_clk) begin
+    if (axi_reset) begin
+      s_axi_rvalid <= 1'b0;
+    end else if (read_abort || read_done) begin
+      s_axi_rvalid <= 1'b1;
+    end else if (s_axi_rready) begin
+      s_axi_rvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (axi_reset) begin
+      s_axi_rdata <= 32'd0;
+      s_axi_rresp <= RespOkay;
+    end else if (read_abort) begin
+      s_axi_rdata <= 32'd0;
+      s_axi_rresp <= RespSlaveError;
+    end else if (read_done) begin
+      s_axi_rdata <= read_data;
+      s_axi_rresp <= read_error ? RespSlaveError : RespOkay;
+    end
+  end
+
+  // Protocol invariants. They are off while the AXI reset is asserted or has
+  // not yet passed through axi_reset, so a random start state is not judged.
+  default disable iff (s_axi_aresetn !== 1'b1 || axi_reset !== 1'b0);
+
+  assert property (@(posedge axi_clk)
+    write_busy |-> aw_held && w_held);
+  assert property (@(posedge axi_clk)
+    !(write_busy && s_axi_bvalid));
+  assert property (@(posedge axi_clk)
+    !(read_busy && s_axi_rvalid));
+  assert property (@(posedge axi_clk)
+    read_busy |-> !write_busy);
+
+endmodule

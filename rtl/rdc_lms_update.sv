@@ -1,0 +1,203 @@
+// LMS coefficient update of one reader and its tile settings port. The three
+// tiles' gradients for one tap are summed and scaled, the scaled previous
+// update of that tap is taken off, and the result is subtracted from the
+// master copy and written to the tiles. Master copies, the update history and
+// the port run on the free-running clock, the update pipeline behind the gate.
+module rdc_lms_update
+  import rdc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        gated_clk,
+  input  logic        reset,
+  input  logic        run,
+  input  logic        refill,
+  input  logic        lms_en,
+  input  logic [3:0]  step_shift,
+  input  logic [3:0]  comp_shift,
+  input  logic        cfg_req,
+  input  logic [4:0]  cfg_req_addr,
+  input  logic [15:0] cfg_req_data,
+  output logic        cfg_req_ack,
+  input  logic [3:0]  coef_rd_tap,
+  output logic [9:0]  coef_rd_data,
+  input  logic [2:0]  tile_lms_valid,
+  input  logic [11:0] tile_lms_tap,
+  input  logic [47:0] tile_lms_data,
+  output logic        tile_cfg_we,
+  output logic [4:0]  tile_cfg_addr,
+  output logic [15:0] tile_cfg_data
+);
+
+  logic        coef_write;
+  logic        lms_write;
+  logic        take_result;
+
+  logic        input_valid;
+  logic [3:0]  input_tap;
+  logic [15:0] input_data [3];
+
+  logic [17:0] gradient_sum;
+  logic        scaled_valid;
+  logic [3:0]  scaled_tap;
+  logic [17:0] gradient_scaled;
+  logic [18:0] previous_scaled;
+
+  logic [19:0] delta_raw;
+  logic [18:0] delta;
+  logic [20:0] coef_raw;
+  logic [9:0]  coef_new;
+
+  logic [9:0]  master [EQ_TAPS];
+  logic [18:0] delta_previous [EQ_TAPS];
+  logic [9:0]  master_used;
+  logic [18:0] previous_used;
+
+  // Port arbitration
+  // An LMS write owns the port. A register file write waits for a cycle
+  // without one, and a coefficient write then also lands in the master copy.
+  // The LMS write leaves the gated pipeline, so it is qualified by run to keep
+  // a frozen valid from writing every cycle, and by refill to drop a result
+  // that was in flight at the stop.
+  assign lms_write = scaled_valid & run & ~refill;
+  assign cfg_req_ack = cfg_req & ~lms_write;
+  assign coef_write = cfg_req_ack & ~cfg_req_addr[4];
+
+  // Tile results
+  // A result for the tap that the register file writes at this edge is
+  // dropped here and in the next stage, so the write is not undone.
+  assign take_result = tile_lms_valid[0] & lms_en & ~refill;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= take_result & ~(coef_write && tile_lms_tap[3:0] == cfg_req_addr[3:0]);
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    input_tap <= tile_lms_tap[3:0];
+    input_data[0] <= tile_lms_data[15:0];
+    input_data[1] <= tile_lms_data[31:16];
+    input_data[2] <= tile_lms_data[47:32];
+  end
+
+  // Gradient sum and scaling
+  assign gradient_sum = {{2{input_data[0][15]}}, input_data[0]}
+                      + {{2{input_data[1][15]}}, input_data[1]}
+                      + {{2{input_data[2][15]}}, input_data[2]};
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      scaled_valid <= 1'b0;
+    end else begin
+      scaled_valid <= input_valid & ~(coef_write && input_tap == cfg_req_addr[3:0]);
+    end
+  end
+
+  always_comb begin
+    previous_used = '0;
+    for (int k = 0; k < EQ_TAPS; k++) begin
+      if (input_tap == 4'(k)) begin
+        previous_used = delta_previous[k];
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    scaled_tap <= input_tap;
+    gradient_scaled <= signed'(gradient_sum) >>> step_shift;
+    previous_scaled <= signed'(previous_used) >>> comp_shift;
+  end
+
+  // Update
+  // The new coefficient is formed from the scaled terms directly. Where the
+  // saturation of delta would act, the 10-bit result saturates the same way.
+  always_comb begin
+    master_used = '0;
+    for (int k = 0; k < EQ_TAPS; k++) begin
+      if (scaled_tap == 4'(k)) begin
+        master_used = master[k];
+      end
+    end
+  end
+
+  assign delta_raw = {{2{gradient_scaled[17]}}, gradient_scaled} - {previous_scaled[18], previous_scaled};
+  assign coef_raw = {{11{master_used[9]}}, master_used}
+                  - {{3{gradient_scaled[17]}}, gradient_scaled}
+                  + {{2{previous_scaled[18]}}, previous_scaled};
+
+  always_comb begin
+    if (delta_raw[19] && !delta_raw[18]) begin
+      delta = {1'b1, 18'd0};
+    end else if (!delta_raw[19] && delta_raw[18]) begin
+      delta = {1'b0, {18{1'b1}}};
+    end else begin
+      delta = delta_raw[18:0];
+    end
+  end
+
+  always_comb begin
+    if (coef_raw[20] && coef_raw[19:9] != {11{1'b1}}) begin
+      coef_new = {1'b1, 9'd0};
+    end else if (!coef_raw[20] && coef_raw[19:9] != 11'd0) begin
+      coef_new = {1'b0, 9'h1ff};
+    end else begin
+      coef_new = coef_raw[9:0];
+    end
+  end
+
+  // Master copies and update history
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < EQ_TAPS; k++) begin
+      if (reset) begin
+        master[k] <= (k == 0) ? 10'd256 : 10'd0;
+        delta_previous[k] <= '0;
+      end else if (coef_write && cfg_req_addr[3:0] == 4'(k)) begin
+        master[k] <= cfg_req_data[9:0];
+        delta_previous[k] <= '0;
+      end else if (lms_write && scaled_tap == 4'(k)) begin
+        master[k] <= coef_new;
+        delta_previous[k] <= delta;
+      end
+    end
+  end
+
+  always_comb begin
+    coef_rd_data = '0;
+    for (int k = 0; k < EQ_TAPS; k++) begin
+      if (coef_rd_tap == 4'(k)) begin
+        coef_rd_data = master[k];
+      end
+    end
+  end
+
+  // Tile settings port
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tile_cfg_we <= 1'b0;
+      tile_cfg_addr <= '0;
+      tile_cfg_data <= '0;
+    end else if (lms_write) begin
+      tile_cfg_we <= 1'b1;
+      tile_cfg_addr <= {1'b0, scaled_tap};
+      tile_cfg_data <= {6'd0, coef_new};
+    end else if (cfg_req) begin
+      tile_cfg_we <= 1'b1;
+      tile_cfg_addr <= cfg_req_addr;
+      tile_cfg_data <= cfg_req_data;
+    end else begin
+      tile_cfg_we <= 1'b0;
+      tile_cfg_addr <= '0;
+      tile_cfg_data <= '0;
+    end
+  end
+
+  // Invariants
+  tiles_agree: assert property (@(posedge gated_clk) disable iff (reset !== 1'b0)
+    tile_lms_valid[0] |-> tile_lms_valid == 3'b111 && tile_lms_tap[7:4] == tile_lms_tap[3:0] && tile_lms_tap[11:8] == tile_lms_tap[3:0]);
+
+  tap_in_range: assert property (@(posedge gated_clk) disable iff (reset !== 1'b0)
+    scaled_valid |-> scaled_tap < 4'(EQ_TAPS));
+
+endmodule
