@@ -1,0 +1,50 @@
+# Tile: one hardened partition, placed twelve times in rdc_top
+include = "signoff/rdc_tile.limits.toml"
+design = "designs/rdc_tile.json"
+
+[files]
+synth = "build/rdc_tile/1_synth.v"
+def = "build/rdc_tile/6_final.def"
+gds = "build/rdc_tile/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rdc_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rdc_tile_shift.sdc"]
+
+# Port budgets, as shares of the period used outside the tile
+[[timing.port]]
+name = "*"
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+# The top's subtract and saturate, and the spine wire to three tiles
+[[timing.port]]
+name = "phase_mu*"
+input_pct = [0, 75]
+
+# The top's three-tile error sum
+[[timing.port]]
+name = "ted_error*"
+output_pct = [0, 75]
+
+[[timing.port]]
+name = "ged_error*"
+output_pct = [0, 75]
+
+# The wrap link between the outer tiles of a reader
+[[timing.port]]
+name = "xch_*_out*"
+output_pct = [0, 70]
+
+# Scan flops are swapped in after the floorplan and stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps in the scan flops and stitches the four chains"
