@@ -1,7 +1,7 @@
 package rdc_pkg;
 
   // Sizing
-  parameter int EQ_TAPS = 12;
+  parameter int EQ_TAPS = 14;
 
   // Sync mark and restart
   parameter int SYNC_LEN = 16;
