@@ -1,10 +1,9 @@
-// AXI4-Lite slave on axi_clk. It holds one write and one read and hands each
-// to the core-domain register file by flipping a request toggle; the register
-// file answers by flipping its own acknowledge toggle. axi_clk is clk divided
-// by two and edge aligned, so both directions are plain synchronous paths. A
-// write goes ahead of a read that arrives with it or while it is open.
-// Addresses are decoded as they arrive and held decoded, which keeps the decode
-// out of the half-period paths into the register file.
+// AXI4-Lite slave on axi_clk. It holds one write and one read, decodes their
+// addresses as they arrive and hands each to the register file on clk by
+// flipping a request toggle, which the register file answers with its own
+// acknowledge toggle. axi_clk is clk divided by two and edge aligned, so the
+// paths between the two domains are plain synchronous paths. A write goes
+// ahead of a read that arrives with it or while it is open.
 module rdc_axi_slave (
   input  logic        axi_clk,
   input  logic        s_axi_aresetn,
@@ -41,6 +40,7 @@ module rdc_axi_slave (
   output logic [3:0]  write_word,
   output logic        write_coef,
   output logic        write_mapped,
+  output logic        write_tile,
   output logic [31:0] write_data,
   output logic [3:0]  write_strb,
   input  logic        write_ack,
@@ -83,6 +83,7 @@ module rdc_axi_slave (
   logic [3:0] aw_word;
   logic       aw_coef;
   logic       aw_mapped;
+  logic       aw_tile;
   logic       ar_global;
   logic [3:0] ar_reader;
   logic [3:0] ar_word;
@@ -137,6 +138,11 @@ module rdc_axi_slave (
     .mapped        (aw_mapped)
   );
 
+  // Settings held in the tiles (LMS, SLICER, SYNC_PATTERN, SYNC_THRESHOLD and
+  // COEF) are flagged here as well, which keeps their decode out of the cfg
+  // request path in the register file.
+  assign aw_tile = aw_coef || (aw_mapped && !aw_global && aw_word >= 4'd2 && aw_word <= 4'd5);
+
   always_ff @(posedge axi_clk) begin
     if (axi_reset) begin
       write_global <= 1'b0;
@@ -144,12 +150,14 @@ module rdc_axi_slave (
       write_word <= 4'd0;
       write_coef <= 1'b0;
       write_mapped <= 1'b0;
+      write_tile <= 1'b0;
     end else if (aw_handshake) begin
       write_global <= aw_global;
       write_reader <= aw_reader;
       write_word <= aw_word;
       write_coef <= aw_coef;
       write_mapped <= aw_mapped;
+      write_tile <= aw_tile;
     end
   end
 

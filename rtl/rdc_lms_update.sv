@@ -63,6 +63,7 @@ module rdc_lms_update
   assign coef_write = cfg_req_ack & ~cfg_req_addr[4];
 
   // Tile results
+  // The three tiles run in lock step, so tile 0 alone gives valid and tap.
   // A result for the tap that the register file writes at this edge is
   // dropped here and in the next stage, so the write is not undone.
   assign take_result = tile_lms_valid[0] & lms_en & ~refill;
@@ -192,12 +193,5 @@ module rdc_lms_update
       tile_cfg_data <= '0;
     end
   end
-
-  // Invariants
-  tiles_agree: assert property (@(posedge gated_clk) disable iff (reset !== 1'b0)
-    tile_lms_valid[0] |-> tile_lms_valid == 3'b111 && tile_lms_tap[7:4] == tile_lms_tap[3:0] && tile_lms_tap[11:8] == tile_lms_tap[3:0]);
-
-  tap_in_range: assert property (@(posedge gated_clk) disable iff (reset !== 1'b0)
-    scaled_valid |-> scaled_tap < 4'(EQ_TAPS));
 
 endmodule

@@ -1,9 +1,8 @@
-// Register file on clk. The AXI slave hands over one write and one read at a
-// time as request toggles, and we take a request while its toggle differs from
-// our acknowledge. Local registers are written at once. A tile setting is
-// offered to its reader as a cfg request and written on the edge the reader
-// acknowledges it, which waits while the reader's LMS update has the cfg port.
-// Addresses arrive already decoded by the AXI slave.
+// Register file on clk. We take a write or read request from the AXI slave
+// while its toggle differs from our acknowledge, with the address already
+// decoded. Local registers are written at once. A tile setting is offered to
+// its reader as a cfg request and written on the edge the reader acknowledges
+// it, which waits while the reader's LMS update has the cfg port.
 module rdc_regfile (
   input  logic             clk,
   input  logic             reset_active,
@@ -16,6 +15,7 @@ module rdc_regfile (
   input  logic [3:0]       write_word,
   input  logic             write_coef,
   input  logic             write_mapped,
+  input  logic             write_tile,
   input  logic [31:0]      write_data,
   input  logic [3:0]       write_strb,
   output logic             write_ack,
@@ -90,27 +90,25 @@ module rdc_regfile (
   logic [3:0][15:0] sync_pattern;
   logic [3:0][11:0] sync_threshold;
 
-  // Tile settings
-  logic            write_reader_register;
-  logic            write_tile;
-  logic [4:0]      write_cfg_addr;
-
   logic            write_pending;
   logic            write_done;
+  logic            write_reader_register;
+  logic [4:0]      write_cfg_addr;
+  logic            global_write;
   logic [3:0]      reader_write;
   logic            read_pending;
 
   logic [15:0][31:0]      global_words;
   logic [3:0][15:0][31:0] reader_words;
-  logic [31:0]            write_old;
-  logic [31:0]            write_mask;
-  logic [31:0]            write_merged;
   logic [31:0]            read_value;
+
+  // Pending requests. Neither is taken in either reset, which also drops a
+  // tile setting that is still waiting for its cfg port.
+  assign write_pending = (write_request != write_ack) && !axi_reset && !reset_active;
+  assign read_pending = (read_request != read_ack) && !axi_reset && !reset_active;
 
   // Settings that live in the tiles
   assign write_reader_register = write_mapped && !write_global && !write_coef;
-  assign write_tile = write_coef || (write_reader_register && (write_word == WordLms || write_word == WordSlicer
-    || write_word == WordSyncPattern || write_word == WordSyncThreshold));
 
   always_comb begin
     if (write_coef) begin
@@ -125,35 +123,6 @@ module rdc_regfile (
     end
   end
 
-  // Pending requests. Neither is taken in either reset, which also drops a
-  // tile setting that is still waiting for its cfg port.
-  assign write_pending = (write_request != write_ack) && !axi_reset && !reset_active;
-  assign read_pending = (read_request != read_ack) && !axi_reset && !reset_active;
-
-  // Register words as read
-  always_comb begin
-    global_words = '0;
-    global_words[WordId] = IdValue;
-    global_words[WordActEnable] = {30'd0, act_q};
-    global_words[WordStatus] = {30'd0, act_refill};
-    global_words[WordScratch] = scratch;
-  end
-
-  always_comb begin
-    reader_words = '0;
-    for (int r = 0; r < 4; r++) begin
-      reader_words[r][WordTloop] = {17'd0, pi_delay[r], ki_shift[r], kp_shift[r], 3'd0, loop_en[r]};
-      reader_words[r][WordGloop] = {25'd0, kg_shift[r], 3'd0, gain_en[r]};
-      reader_words[r][WordLms] = {17'd0, batch_code[r], comp_shift[r], step_shift[r], 3'd0, lms_en[r]};
-      reader_words[r][WordSlicer] = {17'd0, slicer_level[r], 1'b0, slicer_thr[r]};
-      reader_words[r][WordSyncPattern] = {16'd0, sync_pattern[r]};
-      reader_words[r][WordSyncThreshold] = {20'd0, sync_threshold[r]};
-      reader_words[r][WordPhase] = {8'd0, phase_acc[r]};
-      reader_words[r][WordFreq] = {8'd0, freq[r]};
-      reader_words[r][WordGain] = {14'd0, gain_int[r]};
-    end
-  end
-
   // Master copy read port, shared by the write merge and the read
   always_comb begin
     for (int r = 0; r < 4; r++) begin
@@ -161,27 +130,9 @@ module rdc_regfile (
     end
   end
 
-  // Old value of the written register, merged with the byte strobes
-  always_comb begin
-    write_old = write_global ? global_words[write_word] : 32'd0;
-    for (int r = 0; r < 4; r++) begin
-      if (write_reader[r] && write_coef) begin
-        write_old = {22'd0, coef_rd_data[r]};
-      end else if (write_reader[r]) begin
-        write_old = reader_words[r][write_word];
-      end
-    end
-  end
-
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      write_mask[8 * b +: 8] = {8{write_strb[b]}};
-    end
-  end
-
-  assign write_merged = (write_old & ~write_mask) | (write_data & write_mask);
-
-  // Tile settings go through the reader's cfg request
+  // Tile settings go through the reader's cfg request. The data carries the
+  // whole setting, so bytes without a strobe come from our copy or from the
+  // reader's master copy.
   always_comb begin
     for (int r = 0; r < 4; r++) begin
       cfg_req[r] = write_pending && write_tile && write_reader[r];
@@ -192,13 +143,27 @@ module rdc_regfile (
   always_comb begin
     for (int r = 0; r < 4; r++) begin
       if (write_coef) begin
-        cfg_req_data[r] = {6'd0, write_merged[9:0]};
+        cfg_req_data[r][15:10] = 6'd0;
+        cfg_req_data[r][9:8] = write_strb[1] ? write_data[9:8] : coef_rd_data[r][9:8];
+        cfg_req_data[r][7:0] = write_strb[0] ? write_data[7:0] : coef_rd_data[r][7:0];
       end else begin
         case (write_word)
-          WordSlicer: cfg_req_data[r] = {1'b0, write_merged[14:8], 1'b0, write_merged[6:0]};
-          WordSyncPattern: cfg_req_data[r] = write_merged[15:0];
-          WordSyncThreshold: cfg_req_data[r] = {4'd0, write_merged[11:0]};
-          default: cfg_req_data[r] = {13'd0, write_merged[14:12]};
+          WordSlicer: begin
+            cfg_req_data[r][15:8] = {1'b0, write_strb[1] ? write_data[14:8] : slicer_level[r]};
+            cfg_req_data[r][7:0] = {1'b0, write_strb[0] ? write_data[6:0] : slicer_thr[r]};
+          end
+          WordSyncPattern: begin
+            cfg_req_data[r][15:8] = write_strb[1] ? write_data[15:8] : sync_pattern[r][15:8];
+            cfg_req_data[r][7:0] = write_strb[0] ? write_data[7:0] : sync_pattern[r][7:0];
+          end
+          WordSyncThreshold: begin
+            cfg_req_data[r][15:8] = {4'd0, write_strb[1] ? write_data[11:8] : sync_threshold[r][11:8]};
+            cfg_req_data[r][7:0] = write_strb[0] ? write_data[7:0] : sync_threshold[r][7:0];
+          end
+          default: begin
+            cfg_req_data[r][15:8] = 8'd0;
+            cfg_req_data[r][7:0] = {5'd0, write_strb[1] ? write_data[14:12] : batch_code[r]};
+          end
         endcase
       end
     end
@@ -207,6 +172,7 @@ module rdc_regfile (
   // A write is performed when it is local, or when its reader takes the
   // tile setting on this edge
   assign write_done = write_pending && (!write_tile || |(cfg_req & cfg_req_ack));
+  assign global_write = write_done && write_global && write_mapped;
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
@@ -218,13 +184,15 @@ module rdc_regfile (
   always_comb begin
     for (int r = 0; r < 4; r++) begin
       freq_we[r] = reader_write[r] && write_word == WordFreq;
-      freq_wdata[r] = write_merged[23:0];
+      for (int b = 0; b < 3; b++) begin
+        freq_wdata[r][8 * b +: 8] = write_strb[b] ? write_data[8 * b +: 8] : freq[r][8 * b +: 8];
+      end
     end
   end
 
   // Actuator enables, held in the actuator control
-  assign act_we = write_done && write_global && write_mapped && write_word == WordActEnable;
-  assign act_wdata = write_merged[1:0];
+  assign act_we = global_write && write_word == WordActEnable;
+  assign act_wdata = write_strb[0] ? write_data[1:0] : act_q;
 
   // Write acknowledge
   always_ff @(posedge clk) begin
@@ -247,8 +215,12 @@ module rdc_regfile (
   always_ff @(posedge clk) begin
     if (reset_active) begin
       scratch <= 32'd0;
-    end else if (write_done && write_global && write_mapped && write_word == WordScratch) begin
-      scratch <= write_merged;
+    end else if (global_write && write_word == WordScratch) begin
+      for (int b = 0; b < 4; b++) begin
+        if (write_strb[b]) begin
+          scratch[8 * b +: 8] <= write_data[8 * b +: 8];
+        end
+      end
     end
   end
 
@@ -261,10 +233,14 @@ module rdc_regfile (
         ki_shift[r] <= 4'd2;
         pi_delay[r] <= 3'd0;
       end else if (reader_write[r] && write_word == WordTloop) begin
-        loop_en[r] <= write_merged[0];
-        kp_shift[r] <= write_merged[7:4];
-        ki_shift[r] <= write_merged[11:8];
-        pi_delay[r] <= write_merged[14:12];
+        if (write_strb[0]) begin
+          loop_en[r] <= write_data[0];
+          kp_shift[r] <= write_data[7:4];
+        end
+        if (write_strb[1]) begin
+          ki_shift[r] <= write_data[11:8];
+          pi_delay[r] <= write_data[14:12];
+        end
       end
     end
   end
@@ -274,9 +250,9 @@ module rdc_regfile (
       if (reset_active) begin
         gain_en[r] <= 1'b0;
         kg_shift[r] <= 3'd2;
-      end else if (reader_write[r] && write_word == WordGloop) begin
-        gain_en[r] <= write_merged[0];
-        kg_shift[r] <= write_merged[6:4];
+      end else if (reader_write[r] && write_word == WordGloop && write_strb[0]) begin
+        gain_en[r] <= write_data[0];
+        kg_shift[r] <= write_data[6:4];
       end
     end
   end
@@ -292,10 +268,14 @@ module rdc_regfile (
         comp_shift[r] <= 4'd4;
         batch_code[r] <= 3'd0;
       end else if (reader_write[r] && write_word == WordLms) begin
-        lms_en[r] <= write_merged[0];
-        step_shift[r] <= write_merged[7:4];
-        comp_shift[r] <= write_merged[11:8];
-        batch_code[r] <= write_merged[14:13] == 2'b11 ? 3'd5 : write_merged[14:12];
+        if (write_strb[0]) begin
+          lms_en[r] <= write_data[0];
+          step_shift[r] <= write_data[7:4];
+        end
+        if (write_strb[1]) begin
+          comp_shift[r] <= write_data[11:8];
+          batch_code[r] <= write_data[14:13] == 2'b11 ? 3'd5 : write_data[14:12];
+        end
       end
     end
   end
@@ -307,8 +287,12 @@ module rdc_regfile (
         slicer_thr[r] <= 7'd16;
         slicer_level[r] <= 7'd64;
       end else if (reader_write[r] && write_word == WordSlicer) begin
-        slicer_thr[r] <= write_merged[6:0];
-        slicer_level[r] <= write_merged[14:8];
+        if (write_strb[0]) begin
+          slicer_thr[r] <= write_data[6:0];
+        end
+        if (write_strb[1]) begin
+          slicer_level[r] <= write_data[14:8];
+        end
       end
     end
   end
@@ -318,7 +302,11 @@ module rdc_regfile (
       if (reset_active) begin
         sync_pattern[r] <= 16'hE9B3;
       end else if (reader_write[r] && write_word == WordSyncPattern) begin
-        sync_pattern[r] <= write_merged[15:0];
+        for (int b = 0; b < 2; b++) begin
+          if (write_strb[b]) begin
+            sync_pattern[r][8 * b +: 8] <= write_data[8 * b +: 8];
+          end
+        end
       end
     end
   end
@@ -328,8 +316,37 @@ module rdc_regfile (
       if (reset_active) begin
         sync_threshold[r] <= 12'd1500;
       end else if (reader_write[r] && write_word == WordSyncThreshold) begin
-        sync_threshold[r] <= write_merged[11:0];
+        if (write_strb[0]) begin
+          sync_threshold[r][7:0] <= write_data[7:0];
+        end
+        if (write_strb[1]) begin
+          sync_threshold[r][11:8] <= write_data[11:8];
+        end
       end
+    end
+  end
+
+  // Register words as read
+  always_comb begin
+    global_words = '0;
+    global_words[WordId] = IdValue;
+    global_words[WordActEnable] = {30'd0, act_q};
+    global_words[WordStatus] = {30'd0, act_refill};
+    global_words[WordScratch] = scratch;
+  end
+
+  always_comb begin
+    reader_words = '0;
+    for (int r = 0; r < 4; r++) begin
+      reader_words[r][WordTloop] = {17'd0, pi_delay[r], ki_shift[r], kp_shift[r], 3'd0, loop_en[r]};
+      reader_words[r][WordGloop] = {25'd0, kg_shift[r], 3'd0, gain_en[r]};
+      reader_words[r][WordLms] = {17'd0, batch_code[r], comp_shift[r], step_shift[r], 3'd0, lms_en[r]};
+      reader_words[r][WordSlicer] = {17'd0, slicer_level[r], 1'b0, slicer_thr[r]};
+      reader_words[r][WordSyncPattern] = {16'd0, sync_pattern[r]};
+      reader_words[r][WordSyncThreshold] = {20'd0, sync_threshold[r]};
+      reader_words[r][WordPhase] = {8'd0, phase_acc[r]};
+      reader_words[r][WordFreq] = {8'd0, freq[r]};
+      reader_words[r][WordGain] = {14'd0, gain_int[r]};
     end
   end
 

@@ -68,27 +68,35 @@ module rdc_sync_arbiter
 
   // Earliest candidate
   always_comb begin
-    sync_found = 1'b1;
-    sync_index = 2'd0;
-    hold_next = HoldAfterLast;
     if (candidate[0]) begin
+      sync_found = 1'b1;
       sync_index = 2'd0;
-      hold_next = HoldAfterLast;
     end else if (candidate[1]) begin
+      sync_found = 1'b1;
       sync_index = 2'd1;
-      hold_next = HoldAfterLast + HoldWidth'(1);
     end else if (candidate[2]) begin
+      sync_found = 1'b1;
       sync_index = 2'd2;
-      hold_next = HoldAfterLast + HoldWidth'(2);
     end else begin
       sync_found = 1'b0;
-      hold_next = (hold_count > HoldWidth'(3)) ? hold_count - HoldWidth'(3) : '0;
+      sync_index = 2'd0;
     end
   end
 
   // Hold-off
-  // hold_count is the number of samples from the start of the word being
-  // decided that may not be chosen.
+  // hold_count is the number of samples, from the start of the word being
+  // decided, that may not be chosen. A chosen sample sets it to cover the
+  // rest of the mark length beyond this word.
+  always_comb begin
+    if (sync_found) begin
+      hold_next = HoldAfterLast + HoldWidth'(sync_index);
+    end else if (hold_count > HoldWidth'(3)) begin
+      hold_next = hold_count - HoldWidth'(3);
+    end else begin
+      hold_next = '0;
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (reset) begin
       hold_count <= '0;
@@ -97,7 +105,8 @@ module rdc_sync_arbiter
     end
   end
 
-  hold_in_range: assert property (@(posedge gated_clk) disable iff (reset !== 1'b0)
-    hold_count <= HoldWidth'(SYNC_LEN - 1));
+  // Written as a step so that it also holds from a random start
+  hold_in_range: assert property (@(posedge gated_clk)
+    hold_count <= HoldWidth'(SYNC_LEN - 1) |=> hold_count <= HoldWidth'(SYNC_LEN - 1));
 
 endmodule

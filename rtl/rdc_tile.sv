@@ -69,17 +69,17 @@ module rdc_tile
   logic [2:0]  batch_code;
 
   rdc_tile_settings u_settings (
-    .clk              (clk),
-    .reset            (reset_q),
-    .cfg_we           (cfg_we),
-    .cfg_addr         (cfg_addr),
-    .cfg_data         (cfg_data),
-    .coef_digits      (coef_digits),
-    .slicer_threshold (slicer_threshold),
-    .target_level     (target_level),
-    .sync_pattern_next(sync_pattern_next),
-    .sync_threshold   (sync_threshold),
-    .batch_code       (batch_code)
+    .clk               (clk),
+    .reset             (reset_q),
+    .cfg_we            (cfg_we),
+    .cfg_addr          (cfg_addr),
+    .cfg_data          (cfg_data),
+    .coef_digits       (coef_digits),
+    .slicer_threshold  (slicer_threshold),
+    .target_level      (target_level),
+    .sync_pattern_next (sync_pattern_next),
+    .sync_threshold    (sync_threshold),
+    .batch_code        (batch_code)
   );
 
   // Interpolation

@@ -61,6 +61,7 @@ module rdc_top (
   logic [3:0]       write_word;
   logic             write_coef;
   logic             write_mapped;
+  logic             write_tile;
   logic [31:0]      write_data;
   logic [3:0]       write_strb;
   logic             write_ack;
@@ -176,6 +177,7 @@ module rdc_top (
     .write_word    (write_word),
     .write_coef    (write_coef),
     .write_mapped  (write_mapped),
+    .write_tile    (write_tile),
     .write_data    (write_data),
     .write_strb    (write_strb),
     .write_ack     (write_ack),
@@ -202,6 +204,7 @@ module rdc_top (
     .write_word    (write_word),
     .write_coef    (write_coef),
     .write_mapped  (write_mapped),
+    .write_tile    (write_tile),
     .write_data    (write_data),
     .write_strb    (write_strb),
     .write_ack     (write_ack),
@@ -270,8 +273,7 @@ module rdc_top (
   assert property (@(posedge clk)
     run_top[0] == run_top[1] && run_top[2] == run_top[3] && refill[0] == refill[1] && refill[2] == refill[3]);
 
-  // Scan chains leave through phase 2 of each reader. The top's own chains
-  // are stitched after the floorplan.
+  // Scan chains leave through phase 2 of each reader
   always_comb begin
     scan_out = '0;
     for (int r = 0; r < 4; r++) begin
