@@ -57,12 +57,3 @@ set_output_delay {*}$outside -min 0 $errors
 set exchange [get_ports {xch_interp_out* xch_eq_out*}]
 set_output_delay {*}$outside -max [expr {0.70 * $period}] $exchange
 set_output_delay {*}$outside -min 0 $exchange
-
-
-# Phase strap
-# tile_phase is tied at the top and never changes while the tile runs. Its paths into the
-# interpolator and the sample streams get a second cycle for setup, and hold stays at the
-# launch edge.
-set strap [get_ports tile_phase*]
-set_multicycle_path 2 -setup -from $strap
-set_multicycle_path 1 -hold -from $strap
