@@ -37,6 +37,20 @@ if {[info exists ::env(SYNTH_BLACKBOX)]} {
     lappend options -blackbox $module
   }
 }
+
+# Kept borders
+# The top places each reader's cells in a region by instance path, so every cell of a
+# named module must carry that path, not only its registers. Logic is still optimised
+# across the other borders.
+set hierarchy {}
+if {[info exists ::env(SYNTH_HIERARCHY)]} {
+  set hierarchy $::env(SYNTH_HIERARCHY)
+}
+if {[llength $hierarchy]} {
+  set_keep_hierarchy -all -across
+  set_keep_hierarchy {*}$hierarchy
+}
+
 read_rtl -top $top {*}$options {*}$sources
 
 # Registers stay as written
@@ -74,4 +88,8 @@ report_cell_usage > $out_dir/reports/synth_cells.txt
 report_checks -path_count 4 > $out_dir/reports/synth_paths.txt
 report_estimate -path_count 4 > $out_dir/reports/synth_estimate.txt
 write_register_record $out_dir/reports/synth_registers.tsv
-write_netlist $out_dir/1_synth.v
+if {[llength $hierarchy]} {
+  write_netlist -flat -paths $out_dir/1_synth.v
+} else {
+  write_netlist $out_dir/1_synth.v
+}
