@@ -1,0 +1,90 @@
+# Top session: kit and tile views, wires and the cells the flow may use
+
+source $::env(FLOW_LIB)/kit.tcl
+source $::env(FLOW_LIB)/constraints.tcl
+source $::env(FLOW_LIB)/scan.tcl
+source $::env(FLOW_LIB)/report.tcl
+
+set build $::env(BUILD_DIR)
+set reports $build/reports
+file mkdir $reports
+
+# Both corners, so repair sees hold at the fast one
+set corners {SS FF}
+read_kit $corners
+read_lef -library $::env(TILE_LEF)
+read_liberty -corner SS $::env(TILE_LIB_SLOW)
+read_liberty -corner FF $::env(TILE_LIB_FAST)
+source $::env(FLOW_LIB)/rc.tcl
+set_dont_use $::kit_dont_use_layout
+
+# Region membership
+# The placer and the legalizer keep every cell that no region holds out of all regions,
+# so each cell must belong somewhere. A placed cell that no region claims by name (a port
+# buffer, or a buffer that repair put on a long wire) takes the region it stands in, so
+# legalization leaves it where repair wanted it. Cells still without one (glue between
+# modules before placement) take the region that most of their neighbours are in. Clock,
+# reset and enable nets are too wide to vote.
+proc region_at {inst} {
+  lassign [$inst getLocation] x y
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        return $region
+      }
+    }
+  }
+  return NULL
+}
+
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set loose {}
+  foreach inst [$block getInsts] {
+    if {[$inst getRegion] eq "NULL" && ![$inst isFixed] && [[$inst getMaster] isCore]} {
+      lappend loose $inst
+    }
+  }
+  set joined 0
+
+  set voters {}
+  foreach inst $loose {
+    set region [expr {[$inst isPlaced] ? [region_at $inst] : "NULL"}]
+    if {$region ne "NULL"} {
+      $region addInst $inst
+      incr joined
+    } else {
+      lappend voters $inst
+    }
+  }
+
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst $voters {
+      if {[$inst getRegion] ne "NULL"} {
+        continue
+      }
+      set votes [dict create]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 32} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set region [[$other getInst] getRegion]
+          if {$region ne "NULL"} {
+            dict incr votes [$region getName]
+          }
+        }
+      }
+      if {[dict size $votes]} {
+        set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+        [$block findRegion $best] addInst $inst
+        incr joined
+        set changed 1
+      }
+    }
+  }
+  return $joined
+}

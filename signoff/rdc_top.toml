@@ -1,0 +1,72 @@
+include = "signoff/rdc_top.limits.toml"
+design = "design.json"
+
+# axi_clk is clk divided by two outside the block, with rising edges aligned
+related_clocks = [["clk", "axi_clk"]]
+
+# The tile's build folder; -D tile=FOLDER points a trial run at other views
+[vars]
+tile = "build/rdc_tile"
+
+[files]
+synth = "build/rdc_top/1_synth.v"
+def = "build/rdc_top/6_final.def"
+gds = "build/rdc_top/6_final.gds"
+
+# Drivers and loads of every port. The clocks come from stronger buffers.
+[[timing.port]]
+name = "clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "axi_clk"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+# Budgets that the specification leaves to the block
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.340]
+
+# The scan ports carry nothing while scan_en is low
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.100]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.100]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rdc_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rdc_top_shift.sdc"]
+
+# Twelve placed copies of the hardened tile
+[[macro]]
+name = "rdc_tile"
+lef = "$tile/views/rdc_tile.lef"
+gds = "$tile/6_final.gds"
+lib = { slow = "$tile/views/rdc_tile_SS.lib", typical = "$tile/views/rdc_tile_TT.lib", fast = "$tile/views/rdc_tile_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and the chains stitched by placement"
