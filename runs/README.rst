@@ -1,0 +1,47 @@
+====
+Runs
+====
+
+Every layout run that decided something is listed here, with a short record
+of its cause and fix beside it. Slack is at the slow corner (SS, 0.63 V,
+100 C) with 5% derates on cells and nets and 20 ps of setup uncertainty,
+hold at the fast corner with 8 ps. Until a level has a clock tree its clocks
+are ideal. Cells and area count standard cells only (taps, fill and the
+twelve tiles aside). A dash means the stage did not produce the figure.
+
+The runs before the first commit of each flow were made from the working
+tree of that day. Their RTL differs from the committed one in detail, so
+their cell counts move from run to run.
+
+Tile
+====
+
+=====  ================  ========  ============  =========  ========  =====  ===============  ======  =====  ======================
+run    stage reached     WNS ps    TNS ps        hold ps    overflow  DRC    cell area um2    cells   util   record
+=====  ================  ========  ============  =========  ========  =====  ===============  ======  =====  ======================
+T1     placed            -219.9    -74,938       +0.2       -         -      2,444            15,971  63%    `tile_phase_strap`_
+T2     placed            +23.9     0             +0.1       -         -      2,213            14,016  63%    `tile_outline`_
+T4     placed            +30.1     0             +0.1       -         -      2,168            13,968  70%    `tile_outline`_
+T6     placed            +31.0     0             +0.1       -         -      2,153            13,803  70%    `first_synthesis`_
+=====  ================  ========  ============  =========  ========  =====  ===============  ======  =====  ======================
+
+Top
+===
+
+=====  ================  ========  ============  =========  ========  =====  ===============  ======  ======================
+run    stage reached     WNS ps    TNS ps        hold ps    overflow  DRC    cell area um2    cells   record
+=====  ================  ========  ============  =========  ========  =====  ===============  ======  ======================
+P1a    placed            -2,847    -3,354,931    +5.2       0.23      -      3,552            25,266  `top_regions`_
+P1b    placed            -681      -322,321      +6.7       0.09      -      3,229            19,692  `top_regions`_
+P2     placed            -281      -91,586       +4.8       0.09      -      3,314            20,501  `top_register_file`_
+P3     clock tree        -241      -67,935       +0.1       0.09      -      3,582            23,357  `top_register_file`_
+=====  ================  ========  ============  =========  ========  =====  ===============  ======  ======================
+
+The overflow column gives global placement's final overflow until a level is
+routed.
+
+.. _first_synthesis: first_synthesis.rst
+.. _tile_phase_strap: tile_phase_strap.rst
+.. _tile_outline: tile_outline.rst
+.. _top_regions: top_regions.rst
+.. _top_register_file: top_register_file.rst
