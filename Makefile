@@ -36,7 +36,15 @@ TILE_RTL := $(RTL_DIR)/rdc_pkg.sv $(RTL_DIR)/rdc_tile.sv
 TILE_NETLIST := $(TILE_BUILD)/1_synth.v
 TILE_FLOORPLAN := $(TILE_BUILD)/2_floorplan.odb
 TILE_PLACE := $(TILE_BUILD)/3_place.odb
-TILE_VIEWS_FROM := 3_place
+TILE_CTS := $(TILE_BUILD)/4_cts.odb
+TILE_ROUTE := $(TILE_BUILD)/5_route.odb
+TILE_FINAL := $(TILE_BUILD)/6_final.odb
+TILE_FINAL_DEF := $(TILE_BUILD)/6_final.def
+TILE_FINAL_NETLIST := $(TILE_BUILD)/6_final.v
+TILE_SPEF := $(TILE_BUILD)/6_final.spef
+TILE_GDS := $(TILE_BUILD)/6_final.gds
+TILE_PICTURE := $(TILE_BUILD)/rdc_tile.png
+TILE_VIEWS_FROM := 6_final
 TILE_LEF := $(TILE_BUILD)/views/rdc_tile.lef
 TILE_LIB_SLOW := $(TILE_BUILD)/views/rdc_tile_SS.lib
 TILE_LIB_TYPICAL := $(TILE_BUILD)/views/rdc_tile_TT.lib
@@ -69,6 +77,49 @@ $(TILE_KEYS)/3_place.key: $(TILE_KEYS)/2_floorplan.key FORCE
 $(TILE_PLACE): $(TILE_KEYS)/3_place.key | $(TILE_FLOORPLAN)
 	$(call run_pnr,flow/rdc_tile/place.tcl,$(TILE_BUILD)/logs/3_place.log,$(TILE_LAYOUT))
 
+$(TILE_KEYS)/4_cts.key: $(TILE_KEYS)/3_place.key FORCE
+	$(call content_key,$< flow/rdc_tile/clock.tcl)
+
+$(TILE_CTS): $(TILE_KEYS)/4_cts.key | $(TILE_PLACE)
+	$(call run_pnr,flow/rdc_tile/clock.tcl,$(TILE_BUILD)/logs/4_cts.log,$(TILE_LAYOUT))
+
+$(TILE_KEYS)/5_route.key: $(TILE_KEYS)/4_cts.key FORCE
+	$(call content_key,$< flow/rdc_tile/route.tcl)
+
+$(TILE_ROUTE): $(TILE_KEYS)/5_route.key | $(TILE_CTS)
+	$(call run_pnr,flow/rdc_tile/route.tcl,$(TILE_BUILD)/logs/5_route.log,$(TILE_LAYOUT))
+
+$(TILE_KEYS)/6_final.key: $(TILE_KEYS)/5_route.key FORCE
+	$(call content_key,$< flow/rdc_tile/final.tcl)
+
+$(TILE_FINAL) $(TILE_FINAL_DEF) $(TILE_FINAL_NETLIST) $(TILE_SPEF) &: $(TILE_KEYS)/6_final.key | $(TILE_ROUTE)
+	$(call run_pnr,flow/rdc_tile/final.tcl,$(TILE_BUILD)/logs/6_final.log,$(TILE_LAYOUT))
+
+# GDS
+# The kit's cell layouts are merged under the routed DEF by the KLayout script of ORFS.
+# The technology file is a run-time copy whose LEF paths count from the DEF's folder, as
+# KLayout reads them, or the GDS loses its vias with only a warning.
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(KIT_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+KIT_GDS := $(KIT_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(TILE_GDS): $(TILE_FINAL_DEF)
+	@mkdir -p $(TILE_BUILD)/objects $(TILE_BUILD)/logs
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT_DIR)/KLayout/asap7.lyt \
+	  --output $(TILE_BUILD)/objects/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(<D)
+	klayout -zz -rd design_name=rdc_tile -rd in_def=$< -rd in_files="$(KIT_GDS)" -rd seal_file= \
+	  -rd layer_map= -rd tech_file=$(TILE_BUILD)/objects/klayout.lyt -rd out_file=$@ \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TILE_BUILD)/logs/6_gds.log 2>&1 \
+	  || { tail -20 $(TILE_BUILD)/logs/6_gds.log; exit 1; }
+
+# Picture
+# The placement and routing tool draws no picture, so OpenROAD draws it from the DEF.
+$(TILE_PICTURE): $(TILE_FINAL_DEF) flow/rdc_tile/picture.tcl
+	QT_QPA_PLATFORM=offscreen BUILD_DIR=$(TILE_BUILD) PICTURE=$@ FLOW_LIB=$(FLOW_LIB) \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) flow/rdc_tile/picture.tcl \
+	  > $(TILE_BUILD)/logs/picture.log 2>&1 || { tail -20 $(TILE_BUILD)/logs/picture.log; exit 1; }
+
 # The views come from an SDC without driving cells, since the timing model would count the
 # clock port's driver into every arc. Each corner has a session of its own, because with
 # several loaded every view gets the slow clock-to-output and hides hold misses at the top.
@@ -85,20 +136,32 @@ $(TILE_VIEWS) &: $(TILE_KEYS)/views.inputs.key | $(TILE_BUILD)/$(TILE_VIEWS_FROM
 $(TILE_VIEWS_KEY): $(TILE_VIEWS)
 	$(call content_key,$^)
 
-.PHONY: synth-tile floorplan-tile place-tile views-tile early-tile
+.PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile final-tile gds-tile views-tile picture-tile early-tile
 synth-tile: $(TILE_NETLIST)
 floorplan-tile: $(TILE_FLOORPLAN)
 place-tile: $(TILE_PLACE)
+cts-tile: $(TILE_CTS)
+route-tile: $(TILE_ROUTE)
+final-tile: $(TILE_FINAL)
+gds-tile: $(TILE_GDS)
 views-tile: $(TILE_VIEWS_KEY)
+picture-tile: $(TILE_PICTURE)
 
 early-tile: $(TILE_PLACE)
 	signoff run signoff/rdc_tile.toml -j $(THREADS) --early $(TILE_BUILD)/3_place.def --out $(BUILD)/signoff/rdc_tile.early
 
-ALL_RESULTS += $(TILE_PLACE) $(TILE_VIEWS_KEY)
+ALL_RESULTS += $(TILE_FINAL) $(TILE_GDS) $(TILE_VIEWS_KEY) $(TILE_PICTURE)
 
 # Simulation and the top
 include tools/sim.mk
 -include flow/rdc_top/rules.mk
+include tools/checks.mk
 
 .PHONY: all
 all: $(ALL_RESULTS)
+include tools/equivalence.mk
+
+# Checks of every landing
+.PHONY: ci
+ci:
+	python3 scripts/ci.py --jobs $(THREADS)

@@ -55,3 +55,12 @@ set ::kit_dont_use {
 
 # Layout may size the rising-edge scan flops
 set ::kit_dont_use_layout [lmap cell $::kit_dont_use { expr {$cell eq "SDF*" ? "SDFL*" : $cell} }]
+
+# Decap and filler cells, widest first, in both flavours, since a gap takes the flavour of
+# its neighbours
+set ::kit_fillers {}
+foreach flavour $::kit_flavours {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend ::kit_fillers ${cell}_ASAP7_75t_$flavour
+  }
+}

@@ -50,3 +50,28 @@ proc report_stage {stage dir} {
   report_design_area > $dir/$stage.area.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/$stage.drv.rpt
 }
+
+# Clock tree figures at each corner: the registers' mean arrival (the insertion delay that
+# the top must deliver its clock ahead by) and their spread. Arrivals are taken midway
+# between early and late by the helper that the SDC sources, as signoff measures port skew,
+# so the derates do not widen the spread.
+proc report_clock_tree {stage dir clock} {
+  file mkdir $dir
+  set file $dir/$stage.clock
+  set out [open $file w]
+  dict for {corner pins} [::clock_arrival::sinks $clock] {
+    set arrivals [dict values $pins]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+    set figures [list registers [llength $arrivals] insertion_delay_ps [format %.1f $mean] \
+      skew_ps [format %.1f $spread]]
+    foreach {key value} $figures {
+      puts $out "$corner $key $value"
+      puts "$stage $corner $key $value"
+    }
+  }
+  close $out
+  foreach scene [sta::scenes] {
+    report_clock_latency -clocks $clock -scenes [$scene name] >> $file
+  }
+}

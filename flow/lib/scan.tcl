@@ -81,16 +81,41 @@ proc scan_chain {flops in_port out_port} {
   set tied [$port getNet]
   $port disconnect
   $port connect $net
-  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
-    set ties [lmap iterm [$tied getITerms] { $iterm getInst }]
-    if {[lsearch -not -glob [lmap tie $ties { [$tie getMaster] getName }] TIE*] < 0} {
-      foreach tie $ties {
-        odb::dbInst_destroy $tie
-      }
-      odb::dbNet_destroy $tied
-    }
+  if {$tied ne "NULL"} {
+    scan_remove_dead $tied
   }
   return [llength $order]
+}
+
+# Synthesis ties each scan output low, through a buffer of its own. Once the port has left
+# that net, the net, its buffer and the tie cell behind it drive nothing and are removed.
+proc scan_remove_dead {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return
+    }
+    lappend drivers [$iterm getInst]
+  }
+  if {[llength $drivers] != 1} {
+    return
+  }
+  set driver [lindex $drivers 0]
+  set master [[$driver getMaster] getName]
+  if {[string match TIE* $master]} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  } elseif {[string match BUF* $master]} {
+    set input [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    if {$input ne "NULL"} {
+      scan_remove_dead $input
+    }
+  }
 }
 
 # Chains by location, after a first global placement. Each entry of chains is

@@ -12,9 +12,9 @@ set unit [$block getDbUnitsPerMicron]
 # The core holds the scan netlist's cell area, grown by what placement and repair add, at
 # 70% utilization, in the 52 by 95 shape of the architecture. Width and height snap to
 # whole sites and to an even number of rows. The growth is the one measured from the scan
-# netlist to the placed tile, taps included (port and tie buffers, the scan_en tree and
-# sizing).
-set growth 1.04
+# netlist to the routed tile, taps included: port and tie buffers, the scan_en tree, the
+# clock tree, hold buffers and sizing.
+set growth 1.07
 set utilization 0.70
 set aspect [expr {95.0 / 52.0}]
 set site_width 0.054

@@ -2,9 +2,25 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build/$::env(VIEWS_FROM).odb
+set stage $::env(VIEWS_FROM)
+read_db $build/$stage.odb
+
+# Wires and clocks of the stage
+# A routed stage brings its SPEF, read ahead of the SDC so that the port delays count from
+# the mean arrival over extracted clock nets. From the tree on, clocks are propagated, and
+# the arcs then hold the tile's own insertion delay.
+set spef $build/$stage.spef
+if {[file exists $spef]} {
+  read_spef $spef
+}
+set ::clock_tree_built [expr {[scan $stage %d] >= 4}]
 read_flow_constraints $::env(SDC)
-estimate_parasitics -placement
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+if {![file exists $spef]} {
+  estimate_parasitics -placement
+}
 
 set views $build/views
 set corner [lindex $corners 0]
