@@ -35,22 +35,24 @@ module rdc_axi_slave (
   input  logic        rst_n,
   output logic        axi_reset,
   output logic        write_request,
-  output logic        write_global,
   output logic [3:0]  write_reader,
-  output logic [3:0]  write_word,
-  output logic        write_coef,
+  output logic [3:0]  write_global_word,
+  output logic [8:0]  write_reader_word,
   output logic        write_mapped,
   output logic        write_tile,
+  output logic [4:0]  write_cfg_addr,
   output logic [31:0] write_data,
   output logic [3:0]  write_strb,
   input  logic        write_ack,
   input  logic        write_error,
   output logic        read_request,
-  output logic        read_global,
   output logic [3:0]  read_reader,
-  output logic [3:0]  read_word,
+  output logic [3:0]  read_global_word,
+  output logic [8:0]  read_reader_word,
   output logic        read_coef,
+  output logic [3:0]  read_word,
   output logic        read_mapped,
+  output logic [rdc_pkg::EQ_TAPS-1:0] coef_select,
   input  logic        read_ack,
   input  logic [31:0] read_data,
   input  logic        read_error
@@ -78,17 +80,23 @@ module rdc_axi_slave (
   logic read_done;
   logic read_abort;
 
-  logic       aw_global;
   logic [3:0] aw_reader;
   logic [3:0] aw_word;
   logic       aw_coef;
   logic       aw_mapped;
+  logic [3:0] aw_global_word;
+  logic [8:0] aw_reader_word;
   logic       aw_tile;
-  logic       ar_global;
+  logic [4:0] aw_cfg_addr;
   logic [3:0] ar_reader;
   logic [3:0] ar_word;
   logic       ar_coef;
   logic       ar_mapped;
+  logic [3:0] ar_global_word;
+  logic [8:0] ar_reader_word;
+  logic       ar_tile;
+  logic [4:0] ar_cfg_addr;
+  logic       unused_decode;
 
   // AXI reset
   always_ff @(posedge axi_clk) begin
@@ -129,35 +137,36 @@ module rdc_axi_slave (
     end
   end
 
+  // The address is decoded down to one-hot register selects and the cfg port
+  // address as it is captured, where the input has half an axi_clk period to
+  // spare, so that the register file and the readers only gate them.
   rdc_reg_decode u_write_decode (
     .word_addr     (s_axi_awaddr),
-    .global_space  (aw_global),
     .reader_select (aw_reader),
     .word          (aw_word),
     .coef          (aw_coef),
-    .mapped        (aw_mapped)
+    .mapped        (aw_mapped),
+    .global_word   (aw_global_word),
+    .reader_word   (aw_reader_word),
+    .tile          (aw_tile),
+    .cfg_addr      (aw_cfg_addr)
   );
-
-  // Settings held in the tiles (LMS, SLICER, SYNC_PATTERN, SYNC_THRESHOLD and
-  // COEF) are flagged here as well, which keeps their decode out of the cfg
-  // request path in the register file.
-  assign aw_tile = aw_coef || (aw_mapped && !aw_global && aw_word >= 4'd2 && aw_word <= 4'd5);
 
   always_ff @(posedge axi_clk) begin
     if (axi_reset) begin
-      write_global <= 1'b0;
       write_reader <= 4'd0;
-      write_word <= 4'd0;
-      write_coef <= 1'b0;
+      write_global_word <= 4'd0;
+      write_reader_word <= 9'd0;
       write_mapped <= 1'b0;
       write_tile <= 1'b0;
+      write_cfg_addr <= 5'd0;
     end else if (aw_handshake) begin
-      write_global <= aw_global;
       write_reader <= aw_reader;
-      write_word <= aw_word;
-      write_coef <= aw_coef;
+      write_global_word <= aw_global_word;
+      write_reader_word <= aw_reader_word;
       write_mapped <= aw_mapped;
       write_tile <= aw_tile;
+      write_cfg_addr <= aw_cfg_addr;
     end
   end
 
@@ -232,25 +241,32 @@ module rdc_axi_slave (
 
   rdc_reg_decode u_read_decode (
     .word_addr     (s_axi_araddr),
-    .global_space  (ar_global),
     .reader_select (ar_reader),
     .word          (ar_word),
     .coef          (ar_coef),
-    .mapped        (ar_mapped)
+    .mapped        (ar_mapped),
+    .global_word   (ar_global_word),
+    .reader_word   (ar_reader_word),
+    .tile          (ar_tile),
+    .cfg_addr      (ar_cfg_addr)
   );
+
+  assign unused_decode = ^{ar_tile, ar_cfg_addr};
 
   always_ff @(posedge axi_clk) begin
     if (axi_reset) begin
-      read_global <= 1'b0;
       read_reader <= 4'd0;
-      read_word <= 4'd0;
+      read_global_word <= 4'd0;
+      read_reader_word <= 9'd0;
       read_coef <= 1'b0;
+      read_word <= 4'd0;
       read_mapped <= 1'b0;
     end else if (ar_handshake) begin
-      read_global <= ar_global;
       read_reader <= ar_reader;
-      read_word <= ar_word;
+      read_global_word <= ar_global_word;
+      read_reader_word <= ar_reader_word;
       read_coef <= ar_coef;
+      read_word <= ar_word;
       read_mapped <= ar_mapped;
     end
   end
@@ -260,6 +276,29 @@ module rdc_axi_slave (
       read_busy <= 1'b0;
     end else if (read_issue) begin
       read_busy <= 1'b1;
+    end
+  end
+
+  // Coefficient select
+  // The readers have one read port on their master copies, which the open
+  // transfer owns from its issue on. A read is never issued while a write is
+  // open, so a write keeps the port until it is performed. The tap goes out
+  // one-hot, so that the readers' multiplexers need no decode after the long
+  // wires.
+  function automatic logic [rdc_pkg::EQ_TAPS-1:0] tap_select(logic coef, logic [3:0] tap);
+    for (int k = 0; k < rdc_pkg::EQ_TAPS; k++) begin
+      tap_select[k] = coef && tap == 4'(k);
+    end
+  endfunction
+
+  always_ff @(posedge axi_clk) begin
+    if (axi_reset) begin
+      coef_select <= '0;
+    end else if (write_issue) begin
+      coef_select <= aw_handshake ? tap_select(aw_coef, aw_word)
+                                  : tap_select(write_tile && !write_cfg_addr[4], write_cfg_addr[3:0]);
+    end else if (read_issue) begin
+      coef_select <= ar_handshake ? tap_select(ar_coef, ar_word) : tap_select(read_coef, read_word);
     end
   end
 

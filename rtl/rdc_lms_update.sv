@@ -10,15 +10,19 @@ module rdc_lms_update
   input  logic        gated_clk,
   input  logic        reset,
   input  logic        run,
+  input  logic        run_next,
   input  logic        refill,
+  input  logic        refill_last,
   input  logic        lms_en,
   input  logic [3:0]  step_shift,
   input  logic [3:0]  comp_shift,
   input  logic        cfg_req,
   input  logic [4:0]  cfg_req_addr,
   input  logic [15:0] cfg_req_data,
-  output logic        cfg_req_ack,
-  input  logic [3:0]  coef_rd_tap,
+  input  logic [9:0]  coef_wdata,
+  input  logic [1:0]  coef_wstrb,
+  output logic        cfg_ready,
+  input  logic [EQ_TAPS-1:0] coef_select,
   output logic [9:0]  coef_rd_data,
   input  logic [2:0]  tile_lms_valid,
   input  logic [11:0] tile_lms_tap,
@@ -30,7 +34,11 @@ module rdc_lms_update
 
   logic        coef_write;
   logic        lms_write;
+  logic        cfg_take;
+  logic        port_busy;
+  logic        port_busy_next;
   logic        take_result;
+  logic        unused_lock_step;
 
   logic        input_valid;
   logic [3:0]  input_tap;
@@ -39,6 +47,7 @@ module rdc_lms_update
   logic [17:0] gradient_sum;
   logic        scaled_valid;
   logic [3:0]  scaled_tap;
+  logic [EQ_TAPS-1:0] scaled_select;
   logic [17:0] gradient_scaled;
   logic [18:0] previous_scaled;
 
@@ -51,6 +60,8 @@ module rdc_lms_update
   logic [18:0] delta_previous [EQ_TAPS];
   logic [9:0]  master_used;
   logic [18:0] previous_used;
+  logic [9:0]  coef_current;
+  logic [15:0] cfg_write_data;
 
   // Port arbitration
   // An LMS write owns the port. A register file write waits for a cycle
@@ -59,14 +70,30 @@ module rdc_lms_update
   // a frozen valid from writing every cycle, and by refill to drop a result
   // that was in flight at the stop.
   assign lms_write = scaled_valid & run & ~refill;
-  assign cfg_req_ack = cfg_req & ~lms_write;
-  assign coef_write = cfg_req_ack & ~cfg_req_addr[4];
+  assign cfg_take = cfg_req & ~port_busy;
+  assign coef_write = cfg_take & ~cfg_req_addr[4];
+
+  // The register file cannot wait for logic across the die, so it is told a
+  // cycle ahead, from a register, whether the port is free. port_busy equals
+  // lms_write of the coming edge: the input stage moves on at this edge when
+  // the gate is open, and its result is written at the next one if run is
+  // then 1, refill is then 0 (as the actuator control counts) and this edge
+  // does not drop it.
+  assign port_busy_next = input_valid & run & ~reset & run_next & ~(refill & ~refill_last)
+                        & ~(coef_write && input_tap == cfg_req_addr[3:0]);
+
+  always_ff @(posedge clk) begin
+    port_busy <= port_busy_next;
+  end
+
+  assign cfg_ready = ~port_busy;
 
   // Tile results
   // The three tiles run in lock step, so tile 0 alone gives valid and tap.
   // A result for the tap that the register file writes at this edge is
   // dropped here and in the next stage, so the write is not undone.
   assign take_result = tile_lms_valid[0] & lms_en & ~refill;
+  assign unused_lock_step = ^{tile_lms_valid[2:1], tile_lms_tap[11:4]};
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -105,8 +132,13 @@ module rdc_lms_update
     end
   end
 
+  // The tap is also kept one-hot, for the master copy read and write at the
+  // next edge, which is the longest path of the update.
   always_ff @(posedge gated_clk) begin
     scaled_tap <= input_tap;
+    for (int k = 0; k < EQ_TAPS; k++) begin
+      scaled_select[k] <= input_tap == 4'(k);
+    end
     gradient_scaled <= signed'(gradient_sum) >>> step_shift;
     previous_scaled <= signed'(previous_used) >>> comp_shift;
   end
@@ -117,9 +149,7 @@ module rdc_lms_update
   always_comb begin
     master_used = '0;
     for (int k = 0; k < EQ_TAPS; k++) begin
-      if (scaled_tap == 4'(k)) begin
-        master_used = master[k];
-      end
+      master_used = master_used | ({10{scaled_select[k]}} & master[k]);
     end
   end
 
@@ -154,22 +184,37 @@ module rdc_lms_update
       if (reset) begin
         master[k] <= (k == 0) ? 10'd256 : 10'd0;
         delta_previous[k] <= '0;
-      end else if (coef_write && cfg_req_addr[3:0] == 4'(k)) begin
-        master[k] <= cfg_req_data[9:0];
+      end else if (coef_write && coef_select[k]) begin
+        master[k] <= cfg_write_data[9:0];
         delta_previous[k] <= '0;
-      end else if (lms_write && scaled_tap == 4'(k)) begin
+      end else if (lms_write && scaled_select[k]) begin
         master[k] <= coef_new;
         delta_previous[k] <= delta;
       end
     end
   end
 
+  // Master copy read
+  // One read port serves both the merge of a register file write and the
+  // reader's read stage, at the one-hot tap of the open register access.
   always_comb begin
-    coef_rd_data = '0;
+    coef_current = '0;
     for (int k = 0; k < EQ_TAPS; k++) begin
-      if (coef_rd_tap == 4'(k)) begin
-        coef_rd_data = master[k];
-      end
+      coef_current = coef_current | ({10{coef_select[k]}} & master[k]);
+    end
+  end
+
+  assign coef_rd_data = coef_current;
+
+  // Register file write to the port
+  // A coefficient is merged here with its master copy under the byte strobes.
+  // The other settings arrive whole.
+  always_comb begin
+    if (cfg_req_addr[4]) begin
+      cfg_write_data = cfg_req_data;
+    end else begin
+      cfg_write_data = {6'd0, coef_wstrb[1] ? coef_wdata[9:8] : coef_current[9:8],
+                        coef_wstrb[0] ? coef_wdata[7:0] : coef_current[7:0]};
     end
   end
 
@@ -183,10 +228,10 @@ module rdc_lms_update
       tile_cfg_we <= 1'b1;
       tile_cfg_addr <= {1'b0, scaled_tap};
       tile_cfg_data <= {6'd0, coef_new};
-    end else if (cfg_req) begin
+    end else if (cfg_take) begin
       tile_cfg_we <= 1'b1;
       tile_cfg_addr <= cfg_req_addr;
-      tile_cfg_data <= cfg_req_data;
+      tile_cfg_data <= cfg_write_data;
     end else begin
       tile_cfg_we <= 1'b0;
       tile_cfg_addr <= '0;

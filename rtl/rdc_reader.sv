@@ -8,6 +8,7 @@ module rdc_reader (
   input  logic        reset,
   input  logic        scan_en,
   input  logic        run,
+  input  logic        run_next,
   input  logic        refill,
   input  logic        refill_last,
   input  logic [17:0] adc_pins,
@@ -20,17 +21,18 @@ module rdc_reader (
   input  logic        lms_en,
   input  logic [3:0]  step_shift,
   input  logic [3:0]  comp_shift,
+  input  logic [23:0] reg_wdata,
+  input  logic [2:0]  reg_wstrb,
   input  logic        freq_we,
-  input  logic [23:0] freq_wdata,
   input  logic        cfg_req,
   input  logic [4:0]  cfg_req_addr,
   input  logic [15:0] cfg_req_data,
-  output logic        cfg_req_ack,
-  input  logic [3:0]  coef_rd_tap,
-  output logic [9:0]  coef_rd_data,
-  output logic [23:0] phase_acc,
-  output logic [23:0] freq,
-  output logic [17:0] gain_int,
+  output logic        cfg_ready,
+  input  logic [rdc_pkg::EQ_TAPS-1:0] coef_select,
+  input  logic        read_sample,
+  input  logic        read_coef,
+  input  logic [3:0]  read_word,
+  output logic [23:0] read_value,
   output logic [17:0] tile_adc_word,
   output logic [5:0]  tile_phase_mu,
   output logic        tile_lms_restart,
@@ -53,12 +55,19 @@ module rdc_reader (
   output logic [1:0]  det_sync_phase
 );
 
+  localparam logic [3:0] WordPhase = 4'd6;
+  localparam logic [3:0] WordFreq = 4'd7;
+
   logic        gate_enable;
   logic        gated_clk;
   logic [17:0] adc_port_q;
   logic [17:0] adc_relay_q;
   logic        sync_found;
   logic [1:0]  sync_index;
+  logic [23:0] phase_acc;
+  logic [23:0] freq;
+  logic [17:0] gain_int;
+  logic [9:0]  coef_read;
 
   // Reader clock gate
   // The gate is held open during reset because no flop has a reset pin.
@@ -100,7 +109,8 @@ module rdc_reader (
     .ki_shift   (ki_shift),
     .pi_delay   (pi_delay),
     .freq_we    (freq_we),
-    .freq_wdata (freq_wdata),
+    .freq_wdata (reg_wdata),
+    .freq_wstrb (reg_wstrb),
     .ted_error  (tile_ted_error),
     .phase_acc  (phase_acc),
     .freq       (freq),
@@ -124,16 +134,20 @@ module rdc_reader (
     .gated_clk      (gated_clk),
     .reset          (reset),
     .run            (run),
+    .run_next       (run_next),
     .refill         (refill),
+    .refill_last    (refill_last),
     .lms_en         (lms_en),
     .step_shift     (step_shift),
     .comp_shift     (comp_shift),
     .cfg_req        (cfg_req),
     .cfg_req_addr   (cfg_req_addr),
     .cfg_req_data   (cfg_req_data),
-    .cfg_req_ack    (cfg_req_ack),
-    .coef_rd_tap    (coef_rd_tap),
-    .coef_rd_data   (coef_rd_data),
+    .coef_wdata     (reg_wdata[9:0]),
+    .coef_wstrb     (reg_wstrb[1:0]),
+    .cfg_ready      (cfg_ready),
+    .coef_select    (coef_select),
+    .coef_rd_data   (coef_read),
     .tile_lms_valid (tile_lms_valid),
     .tile_lms_tap   (tile_lms_tap),
     .tile_lms_data  (tile_lms_data),
@@ -141,6 +155,26 @@ module rdc_reader (
     .tile_cfg_addr  (tile_cfg_addr),
     .tile_cfg_data  (tile_cfg_data)
   );
+
+  // Register read stage
+  // The register file's read edge samples the value here, beside the loops,
+  // and the word crosses to the AXI column in the cycle after, which the
+  // interface leaves before RDATA is loaded.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_value <= '0;
+    end else if (read_sample) begin
+      if (read_coef) begin
+        read_value <= {14'd0, coef_read};
+      end else if (read_word == WordPhase) begin
+        read_value <= phase_acc;
+      end else if (read_word == WordFreq) begin
+        read_value <= freq;
+      end else begin
+        read_value <= {6'd0, gain_int};
+      end
+    end
+  end
 
   rdc_sync_arbiter u_sync_arbiter (
     .gated_clk   (gated_clk),

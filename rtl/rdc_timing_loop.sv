@@ -18,6 +18,7 @@ module rdc_timing_loop
   input  logic [2:0]  pi_delay,
   input  logic        freq_we,
   input  logic [23:0] freq_wdata,
+  input  logic [2:0]  freq_wstrb,
   input  logic [29:0] ted_error,
   output logic [23:0] phase_acc,
   output logic [23:0] freq,
@@ -25,18 +26,62 @@ module rdc_timing_loop
   output logic [6:0]  pi_coarse
 );
 
+  localparam int SumPhase = 0;
+  localparam int SumFreq = 1;
+
   logic [11:0] error_sum;
   logic [23:0] error_wide;
   logic        terms_en;
   logic [23:0] proportional_term;
   logic [23:0] integral_term;
-  logic [23:0] phase_next;
-  logic [23:0] phase_acc_loop;
+
+  logic [1:0][23:0] sum_left;
+  logic [1:0][23:0] sum_right;
+  logic [1:0][23:0] sum_result;
+  (* keep *) logic [1:0][5:0][23:0] carry_generate;
+  (* keep *) logic [1:0][5:0][23:0] carry_propagate;
+
+  logic [23:0]  phase_next;
+  logic [23:0]  freq_step;
+  logic [23:0]  freq_written;
+  logic [23:0]  phase_acc_loop;
   logic [23:11] phase_acc_fanout;
-  logic [6:0]  coarse_history [1:PI_HIST_DEPTH-1];
-  logic [3:0]  history_index;
-  logic [6:0]  coarse_used;
-  logic [6:0]  coarse_diff;
+  logic [6:0]   coarse_history [1:PI_HIST_DEPTH-1];
+  logic [3:0]   history_index;
+  logic [6:0]   coarse_used;
+  logic [6:0]   coarse_diff;
+
+  // Last bit of the lower half of the 2^level block that holds bit i
+  function automatic int half_end(int i, int level);
+    return (i >> level << level) + (1 << (level - 1)) - 1;
+  endfunction
+
+  // Carry networks
+  // The accumulator and the integrator must each update in one cycle, and
+  // both end in a Sklansky carry network. Each subtracts its loop term as the
+  // complement with a carry in of 1. Every level's nets are kept, because
+  // synthesis otherwise folds a network that its estimate finds early enough
+  // back into a ripple chain, and the placed top then missed on these loops.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      carry_generate[s][0] = sum_left[s] & sum_right[s];
+      carry_propagate[s][0] = sum_left[s] ^ sum_right[s];
+      carry_generate[s][0][0] = carry_generate[s][0][0] | carry_propagate[s][0][0];
+      for (int level = 1; level < 6; level++) begin
+        carry_generate[s][level] = carry_generate[s][level - 1];
+        carry_propagate[s][level] = carry_propagate[s][level - 1];
+        for (int i = 0; i < 24; i++) begin
+          if ((i >> (level - 1)) % 2 == 1) begin
+            carry_generate[s][level][i] = carry_generate[s][level - 1][i]
+              | (carry_propagate[s][level - 1][i] & carry_generate[s][level - 1][half_end(i, level)]);
+            carry_propagate[s][level][i] = carry_propagate[s][level - 1][i]
+              & carry_propagate[s][level - 1][half_end(i, level)];
+          end
+        end
+      end
+      sum_result[s] = carry_propagate[s][0] ^ {carry_generate[s][5][22:0], 1'b1};
+    end
+  end
 
   // Error sum and loop terms
   assign error_sum = {{2{ted_error[9]}}, ted_error[9:0]}
@@ -56,7 +101,12 @@ module rdc_timing_loop
   end
 
   // Phase accumulator pair
-  assign phase_next = phase_acc_loop + freq - proportional_term;
+  // The three operands are saved into two rows ahead of the carry network.
+  assign sum_left[SumPhase] = phase_acc_loop ^ freq ^ ~proportional_term;
+  assign sum_right[SumPhase] = {(phase_acc_loop[22:0] & freq[22:0])
+                              | (phase_acc_loop[22:0] & ~proportional_term[22:0])
+                              | (freq[22:0] & ~proportional_term[22:0]), 1'b0};
+  assign phase_next = sum_result[SumPhase];
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -73,14 +123,25 @@ module rdc_timing_loop
   // Frequency integrator
   // It runs on the free-running clock so that a FREQ write to a stopped
   // reader is kept. The integration step is enabled by run, which is when
-  // the gated logic receives the edge.
+  // the gated logic receives the edge. The write is merged under its byte
+  // strobes and chosen after the adder, so it adds no depth to the step.
+  assign sum_left[SumFreq] = freq;
+  assign sum_right[SumFreq] = ~integral_term;
+  assign freq_step = sum_result[SumFreq];
+
+  always_comb begin
+    for (int b = 0; b < 3; b++) begin
+      freq_written[8 * b +: 8] = freq_wstrb[b] ? freq_wdata[8 * b +: 8] : freq[8 * b +: 8];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       freq <= '0;
     end else if (freq_we) begin
-      freq <= freq_wdata;
+      freq <= freq_written;
     end else if (run) begin
-      freq <= freq - integral_term;
+      freq <= freq_step;
     end
   end
 

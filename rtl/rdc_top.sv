@@ -56,21 +56,23 @@ module rdc_top (
 
   // AXI slave to register file
   logic             write_request;
-  logic             write_global;
   logic [3:0]       write_reader;
-  logic [3:0]       write_word;
-  logic             write_coef;
+  logic [3:0]       write_global_word;
+  logic [8:0]       write_reader_word;
   logic             write_mapped;
   logic             write_tile;
+  logic [4:0]       write_cfg_addr;
+  logic [rdc_pkg::EQ_TAPS-1:0] coef_select;
   logic [31:0]      write_data;
   logic [3:0]       write_strb;
   logic             write_ack;
   logic             write_error;
   logic             read_request;
-  logic             read_global;
   logic [3:0]       read_reader;
-  logic [3:0]       read_word;
+  logic [3:0]       read_global_word;
+  logic [8:0]       read_reader_word;
   logic             read_coef;
+  logic [3:0]       read_word;
   logic             read_mapped;
   logic             read_ack;
   logic [31:0]      read_data;
@@ -97,16 +99,11 @@ module rdc_top (
   logic [3:0][3:0]  step_shift;
   logic [3:0][3:0]  comp_shift;
   logic [3:0]       freq_we;
-  logic [3:0][23:0] freq_wdata;
   logic [3:0]       cfg_req;
-  logic [3:0][4:0]  cfg_req_addr;
   logic [3:0][15:0] cfg_req_data;
-  logic [3:0]       cfg_req_ack;
-  logic [3:0][3:0]  coef_rd_tap;
-  logic [3:0][9:0]  coef_rd_data;
-  logic [3:0][23:0] phase_acc;
-  logic [3:0][23:0] freq;
-  logic [3:0][17:0] gain_int;
+  logic [3:0]       cfg_ready;
+  logic             read_sample;
+  logic [3:0][23:0] read_value;
 
   // Readers to tiles
   logic [3:0][17:0] tile_adc_word;
@@ -150,98 +147,94 @@ module rdc_top (
 
   // AXI4-Lite slave
   rdc_axi_slave u_axi_slave (
-    .axi_clk       (axi_clk),
-    .s_axi_aresetn (s_axi_aresetn),
-    .s_axi_awaddr  (s_axi_awaddr[11:2]),
-    .s_axi_awvalid (s_axi_awvalid),
-    .s_axi_awready (s_axi_awready),
-    .s_axi_wdata   (s_axi_wdata),
-    .s_axi_wstrb   (s_axi_wstrb),
-    .s_axi_wvalid  (s_axi_wvalid),
-    .s_axi_wready  (s_axi_wready),
-    .s_axi_bresp   (s_axi_bresp),
-    .s_axi_bvalid  (s_axi_bvalid),
-    .s_axi_bready  (s_axi_bready),
-    .s_axi_araddr  (s_axi_araddr[11:2]),
-    .s_axi_arvalid (s_axi_arvalid),
-    .s_axi_arready (s_axi_arready),
-    .s_axi_rdata   (s_axi_rdata),
-    .s_axi_rresp   (s_axi_rresp),
-    .s_axi_rvalid  (s_axi_rvalid),
-    .s_axi_rready  (s_axi_rready),
-    .rst_n         (rst_n),
-    .axi_reset     (axi_reset),
-    .write_request (write_request),
-    .write_global  (write_global),
-    .write_reader  (write_reader),
-    .write_word    (write_word),
-    .write_coef    (write_coef),
-    .write_mapped  (write_mapped),
-    .write_tile    (write_tile),
-    .write_data    (write_data),
-    .write_strb    (write_strb),
-    .write_ack     (write_ack),
-    .write_error   (write_error),
-    .read_request  (read_request),
-    .read_global   (read_global),
-    .read_reader   (read_reader),
-    .read_word     (read_word),
-    .read_coef     (read_coef),
-    .read_mapped   (read_mapped),
-    .read_ack      (read_ack),
-    .read_data     (read_data),
-    .read_error    (read_error)
+    .axi_clk           (axi_clk),
+    .s_axi_aresetn     (s_axi_aresetn),
+    .s_axi_awaddr      (s_axi_awaddr[11:2]),
+    .s_axi_awvalid     (s_axi_awvalid),
+    .s_axi_awready     (s_axi_awready),
+    .s_axi_wdata       (s_axi_wdata),
+    .s_axi_wstrb       (s_axi_wstrb),
+    .s_axi_wvalid      (s_axi_wvalid),
+    .s_axi_wready      (s_axi_wready),
+    .s_axi_bresp       (s_axi_bresp),
+    .s_axi_bvalid      (s_axi_bvalid),
+    .s_axi_bready      (s_axi_bready),
+    .s_axi_araddr      (s_axi_araddr[11:2]),
+    .s_axi_arvalid     (s_axi_arvalid),
+    .s_axi_arready     (s_axi_arready),
+    .s_axi_rdata       (s_axi_rdata),
+    .s_axi_rresp       (s_axi_rresp),
+    .s_axi_rvalid      (s_axi_rvalid),
+    .s_axi_rready      (s_axi_rready),
+    .rst_n             (rst_n),
+    .axi_reset         (axi_reset),
+    .write_request     (write_request),
+    .write_reader      (write_reader),
+    .write_global_word (write_global_word),
+    .write_reader_word (write_reader_word),
+    .write_mapped      (write_mapped),
+    .write_tile        (write_tile),
+    .write_cfg_addr    (write_cfg_addr),
+    .write_data        (write_data),
+    .write_strb        (write_strb),
+    .write_ack         (write_ack),
+    .write_error       (write_error),
+    .read_request      (read_request),
+    .read_reader       (read_reader),
+    .read_global_word  (read_global_word),
+    .read_reader_word  (read_reader_word),
+    .read_coef         (read_coef),
+    .read_word         (read_word),
+    .read_mapped       (read_mapped),
+    .coef_select       (coef_select),
+    .read_ack          (read_ack),
+    .read_data         (read_data),
+    .read_error        (read_error)
   );
 
   // Register file
   rdc_regfile u_regfile (
-    .clk           (clk),
-    .reset_active  (reset_active),
-    .axi_reset     (axi_reset),
-    .write_request (write_request),
-    .write_global  (write_global),
-    .write_reader  (write_reader),
-    .write_word    (write_word),
-    .write_coef    (write_coef),
-    .write_mapped  (write_mapped),
-    .write_tile    (write_tile),
-    .write_data    (write_data),
-    .write_strb    (write_strb),
-    .write_ack     (write_ack),
-    .write_error   (write_error),
-    .read_request  (read_request),
-    .read_global   (read_global),
-    .read_reader   (read_reader),
-    .read_word     (read_word),
-    .read_coef     (read_coef),
-    .read_mapped   (read_mapped),
-    .read_ack      (read_ack),
-    .read_data     (read_data),
-    .read_error    (read_error),
-    .act_we        (act_we),
-    .act_wdata     (act_wdata),
-    .act_q         (act_q),
-    .act_refill    (act_refill),
-    .loop_en       (loop_en),
-    .kp_shift      (kp_shift),
-    .ki_shift      (ki_shift),
-    .pi_delay      (pi_delay),
-    .gain_en       (gain_en),
-    .kg_shift      (kg_shift),
-    .lms_en        (lms_en),
-    .step_shift    (step_shift),
-    .comp_shift    (comp_shift),
-    .freq_we       (freq_we),
-    .freq_wdata    (freq_wdata),
-    .cfg_req       (cfg_req),
-    .cfg_req_addr  (cfg_req_addr),
-    .cfg_req_data  (cfg_req_data),
-    .cfg_req_ack   (cfg_req_ack),
-    .coef_rd_tap   (coef_rd_tap),
-    .coef_rd_data  (coef_rd_data),
-    .phase_acc     (phase_acc),
-    .freq          (freq),
-    .gain_int      (gain_int)
+    .clk               (clk),
+    .reset_active      (reset_active),
+    .axi_reset         (axi_reset),
+    .write_request     (write_request),
+    .write_reader      (write_reader),
+    .write_global_word (write_global_word),
+    .write_reader_word (write_reader_word),
+    .write_mapped      (write_mapped),
+    .write_tile        (write_tile),
+    .write_data        (write_data),
+    .write_strb        (write_strb),
+    .write_ack         (write_ack),
+    .write_error       (write_error),
+    .read_request      (read_request),
+    .read_reader       (read_reader),
+    .read_global_word  (read_global_word),
+    .read_reader_word  (read_reader_word),
+    .read_coef         (read_coef),
+    .read_mapped       (read_mapped),
+    .read_ack          (read_ack),
+    .read_data         (read_data),
+    .read_error        (read_error),
+    .act_we            (act_we),
+    .act_wdata         (act_wdata),
+    .act_q             (act_q),
+    .act_refill        (act_refill),
+    .loop_en           (loop_en),
+    .kp_shift          (kp_shift),
+    .ki_shift          (ki_shift),
+    .pi_delay          (pi_delay),
+    .gain_en           (gain_en),
+    .kg_shift          (kg_shift),
+    .lms_en            (lms_en),
+    .step_shift        (step_shift),
+    .comp_shift        (comp_shift),
+    .freq_we           (freq_we),
+    .cfg_req           (cfg_req),
+    .cfg_req_data      (cfg_req_data),
+    .cfg_ready         (cfg_ready),
+    .read_sample       (read_sample),
+    .read_value        (read_value)
   );
 
   // Actuator control
@@ -273,6 +266,17 @@ module rdc_top (
   assert property (@(posedge clk)
     run_top[0] == run_top[1] && run_top[2] == run_top[3] && refill[0] == refill[1] && refill[2] == refill[3]);
 
+  // A reader announces its cfg port a cycle ahead. A request it calls ready
+  // must land on the port, and one it holds back must yield to an LMS write.
+  for (genvar r = 0; r < 4; r++) begin : g_cfg_port
+    assert property (@(posedge clk)
+      cfg_req[r] |=> tile_cfg_we[r]);
+    assert property (@(posedge clk)
+      cfg_req[r] && cfg_ready[r] |=> tile_cfg_addr[r] == $past(write_cfg_addr));
+    assert property (@(posedge clk)
+      cfg_req[r] && !cfg_ready[r] |=> !tile_cfg_addr[r][4]);
+  end
+
   // Scan chains leave through phase 2 of each reader
   always_comb begin
     scan_out = '0;
@@ -287,6 +291,7 @@ module rdc_top (
     .reset            (reader_reset[0]),
     .scan_en          (scan_en),
     .run              (run_top[0]),
+    .run_next         (run_tile[0]),
     .refill           (refill[0]),
     .refill_last      (refill_last[0]),
     .adc_pins         (adc_data[17:0]),
@@ -299,17 +304,18 @@ module rdc_top (
     .lms_en           (lms_en[0]),
     .step_shift       (step_shift[0]),
     .comp_shift       (comp_shift[0]),
+    .reg_wdata        (write_data[23:0]),
+    .reg_wstrb        (write_strb[2:0]),
     .freq_we          (freq_we[0]),
-    .freq_wdata       (freq_wdata[0]),
     .cfg_req          (cfg_req[0]),
-    .cfg_req_addr     (cfg_req_addr[0]),
+    .cfg_req_addr     (write_cfg_addr),
     .cfg_req_data     (cfg_req_data[0]),
-    .cfg_req_ack      (cfg_req_ack[0]),
-    .coef_rd_tap      (coef_rd_tap[0]),
-    .coef_rd_data     (coef_rd_data[0]),
-    .phase_acc        (phase_acc[0]),
-    .freq             (freq[0]),
-    .gain_int         (gain_int[0]),
+    .cfg_ready        (cfg_ready[0]),
+    .coef_select      (coef_select),
+    .read_sample      (read_sample),
+    .read_coef        (read_coef),
+    .read_word        (read_word),
+    .read_value       (read_value[0]),
     .tile_adc_word    (tile_adc_word[0]),
     .tile_phase_mu    (tile_phase_mu[0]),
     .tile_lms_restart (tile_lms_restart[0]),
@@ -428,6 +434,7 @@ module rdc_top (
     .reset            (reader_reset[1]),
     .scan_en          (scan_en),
     .run              (run_top[1]),
+    .run_next         (run_tile[1]),
     .refill           (refill[1]),
     .refill_last      (refill_last[1]),
     .adc_pins         (adc_data[35:18]),
@@ -440,17 +447,18 @@ module rdc_top (
     .lms_en           (lms_en[1]),
     .step_shift       (step_shift[1]),
     .comp_shift       (comp_shift[1]),
+    .reg_wdata        (write_data[23:0]),
+    .reg_wstrb        (write_strb[2:0]),
     .freq_we          (freq_we[1]),
-    .freq_wdata       (freq_wdata[1]),
     .cfg_req          (cfg_req[1]),
-    .cfg_req_addr     (cfg_req_addr[1]),
+    .cfg_req_addr     (write_cfg_addr),
     .cfg_req_data     (cfg_req_data[1]),
-    .cfg_req_ack      (cfg_req_ack[1]),
-    .coef_rd_tap      (coef_rd_tap[1]),
-    .coef_rd_data     (coef_rd_data[1]),
-    .phase_acc        (phase_acc[1]),
-    .freq             (freq[1]),
-    .gain_int         (gain_int[1]),
+    .cfg_ready        (cfg_ready[1]),
+    .coef_select      (coef_select),
+    .read_sample      (read_sample),
+    .read_coef        (read_coef),
+    .read_word        (read_word),
+    .read_value       (read_value[1]),
     .tile_adc_word    (tile_adc_word[1]),
     .tile_phase_mu    (tile_phase_mu[1]),
     .tile_lms_restart (tile_lms_restart[1]),
@@ -569,6 +577,7 @@ module rdc_top (
     .reset            (reader_reset[2]),
     .scan_en          (scan_en),
     .run              (run_top[2]),
+    .run_next         (run_tile[2]),
     .refill           (refill[2]),
     .refill_last      (refill_last[2]),
     .adc_pins         (adc_data[53:36]),
@@ -581,17 +590,18 @@ module rdc_top (
     .lms_en           (lms_en[2]),
     .step_shift       (step_shift[2]),
     .comp_shift       (comp_shift[2]),
+    .reg_wdata        (write_data[23:0]),
+    .reg_wstrb        (write_strb[2:0]),
     .freq_we          (freq_we[2]),
-    .freq_wdata       (freq_wdata[2]),
     .cfg_req          (cfg_req[2]),
-    .cfg_req_addr     (cfg_req_addr[2]),
+    .cfg_req_addr     (write_cfg_addr),
     .cfg_req_data     (cfg_req_data[2]),
-    .cfg_req_ack      (cfg_req_ack[2]),
-    .coef_rd_tap      (coef_rd_tap[2]),
-    .coef_rd_data     (coef_rd_data[2]),
-    .phase_acc        (phase_acc[2]),
-    .freq             (freq[2]),
-    .gain_int         (gain_int[2]),
+    .cfg_ready        (cfg_ready[2]),
+    .coef_select      (coef_select),
+    .read_sample      (read_sample),
+    .read_coef        (read_coef),
+    .read_word        (read_word),
+    .read_value       (read_value[2]),
     .tile_adc_word    (tile_adc_word[2]),
     .tile_phase_mu    (tile_phase_mu[2]),
     .tile_lms_restart (tile_lms_restart[2]),
@@ -710,6 +720,7 @@ module rdc_top (
     .reset            (reader_reset[3]),
     .scan_en          (scan_en),
     .run              (run_top[3]),
+    .run_next         (run_tile[3]),
     .refill           (refill[3]),
     .refill_last      (refill_last[3]),
     .adc_pins         (adc_data[71:54]),
@@ -722,17 +733,18 @@ module rdc_top (
     .lms_en           (lms_en[3]),
     .step_shift       (step_shift[3]),
     .comp_shift       (comp_shift[3]),
+    .reg_wdata        (write_data[23:0]),
+    .reg_wstrb        (write_strb[2:0]),
     .freq_we          (freq_we[3]),
-    .freq_wdata       (freq_wdata[3]),
     .cfg_req          (cfg_req[3]),
-    .cfg_req_addr     (cfg_req_addr[3]),
+    .cfg_req_addr     (write_cfg_addr),
     .cfg_req_data     (cfg_req_data[3]),
-    .cfg_req_ack      (cfg_req_ack[3]),
-    .coef_rd_tap      (coef_rd_tap[3]),
-    .coef_rd_data     (coef_rd_data[3]),
-    .phase_acc        (phase_acc[3]),
-    .freq             (freq[3]),
-    .gain_int         (gain_int[3]),
+    .cfg_ready        (cfg_ready[3]),
+    .coef_select      (coef_select),
+    .read_sample      (read_sample),
+    .read_coef        (read_coef),
+    .read_word        (read_word),
+    .read_value       (read_value[3]),
     .tile_adc_word    (tile_adc_word[3]),
     .tile_phase_mu    (tile_phase_mu[3]),
     .tile_lms_restart (tile_lms_restart[3]),
