@@ -23,6 +23,8 @@ T1     placed            -219.9    -74,938       +0.2       -         -      2,4
 T2     placed            +23.9     0             +0.1       -         -      2,213            14,016  63%    `tile_outline`_
 T4     placed            +30.1     0             +0.1       -         -      2,168            13,968  70%    `tile_outline`_
 T6     placed            +31.0     0             +0.1       -         -      2,153            13,803  70%    `first_synthesis`_
+T7     routed            +8.2      0             +9.1       0         0      2,476            -       72%    `tile_routed`_
+T8     routed            +6.1      0             +8.6       0         0      2,449            15,897  70%    `tile_routed`_
 =====  ================  ========  ============  =========  ========  =====  ===============  ======  =====  ======================
 
 Top
@@ -35,6 +37,8 @@ P1a    placed            -2,847    -3,354,931    +5.2       0.23      -      3,5
 P1b    placed            -681      -322,321      +6.7       0.09      -      3,229            19,692  `top_regions`_
 P2     placed            -281      -91,586       +4.8       0.09      -      3,314            20,501  `top_register_file`_
 P3     clock tree        -241      -67,935       +0.1       0.09      -      3,582            23,357  `top_register_file`_
+P4     clock tree        -362.8    -110,530      +2.9       -         -      3,810            -       `top_register_file`_
+P5     clock tree        +4.7      0             +4.7       -         -      3,855            -       `top_register_file`_
 =====  ================  ========  ============  =========  ========  =====  ===============  ======  ======================
 
 The overflow column gives global placement's final overflow until a level is
@@ -45,3 +49,4 @@ routed.
 .. _tile_outline: tile_outline.rst
 .. _top_regions: top_regions.rst
 .. _top_register_file: top_register_file.rst
+.. _tile_routed: tile_routed.rst

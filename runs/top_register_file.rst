@@ -38,4 +38,54 @@ strobes travel with the request and are merged in the reader against its own
 copy, the cfg port acknowledge is registered a cycle ahead, the register
 address is decoded when the AXI address is captured, and the frequency
 integrator is restructured so that its single-cycle update is one fast add.
-The placed result of the reworked RTL is entered here when it has run.
+Result
+======
+
+Runs P4 (the committed RTL) and P5 (the rework, commit ``f3adcce``) used the
+same flow scripts and the routed tile's views (46.2 by 82.6 um). The baseline
+differs from P2 and P3 because the tile grew and the flow moved on meanwhile.
+
+=======  ============  ========  ==========  =========  ==================  ===============  =====
+run      stage         WNS ps    TNS ps      hold ps    synthesized cells   top cell area    SLVT
+=======  ============  ========  ==========  =========  ==================  ===============  =====
+P4       placed        -337.8    -167,663    +7.0       18,224              3,445 um2        14.3%
+P4       clock tree    -362.8    -110,530    +2.9       -                   3,810 um2        32.1%
+P5       placed        +3.5      0           +7.3       20,490              3,599 um2        16.0%
+P5       clock tree    +4.7      0           +4.7       -                   3,855 um2        19.5%
+=======  ============  ========  ==========  =========  ==================  ===============  =====
+
+Worst end of each group, after the clock tree:
+
+==================================  ===========  ===========
+endpoints                           P4 ps        P5 ps
+==================================  ===========  ===========
+master copies (LMS update)          -362.8       +4.7
+tile cfg port registers             -347.1       +12.0
+register file                       -266.0       +69.7
+frequency integrator                -184.6       +73.4
+tiles' phase_mu, from pi_delay      -14.1        +7.3
+gain term, from ged_error           +19.0        +8.6
+==================================  ===========  ===========
+
+A write now crosses the die once. The coefficient write into reader 2 still
+detours east and back through an inverter that synthesis shared between the
+readers, and meets by 17 ps:
+
+::
+
+   u_axi_slave.coef_select[6]/QN                   415.3  (  5.6, 123.7)
+   _2545_/Y                                        565.6  (227.7,  96.4)   shared inverter
+   u_reader_r2._1102_/Y                            712.2  ( 39.7,  92.1)
+   u_reader_r2.u_lms_update.master[2][1]/D         932.1  ( 40.3,  92.6)   slack +17.4
+
+The frequency integrator and the accumulator now subtract their term as its
+complement with a carry in, and each ends in a carry network whose nets are
+kept, because synthesis otherwise folds the network back into a chain (456 ps
+on the integrator). Freq to freq went from 17 cells and 507 ps to 10 cells
+and 371 ps of logic, still one cycle. Two shallower forms of the gain term's
+sum and shift were tried and dropped, because synthesis's own form was faster.
+
+The rework costs 2,266 synthesized cells (12%) and 154 um2 of placed cells
+(4%). The margins after the tree are thin (5 to 9 ps), and the placed slack of
+one path moved by up to 40 ps between netlists that differed only slightly.
+Nothing has been routed with this RTL yet.
