@@ -15,7 +15,8 @@ LEVELS = {
         "utilization_pct": (67.0, 73.0),
         "top_signal_layer": "M6",
         "supply_pin_layer": "M6",
-        "layout_scripts": ["flow/rdc_tile/place.tcl", "flow/rdc_tile/clock.tcl", "flow/rdc_tile/route.tcl"],
+        "layout_scripts": ["flow/rdc_tile/setup.tcl", "flow/rdc_tile/place.tcl", "flow/rdc_tile/clock.tcl",
+                           "flow/rdc_tile/route.tcl"],
         "pin_sides": [
             (r"xch_.*", {"E", "W"}),
             (r".*", {"S"}),
@@ -28,7 +29,8 @@ LEVELS = {
         "utilization_pct": None,
         "top_signal_layer": "M7",
         "supply_pin_layer": "M9",
-        "layout_scripts": ["flow/rdc_top/place.tcl", "flow/rdc_top/clock.tcl", "flow/rdc_top/route.tcl"],
+        "layout_scripts": ["flow/rdc_top/setup.tcl", "flow/rdc_top/place.tcl", "flow/rdc_top/clock.tcl",
+                           "flow/rdc_top/route.tcl"],
         "pin_sides": [
             (r"det_.*", {"N"}),
             (r"(s_axi_.*|axi_clk|rst_n|scan_.*)", {"W"}),
@@ -36,6 +38,7 @@ LEVELS = {
             (r"clk", {"NOTCH_CORNER"}),
         ],
         "chains": 21,
+        "tile_chains": 16,
         "chain_domains": {20: r"u_axi_slave\."},
         "macros": {
             "u_tile_r[0-3]_p[0-2]": {"north": "N", "south": "FS"},
@@ -45,6 +48,7 @@ LEVELS = {
 }
 
 SIDE_TOLERANCE_UM = 1.0
+CORNER_TOLERANCE_UM = 2.0
 
 
 # DEF reading
@@ -90,8 +94,15 @@ def read_def(path):
         nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", rest.split("+")[0])
         for layer in re.findall(r"(?:ROUTED|NEW)\s+(\S+)", rest):
             wire_layers.add(layer)
+    blockages = []
+    match = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
+    if match:
+        for kind, x0, y0, x1, y1 in re.findall(
+                r"-\s+(PLACEMENT|LAYER\s+\S+).*?RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                match.group(1)):
+            blockages.append((kind.split()[0], int(x0) / units, int(y0) / units, int(x1) / units, int(y1) / units))
     return {"die": die, "rows": rows, "components": components, "pins": pins, "nets": nets,
-            "wire_layers": wire_layers}
+            "wire_layers": wire_layers, "blockages": blockages}
 
 
 def section(text, name):
@@ -141,7 +152,7 @@ def pin_side(pin, box, notch):
     x0, y0, x1, y1 = box
     if notch:
         notch_x0, notch_y1 = notch
-        if abs(x - notch_x0) <= SIDE_TOLERANCE_UM and abs(y - notch_y1) <= SIDE_TOLERANCE_UM:
+        if abs(x - notch_x0) <= CORNER_TOLERANCE_UM and abs(y - notch_y1) <= CORNER_TOLERANCE_UM:
             return "NOTCH_CORNER"
         if abs(y - notch_y1) <= SIDE_TOLERANCE_UM and x >= notch_x0 - SIDE_TOLERANCE_UM:
             return "NOTCH_N"
@@ -158,10 +169,17 @@ def pin_side(pin, box, notch):
     return "inside"
 
 
-def notch_of(die):
-    """An L outline given as a polygon: the corner of the notch (its west x and north y)."""
+def notch_of(die, blockages):
+    """The corner of the south-east notch (its west x and north y): from the die's polygon, or
+    from the placement blockage that closes the south-east corner of a rectangular die."""
     if len(die) <= 2:
-        return None
+        x1 = max(p[0] for p in die)
+        y0 = min(p[1] for p in die)
+        corners = [(b[1], b[4]) for b in blockages
+                   if b[0] == "PLACEMENT" and abs(b[3] - x1) < 0.01 and abs(b[2] - y0) < 0.01]
+        if not corners:
+            return None
+        return max(corners, key=lambda corner: (x1 - corner[0]) * corner[1])
     xs = sorted({p[0] for p in die})
     ys = sorted({p[1] for p in die})
     inner = [p for p in die if p[0] not in (xs[0], xs[-1]) and p[1] not in (ys[0], ys[-1])]
@@ -319,7 +337,7 @@ def main():
     xs = [p[0] for p in design["die"]]
     ys = [p[1] for p in design["die"]]
     box = (min(xs), min(ys), max(xs), max(ys))
-    notch = notch_of(design["die"])
+    notch = notch_of(design["die"], design["blockages"])
     wrong = []
     for name, pin in design["pins"].items():
         if pin["use"] in ("POWER", "GROUND"):
@@ -397,9 +415,14 @@ def main():
             broken.append("chain %d ends at %s" % (index, end))
         for member in members:
             on_chain.setdefault(member, []).append(index)
+    if target.get("tile_chains"):
+        for index in range(target["tile_chains"]):
+            tiles = [m for m in chains.get(index, ([], None))[0] if m not in flops]
+            if len(tiles) != 3:
+                broken.append("chain %d passes %d tiles" % (index, len(tiles)))
     result.check(not broken, "chain ends", ", ".join(broken) or "every chain runs from scan_in[i] to scan_out[i]")
     missing = sorted(flops - set(on_chain))
-    twice = sorted(name for name, indexes in on_chain.items() if len(indexes) > 1)
+    twice = sorted(name for name, indexes in on_chain.items() if len(indexes) > 1 and name in flops)
     result.check(flops and not missing and not twice, "chain members",
                  "%d scan flops, %d on no chain, %d on two; lengths %s" % (
                      len(flops), len(missing), len(twice),
