@@ -4,14 +4,15 @@ design = "design.json"
 # axi_clk is clk divided by two outside the block, with rising edges aligned
 related_clocks = [["clk", "axi_clk"]]
 
-# The tile's build folder; -D tile=FOLDER points a trial run at other views
+# The build folders; -D tile=FOLDER or -D top=FOLDER points a trial run at another build
 [vars]
 tile = "build/rdc_tile"
+top = "build/rdc_top"
 
 [files]
-synth = "build/rdc_top/1_synth.v"
-def = "build/rdc_top/6_final.def"
-gds = "build/rdc_top/6_final.gds"
+synth = "$top/1_synth.v"
+def = "$top/6_final.def"
+gds = "$top/6_final.gds"
 
 # Drivers and loads of every port. The clocks come from stronger buffers.
 [[timing.port]]

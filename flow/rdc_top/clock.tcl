@@ -1,10 +1,16 @@
-# Top clock trees, port budgets against the built tree, and repair with propagated clocks
+# Top clock trees and repair on them
 
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build/3_place.odb
 read_flow_constraints $::env(SDC)
+routing_settings
 set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+
+proc dbu {microns} {
+  expr {round($microns * $::unit)}
+}
 
 # Regions end with placement
 # The tree builder puts its buffers only where no region lies, which would leave the
@@ -14,24 +20,263 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-# Trees
-# The tiles' clock pins carry the tile's own insertion delay in its Liberty view (its
-# clock tree path), so the tree reaches them that much before the top's flops and both
-# levels' flops see the same edge. Skew is held to 30 ps, the port registers' limit
-# (5% of 680 ps is 34 ps), or the builder would spend it on data paths.
-clock_tree_synthesis \
-  -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -max_skew 30
+# A clock buffer of our own, centred on x y (um), driving a new net of the given name. The
+# buffer takes the name with _buf, since a net and a cell of one name trouble some checkers.
+proc clock_buffer {name master x y input} {
+  set master [[ord::get_db] findMaster $master]
+  set inst [odb::dbInst_create $::block $master ${name}_buf]
+  set x [expr {$x - double([$master getWidth]) / $::unit / 2}]
+  set y [expr {0.27 * round(($y - 0.135) / 0.27)}]
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $::block $name]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+proc pin_centre {pin} {
+  set box [$pin getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::unit}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::unit}]
+}
+
+# Core clock sinks
+set clock_port [$block findBTerm clk]
+set clock_net [$clock_port getNet]
+set tile_pins {}
+set gate_pins {}
+set register_pins {}
+foreach iterm [$clock_net getITerms] {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} {
+    lappend tile_pins $iterm
+  } elseif {[string match ICG* [$master getName]]} {
+    lappend gate_pins $iterm
+  } else {
+    lappend register_pins $iterm
+  }
+}
+if {[llength $tile_pins] != 12 || [llength $gate_pins] != 4} {
+  error "clock: expected 12 tile clock pins and 4 reader clock gates on clk,\
+    found [llength $tile_pins] and [llength $gate_pins]"
+}
+
+# Reader clock gates
+# Each reader's gate moves to the middle of the registers that it clocks, so its tree
+# spreads from there.
+foreach iterm $gate_pins {
+  set gate [$iterm getInst]
+  set sum_x 0.0
+  set sum_y 0.0
+  set sinks 0
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal] || [[$load getMTerm] getSigType] eq "CLOCK"} {
+      if {[$load getInst] ne $gate} {
+        lassign [pin_centre $load] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr sinks
+      }
+    }
+  }
+  $gate setLocation [dbu [expr {$sum_x / $sinks}]] [dbu [expr {$sum_y / $sinks}]]
+}
+
+# Root at the port
+# clk enters on the notch's north edge at the inner corner, which is the bottom of the
+# spine. The root buffer stands just inside and drives the trunk both ways and the root
+# of the free-running register tree.
+lassign [pin_centre [lindex [$clock_port getBPins] 0]] port_x spine_bottom
+set spine_top 0
+foreach iterm $tile_pins {
+  lassign [pin_centre $iterm] x y
+  set spine_top [expr {max($spine_top, $y)}]
+}
+set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
+set spine_net [clock_buffer clk_root BUFx16f_ASAP7_75t_L $port_x [expr {$spine_bottom + 0.8}] $clock_net]
+set register_net [clock_buffer clk_register_root BUFx12f_ASAP7_75t_L $port_x [expr {$spine_bottom + 2.0}] $spine_net]
+foreach iterm $register_pins {
+  $iterm connect $register_net
+}
+
+# Trunk
+# A trunk buffer on the middle of the spine serves two tile slots and stands between
+# them, chained west and east from the root, so the farthest tile is four stages from the
+# port. Every tile clock pin and every reader clock gate gets a tap of its own on the
+# trunk buffer nearest to it, so no tile shares its last stage with another.
+set slots [dict create]
+foreach iterm $tile_pins {
+  lassign [pin_centre $iterm] x y
+  dict lappend slots [format %.3f $x] $iterm
+}
+set west {}
+set east {}
+foreach x [dict keys $slots] {
+  if {$x < $port_x} {
+    lappend west $x
+  } else {
+    lappend east $x
+  }
+}
+set west [lsort -real -decreasing $west]
+set east [lsort -real -increasing $east]
+
+set trunk {}
+set taps {}
+foreach side {west east} {
+  set feed $spine_net
+  set index 0
+  foreach {near far} [set $side] {
+    set x [expr {$far eq "" ? $near : ($near + $far) / 2}]
+    set feed [clock_buffer clk_trunk_${side}_$index BUFx16f_ASAP7_75t_L $x $spine_middle $feed]
+    lappend trunk [list $x $feed]
+    foreach slot [list $near $far] {
+      if {$slot eq ""} {
+        continue
+      }
+      foreach iterm [dict get $slots $slot] {
+        set tile [[$iterm getInst] getName]
+        lassign [pin_centre $iterm] pin_x pin_y
+        set tap_y [expr {$pin_y > $spine_middle ? $pin_y - 0.8 : $pin_y + 0.8}]
+        set tap [clock_buffer clk_tap_[string range $tile 7 end] BUFx4_ASAP7_75t_L $pin_x $tap_y $feed]
+        $iterm connect $tap
+        dict set taps $tile/clk [$tap getName]_buf
+      }
+    }
+    incr index
+  }
+}
+foreach iterm $gate_pins {
+  set gate [$iterm getInst]
+  lassign [pin_centre $iterm] gate_x gate_y
+  set nearest [lindex [lsort -real -index 0 [lmap entry $trunk {
+    list [expr {abs([lindex $entry 0] - $gate_x)}] [lindex $entry 1]
+  }]] 0 1]
+  regexp {u_reader_(r\d)} [$gate getName] -> reader
+  set tap [clock_buffer clk_tap_gate_$reader BUFx4_ASAP7_75t_L $gate_x $gate_y $nearest]
+  $iterm connect $tap
+  dict set taps [$gate getName]/CLK [$tap getName]_buf
+}
 detailed_placement
+puts "clock trunk: [llength $trunk] trunk buffers, [dict size $taps] taps"
+
+# Register trees
+# Built on the free-running register root, behind each reader's clock gate, and on
+# axi_clk, which enters on the west edge beside the AXI column. Each tree keeps its own
+# skew within 30 ps, or the builder would spend it on data paths. The trees are balanced
+# against each other below.
+set tree_nets [list [$register_net getName] [[[$block findBTerm axi_clk] getNet] getName]]
+foreach iterm $gate_pins {
+  lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+}
+clock_tree_synthesis -clk_nets $tree_nets \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -max_skew 30
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+estimate_parasitics -placement
+
+# Registers below a clock net, through the tree's buffers
+proc tree_sinks {net} {
+  set sinks {}
+  set front [list $net]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend front [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins corner} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [arrival $pin $corner]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+# Delay by buffers
+# Small buffers go in front of a pin one at a time until what the pin drives arrives
+# within half a buffer of the aim. Returns the count.
+proc delay_pin {pin measure delay corner} {
+  set aim [expr {[mean_arrival $measure $corner] + $delay}]
+  set name [string map {/ _ . _} $pin]
+  set count 0
+  while {[mean_arrival $measure $corner] < $aim - 7.0} {
+    if {$count == 24} {
+      error "clock: $pin is still [expr {$aim - [mean_arrival $measure $corner]}] ps early after $count buffers"
+    }
+    lassign [pin_centre [[ord::get_db_block] findITerm $pin]] x y
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin] -location [list $x $y] \
+      -buffer_name ${name}_delay -net_name ${name}_delay
+    estimate_parasitics -placement
+    incr count
+  }
+  return $count
+}
+
+# Balance
+# Every tile pin should see the clock early by the tile's own insertion delay, so the
+# tiles' flops and the top's registers switch together. The latest of the register trees
+# and the tiles sets the aim, and every other branch is delayed up to it at the root of its
+# own part of the tree. axi_clk is balanced with them too, since the two clocks are timed
+# together.
+set corner SS
+set tile_insertion [tile_insertion $::env(TILE_CLOCK) $corner]
+
+# Each branch: the pin in front of which it is delayed, the pins whose mean arrival
+# counts, and what comes on top of that arrival
+set branches [list [list clk_register_root_buf/A [tree_sinks $register_net] 0.0]]
+foreach iterm $gate_pins {
+  set gate [$iterm getInst]
+  lappend branches [list [dict get $taps [$gate getName]/CLK]/A [tree_sinks [[$gate findITerm GCLK] getNet]] 0.0]
+}
+set axi_root [lindex [get_pins -of_objects [get_nets axi_clk] -filter "direction == input"] 0]
+lappend branches [list [get_full_name $axi_root] [tree_sinks [[$block findBTerm axi_clk] getNet]] 0.0]
+dict for {pin tap} $taps {
+  if {[string match */clk $pin]} {
+    lappend branches [list $tap/A [list $pin] $tile_insertion]
+  }
+}
+
+set aim 0.0
+foreach branch $branches {
+  lassign $branch pin measure offset
+  set aim [expr {max($aim, [mean_arrival $measure $corner] + $offset)}]
+}
+puts [format "clock balance: aim %.1f ps at %s, tile insertion %.1f ps" $aim $corner $tile_insertion]
+foreach branch $branches {
+  lassign $branch pin measure offset
+  set now [expr {[mean_arrival $measure $corner] + $offset}]
+  set count [delay_pin $pin $measure [expr {$aim - $now}] $corner]
+  puts [format "clock balance: %-28s %6.1f ps, %2d buffers, then %6.1f ps" $pin $now $count \
+    [expr {[mean_arrival $measure $corner] + $offset}]]
+}
+set_dont_touch [get_cells {clk_root_buf clk_register_root_buf clk_trunk_* clk_tap_* *_delay*}]
+detailed_placement
+global_connect
 
 # Port budgets
 # at_mean_arrival now gives each budget a reference pin at the mean arrival of the tree.
-set ::clock_tree_built 1
 read_flow_constraints $::env(SDC)
+estimate_parasitics -placement
+report_clock_tree 4_cts_tree $reports clk
 
 # Repair with the tree
-estimate_parasitics -placement
+repair_design
 repair_timing -setup
 repair_timing -hold
 detailed_placement
@@ -39,6 +284,8 @@ check_placement -verbose
 
 # Results
 estimate_parasitics -placement
+report_clock_tree 4_cts $reports clk
+report_clock_tree 4_cts_axi $reports axi_clk
 report_stage 4_cts $reports
 report_clock_skew > $reports/4_cts.skew.rpt
 write_db $build/4_cts.odb

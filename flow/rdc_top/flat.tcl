@@ -1,35 +1,42 @@
-# Flat timing across the tile-top boundary: the top's placed netlist with every tile's
-# own placed netlist in place of its abstract, each with its estimated parasitics
+# Flat timing of the routed top with the tiles' own routed netlists
 
 source $::env(FLOW_LIB)/kit.tcl
 
-set corner SS
-set flat $::env(BUILD_DIR)/flat
-read_kit $corner
-read_verilog $flat/rdc_tile.v
-read_verilog $flat/rdc_top.v
+set corners {SS FF}
+read_kit $corners
+read_verilog $::env(TILE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
 link_design -hier rdc_top
-read_sdc $::env(SDC)
 
-read_spef $flat/rdc_top_$corner.spef
 set tiles {}
 foreach reader {0 1 2 3} {
   foreach phase {0 1 2} {
     lappend tiles u_tile_r${reader}_p$phase
-    read_spef -path u_tile_r${reader}_p$phase $flat/rdc_tile_$corner.spef
   }
 }
-set tiles [get_cells $tiles]
+foreach corner $corners {
+  read_spef -corner $corner $::env(TOP_SPEF)
+  foreach tile $tiles {
+    read_spef -corner $corner -path $tile $::env(TILE_SPEF)
+  }
+}
+
+# The SDC comes after the parasitics, so the port delays count from the mean arrival of
+# the top's registers over extracted clock nets.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 
 # Paths that cross the boundary, in both directions, then all paths
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
-set tile_pins [get_pins -of_objects $tiles -filter "direction != internal"]
+set tile_pins [get_pins -of_objects [get_cells $tiles] -filter "direction != internal"]
 report_checks -path_delay max -through $tile_pins -group_path_count 20 -format full_clock_expanded \
   > $reports/flat_boundary_setup.rpt
 report_checks -path_delay min -through $tile_pins -group_path_count 20 -format full_clock_expanded \
   > $reports/flat_boundary_hold.rpt
 report_checks -path_delay max -group_path_count 20 > $reports/flat_setup.rpt
+report_checks -path_delay min -group_path_count 20 > $reports/flat_hold.rpt
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -1,4 +1,4 @@
-# Top floorplan: L outline, tiles, regions, pins, taps, power grid and scan flops
+# Top floorplan: L outline, tiles, regions, taps, power grid, pins and scan flops
 
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -29,11 +29,13 @@ puts [format "tile outline %.3f x %.3f um" $tile_width $tile_height]
 # Widths are whole sites (0.054 um) and heights whole rows (0.27 um), so every edge
 # below stays on the placement grid as long as the tile does. The channel between
 # tiles carries only the exchange wires that cross it, and the halos of its two
-# tiles cover it, so it gets no rows.
+# tiles cover it, so it gets no rows. The tiles close M1 to M6, so every east-west wire of
+# the top runs in the spine, and its height is set by routing, not by cell area: at
+# 20.52 um the west spine overflowed on M2, M4 and M6, and 24.84 um did not route clean.
 set margin 1.08
 set west_width 8.1
 set channel 2.16
-set spine_height 20.52
+set spine_height 27.0
 set port_width 5.4
 set detector_height 4.32
 set halo_x [expr {$channel / 2}]
@@ -46,7 +48,7 @@ set spine_y [expr {$south_y + $tile_height}]
 set spine_middle [expr {$spine_y + $spine_height / 2}]
 set north_y [expr {$spine_y + $spine_height}]
 set detector_y [expr {$north_y + $tile_height}]
-set die_width [expr {$x0 + 8 * $tile_width + 7 * $channel + $margin}]
+set die_width [expr {$x0 + 8 * $tile_width + 7 * $channel + $margin + 0.054}]
 set die_height [expr {$detector_y + $detector_height + $margin}]
 
 # Notch for the analog front end
@@ -86,6 +88,46 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
     [dbu [expr {$notch_x + $notch_gap}]] 0 [dbu $die_width] [dbu [expr {$notch_y - $notch_gap}]]
 }
 
+# Tile pins on tracks
+# The tile's pins lie on its own M5 tracks (south edge) and M4 tracks (east and west
+# edges). A copy keeps them on the top's tracks only if its origin is moved onto the
+# tracks' grid, which for a copy mirrored about the x axis counts from its top edge.
+# The move is less than one track pitch and stays within the halo, and the die is one
+# site wider for it.
+proc pin_centre_on {master layer} {
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq $layer} {
+          return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+      }
+    }
+  }
+  error "rdc_tile has no pin on $layer"
+}
+
+proc track_shift {position layer axis} {
+  set grid [$::block findTrackGrid [$::tech findLayer $layer]]
+  lassign [expr {$axis eq "x" ? [$grid getGridPatternX 0] : [$grid getGridPatternY 0]}] origin count step
+  expr {(($origin - $position) % $step + $step) % $step}
+}
+
+proc place_tile {name x y orient} {
+  set master [[$::block findInst $name] getMaster]
+  set x [dbu $x]
+  set y [dbu $y]
+  lassign [pin_centre_on $master M5] pin_x
+  lassign [pin_centre_on $master M4] - pin_y
+  if {$orient eq "MX"} {
+    set pin_y [expr {[$master getHeight] - $pin_y}]
+  }
+  incr x [track_shift [expr {$x + $pin_x}] M5 x]
+  incr y [track_shift [expr {$y + $pin_y}] M4 y]
+  place_macro -macro_name $name -location [list [expr {double($x) / $::unit}] [expr {double($y) / $::unit}]] \
+    -orientation $orient -exact
+}
+
 # Tiles
 # North tiles keep R0 and face the spine with their south edge. South tiles are mirrored
 # about the x axis (MX), so their pin edge faces the spine too. A reader's tiles stand p0,
@@ -94,12 +136,12 @@ set north_row {u_tile_r2_p0 u_tile_r2_p1 u_tile_r1_p0 u_tile_r1_p1 u_tile_r1_p2 
 set south_row {u_tile_r2_p2 u_tile_r3_p0 u_tile_r3_p1 u_tile_r3_p2}
 set slot 0
 foreach name $north_row {
-  place_macro -macro_name $name -location [list [expr {$x0 + $slot * $slot_pitch}] $north_y] -orientation R0 -exact
+  place_tile $name [expr {$x0 + $slot * $slot_pitch}] $north_y R0
   incr slot
 }
 set slot 0
 foreach name $south_row {
-  place_macro -macro_name $name -location [list [expr {$x0 + $slot * $slot_pitch}] $south_y] -orientation MX -exact
+  place_tile $name [expr {$x0 + $slot * $slot_pitch}] $south_y MX
   incr slot
 }
 foreach name $tiles {
@@ -231,11 +273,45 @@ proc detector_ports {reader} {
   return $ports
 }
 
+# Taps and end caps
+# Every cell must lie within 30 um of a tap along both wells, so taps stand 25 um apart.
+# The halos keep rows off the tiles' edges and out of the channels.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $halo_x -halo_width_y $halo_y
+
+# Power grid
+# Built ahead of the pins, so the pins can keep clear of its straps.
+source [file join [file dirname [info script]] pdn.tcl]
+
 # Pin rows
 # Ports go in the order given, one every step along the edge, each on a track of its
 # layer and reaching in from the edge. The notch's edges lie inside the die box, so
-# every position is given outright.
+# every position is given outright. The spine's rows, and with them the M5 supply straps,
+# reach down to the notch's north edge, whose pins are on M5 too, so a pin there that
+# would stand on a strap or beside it moves east by whole tracks.
 set pin_depth 0.192
+set notch_straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box yMin] < [dbu [expr {$notch_y + 1.0}]]} {
+        lappend notch_straps [list [expr {[$box xMin] / double($unit)}] [expr {[$box xMax] / double($unit)}]]
+      }
+    }
+  }
+}
+
+proc on_strap {along} {
+  set clearance 0.1
+  foreach strap $::notch_straps {
+    lassign $strap low high
+    if {$along + 0.012 + $clearance > $low && $along - 0.012 - $clearance < $high} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc place_pin_row {ports edge from step} {
   set track 0.048
   set offset 0.012
@@ -243,6 +319,9 @@ proc place_pin_row {ports edge from step} {
   foreach name $ports {
     set along [expr {$from + $place * $step}]
     set along [expr {$offset + $track * round(($along - $offset) / $track)}]
+    while {$edge eq "notch_north" && [on_strap $along]} {
+      set along [expr {$along + $track}]
+    }
     set inward [expr {$::pin_depth / 2}]
     switch $edge {
       west { place_pin -pin_name $name -layer M4 -location [list $inward $along] -pin_size [list $::pin_depth 0.024] }
@@ -321,8 +400,11 @@ set ports [ports_of {
 set from [expr {$margin + 4.0}]
 set step [expr {($die_height - 2 * $from) / ([llength $ports] - 1)}]
 incr placed [place_pin_row [lreverse $ports] west $from $step]
-if {$placed != [llength [$block getBTerms]]} {
-  error "pins: $placed placed of [llength [$block getBTerms]] ports"
+set signal_ports [llength [lmap bterm [$block getBTerms] {
+  expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : $bterm}
+}]]
+if {$placed != $signal_ports} {
+  error "pins: $placed placed of $signal_ports ports"
 }
 
 # Region members
@@ -437,15 +519,6 @@ dict for {region count} $members {
   puts "region $region: $count cells"
 }
 puts "cells joined by their neighbours: [join_regions]"
-
-# Taps and end caps
-# Every cell must lie within 30 um of a tap along both wells, so taps stand 25 um apart.
-# The halos keep rows off the tiles' edges and out of the channels.
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-  -halo_width_x $halo_x -halo_width_y $halo_y
-
-# Power grid
-source [file join [file dirname [info script]] pdn.tcl]
 
 # Results
 report_stage 2_floorplan $reports

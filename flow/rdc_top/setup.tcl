@@ -88,3 +88,39 @@ proc join_regions {} {
   }
   return $joined
 }
+
+# Routing layers and global route capacity
+# Tiles close M1 to M6 over their whole outline, so every east-west wire of the top runs
+# in the spine, the detector band or the west column, on M2, M4 and M6. Those layers keep
+# their full capacity, and in the west spine they still run near the limit of what the
+# router can fill. The vertical layers carry a fifth of the demand and give up a share to
+# the vias of the others.
+proc routing_settings {} {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M3 0.20
+  set_global_routing_layer_adjustment M5 0.20
+  set_global_routing_layer_adjustment M7 0.20
+}
+
+# Arrivals
+# A pin's arrival is taken midway between early and late, at the rising edge, as the SDC's
+# helper takes the registers' mean.
+proc arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins $pin]}
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "clock: no rising arrival at $pin in $corner"
+  }
+  expr {($early + $late) / 2}
+}
+
+# The tile's insertion delay at a corner: the mean arrival at its registers from its clock
+# pin, as its own flow reports it
+proc tile_insertion {report corner} {
+  set file [open $report]
+  set text [read $file]
+  close $file
+  if {![regexp -line "^$corner insertion_delay_ps (\\S+)" $text -> delay]} {
+    error "clock: $report gives no insertion delay at $corner"
+  }
+  return $delay
+}
