@@ -52,7 +52,7 @@ endef
 # Vt mix
 # Each level is held to the limit on its own cells, from the DEF of the stage named here.
 VT_TILE_STAGE ?= 6_final
-VT_TOP_STAGE ?= 4_cts
+VT_TOP_STAGE ?= 6_final
 
 check-vt: $(TILE_BUILD)/$(VT_TILE_STAGE).odb $(TOP_BUILD)/$(VT_TOP_STAGE).odb
 	python3 checks/vt_mix.py $(TILE_BUILD)/$(VT_TILE_STAGE).def $(TOP_BUILD)/$(VT_TOP_STAGE).def
