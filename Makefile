@@ -165,3 +165,15 @@ include tools/equivalence.mk
 .PHONY: ci
 ci:
 	python3 scripts/ci.py --jobs $(THREADS)
+
+# Whole sign-off of both levels from a clean build, the tile first since the top's
+# check of its levels reads the tile's run, then the project's own checks
+.PHONY: signoff
+signoff:
+	$(MAKE) THREADS=$(THREADS) gds-tile views-tile gds-top views-top
+	status=0; \
+	signoff run signoff/rdc_tile.toml -j $(THREADS) || status=1; \
+	signoff run signoff/rdc_top.toml -j $(THREADS) || status=1; \
+	$(MAKE) -k THREADS=$(THREADS) flat-top check-vt check-latency check-four-state check-scan-tile \
+	  check-scan-top || status=1; \
+	exit $$status

@@ -13,8 +13,8 @@ import time
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LEVELS = ["rdc_tile", "rdc_top"]
 
-# Flow targets, in order, as far as each level goes today
-FLOW_TARGETS = ["place-tile", "views-tile", "cts-top"]
+# Flow targets: both levels through detailed routing and the ECO
+FLOW_TARGETS = ["views-tile", "final-top"]
 
 # The stage whose database CI judges before routing
 PLACED_DEF = {"rdc_tile": "build/rdc_tile/3_place.def", "rdc_top": "build/rdc_top/3_place.def"}
@@ -79,6 +79,29 @@ def slack_checks(keys):
     return results
 
 
+def router_checks(keys):
+    """Violations left by the last detailed routing of each level that has routed."""
+    results = []
+    for level in LEVELS:
+        # The ECO's incremental routing comes after the main detailed routing
+        logs = [os.path.join(ROOT, "build", level, "logs", name) for name in ("5_route.log", "5_2_eco.log")]
+        logs = [log for log in logs if os.path.isfile(log)]
+        if not logs:
+            continue
+        key = "%s.router_drc" % level
+        counts = []
+        for log in logs:
+            counts += re.findall(r"Number of violations = (\d+)", open(log, errors="replace").read())
+        if not counts:
+            results.append((key, False, "no violation count in %s" % ", ".join(os.path.basename(l) for l in logs), 0))
+            continue
+        count = int(counts[-1])
+        ok = count == 0 or key in keys
+        results.append((key, ok, "%d violations after detailed routing%s" % (
+            count, "" if count == 0 else (" listed in signoff/pending" if key in keys else "")), 0))
+    return results
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--jobs", type=int, default=4)
@@ -101,15 +124,7 @@ def main():
         "four-state": (["make", "THREADS=" + threads, "check-four-state"], 1200),
         "flow": (["make", "THREADS=" + threads] + FLOW_TARGETS, 7200),
     }
-    with concurrent.futures.ThreadPoolExecutor(max_workers=len(first)) as pool:
-        futures = [pool.submit(run, name, command, os.path.join(logs, name.replace(" ", "_") + ".log"), timeout)
-                   for name, (command, timeout) in first.items()]
-        for future in concurrent.futures.as_completed(futures):
-            results.append(future.result())
-            name, ok, detail, seconds = results[-1]
-            print("%s  %s: %s, %.0f s" % ("PASS" if ok else "FAIL", name, detail, seconds), flush=True)
-
-    # Judged on the placed databases
+    # Judged on the placed databases, once the flow has ended
     second = {}
     for level in LEVELS:
         def_file = PLACED_DEF[level]
@@ -121,16 +136,28 @@ def main():
     second["netlist checks"] = (["make", "THREADS=" + threads, "equiv-tile", "equiv-top", "equiv-selftest",
                                  "check-vt", "check-scan-tile", "check-scan-top", "check-latency",
                                  "check-selftest"], 3600)
-    with concurrent.futures.ThreadPoolExecutor(max_workers=len(second)) as pool:
-        futures = [pool.submit(run, name, command, os.path.join(logs, name.replace(" ", "_") + ".log"), timeout)
-                   for name, (command, timeout) in second.items()]
-        for future in concurrent.futures.as_completed(futures):
-            results.append(future.result())
-            name, ok, detail, seconds = results[-1]
-            print("%s  %s: %s, %.0f s" % ("PASS" if ok else "FAIL", name, detail, seconds), flush=True)
+
+    def submit(pool, name, command, timeout):
+        return pool.submit(run, name, command, os.path.join(logs, name.replace(" ", "_") + ".log"), timeout)
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(first) + len(second)) as pool:
+        waiting = {submit(pool, name, command, timeout) for name, (command, timeout) in first.items()}
+        while waiting:
+            done, waiting = concurrent.futures.wait(waiting, return_when=concurrent.futures.FIRST_COMPLETED)
+            for future in done:
+                results.append(future.result())
+                name, ok, detail, seconds = results[-1]
+                print("%s  %s: %s, %.0f s" % ("PASS" if ok else "FAIL", name, detail, seconds), flush=True)
+                if name == "flow":
+                    if ok:
+                        waiting |= {submit(pool, n, c, t) for n, (c, t) in second.items()}
+                    else:
+                        for skipped in second:
+                            results.append((skipped, False, "not run, the flow failed", 0))
+                            print("FAIL  %s: not run, the flow failed" % skipped, flush=True)
 
     # Slack of the flow's last stage against signoff/pending
-    for name, ok, detail, seconds in slack_checks(pending_keys()):
+    for name, ok, detail, seconds in slack_checks(pending_keys()) + router_checks(pending_keys()):
         results.append((name, ok, detail, seconds))
         print("%s  %s: %s" % ("PASS" if ok else "FAIL", name, detail), flush=True)
 
