@@ -12,6 +12,8 @@ KIT_LEF_DIR = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platf
 # Targets of each level
 LEVELS = {
     "rdc_tile": {
+        "outline_um": (46.170, 82.620),
+        "notch_um": None,
         "utilization_pct": (67.0, 73.0),
         "top_signal_layer": "M6",
         "supply_pin_layer": "M6",
@@ -26,6 +28,8 @@ LEVELS = {
         "macros": {},
     },
     "rdc_top": {
+        "outline_um": (394.794, 198.720),
+        "notch_um": (186.894, 83.700),
         "utilization_pct": None,
         "top_signal_layer": "M7",
         "supply_pin_layer": "M9",
@@ -258,6 +262,7 @@ def trace_chains(design, sizes):
 # Bad inputs
 # Each case damages the small tile layout in tests/cases/checks and must fail the named check.
 SELF_TEST_CASES = [
+    ("outline", "DIEAREA ( 0 0 ) ( 10000 10000 )", "DIEAREA ( 0 0 ) ( 10000 10270 )"),
     ("pin sides", "PLACED ( 10000 2000 )", "PLACED ( 5000 0 )"),
     ("chain ends", "( flop_2 QN )", "( flop_1 SI )"),
     ("chain members", "( PIN scan_in[3] ) ( flop_3 SI )", "( PIN scan_in[3] ) ( flop_2 SI )"),
@@ -275,7 +280,8 @@ def self_test(root):
     text = open(good).read()
     failures = 0
     command = [sys.executable, os.path.abspath(__file__), "rdc_tile"]
-    clean = subprocess.run(command + [good, "--root", root], capture_output=True, text=True)
+    small = ["--outline", "10", "10"]
+    clean = subprocess.run(command + [good, "--root", root] + small, capture_output=True, text=True)
     if clean.returncode != 0:
         print("FAIL  self-test: the undamaged layout fails\n" + clean.stdout)
         failures += 1
@@ -286,7 +292,7 @@ def self_test(root):
             continue
         with tempfile.NamedTemporaryFile("w", suffix=".def", delete=False) as handle:
             handle.write(text.replace(old, new, 1))
-        run = subprocess.run(command + [handle.name, "--root", root], capture_output=True, text=True)
+        run = subprocess.run(command + [handle.name, "--root", root] + small, capture_output=True, text=True)
         os.unlink(handle.name)
         caught = run.returncode != 0 and ("FAIL  %s:" % check) in run.stdout
         print("%s  self-test %s: %s" % ("PASS" if caught else "FAIL", check, "caught" if caught else "missed"))
@@ -302,9 +308,13 @@ def main():
     parser.add_argument("--macro-lef", action="append", default=[])
     parser.add_argument("--root", default=".")
     parser.add_argument("--self-test", action="store_true")
+    parser.add_argument("--outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="another outline in um, for the self-test's small layout")
     args = parser.parse_args()
     if args.self_test:
         return self_test(args.root)
+    if args.outline:
+        LEVELS[args.level]["outline_um"] = tuple(args.outline)
     target = LEVELS[args.level]
     result = Result()
 
@@ -333,11 +343,22 @@ def main():
         result.check(low <= utilization <= high, "utilization",
                      "%.1f%% of the core (%.0f of %.0f um2), target %.0f to %.0f%%" % (utilization, cells, core, low, high))
 
-    # Pin sides
+    # Frozen outline
     xs = [p[0] for p in design["die"]]
     ys = [p[1] for p in design["die"]]
     box = (min(xs), min(ys), max(xs), max(ys))
     notch = notch_of(design["die"], design["blockages"])
+    width, height = box[2] - box[0], box[3] - box[1]
+    frozen_width, frozen_height = target["outline_um"]
+    same = abs(width - frozen_width) < 0.001 and abs(height - frozen_height) < 0.001
+    detail = "die %.3f x %.3f um, frozen %.3f x %.3f um" % (width, height, frozen_width, frozen_height)
+    if target["notch_um"]:
+        notch_size = (box[2] - notch[0], notch[1] - box[1]) if notch else (0.0, 0.0)
+        same = same and all(abs(a - b) < 0.001 for a, b in zip(notch_size, target["notch_um"]))
+        detail += ", notch %.3f x %.3f um, frozen %.3f x %.3f um" % (notch_size + target["notch_um"])
+    result.check(same, "outline", detail)
+
+    # Pin sides
     wrong = []
     for name, pin in design["pins"].items():
         if pin["use"] in ("POWER", "GROUND"):
