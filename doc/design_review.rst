@@ -121,7 +121,7 @@ top and tile testbenches, and layout runs are those of runs/.
      - Each level holds 35% SLVT by itself, and the tile is planned at about
        30%.
      - the Vt-mix check per level, figure pending
-     - met: tile 24.5%, top 17.2% (Vt-mix check)
+     - met: tile 24.5% (run T8), top 19.3% (run P12), Vt-mix check
    * - R10
      - medium
      - The western 200 um of the spine would hold R2, R3, most of R1, the AXI
@@ -238,6 +238,36 @@ architecture's port list.
        is discarded.
      - ``r5_restart``, ``r7_batches``
      - passes in both runs
+
+Changes forced by the layout
+============================
+
+The layout forced the change below to the architecture. It is kept in the
+same form as the rows above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 17 6
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - L1
+     - high
+     - With the spine at 20.52 um, the plan's "about 20 um", global routing
+       overflowed on 567 edges, all on M2, M4 and M6, up to 149% of capacity
+       near (88.9, 86.6) um, while the die used 19% of its tracks. The tiles
+       close M1 to M6, so every east-west wire of the top runs in the spine,
+       and 1,026 nets cross the west spine at x = 87 um. At 24.84 um one
+       netlist routed clean and the next left 172 router violations.
+     - The spine is 27.0 um high (100 rows), which adds 6.48 um to the die
+       height. The die is 394.794 by 198.720 um with a notch of 186.894 by
+       83.700 um.
+     - global and detailed route of runs P11 and P12
+     - met: no overflow and no router violation (run P12)
 
 Notes on the covering runs
 ==========================

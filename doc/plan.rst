@@ -7,12 +7,11 @@ the ADC words of four readers (two actuators with two readers each), recovers
 the sample timing with a cubic Farrow interpolator, equalizes the samples with
 an adaptive FIR and hands 96 bits of equalized samples per cycle to the
 detector. It runs on one core clock of 680 ps (1.47 GHz) in ASAP7 and is a hard
-macro of about 320,000 cells with no SRAM.
+macro of standard cells with no SRAM.
 
-The macro has two levels. Twelve copies of one tile (``rdc_tile``, about
-24,000 cells) each own one sample phase of one reader, and the top
-(``rdc_top``, about 32,000 cells of top logic) holds the loops of all four
-readers, sync-mark arbitration, the register file behind a 32-bit AXI4-Lite
+The macro has two levels. Twelve copies of one tile (``rdc_tile``) each own
+one sample phase of one reader, and the top (``rdc_top``) holds the loops of
+all four readers, sync-mark arbitration, the register file behind a 32-bit AXI4-Lite
 slave, and the ports. The tiles are named ``u_tile_r<R>_p<P>`` for reader R
 (0 to 3) and phase P (0 to 2). The top's logic for one reader sits in one
 ``rdc_reader`` (``u_reader_r<R>``), beside the reset pipeline
@@ -580,53 +579,153 @@ Sizes
 -----
 
 The tile outline is the synthesized cell area times the growth from the scan
-netlist to the routed tile (8 to 24% on this kit), divided by 0.70 so that the
-routed tile sits at 70%. The first estimate uses 3,000 um2 of synthesized
-cells (24,000 cells at 0.125 um2) and 15% growth::
+netlist to the routed tile, divided by 0.70 so that the routed tile sits at
+70%. Before any synthesis we took 3,000 um2 of cells and 15% growth, which gave
+about 4,900 um2 (52 by 95 um). The measured figures replace both.
 
-   3,000 um2 x 1.15 / 0.70 = 4,929 um2, about 4,900 um2
-   52 um x 95 um = 4,940 um2
+At 14 taps synthesis gives the tile 14,630 cells and 2,134 um2 (the netlist of
+runs T7 and T8). The floorplan counts every flop as its scan twin, which makes
+a scan netlist of 2,312.3 um2. Run T7 routed that netlist with 2,475.9 um2 of
+cells and taps, a growth of 1.07. The outline keeps the aspect of the first
+estimate (95 by 52), and the core is snapped to whole sites (0.054 um) and
+whole row pairs (0.54 um)::
 
-The outline is snapped to the row grid, and 95 um is 352 rows of 0.27 um.
+   2,312.3 um2 x 1.07 / 0.70   = 3,534.5 um2
+   core   44.010 x 80.460 um   = 3,541.0 um2   (815 sites, 149 row pairs)
+   die    46.170 x 82.620 um   = 3,814.6 um2   (1.08 um added on every side)
+
+Run T8 routed this outline at 69.8%. T7, whose outline still used the growth
+of 1.04 measured up to placement, had ended at 71.9%.
 
 The die is built around two rows of tiles with a spine of top logic between
-them. From west to east it holds a column for the AXI slave and register file,
-the eight tiles of the north row with seven channels, and a strip at the east
-end. From south to north it holds the south row, the spine, the north row and
-a band for the detector outputs::
+them. From west to east it holds a margin, a column for the AXI slave and the
+register file, the eight tiles of the north row with seven channels, and a
+margin. From south to north it holds the south row, the spine, the north row
+and a band for the detector outputs. The south arm ends one channel east of
+tile S3 with column c, and the notch takes the rest. With the tile of T8::
 
-   width    6 + 8 x 52 + 7 x 4 + 5  = 455 um
-   height   95 + 20 + 95 + 10       = 220 um
+   width      1.08 + 8.1 + 8 x 46.170 + 7 x 2.16 + 1.08 + 0.054   = 394.794 um
+   height     1.08 + 82.620 + 27.0 + 82.620 + 4.32 + 1.08        = 198.720 um
+   south arm  1.08 + 8.1 + 4 x 46.170 + 4 x 2.16 + 5.4            = 207.900 um
+   notch      (394.794 - 207.900) x (1.08 + 82.620)               = 186.894 x 83.700 um
 
-   south arm   6 + 4 x 52 + 3 x 4 + 4 (column c) = 230 um
-   notch       (455 - 230) x 95     = 225 um x 95 um
+   die, bounding rectangle   394.794 x 198.720       = 78,453.5 um2
+   notch                     186.894 x 83.700        = 15,643.0 um2
+   L, die less notch         78,453.5 - 15,643.0     = 62,810.4 um2
+   twelve tiles              12 x 3,814.6            = 45,774.8 um2
 
-   die area    455 x 220 - 225 x 95 = 78,725 um2
-   tiles       12 x 4,940           = 59,280 um2
+The one site added to the width leaves room to move the tiles onto the track
+grid (see `Outline and tile slots`_). These are the figures of the floorplan
+script and of runs P11 and P12.
 
-The top's 32,000 cells come to about 4,600 um2 after 15% growth, at the
-tile's average cell size. The spine, the west column and column c give about
-10,600 um2, so the top logic sits near 43% on average, which leaves room for
-the buffers on the long ADC and error wires. These are first estimates.
-Trial synthesis and the first placed run replace them, and the outline is
-frozen at RTL freeze.
+===============  =======  ================================================================
+band or column   size um  contents
+===============  =======  ================================================================
+margin           1.08     pins only, no rows
+west column      8.1      AXI slave, register file, reset pipeline, actuator control
+channel          2.16     exchange wires only, no rows (the halos of its two tiles cover it)
+spine            27.0     reader logic, ADC relays, LMS update, sync arbitration
+column c         5.4      ADC, VGA and coarse code port registers of actuator 1
+detector band    4.32     ``det_*`` output registers
+===============  =======  ================================================================
+
+The spine was planned at about 20 um and is 27.0 um (100 rows), because its
+height is set by routing and not by cell area. The tiles close M1 to M6 over
+their whole outline, M7 runs north and south over them, and M8 and M9 carry
+the supply. Every east-west wire of the top therefore runs in the spine, on
+M2, M4 and M6. At 20.52 um (run P6) global routing overflowed on 567 edges,
+all on those three layers, while the die as a whole used 19% of its tracks. A
+cut across the west spine at x = 87 um is crossed by 1,026 nets (register file
+to R0 and R1, R2's ADC data from column c, R3's own logic and buffered tile
+outputs), and 156 of them are scan links. At 24.84 um one netlist routed clean
+(P9), and the next left 172 router violations where the demand reached 137%
+of capacity (P10). At 27.0 um the same netlist routed clean with 124% at the
+tightest spot (P11). The change adds 6.48 um to the die height.
 
 Trial synthesis figures
 -----------------------
 
-======================================  ================================  ==========
-figure                                  first estimate                    measured
-======================================  ================================  ==========
-``EQ_TAPS``                             12                                see runs/
-tile cells                              24,000                            see runs/
-tile synthesized cell area              3,000 um2                         see runs/
-growth, scan netlist to routed tile     15%                               see runs/
-tile outline                            4,900 um2 (52 x 95 um)            see runs/
-tile SLVT share                         about 30%                         see runs/
-top cells, top logic only               32,000                            see runs/
-die                                     455 x 220 um, notch 225 x 95 um   see runs/
-top logic utilization                   about 43%                         see runs/
-======================================  ================================  ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 30 18
+
+   * - figure
+     - first estimate
+     - measured
+     - run
+   * - ``EQ_TAPS``
+     - 12
+     - 14, set from the first count
+     - T6, first 14-tap synthesis
+   * - tile cells, synthesized
+     - 24,000
+     - 14,610 at 14 taps, 13,268 at 12
+     - first 14-tap synthesis, T6
+   * - tile synthesized cell area
+     - 3,000 um2
+     - 2,138 um2 at 14 taps
+     - first 14-tap synthesis
+   * - cells per tap
+     - 1,400
+     - about 670
+     - first 14-tap synthesis, T6
+   * - tile scan netlist area
+     - not estimated
+     - 2,312.3 um2
+     - T7
+   * - growth, scan netlist to routed tile
+     - 15%
+     - 7% (1.07)
+     - measured in T7, used from T8
+   * - tile outline
+     - 4,900 um2 (52 x 95 um)
+     - 3,814.6 um2 (46.170 x 82.620 um)
+     - T8
+   * - tile utilization, routed
+     - 70%
+     - 69.8%
+     - T8
+   * - tile SLVT share
+     - about 30%
+     - 24.5%
+     - T8
+   * - top cells, synthesized
+     - 32,000
+     - 20,490 after the register file rework
+     - P5
+   * - top cells, routed
+     - not estimated
+     - 32,591
+     - P12
+   * - top cell area
+     - about 4,600 um2
+     - 4,696.5 um2 routed
+     - P12
+   * - top SLVT share
+     - not estimated
+     - 19.3% at routing
+     - P12
+   * - spine height
+     - about 20 um
+     - 27.0 um
+     - P11, P12
+   * - die
+     - 455 x 220 um, notch 225 x 95 um
+     - 394.794 x 198.720 um, notch 186.894 x 83.700 um
+     - P11, P12
+   * - top logic utilization
+     - about 43%
+     - reader regions 21 to 42% after placement
+     - P12
+
+The block comes to 195,810 synthesized cells (twelve tiles of 14,610 and a top
+of 20,490), and to about 223,000 after routing (twelve tiles of 15,897 in T8
+and 32,591 top cells in P12). That is well below the statement of work's
+figure of about 320,000 cells. The estimate put 1,400 cells on each tap, and
+synthesis puts about 670 there, so even at 14 taps, the top of the accepted
+range, a tile holds about 14,600 cells instead of 24,000. The top logic also
+came out well below its 32,000 cells. Nothing was padded to make up the
+difference, and no function was cut.
 
 Outline and tile slots
 ----------------------
@@ -638,21 +737,53 @@ corner.
 
 ::
 
-    y 220  +------------------------------------------------------------+
-           | north band: det_* output registers and pins                |
-    y 210  +--+------+------+------+------+------+------+------+------+-+
-           |  |  N0  |  N1  |  N2  |  N3  |  N4  |  N5  |  N6  |  N7  | |
-    y 115  |  +------+------+------+------+------+------+------+------+-+
-           |W | spine: reader regions, relays, LMS update, sync         |
-    y  95  |  +------+------+------+------+-+---------------------------+
-           |  |  S0  |  S1  |  S2  |  S3  |c|  notch: ADC, VGA and
-           |  |      |      |      |      | |  phase interpolator
-    y   0  +--+------+------+------+------+-+
-    x      0  6                         226 230                       455
+    y 198.72  +-------------------------------------------------------------+
+              | detector band: det_* output registers and pins              |
+    y 193.32  +--+------+------+------+------+------+------+------+------+--+
+              |  |  N0  |  N1  |  N2  |  N3  |  N4  |  N5  |  N6  |  N7  |  |
+    y 110.70  |  +------+------+------+------+------+------+------+------+--+
+              |W | spine: reader regions, relays, LMS update, sync          |
+    y  83.70  |  +------+------+------+------+-+----------------------------+
+              |  |  S0  |  S1  |  S2  |  S3  |c|  notch: ADC, VGA and
+              |  |      |      |      |      | |  phase interpolator
+    y   0     +--+------+------+------+------+-+
+    x         0  9.18                   202.5 207.9                     394.794
 
-Tile n of the north row (N0 to N7) spans x from ``6 + 56n`` to ``58 + 56n``
-and y from 115 to 210. The south row (S0 to S3) uses the same columns and y
-from 0 to 95. The channels between neighbours are 4 um wide and plain.
+The die is a rectangle, and the notch is made by blockages. A hard placement
+blockage keeps cells out of it, the rows stop at its west edge, and
+obstructions on every metal from M1 to M9 close it to the top's wiring. The
+obstructions stand 0.3 um back from the notch's two inner edges, so the pins
+there keep their spacing. A die drawn as a polygon was tried first. The router
+then treats everything outside the polygon as an obstruction, and the pins on
+the notch edges gave 180 end-of-line and short violations, while the rectangle
+with blockages routes the same pins with none.
+
+The hand-off LEF gives the SoC the L. Its SIZE is the bounding rectangle, and
+every obstruction that would cover the whole die is cut into the two
+rectangles of the L (x 0 to 394.794 with y 83.7 to 198.72, and x 0 to 207.9
+with y 0 to 83.7). The notch therefore carries no obstruction on any layer,
+and the SoC can place and route the analog front end in it. The kit's
+technology LEF leaves out the OVERLAP layer, so the L is not given as an
+overlap polygon. An SoC flow with an overlap layer of its own can take the L
+as the die less the notch.
+
+The tiles stand in eight slots 48.33 um apart (a tile and a channel), the
+first at x = 9.18. North-row tiles are placed in orientation R0 from y 110.736
+to 193.356. South-row tiles are the same macro mirrored about the x axis
+(MX), from y 1.116 to 83.736. The x ranges below are those of run P12.
+
+====  ==================  ===================  =====================
+slot  x (um)              north row            south row
+====  ==================  ===================  =====================
+0     9.216 to 55.386     ``u_tile_r2_p0``     ``u_tile_r2_p2``
+1     57.552 to 103.722   ``u_tile_r2_p1``     ``u_tile_r3_p0``
+2     105.840 to 152.010  ``u_tile_r1_p0``     ``u_tile_r3_p1``
+3     154.176 to 200.346  ``u_tile_r1_p1``     ``u_tile_r3_p2``
+4     202.512 to 248.682  ``u_tile_r1_p2``     column c, then notch
+5     250.848 to 297.018  ``u_tile_r0_p0``     notch
+6     299.184 to 345.354  ``u_tile_r0_p1``     notch
+7     347.520 to 393.690  ``u_tile_r0_p2``     notch
+====  ==================  ===================  =====================
 
 ======  ========  ==================  ==============================
 reader  actuator  tiles (p0, p1, p2)  ADC, VGA and coarse code pins
@@ -663,64 +794,121 @@ R2      1         N0, N1, S0          notch west edge
 R3      1         S1, S2, S3          notch west edge
 ======  ========  ==================  ==============================
 
-North-row tiles are placed in orientation R0 with their pin edge (south)
-facing the spine. South-row tiles are the same macro mirrored about the x axis
-(MX), so their pin edge faces the spine too. The tile keeps all pins of the
-spine interface (124 of its 175 pins) on that edge, and the exchange pins on
-its east and west edges. Tiles are identical, so ``tile_phase`` comes in on
-two strap pins tied at the top.
+A tile's pins lie on its own M5 tracks (south edge) and M4 tracks (east and
+west edges). At the plain slot positions they fell between the top's tracks,
+and the first detailed route stopped at once with 1,817 tile pins that it
+could not reach. Each tile's origin is therefore moved onto the top's track
+grid, by less than one track pitch (0.048 um) and within the tile's halo. For
+a mirrored tile the grid is counted from its top edge. After the moves the
+channels are 2.118 to 2.166 um wide, against the limit of 10 um.
+
+The pin edge of every tile (south for R0, north for MX) faces the spine. The
+tile keeps all pins of the spine interface (124 of its 175 pins) on that
+edge, and the exchange pins on its east and west edges within their southern
+quarter. A reader's tiles stand p0, p1, p2 from west to east, so p0 to p1 and
+p1 to p2 cross one channel in every reader, and the links between the outer
+tiles drop into the spine. R2's p2 sits under its p0, one spine height away.
+Tiles are identical, so ``tile_phase`` comes in on two strap pins tied at the
+top.
 
 Spine and top-logic regions
 ---------------------------
 
-The spine is 20 um high between the two rows and runs on along the notch's
-north edge. Each reader's logic is held by a region next to its three
-tiles, so the error return and the phase fan-out are each one short wire and
-one register. Where the tile above and the tile below belong to different
+Each reader's logic is held by a region in the spine next to its three tiles,
+so the error return and the phase fan-out are each one short wire and one
+register. Where the tile above and the tile below belong to different
 readers, the regions split the spine by height, with the north half going to
-the north row's reader.
+the north row's reader. Over column c and the notch the north tile's reader
+takes the whole height, so R0 and R1 reach down to their pins on the notch's
+north edge. The regions keep 0.54 um from the tile edges, so they span y
+84.24 to 110.16 with the split at 97.2.
 
-============  ==========  ==========  ================
-x (um)        north half  south half  tiles beside it
-============  ==========  ==========  ================
-6 to 58       R2          R2          N0, S0
-62 to 114     R2          R3          N1, S1
-118 to 226    R1          R3          N2, N3, S2, S3
-226 to 286    R1          R1          N4
-286 to 455    R0          R0          N5, N6, N7
-============  ==========  ==========  ================
+=================  ==========  ==========  ================
+x (um)             north half  south half  tiles beside it
+=================  ==========  ==========  ================
+8.10 to 56.43      R2          R2          N0, S0
+56.43 to 104.76    R2          R3          N1, S1
+104.76 to 201.42   R1          R3          N2, N3, S2, S3
+201.42 to 249.75   R1          R1          N4
+249.75 to 393.71   R0          R0          N5, N6, N7
+=================  ==========  ==========  ================
 
-The AXI slave and the register file use the west column (x 0 to 6, y 0 to
-210) beside their pins, so the western spine holds only reader logic.
-Column c (x 226 to 230, y 0 to 95) runs along the notch's west edge and holds
-the ADC, VGA and coarse code port registers of actuator 1. Actuator 0's port
-registers sit in the spine along the notch's north edge. The ADC relay
-registers sit in the reader's region. The ``det_`` output registers sit
-in the north band above their reader's tiles.
+The AXI slave, the register file, the reset pipeline and the actuator control
+use the west column (x 1.08 to 9.18, y 1.08 to 197.64) beside their pins, so
+the western spine holds only reader logic. A settings register that feeds a
+single reader (100 of them) stands in that reader's region instead, so that
+the long wires of a setting are its write and its read back. Column c (x 202.5
+to 207.9, y 1.08 to 83.70) runs along the notch's west edge and holds the ADC,
+VGA and coarse code port registers of actuator 1. Actuator 0's port registers
+sit in the spine along the notch's north edge. The ADC relay registers sit in
+the reader's region. The ``det_`` output registers sit in the detector band
+(y 193.32 to 197.64), each reader's within 20 um of its pins.
 
 Pins
 ----
 
-=====================================================  ==========================================
+=====================================================  ===============================================
 ports                                                  edge
-=====================================================  ==========================================
-``adc_data``, ``vga_code``, ``pi_coarse`` of R0, R1    notch north edge (R0 east of R1)
-``adc_data``, ``vga_code``, ``pi_coarse`` of R2, R3    notch west edge
-``clk``                                                notch inner corner (x 230, y 95)
+=====================================================  ===============================================
+``adc_data``, ``vga_code``, ``pi_coarse`` of R0, R1    notch north edge, R1 next to the inner corner and R0 under its tiles
+``adc_data``, ``vga_code``, ``pi_coarse`` of R2, R3    notch west edge, R3 above R2
+``clk``                                                notch north edge, 1 um east of the inner corner (x 208.9)
 ``det_*``                                              north edge, above each reader's tiles
 ``s_axi_*``, ``axi_clk``, ``s_axi_aresetn``            west edge
 ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``      west edge
-=====================================================  ==========================================
+=====================================================  ===============================================
+
+Pins on the notch's north edge are on M5, like the supply straps that reach
+down to that edge from the spine's rows. A pin that would stand on a strap or
+beside it moves east by whole tracks, because two such pins gave M5 spacing
+violations in run P7.
 
 Clock distribution
 ------------------
 
-``clk`` enters at the notch's inner corner, which is the middle of the spine,
-and a trunk runs east and west along the spine with one tap per tile clock
-pin. The top's tree delivers the clock to each tile's pin early by that tile's
-insertion delay, so that tile flops and top flops are balanced and timing
-across the levels is flat. ``axi_clk`` enters on the west edge beside the AXI
-slave and has a small tree.
+``clk`` enters on the notch's north edge at the inner corner, which is the
+bottom of the spine. A root buffer (BUFx16f) just inside drives the trunk both
+ways and the root of the free-running register tree. The trunk runs along the
+middle of the spine (y 97.2) with one BUFx16f between each pair of tile slots,
+two stages west of the root and two east, so the farthest tile pin is four
+stages from the port. Every tile clock pin and every reader clock gate has a
+tap of its own (BUFx4) on the nearest trunk buffer, which makes 16 taps, and
+no tile shares its last stage with another.
+
+Each reader's clock gate is moved to the middle of the registers that it
+clocks. The tree builder then makes six trees, each within 30 ps of skew: the
+free-running register tree, the four gated trees behind the readers' clock
+gates, and the ``axi_clk`` tree from the west edge beside the AXI column.
+
+The branches are then balanced at SS. A tile's flops see the clock one tile
+insertion delay after the tile's pin, which is 167.4 ps at SS in the routed
+tile (T8, mean register arrival). The aim is the latest of the register trees'
+mean arrivals and of the tile pins' arrivals plus 167.4 ps, and every other
+branch is padded up to it with delay buffers (BUFx2) at its own root. The
+farthest tiles set the aim (336 ps) and get no delay buffers. The
+free-running tree takes 6 and ``axi_clk`` 15. We balance against the mean
+register arrival and not against the tile Liberty's clock tree paths, because
+the view carries only the shortest and longest path, whose midpoint (158 ps)
+is 9 ps under the mean. ``axi_clk`` is balanced to the core clock as well,
+because the AXI interface and the register file are timed against each other
+at their real phase.
+
+The skew of a tile is taken between its flops (the pin arrival plus the tile's
+insertion delay) and the top registers that drive or take its pins. Measured
+in run P12 on the flow's extraction:
+
+=========================================  ============================  ============================
+figure                                     SS                            FF
+=========================================  ============================  ============================
+core register insertion delay              343 ps                        203 ps
+core register skew                         25 ps                         26 ps
+tile flops early against the top, at most  2.5 ps (R2 tiles)             none early
+tile flops late against the top, at most   11.8 ps (``u_tile_r1_p0``)    13.7 ps (``u_tile_r3_p0``)
+=========================================  ============================  ============================
+
+Sign-off of the same layout measured 32.1 ps of clock skew and 344 ps of
+latency at SS, 20.2 ps of skew at the port registers (limit 34 ps) and a clock
+slew of 26.6 ps at TT (limit 60 ps).
 
 Power
 -----
@@ -743,7 +931,8 @@ The size is set by ``EQ_TAPS`` in the package ``rdc_pkg``. With 12 taps a tile
 is estimated at 24,000 cells, about 1,400 of which follow each tap, so a tile
 is roughly ``7,200 + 1,400 x EQ_TAPS`` cells. After the first synthesis
 ``EQ_TAPS`` is set within 6 to 14 to come nearest 24,000 cells per tile.
-Throughput does not change with it. The other package constants are
+Synthesis gave about 670 cells a tap, so ``EQ_TAPS`` is 14, the top of the
+range. Throughput does not change with it. The other package constants are
 ``SYNC_LEN`` = 16, ``REFILL_CYCLES`` = 32 and ``PI_HIST_DEPTH`` = 11.
 
 Verification
@@ -797,3 +986,25 @@ applied in stimulus line ``n_s`` and taken by the port register at edge
 edge at which the two readers' ``pi_coarse`` differ. Because every equalized
 output is compared with the model in every cycle, the run also pins down when
 the fractional phase reaches the interpolators.
+
+RTL freeze
+==========
+
+The RTL is frozen from this revision on, and the outline with it. The tile
+outline is the one that holds the routed tile at 70% utilization, and the die
+and its notch are built from it, as derived in `Sizes`_.
+
+============================  ==================================================
+item                          frozen value
+============================  ==================================================
+tile                          46.170 x 82.620 um (3,814.6 um2)
+die, bounding rectangle       394.794 x 198.720 um (78,453.5 um2)
+notch, south-east corner      186.894 x 83.700 um (15,643.0 um2), x 207.900 to 394.794, y 0 to 83.700
+L, die less notch             62,810.4 um2
+spine                         27.0 um
+============================  ==================================================
+
+After the freeze an RTL change needs a reason from a report, a review or a
+failing test, and the changed design must fit the frozen outlines. A change
+asked for as an ECO leaves the frozen RTL and flow scripts as they are and is
+made as a script on the frozen database.

@@ -30,19 +30,30 @@ T8     routed            +6.1      0             +8.6       0         0      2,4
 Top
 ===
 
-=====  ================  ========  ============  =========  ========  =====  ===============  ======  ======================
-run    stage reached     WNS ps    TNS ps        hold ps    overflow  DRC    cell area um2    cells   record
-=====  ================  ========  ============  =========  ========  =====  ===============  ======  ======================
-P1a    placed            -2,847    -3,354,931    +5.2       0.23      -      3,552            25,266  `top_regions`_
-P1b    placed            -681      -322,321      +6.7       0.09      -      3,229            19,692  `top_regions`_
-P2     placed            -281      -91,586       +4.8       0.09      -      3,314            20,501  `top_register_file`_
-P3     clock tree        -241      -67,935       +0.1       0.09      -      3,582            23,357  `top_register_file`_
-P4     clock tree        -362.8    -110,530      +2.9       -         -      3,810            -       `top_register_file`_
-P5     clock tree        +4.7      0             +4.7       -         -      3,855            -       `top_register_file`_
-=====  ================  ========  ============  =========  ========  =====  ===============  ======  ======================
+=====  ==========================  ==========  ============  =========  =========  =====  ===============  ======  ======================
+run    stage reached               WNS ps      TNS ps        hold ps    overflow   DRC    cell area um2    cells   record
+=====  ==========================  ==========  ============  =========  =========  =====  ===============  ======  ======================
+P1a    placed                      -2,847      -3,354,931    +5.2       0.23       -      3,552            25,266  `top_regions`_
+P1b    placed                      -681        -322,321      +6.7       0.09       -      3,229            19,692  `top_regions`_
+P2     placed                      -281        -91,586       +4.8       0.09       -      3,314            20,501  `top_register_file`_
+P3     clock tree                  -241        -67,935       +0.1       0.09       -      3,582            23,357  `top_register_file`_
+P4     clock tree                  -362.8      -110,530      +2.9       -          -      3,810            -       `top_register_file`_
+P5     clock tree                  +4.7        0             +4.7       -          -      3,855            -       `top_register_file`_
+P6     global route                -277        -94,703       +3.2       567 edges  -      3,719            24,378  `top_routed`_
+P7     detailed route              -2.6        -7            +1.7       0          2      4,885            37,690  `top_routed`_
+P8     detailed route              -9.4        -24           +2.9       0          58     -                37,344  `top_routed`_
+P9     final, ECO                  +7.3        0             +8.7       0          0      -                36,411  `top_routed`_
+P10    detailed route              -65.4       -2,490        -3.4       0          172    -                35,168  `top_routed`_
+P11    final, ECO, GDS, views      +4.1        0             +7.5       0          0      4,697            32,591  `top_routed`_
+P12    final, ECO, GDS, views      +4.1        0             +7.5       0          0      4,697            32,591  `top_routed`_
+=====  ==========================  ==========  ============  =========  =========  =====  ===============  ======  ======================
 
 The overflow column gives global placement's final overflow until a level is
-routed.
+routed, and global route's overflow from then on. The slack of P6 is that of
+the clock tree, and that of P7, P8 and P10 is taken at global route, since
+their detailed route did not end clean. P9, P11 and P12 give the slack of the
+final database after the ECO. The cell area of P8 to P10 was not recorded.
+P6 to P12 use the routed tile of T8.
 
 .. _first_synthesis: first_synthesis.rst
 .. _tile_phase_strap: tile_phase_strap.rst
@@ -50,3 +61,4 @@ routed.
 .. _top_regions: top_regions.rst
 .. _top_register_file: top_register_file.rst
 .. _tile_routed: tile_routed.rst
+.. _top_routed: top_routed.rst

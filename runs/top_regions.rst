@@ -1,6 +1,6 @@
-=======================================
+=========================================
 Top: regions and the legalizer (P1a, P1b)
-=======================================
+=========================================
 
 Run P1a ended at -2,847 ps, with legalization moving cells by up to 433 um.
 The placer and the legalizer keep every cell that belongs to no region out of
