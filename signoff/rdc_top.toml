@@ -71,3 +71,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains stitched by placement"
+
+# Every register is one 32-bit word, so the byte offset within a word and the protection type
+# are not decoded
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the interface ignores the protection type and the byte offset, as the register map specifies"
