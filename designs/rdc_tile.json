@@ -39,7 +39,12 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=tile_workload",
-      "+test=tile_settings"
+      "+test=tile_settings",
+      "+test=tile_datapath",
+      "+test=tile_datapath_p2",
+      "+test=tile_farrow",
+      "+test=tile_lms_saturation",
+      "+test=tile_batch_code"
     ]
   },
   "spec": "doc/plan.rst",

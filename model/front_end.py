@@ -89,3 +89,103 @@ class EdgeChannel:
             code = int(round(gain * self.waveform(t)))
             samples.append(max(-32, min(31, code)))
         return samples
+
+
+class RandomSamples:
+    """ADC words of random samples, drawn from choices when given, else
+    uniform over low..high. The coarse code and the gain have no effect."""
+
+    def __init__(self, seed, low=-32, high=31, choices=None):
+        self.seed = seed
+        self.low = low
+        self.high = high
+        self.choices = choices
+
+    def sample_word(self, word, coarse, vga_code, extra_phase=0.0):
+        rng = random.Random(self.seed * 1000003 + word)
+        if self.choices:
+            return [rng.choice(self.choices) for _ in range(3)]
+        return [rng.randint(self.low, self.high) for _ in range(3)]
+
+
+class LevelSamples:
+    """ADC words that hold one level."""
+
+    def __init__(self, level):
+        self.level = level
+
+    def sample_word(self, word, coarse, vga_code, extra_phase=0.0):
+        return [self.level] * 3
+
+
+class SwitchedChannel:
+    """Takes its words from the last of several sources whose first word has
+    been reached."""
+
+    def __init__(self, sources):
+        self.sources = sorted(sources, key=lambda item: item[0])
+
+    def insert_mark(self, end_symbol, pattern):
+        self.sources[0][1].insert_mark(end_symbol, pattern)
+
+    def sample_word(self, word, coarse, vga_code, extra_phase=0.0):
+        source = self.sources[0][1]
+        for first, candidate in self.sources:
+            if word >= first:
+                source = candidate
+        return source.sample_word(word, coarse, vga_code, extra_phase)
+
+
+class BoundaryChannel:
+    """Random samples chosen so that one tile phase interpolates every word
+    with its sum exactly on a rounding step of the output, where a sum one
+    lower (or, for half of the words, one higher) gives another sample. The
+    fractional phase is read from phase_source(), which must hold still while
+    the words are used. Below 16 few windows reach a step, and the samples
+    are left random."""
+
+    def __init__(self, seed, phase, phase_source, limit=120):
+        self.rng = random.Random(seed)
+        self.phase = phase
+        self.phase_source = phase_source
+        self.limit = limit
+        self.samples = {}
+
+    def choose(self, first, mu):
+        """Picks the three samples that follow sample first of a window. The
+        sum is the model's stage 3 input, written out here for speed."""
+        target = 0 if self.rng.random() < 0.5 else 4095
+        t = 3 * mu
+        t2 = t * t
+        t3 = (t2 * t) >> 13
+        rng = self.rng
+        for _ in range(300):
+            x0 = rng.randint(-32, 31)
+            x1 = rng.randint(-32, 31)
+            head = (x0 << 14) + (x1 - first) * t + (1 << 11)
+            second = 2 * first - 5 * x0 + 4 * x1
+            third = -first + 3 * x0 - 3 * x1
+            start = rng.randrange(64)
+            for step in range(64):
+                x2 = (start + step) % 64 - 32
+                total = head + (((second - x2) * t2) >> 13) + (((third + x2) * t3) >> 13)
+                if total % 4096 == target and abs(total >> 12) <= self.limit:
+                    return [x0, x1, x2]
+        return [x0, x1, x2]
+
+    def sample(self, index, mu):
+        # windows of this phase start at samples 3w + phase - 1 and share their ends
+        while index not in self.samples:
+            start = max(self.samples) if self.samples else index - (index - self.phase + 1) % 3
+            first = self.samples.setdefault(start, self.rng.randint(-32, 31))
+            if mu >= 16:
+                tail = self.choose(first, mu)
+            else:
+                tail = [self.rng.randint(-32, 31) for _ in range(3)]
+            for offset, value in enumerate(tail):
+                self.samples[start + 1 + offset] = value
+        return self.samples[index]
+
+    def sample_word(self, word, coarse, vga_code, extra_phase=0.0):
+        mu = self.phase_source()
+        return [self.sample(3 * word + k, mu) for k in range(3)]

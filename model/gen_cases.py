@@ -3,14 +3,16 @@
 
 import argparse
 import filecmp
+import random
 import sys
 import tempfile
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from front_end import EdgeChannel, ReadChannel  # noqa: E402
-from rdc_model import RdcTop, package_taps, SYNC_LEN  # noqa: E402
+from front_end import (BoundaryChannel, EdgeChannel, LevelSamples,  # noqa: E402
+                       RandomSamples, ReadChannel, SwitchedChannel)
+from rdc_model import RdcTop, Tile, package_taps, sat, SYNC_LEN  # noqa: E402
 
 REPO = Path(__file__).resolve().parent.parent
 CASES = REPO / "tests" / "cases"
@@ -132,9 +134,10 @@ class AxiManager:
                         "bready": 1, "araddr": 0, "arvalid": 0, "rready": 1}
 
     def add(self, kind, addr, data=0, strobes=0xF, at=0, when=None, together=False,
-            tag=None, bready_delay=0):
+            tag=None, bready_delay=0, lag=0):
         item = {"kind": kind, "addr": addr, "data": data, "strobes": strobes, "at": at,
-                "when": when, "together": together, "tag": tag, "bready_delay": bready_delay}
+                "when": when, "together": together, "tag": tag, "bready_delay": bready_delay,
+                "lag": lag}
         self.queue.append(item)
         return item
 
@@ -189,6 +192,17 @@ class AxiManager:
                     self.log.append(r["item"])
                     self.read = None
 
+        # the late half of a write whose AW and W are apart
+        w = self.write
+        if w is not None and w["wait"] > 0:
+            w["wait"] -= 1
+            if w["wait"] == 0:
+                item = w["item"]
+                if item["lag"] > 0:
+                    s.update(wdata=item["data"] & 0xFFFFFFFF, wstrb=item["strobes"], wvalid=1)
+                else:
+                    s.update(awaddr=item["addr"], awvalid=1)
+
         # bready hold-back for a slow response
         if self.write is not None and self.write["bready_wait"] > 0:
             self.write["bready_wait"] -= 2
@@ -207,9 +221,12 @@ class AxiManager:
             if item["kind"] == "w":
                 if self.write is not None or not (idle or item["together"]):
                     break
-                self.write = {"item": item, "start": cycle, "bready_wait": item["bready_delay"]}
-                s.update(awaddr=item["addr"], awvalid=1, wdata=item["data"] & 0xFFFFFFFF,
-                         wstrb=item["strobes"], wvalid=1)
+                self.write = {"item": item, "start": cycle, "bready_wait": item["bready_delay"],
+                              "wait": abs(item["lag"])}
+                if item["lag"] <= 0:
+                    s.update(wdata=item["data"] & 0xFFFFFFFF, wstrb=item["strobes"], wvalid=1)
+                if item["lag"] >= 0:
+                    s.update(awaddr=item["addr"], awvalid=1)
                 if item["bready_delay"]:
                     s["bready"] = 0
             else:
@@ -241,8 +258,7 @@ class Scenario:
         self.hooks = []
         self.post_hooks = []
         self.info = [0] * 16
-        self.tile = None
-        self.tile_name = None
+        self.traces = []
         self.top_case = True
 
     def in_window(self, windows, cycle):
@@ -279,6 +295,12 @@ class Scenario:
             if start > 0 and start <= cycle < start + 18:
                 return 0
         return 1
+
+    def trace(self, reader, phase, name, idle_noise=False):
+        """Writes the port trace of one tile as the tile run of that name. With
+        idle_noise, cfg_addr and cfg_data carry random values while cfg_we is
+        0, which the tile must ignore."""
+        self.traces.append((reader, phase, name, idle_noise))
 
     def write(self, addr, data, **kw):
         return self.manager.add("w", addr, data, **kw)
@@ -326,8 +348,9 @@ def simulate(scenario):
     vga = [[] for _ in range(4)]
     stim_lines = []
     expect_lines = []
-    tile_stim = []
-    tile_expect = []
+    tile_inputs = [[] for _ in scenario.traces]
+    tile_outputs = [[] for _ in scenario.traces]
+    tile_checks = []
     outputs = []
     previous = None
     for cycle in range(scenario.cycles):
@@ -353,17 +376,17 @@ def simulate(scenario):
         stim["adc"] = [scenario.adc(r, cycle, coarse, vga) for r in range(4)]
         stim_lines.append(stim_line(stim))
         expect_lines.append(expect_line(out, scenario.check_bits(cycle)))
-        if scenario.tile is not None:
-            r, p = scenario.tile
-            tile_stim.append(tile_stim_line(model.tile_port_inputs(r, p)))
-            tile_expect.append(tile_expect_line(model.tiles[r][p].outputs(),
-                                                scenario.tile_check(cycle)))
+        for index, (r, p, _, _) in enumerate(scenario.traces):
+            tile_inputs[index].append(model.tile_port_inputs(r, p))
+            tile_outputs[index].append(model.tiles[r][p].outputs())
+        tile_checks.append(scenario.tile_check(cycle))
         model.step(stim)
         for hook in scenario.post_hooks:
             hook(scenario, model, cycle)
         previous = out
     return {"model": model, "stim": stim_lines, "expect": expect_lines,
-            "tile_stim": tile_stim, "tile_expect": tile_expect, "outputs": outputs}
+            "tile_inputs": tile_inputs, "tile_outputs": tile_outputs,
+            "tile_checks": tile_checks, "outputs": outputs}
 
 
 def write_case(name, info, stim, expect):
@@ -379,12 +402,35 @@ def store(scenario, result):
     info[0] = scenario.cycles
     if scenario.top_case:
         write_case(scenario.name, info, result["stim"], result["expect"])
-    if scenario.tile is not None:
+    for index, (reader, phase, name, idle_noise) in enumerate(scenario.traces):
         tile_info = [0] * 16
         tile_info[0] = scenario.cycles
-        tile_info[6] = scenario.tile[1]
-        tile_info[7] = scenario.tile[0]
-        write_case(scenario.tile_name, tile_info, result["tile_stim"], result["tile_expect"])
+        tile_info[6] = phase
+        tile_info[7] = reader
+        inputs = result["tile_inputs"][index]
+        outputs = result["tile_outputs"][index]
+        if idle_noise:
+            inputs = with_idle_noise(inputs, scenario.seed)
+            alone = Tile(phase, scenario.taps)
+            for cycle, line in enumerate(inputs):
+                assert alone.outputs() == outputs[cycle], (name, cycle)
+                alone.step(*line)
+        stim = [tile_stim_line(line) for line in inputs]
+        expect = [tile_expect_line(line, check)
+                  for line, check in zip(outputs, result["tile_checks"])]
+        write_case(name, tile_info, stim, expect)
+
+
+def with_idle_noise(inputs, seed):
+    rng = random.Random(seed)
+    noisy = []
+    for line in inputs:
+        line = list(line)
+        if not line[9]:
+            line[10] = rng.randrange(32)
+            line[11] = rng.randrange(1 << 16)
+        noisy.append(tuple(line))
+    return noisy
 
 
 def standard_channels(scenario, ppm=0.0, words=None):
@@ -398,8 +444,7 @@ def standard_channels(scenario, ppm=0.0, words=None):
 
 def run_workload(taps):
     sc = Scenario("workload", 3000, taps, seed=1)
-    sc.tile = (0, 1)
-    sc.tile_name = "tile_workload"
+    sc.trace(0, 1, "tile_workload")
     standard_channels(sc, ppm=-200.0)
     for r in range(4):
         sc.configure_reader(r, at=24)
@@ -523,21 +568,102 @@ def run_reset_stopped(taps):
     return sc, result
 
 
+class ArbiterVariant:
+    """Sync arbitration with one rule changed, run on the metric window of a
+    model reader. A run that picks other samples under a variant can tell
+    that rule apart."""
+
+    def __init__(self, hold_after=SYNC_LEN - 3, tie_to_earlier=True, left=True, right=True):
+        self.hold_after = hold_after
+        self.tie_to_earlier = tie_to_earlier
+        self.left = left
+        self.right = right
+        self.hold = 0
+
+    def step(self, reader):
+        metric = ([reader.last_metric if self.left else 0] + reader.word_metric
+                  + [reader.next_metric[0] if self.right else 0])
+        found = None
+        for k in range(3):
+            later = metric[k + 2]
+            beats_later = metric[k + 1] >= later if self.tie_to_earlier else metric[k + 1] > later
+            if (reader.word_hit[k] and metric[k + 1] > metric[k] and beats_later
+                    and k >= self.hold):
+                found = k
+                break
+        if found is None:
+            self.hold = max(self.hold - 3, 0)
+        else:
+            self.hold = self.hold_after + found
+        return found
+
+
+ARBITER_VARIANTS = {
+    "hold-off 3 samples short": dict(hold_after=SYNC_LEN - 6),
+    "hold-off 1 sample short": dict(hold_after=SYNC_LEN - 4),
+    "no hold-off": dict(hold_after=0),
+    "tie to the later sample": dict(tie_to_earlier=False),
+    "no neighbour from the last word": dict(left=False),
+    "no neighbour from the next word": dict(right=False),
+}
+
+
 def run_sync_phases(taps):
-    sc = Scenario("r4_sync_phases", 1500, taps, seed=5)
-    standard_channels(sc)
+    sc = Scenario("r4_sync_phases", 1800, taps, seed=5)
+    standard_channels(sc, words=1516)
     sc.configure_all(at=24, lms=False)
     marks = {}
     for r in range(4):
         base = 3 * 600 + 40 * r
         marks[r] = [base, base + 3 * 100 + 1, base + 3 * 200 + 2]
         add_marks(sc, r, marks[r])
-    result = simulate(sc)
+
+    # Dense hits after a core reset. The loops are off and the equalizer is at
+    # its reset value (tap 0 at 1.0), so each metric is 4 times a sum of ADC
+    # samples and small sample sets give many equal neighbours.
+    reset_start = 1000
+    sc.core_reset.append((reset_start, reset_start + 20))
+    stress_word = reset_start + 30
+    sample_sets = [(-3, 0, 3), (-2, -1, 0, 1, 2), (-5, 0, 5), (-4, -2, 0, 2, 4)]
+    thresholds = [16, 24, 0, 32]
     for r in range(4):
-        strobes = sync_strobes(result["outputs"], r)
+        small = RandomSamples(50 + r, choices=sample_sets[r])
+        sc.channels[r] = SwitchedChannel([(0, sc.channels[r]), (stress_word, small)])
+        sc.write(reader_base(r) + SYNC_THRESHOLD, thresholds[r], at=reset_start + 22)
+    for r in range(4):
+        sc.write(reader_base(r) + SYNC_PATTERN, ~PATTERN & 0xFFFF, at=1450)
+    sc.write(reader_base(1) + SYNC_THRESHOLD, 0, at=1600)
+
+    variants = {r: {name: ArbiterVariant(**kw) for name, kw in ARBITER_VARIANTS.items()}
+                for r in range(4)}
+    differences = {r: dict.fromkeys(ARBITER_VARIANTS, 0) for r in range(4)}
+
+    def compare(scenario, model, cycle, out):
+        if cycle < reset_start + 3 or model.reset_q2:
+            return
+        for r in range(4):
+            reader = model.readers[r]
+            found, index, _ = reader.sync_decision()
+            visible = model.run_top[r // 2] and model.refill[r // 2] == 0
+            for name, variant in variants[r].items():
+                other = variant.step(reader)
+                if visible and (other if other is not None else -1) != (index if found else -1):
+                    differences[r][name] += 1
+
+    sc.hooks.append(compare)
+    result = simulate(sc)
+    outputs = result["outputs"]
+    for r in range(4):
+        strobes = sync_strobes(outputs[:reset_start], r)
         phases = sorted(p for _, p in strobes)
         print("r4_sync_phases: reader %d strobes (line, phase) %s" % (r, strobes))
         assert phases == [0, 1, 2], strobes
+    for r in range(4):
+        dense = sync_strobes(outputs[reset_start:], r)
+        print("r4_sync_phases: reader %d, %d strobes after the reset; decisions that differ"
+              " under %s" % (r, len(dense), differences[r]))
+        for name, count in differences[r].items():
+            assert count >= 3, (r, name, count)
     return sc, result
 
 
@@ -569,9 +695,24 @@ def run_restart(taps):
     return sc, result
 
 
+def lms_gradient(model, reader_index, tap):
+    """Scaled gradient that reader's update stage will take for a tap of the
+    batch whose sums the tiles now hold."""
+    total = sum(sat(tile.hold[tap] >> 8, 16) for tile in model.tiles[reader_index])
+    return total >> model.regfile.fields[reader_index]["step_shift"]
+
+
+def random_coefficient(rng):
+    """Mostly moderate values, with a full-range one about every third time,
+    so that every Booth digit of every tap is used."""
+    if rng.random() < 0.35:
+        return rng.randint(-512, 511)
+    return rng.randint(-96, 96)
+
+
 def run_coef_writes(taps):
-    sc = Scenario("r6_coef_writes", 1400, taps, seed=7)
-    standard_channels(sc, ppm=-200.0)
+    sc = Scenario("r6_coef_writes", 3000, taps, seed=7)
+    standard_channels(sc, ppm=-200.0, words=1416)
     sc.configure_all(at=24)
     sc.write(ACT_ENABLE, 0b01, at=500, tag="stop")
     sc.write(coef_addr(2, 5), 0x3F0, at=500, tag="stopped_write")
@@ -580,67 +721,230 @@ def run_coef_writes(taps):
     sc.read(coef_addr(2, 5), at=560, tag="after_start")
     state = {"hits": []}
 
-    def tap_arrives(reader_index, offset, name):
+    # The write waits while the cfg port carries the burst's updates, so only
+    # the first taps of a burst can meet it. It is aimed at one whose gradient
+    # is not 0, so that the update would show if the result were not dropped.
+    def tap_arrives(reader_index, candidates, name, item):
         def condition(model, cycle):
             tile = model.tiles[reader_index][0]
             actuator = reader_index // 2
-            ok = (tile.send_seq == offset and tile.lms_armed
-                  and model.refill[actuator] == 0 and model.run_top[actuator])
-            if ok:
-                state[name] = cycle
-            return ok
+            if not (tile.lms_armed and model.refill[actuator] == 0 and model.run_top[actuator]):
+                return False
+            for tap, offset in candidates:
+                if tile.send_seq == offset and lms_gradient(model, reader_index, tap):
+                    item["addr"] = coef_addr(reader_index, tap)
+                    state[name] = (cycle, tap, lms_gradient(model, reader_index, tap))
+                    return True
+            return False
         return condition
 
-    # tap 0 reaches the input stage, or the delta stage, on the write's edge
-    sc.write(coef_addr(0, 0), 0x3FB, at=800, when=tap_arrives(0, 1, "in_stage"),
-             tag="drop_in")
-    sc.read(coef_addr(0, 0), at=800, tag="drop_in_read")
-    sc.write(coef_addr(2, 0), 0x3FC, at=900, when=tap_arrives(2, 2, "delta_stage"),
-             tag="drop_delta")
-    sc.read(coef_addr(2, 0), at=900, tag="drop_delta_read")
+    # a tap reaches the input stage, or the delta stage, on the write's edge
+    drop_in = sc.write(coef_addr(0, 0), 0x3FB, at=800, tag="drop_in")
+    drop_in["when"] = tap_arrives(0, [(0, 1), (1, 2)], "in_stage", drop_in)
+    drop_in_read = sc.read(coef_addr(0, 0), at=800, tag="drop_in_read")
+    drop_delta = sc.write(coef_addr(2, 0), 0x3FC, at=900, tag="drop_delta")
+    drop_delta["when"] = tap_arrives(2, [(0, 2)], "delta_stage", drop_delta)
+    drop_delta_read = sc.read(coef_addr(2, 0), at=900, tag="drop_delta_read")
+
+    def aim_reads(scenario, model, cycle, out):
+        drop_in_read["addr"] = drop_in["addr"]
+        drop_delta_read["addr"] = drop_delta["addr"]
 
     def watch(scenario, model, cycle):
         plan = model.write_done
-        if plan is not None and plan["kind"] == "coef" and plan["index"] == 0 and cycle > 700:
+        if (plan is not None and plan["kind"] == "coef" and 700 < cycle < 1000
+                and plan["index"] in (state.get("in_stage", (0, -1))[1],
+                                      state.get("delta_stage", (0, -1))[1])):
             reader = model.readers[plan["reader"]]
-            state["hits"].append((cycle + 1, plan["reader"], reader.in_valid, reader.in_tap,
-                                  reader.d_valid, reader.d_tap))
+            state["hits"].append((cycle + 1, plan["reader"], plan["index"], reader.in_valid,
+                                  reader.in_tap, reader.d_valid, reader.d_tap))
 
+    # A write to another tile setting, performed where an LMS result arrives
+    # for the tap that shares its low address bits, must not drop it.
+    settings = {0: (SLICER, THRESHOLD | LEVEL << 8), 1: (SYNC_PATTERN, PATTERN)}
+
+    def setting_meets(reader_index, item, read):
+        def condition(model, cycle):
+            tile = model.tiles[reader_index][0]
+            reader = model.readers[reader_index]
+            actuator = reader_index // 2
+            if not (tile.lms_armed and model.refill[actuator] == 0 and model.run_top[actuator]):
+                return False
+            comp_shift = model.regfile.fields[reader_index]["comp_shift"]
+            for tap, offset in ((0, 1), (1, 2)):
+                delta = lms_gradient(model, reader_index, tap) - (reader.dprev[tap] >> comp_shift)
+                if tile.send_seq == offset and delta:
+                    item["addr"] = reader_base(reader_index) + settings[tap][0]
+                    item["data"] = settings[tap][1]
+                    read["addr"] = coef_addr(reader_index, tap)
+                    state.setdefault("settings", []).append((reader_index, tap))
+                    return True
+            return False
+        return condition
+
+    for r in range(4):
+        item = sc.write(0, 0, at=930, tag="setting_meets")
+        read = sc.read(0, at=930, tag="setting_meets_read")
+        item["when"] = setting_meets(r, item, read)
+
+    def watch_settings(scenario, model, cycle):
+        plan = model.write_done
+        if (plan is not None and plan["kind"] == "reader" and 930 < cycle < 1300
+                and plan["index"] in (SLICER >> 2, SYNC_PATTERN >> 2)):
+            reader = model.readers[plan["reader"]]
+            state.setdefault("setting_hits", []).append(
+                (cycle + 1, plan["reader"], reader.in_valid, reader.in_tap))
+
+    sc.hooks.append(aim_reads)
     sc.post_hooks.append(watch)
+    sc.post_hooks.append(watch_settings)
+
+    # Datapath stress. Every reader takes random full-scale ADC words with its
+    # loops and LMS off, and the coefficients are rewritten at random one at a
+    # time. FREQ sweeps the fractional phase at four rates, up and down, which
+    # together reach all 64 values. Readers 0 and 1 run the gain loop into its
+    # upper and lower clamp.
+    stress = 1300
+    stress_word = stress + 60
+    ramps = [0x000B5D, (-0x000D3B) & 0xFFFFFF, 0x0001F3, 0x002E71]
+    levels = [127, 0, 64, 64]
+    for r in range(4):
+        base = reader_base(r)
+        sc.write(base + LMS, lms_value(en=0), at=stress)
+        sc.write(base + TLOOP, tloop_value(en=0), at=stress)
+        sc.write(base + FREQ, ramps[r], at=stress)
+        sc.write(base + SLICER, 0 | levels[r] << 8, at=stress)
+        sc.write(base + GLOOP, (1 if r < 2 else 0) | 7 << 4, at=stress)
+        sc.channels[r] = SwitchedChannel([(0, sc.channels[r]),
+                                          (stress_word, RandomSamples(70 + r))])
+    rng = random.Random(sc.seed)
+    for step in range(4 * taps * 4):
+        reader_index = step % 4
+        tap = (step // 4) % taps
+        sc.write(coef_addr(reader_index, tap), random_coefficient(rng) & 0x3FF, at=stress_word)
+    for r in range(4):
+        sc.read(coef_addr(r, taps - 1), at=stress_word, tag="last_coef")
+        sc.read(reader_base(r) + GAIN, at=stress_word, tag="gain")
+    sc.trace(2, 0, "tile_datapath")
+    sc.trace(3, 2, "tile_datapath_p2")
+
     result = simulate(sc)
     print("r6_coef_writes: stopped write/read %s %s, after restart %s" % (
         results(sc, "stopped_write"), results(sc, "stopped_read"), results(sc, "after_start")))
     assert results(sc, "stopped_read")[0][2] == 0x3F0
     assert results(sc, "after_start")[0][2] == 0x3F0
-    print("r6_coef_writes: COEF 0 writes (edge, reader, in_valid, in_tap, d_valid, d_tap"
-          " after it) %s; read back %s %s" % (
-              state["hits"], results(sc, "drop_in_read"), results(sc, "drop_delta_read")))
+    print("r6_coef_writes: COEF writes at an LMS result (issue line, tap, scaled gradient) %s %s;"
+          " (edge, reader, tap, in_valid, in_tap, d_valid, d_tap after it) %s; read back %s %s" % (
+              state["in_stage"], state["delta_stage"], state["hits"],
+              results(sc, "drop_in_read"), results(sc, "drop_delta_read")))
+    hits = state["hits"]
+    assert [hit[1] for hit in hits] == [0, 2], hits
+    assert hits[0][3:5] == (0, state["in_stage"][1]), hits
+    assert hits[1][5:7] == (0, state["delta_stage"][1]), hits
     assert results(sc, "drop_in_read")[0][2] == 0x3FB
     assert results(sc, "drop_delta_read")[0][2] == 0x3FC
+    print("r6_coef_writes: settings written as an LMS result arrives (reader, tap) %s;"
+          " (edge, reader, in_valid, in_tap after it) %s" % (
+              state["settings"], state["setting_hits"]))
+    assert [(hit[1], hit[2], hit[3]) for hit in state["setting_hits"]] == [
+        (r, 1, tap) for r, tap in state["settings"]]
+    outs = result["outputs"]
+    codes = [(min(o["vga_code"][r] for o in outs[stress:]),
+              max(o["vga_code"][r] for o in outs[stress:])) for r in range(2)]
+    print("r6_coef_writes: stress from line %d, vga_code range of readers 0 and 1 %s, GAIN"
+          " reads %s" % (stress, codes, [hex(item[2]) for item in results(sc, "gain")]))
+    assert codes[0][1] == 255 and codes[1][0] == 0
+    assert len(results(sc, "gain")) == 4
     return sc, result
 
 
 def run_batches(taps):
-    sc = Scenario("r7_batches", 1700, taps, seed=8)
+    sc = Scenario("r7_batches", 2600, taps, seed=8)
     standard_channels(sc, ppm=-200.0)
-    sc.configure_all(at=24)
+
+    # Readers 0 and 1 take a constant full-scale level with their loops off,
+    # target level 0 and both LMS shifts at 0. The coefficients then swing
+    # between the two limits with each batch, the update history adds up
+    # until delta saturates, and with 1024-sample batches the tile sums
+    # saturate on the port.
+    # Every reader's copy of the batch code is read back after a code below 5
+    # and after one above it, the last code written being the one kept.
+    for r in (2, 3):
+        sc.configure_reader(r, at=24)
+    for r, codes in ((0, (2, 7, 5)), (1, (6, 3))):
+        sc.channels[r] = LevelSamples(31)
+        base = reader_base(r)
+        sc.config_items.append(sc.write(base + SLICER, THRESHOLD, at=24))
+        for code in codes:
+            sc.config_items.append(
+                sc.write(base + LMS, lms_value(step=0, comp=0, batch_code=code), at=24))
+            sc.read(base + LMS, at=24, tag="code")
+    sc.config_items += [sc.write(ACT_ENABLE, 0b10, at=24), sc.write(ACT_ENABLE, 0b11, at=24)]
+    for r in (2, 3):
+        sc.read(reader_base(r) + LMS, at=24, tag="code")
+
+    # Batch codes written to a stopped actuator, each read back
     sc.write(ACT_ENABLE, 0b01, at=300, tag="stop")
-    sc.write(reader_base(2) + LMS, lms_value(batch_code=5), at=300)
-    sc.write(reader_base(3) + LMS, lms_value(batch_code=7), at=300)
-    sc.read(reader_base(3) + LMS, at=300, tag="code7")
+    for r, code in ((2, 6), (2, 5), (3, 4), (3, 7)):
+        sc.write(reader_base(r) + LMS, lms_value(batch_code=code), at=300)
+        sc.read(reader_base(r) + LMS, at=300, tag="code")
     sc.write(ACT_ENABLE, 0b11, at=300, tag="start")
+
+    # A code written while batches run waits for the next restart
+    sc.write(reader_base(3) + LMS, lms_value(batch_code=0), at=900, tag="running_write")
+    sc.write(ACT_ENABLE, 0b01, at=1500, tag="stop")
+    sc.write(ACT_ENABLE, 0b11, at=1500, tag="start")
+    lengths = {}
+    limits = {"delta": set(), "coef": set(), "port": set()}
+
+    def record_limits(scenario, model, cycle, out):
+        for r in (0, 1):
+            reader = model.readers[r]
+            fields = model.regfile.fields[r]
+            if reader.in_valid:
+                raw = ((reader.in_sum >> fields["step_shift"])
+                       - (reader.dprev[reader.in_tap] >> fields["comp_shift"]))
+                if raw != sat(raw, 19):
+                    limits["delta"].add((r, 1 if raw > 0 else -1))
+            if reader.lms_write(model.run_top[0], model.refill[0] != 0):
+                raw = reader.master[reader.d_tap] - reader.delta
+                if raw != sat(raw, 10):
+                    limits["coef"].add((r, 1 if raw > 0 else -1))
+            for tile in model.tiles[r]:
+                if tile.lms_valid and tile.lms_data in (32767, -32768):
+                    limits["port"].add((r, tile.lms_data))
+
+    def record_lengths(scenario, model, cycle):
+        lengths[cycle] = [model.tiles[r][0].batch_len for r in range(4)]
+
+    sc.hooks.append(record_limits)
+    sc.post_hooks.append(record_lengths)
+    sc.trace(0, 2, "tile_lms_saturation")
+    sc.trace(3, 0, "tile_batch_code")
     result = simulate(sc)
     model = result["model"]
-    lengths = [model.tiles[r][0].batch_len for r in range(4)]
-    print("r7_batches: batch lengths %s, LMS of reader 3 reads %s" % (
-        lengths, hex(results(sc, "code7")[0][2])))
-    assert lengths == [32, 32, 1024, 1024]
+    codes = [(item["addr"], item["result"][2] >> 12 & 7) for item in sc.manager.log
+             if item["tag"] == "code"]
+    written = results(sc, "running_write")[0]
+    print("r7_batches: batch codes read back %s; code 0 written to running reader 3 in line"
+          " %d; batch lengths %s before it, %s at line 1400, %s at the end" % (
+              [(hex(addr), code) for addr, code in codes], written[4], lengths[800],
+              lengths[1400], lengths[sc.cycles - 1]))
+    assert [code for _, code in codes] == [2, 5, 5, 5, 3, 0, 0, 5, 5, 4, 5]
+    assert lengths[800] == lengths[1400] == [1024, 256, 1024, 1024]
+    assert lengths[sc.cycles - 1] == [1024, 256, 1024, 32]
+
+    print("r7_batches: limits reached (reader, side) %s" % (
+        {name: sorted(found) for name, found in limits.items()},))
+    assert limits["delta"] >= {(1, 1), (1, -1)}
+    assert limits["coef"] >= {(0, 1), (0, -1), (1, 1), (1, -1)}
+    assert limits["port"] >= {(0, 32767), (0, -32768)}
     return sc, result
 
 
 def run_core_reset(taps):
-    sc = Scenario("core_reset", 1100, taps, seed=9)
-    standard_channels(sc, ppm=-200.0)
+    sc = Scenario("core_reset", 1500, taps, seed=9)
+    standard_channels(sc, ppm=-200.0, words=1116)
     sc.configure_all(at=24)
     reset_start = 600
     sc.write(SCRATCH, 0x12345678, at=500, tag="scratch")
@@ -650,12 +954,58 @@ def run_core_reset(taps):
     sc.core_reset.append((reset_start, reset_start + 20))
     first = reset_start + 22
     sc.read(SCRATCH, at=first, tag="first_after")
-    sc.configure_all(at=first, startup=False)
+
+    # After the reset the readers keep their reset settings (loops off, tap 0
+    # at 1.0), so every output is an interpolated sample. Two FREQ pulses each
+    # leave a fixed fractional phase, and the ADC words then put every
+    # interpolation of one tile phase exactly on a rounding step, taking the
+    # three phases in turn.
+    phases = {}
+
+    def follow_phase(scenario, model, cycle, out):
+        for r in range(4):
+            phases[r] = model.readers[r].phase_mu(model.regfile.fields[r]["pi_delay"])
+
+    sc.hooks.append(follow_phase)
+    stretch = (sc.cycles - first - 40) // 6
+    for r in range(4):
+        sources = [(0, sc.channels[r])]
+        for part in range(6):
+            boundary = BoundaryChannel(90 + 10 * r + part, (r + part) % 3,
+                                       lambda r=r: phases.get(r, 0))
+            sources.append((first + 40 + part * stretch, boundary))
+        sc.channels[r] = SwitchedChannel(sources)
+    pulses = [(first, [3456, 4139, 4821, 5333]), (first + 260, [4096, 4096, 4438, 2560])]
+    for at, steps in pulses:
+        for r in range(4):
+            sc.write(reader_base(r) + FREQ, steps[r], at=at)
+        for r in range(4):
+            sc.write(reader_base(r) + FREQ, 0, at=at)
+    on_step = [[] for _ in range(4)]
+
+    def count_steps(scenario, model, cycle):
+        if cycle < first + 40:
+            return
+        for r in range(4):
+            for p in range(3):
+                a0, a1, a2, a3 = model.tiles[r][p].farrow2
+                if ((a0 << 14) + a1 + a2 + a3 + (1 << 11)) % 4096 in (0, 4095):
+                    on_step[r].append((p, phases[r]))
+
+    sc.post_hooks.append(count_steps)
+    sc.trace(2, 2, "tile_farrow")
     result = simulate(sc)
     first_read = results(sc, "first_after")[0]
     print("core_reset: read before %s; write and read at the reset %s %s; first read after"
           " %s" % (results(sc, "before"), results(sc, "aborted_write"),
                    results(sc, "aborted_read"), first_read))
+    for r in range(4):
+        counts = {key: on_step[r].count(key) for key in sorted(set(on_step[r]))}
+        print("core_reset: reader %d, interpolations on a rounding step by (tile phase,"
+              " fractional phase) %s" % (r, counts))
+        assert all(sum(count for (p, _), count in counts.items() if p == phase) >= 100
+                   for phase in range(3)), counts
+        assert len({mu for (_, mu), count in counts.items() if count >= 50}) == 2, counts
     assert results(sc, "aborted_write")[0][1] == 2
     assert results(sc, "aborted_read")[0][1] == 2
     assert first_read[4] == first + 2, first_read
@@ -697,8 +1047,12 @@ def run_axi_reset(taps):
 
 
 def run_port_collisions(taps):
-    sc = Scenario("port_collisions", 1300, taps, seed=11)
-    standard_channels(sc, ppm=-200.0)
+    sc = Scenario("port_collisions", 2300, taps, seed=11)
+    standard_channels(sc, ppm=-200.0, words=1316)
+    for r in range(4):
+        later = ReadChannel(sc.seed * 10 + 4 + r, sc.cycles + 16, pw50=1.0, amplitude=16.0,
+                            ppm=-200.0)
+        sc.channels[r] = SwitchedChannel([(0, sc.channels[r]), (1300, later)])
     sc.configure_all(at=24)
     state = {"freq": []}
 
@@ -718,8 +1072,69 @@ def run_port_collisions(taps):
 
     def after(scenario, model, cycle):
         plan = model.write_done
-        if plan is not None and plan["kind"] == "reader" and plan["reader"] == 3:
+        if (plan is not None and plan["kind"] == "reader" and plan["reader"] == 3
+                and plan["index"] == FREQ >> 2 and cycle < 1000):
             state["freq"].append((cycle + 1, state["intg"], model.readers[3].freq))
+
+    # Unmapped words next to mapped ones, and writes to read-only registers
+    unmapped = []
+    for r in range(4):
+        unmapped += [reader_base(r) + 0x24, coef_addr(r, taps)]
+    unmapped += [0x010, 0x040, reader_base(0) + 0x40, reader_base(0) + 0xC0, 0x500, 0xFFC]
+    for addr in unmapped:
+        sc.read(addr, at=1300, tag="unmapped_read")
+        sc.write(addr, 0xFFFFFFFF, at=1300, tag="unmapped_write")
+    for addr in (0x000, STATUS, reader_base(2) + PHASE, reader_base(2) + GAIN):
+        sc.write(addr, 0x5A5A5A5A, at=1300, tag="read_only")
+    sc.read(0x000, at=1300, tag="id")
+    sc.read(SCRATCH, at=1300, tag="scratch_unmapped")
+
+    # AW and W in different axi cycles, with a read waiting behind the write
+    sc.write(SCRATCH, 0x0BADF00D, at=1500, lag=2, tag="aw_first")
+    sc.read(SCRATCH, at=1500, together=True, tag="aw_first_read")
+    sc.write(SCRATCH, 0x600DCAFE, at=1500, lag=-2, tag="w_first")
+    sc.read(SCRATCH, at=1500, together=True, tag="w_first_read")
+    sc.write(coef_addr(3, 4), 0x011, at=1500, lag=1, tag="aw_first_coef")
+    sc.read(coef_addr(3, 4), at=1500, tag="aw_first_coef_read")
+    sc.write(reader_base(3) + SYNC_THRESHOLD, SYNC_THR, at=1500, lag=-1, tag="w_first_setting")
+
+    # Writes of one byte lane, with the other lanes holding a wrong value.
+    # Each entry gives the value that must read back.
+    base = reader_base(3)
+    lanes = [(SCRATCH, 0xFFEEDDCC, 0x5, 0x60EECACC), (SCRATCH, 0x11223344, 0xA, 0x11EE33CC)]
+    for offset, value in ((TLOOP, tloop_value()), (LMS, lms_value()),
+                          (SLICER, THRESHOLD | LEVEL << 8), (SYNC_PATTERN, PATTERN),
+                          (SYNC_THRESHOLD, SYNC_THR)):
+        lanes += [(base + offset, value & 0x00FF | 0xFF00, 0x1, value),
+                  (base + offset, value & 0xFF00 | 0x00FE, 0x2, value)]
+    lanes.append((base + GLOOP, 0x00F0, 0x2, 1 | KG_SHIFT << 4))
+    for addr, value, strobes, _ in lanes:
+        sc.write(addr, value, strobes=strobes, at=1600, tag="lane")
+        sc.read(addr, at=1600, tag="lane_read")
+
+    # FREQ one lane at a time on every reader. The lane takes the integrator's
+    # value when the write is issued, so the loop keeps its frequency.
+    def freq_lane(reader_index, lane, item):
+        def condition(model, cycle):
+            mask = 0xFF << (8 * lane)
+            item["data"] = (model.readers[reader_index].freq & mask) | (0xA5A5A5 & ~mask)
+            return True
+        return condition
+
+    for r in range(4):
+        for lane in range(3):
+            item = sc.write(reader_base(r) + FREQ, 0, strobes=1 << lane, at=1700, tag="freq_lane")
+            item["when"] = freq_lane(r, lane, item)
+            sc.read(reader_base(r) + FREQ, at=1700, tag="freq_lane_read")
+
+    # A gain shift with its middle bit clear on every reader, then back
+    for r in range(4):
+        for shift in (5, KG_SHIFT):
+            sc.write(reader_base(r) + GLOOP, 1 | shift << 4, at=1700)
+            sc.read(reader_base(r) + GLOOP, at=1700, tag="gloop_read")
+
+    # SCRATCH after all these writes to other addresses
+    sc.read(SCRATCH, at=1700, tag="scratch_last")
 
     sc.hooks.append(before)
     sc.post_hooks.append(after)
@@ -735,13 +1150,41 @@ def run_port_collisions(taps):
     print("port_collisions: FREQ write (edge, integrator term, value after) %s; read %s" % (
         state["freq"], results(sc, "freq_read")))
     assert state["freq"][-1][1] != 0 and state["freq"][-1][2] == 0xC00
+    answers = [item["result"][:2] + ((item["result"][2],) if item["result"][0] == "r" else ())
+               for item in sc.manager.log if item["tag"] in ("unmapped_read", "unmapped_write")]
+    print("port_collisions: %d unmapped accesses answered %s; read-only writes %s; ID %s" % (
+        len(answers), sorted(set(answers)), [item[1] for item in results(sc, "read_only")],
+        hex(results(sc, "id")[0][2])))
+    assert set(answers) == {("r", 2, 0), ("b", 2)}
+    assert [item[1] for item in results(sc, "read_only")] == [0] * 4
+    assert results(sc, "id")[0][2] == 0x52444301
+    split = [(tag, results(sc, tag)[0]) for tag in ("aw_first", "aw_first_read", "w_first",
+                                                   "w_first_read", "aw_first_coef",
+                                                   "aw_first_coef_read", "w_first_setting")]
+    print("port_collisions: AW and W apart %s" % (split,))
+    assert results(sc, "aw_first_read")[0][2] == 0x0BADF00D
+    assert results(sc, "w_first_read")[0][2] == 0x600DCAFE
+    assert results(sc, "aw_first_coef_read")[0][2] == 0x011
+    lanes_read = [item[2] for item in results(sc, "lane_read")]
+    print("port_collisions: byte-lane writes read back %s" % ([hex(v) for v in lanes_read],))
+    assert lanes_read == [lane[3] for lane in lanes]
+    print("port_collisions: FREQ lane writes %s, read back %s" % (
+        [hex(item["data"]) for item in sc.manager.log if item["tag"] == "freq_lane"],
+        [hex(item[2]) for item in results(sc, "freq_lane_read")]))
+    assert len(results(sc, "freq_lane_read")) == 12
+    assert all(item[1] == 0 for item in results(sc, "freq_lane"))
+    gloop = [item[2] for item in results(sc, "gloop_read")]
+    scratch = [results(sc, tag)[0][2] for tag in ("scratch_unmapped", "scratch_last")]
+    print("port_collisions: GLOOP read back %s; SCRATCH after the unmapped writes and at the"
+          " end %s" % ([hex(v) for v in gloop], [hex(v) for v in scratch]))
+    assert gloop == [1 | 5 << 4, 1 | KG_SHIFT << 4] * 4
+    assert scratch == [0xA5A50F0F, 0x11EE33CC]
     return sc, result
 
 
 def run_tile_settings(taps):
     sc = Scenario("tile_settings_top", 1600, taps, seed=12)
-    sc.tile = (2, 1)
-    sc.tile_name = "tile_settings"
+    sc.trace(2, 1, "tile_settings", idle_noise=True)
     sc.top_case = False
     standard_channels(sc, ppm=-200.0)
     sc.configure_all(at=24)
