@@ -135,7 +135,7 @@ def main():
     # One make at a time on the build folder, since the stage keys are rewritten in place
     second["netlist checks"] = (["make", "THREADS=" + threads, "equiv-tile", "equiv-top", "equiv-selftest",
                                  "check-vt", "check-scan-tile", "check-scan-top", "check-latency",
-                                 "check-selftest"], 3600)
+                                 "check-selftest", "flat-top", "flat-top-selftest"], 3600)
 
     def submit(pool, name, command, timeout):
         return pool.submit(run, name, command, os.path.join(logs, name.replace(" ", "_") + ".log"), timeout)

@@ -28,15 +28,26 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # Paths that cross the boundary, in both directions, then all paths
+set mode $::env(FLAT_MODE)
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
 set tile_pins [get_pins -of_objects [get_cells $tiles] -filter "direction != internal"]
 report_checks -path_delay max -through $tile_pins -group_path_count 20 -format full_clock_expanded \
-  > $reports/flat_boundary_setup.rpt
+  > $reports/flat_${mode}_boundary_setup.rpt
 report_checks -path_delay min -through $tile_pins -group_path_count 20 -format full_clock_expanded \
-  > $reports/flat_boundary_hold.rpt
-report_checks -path_delay max -group_path_count 20 > $reports/flat_setup.rpt
-report_checks -path_delay min -group_path_count 20 > $reports/flat_hold.rpt
-report_worst_slack -max
-report_worst_slack -min
+  > $reports/flat_${mode}_boundary_hold.rpt
+report_checks -path_delay max -group_path_count 20 > $reports/flat_${mode}_setup.rpt
+report_checks -path_delay min -group_path_count 20 > $reports/flat_${mode}_hold.rpt
 report_tns
+
+# Verdict
+# Setup and hold are both judged with the slow and the fast corner loaded, so each counts
+# its worst corner.
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "flat %s setup %.2f ps, hold %.2f ps" $mode $setup $hold]
+if {$setup < 0 || $hold < 0} {
+  puts "FAIL  flat timing of mode $mode"
+  exit 1
+}
+puts "PASS  flat timing of mode $mode"

@@ -21,7 +21,7 @@ TOP_VIEWS_DIR := $(TOP_BUILD)/views
 TOP_LEF := $(TOP_VIEWS_DIR)/rdc_top.lef
 TOP_LIBS := $(foreach corner,SS TT FF,$(TOP_VIEWS_DIR)/rdc_top_$(corner).lib)
 TOP_PICTURES := $(TOP_BUILD)/rdc_top_placed.png $(TOP_BUILD)/rdc_top.png
-TOP_FLAT := $(TOP_BUILD)/reports/flat_setup.rpt
+TOP_FLAT := $(TOP_BUILD)/reports/flat_func_setup.rpt $(TOP_BUILD)/reports/flat_shift_setup.rpt
 TOP_SETUP := $(FLOW_LIB_FILES) $(TOP_SCRIPTS)/setup.tcl
 TOP_TILE_CLOCK := $(TILE_BUILD)/reports/6_final.clock
 TOP_LAYOUT = BUILD_DIR=$(TOP_BUILD) SDC=$(TOP_SDC) TILE_LEF=$(TILE_LEF) \
@@ -127,10 +127,32 @@ $(TOP_BUILD)/rdc_top.png: $(TOP_FINAL_DEF) $(TOP_SCRIPTS)/picture.tcl
 	  openroad -no_init -no_splash -exit -threads $(THREADS) $(TOP_SCRIPTS)/picture.tcl \
 	  > $(TOP_BUILD)/logs/picture.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/picture.log; exit 1; }
 
-# Flat timing: each level's routed netlist and extracted parasitics, read together
-$(TOP_FLAT): $(TOP_FINAL_NETLIST) $(TOP_SPEF) $(TILE_FINAL_NETLIST) $(TILE_SPEF) $(TOP_SCRIPTS)/flat.tcl
-	$(call run_pnr,$(TOP_SCRIPTS)/flat.tcl,$(TOP_BUILD)/logs/flat.log,$(TOP_LAYOUT) \
-	  TOP_NETLIST=$(TOP_FINAL_NETLIST) TOP_SPEF=$(TOP_SPEF) TILE_NETLIST=$(TILE_FINAL_NETLIST) TILE_SPEF=$(TILE_SPEF))
+# Flat timing: each level's routed netlist and extracted parasitics, read together, in both
+# modes. The self-test runs it against a clock cut by a tenth and passes only if that fails.
+TOP_FLAT_INPUTS = $(TOP_FINAL_NETLIST) $(TOP_SPEF) $(TILE_FINAL_NETLIST) $(TILE_SPEF) $(TOP_SCRIPTS)/flat.tcl
+TOP_FLAT_SETTINGS = TOP_NETLIST=$(TOP_FINAL_NETLIST) TOP_SPEF=$(TOP_SPEF) \
+  TILE_NETLIST=$(TILE_FINAL_NETLIST) TILE_SPEF=$(TILE_SPEF)
+
+$(TOP_BUILD)/reports/flat_func_setup.rpt: $(TOP_FLAT_INPUTS) $(TOP_SDC)
+	$(call run_pnr,$(TOP_SCRIPTS)/flat.tcl,$(TOP_BUILD)/logs/flat_func.log,$(TOP_LAYOUT) \
+	  $(TOP_FLAT_SETTINGS) FLAT_MODE=func)
+
+$(TOP_BUILD)/reports/flat_shift_setup.rpt: $(TOP_FLAT_INPUTS) constraints/rdc_top_shift.sdc
+	$(call run_pnr,$(TOP_SCRIPTS)/flat.tcl,$(TOP_BUILD)/logs/flat_shift.log,$(TOP_LAYOUT) \
+	  $(TOP_FLAT_SETTINGS) SDC=constraints/rdc_top_shift.sdc FLAT_MODE=shift)
+
+.PHONY: flat-top-selftest
+flat-top-selftest: $(TOP_FLAT_INPUTS)
+	sed -e 's/-name clk -period 680 /-name clk -period 612 /' \
+	  -e 's/-name axi_clk -period 1360 -waveform {0 680}/-name axi_clk -period 1224 -waveform {0 612}/' \
+	  $(TOP_SDC) > $(TOP_BUILD)/flat_selftest.sdc
+	grep -q -- '-period 1224 ' $(TOP_BUILD)/flat_selftest.sdc
+	! $(TOP_LAYOUT) $(TOP_FLAT_SETTINGS) SDC=$(TOP_BUILD)/flat_selftest.sdc FLAT_MODE=selftest \
+	  FLOW_LIB=$(FLOW_LIB) THREADS=$(THREADS) $(LAYPNR) -exit -no_splash -threads $(THREADS) \
+	  $(TOP_SCRIPTS)/flat.tcl > $(TOP_BUILD)/logs/flat_selftest.log 2>&1 < /dev/null || \
+	  { echo "FAIL  flat timing self-test: a clock cut by a tenth passed"; exit 1; }
+	grep -q "FAIL  flat timing" $(TOP_BUILD)/logs/flat_selftest.log
+	@echo "PASS  flat timing self-test: a clock cut by a tenth fails"
 
 .PHONY: synth-top floorplan-top place-top cts-top groute-top route-top final-top eco-top gds-top \
   views-top picture-top flat-top early-top
