@@ -26,3 +26,11 @@ define run_pnr
 $(3) FLOW_LIB=$(FLOW_LIB) THREADS=$(THREADS) $(LAYPNR) -exit -no_splash -threads $(THREADS) \
   $(1) > $(2) 2>&1 || { grep -E "ERROR|Error" $(2) | head -20; tail -20 $(2); exit 1; }
 endef
+
+# Layout run that must fail, for a check's self-test: $(call run_pnr_failing,SCRIPT,LOG,SETTINGS)
+# succeeds only when the script exits with an error
+define run_pnr_failing
+@mkdir -p $(dir $(2))
+! $(3) FLOW_LIB=$(FLOW_LIB) THREADS=$(THREADS) $(LAYPNR) -exit -no_splash -threads $(THREADS) \
+  $(1) > $(2) 2>&1 < /dev/null
+endef
