@@ -147,9 +147,8 @@ flat-top-selftest: $(TOP_FLAT_INPUTS)
 	  -e 's/-name axi_clk -period 1360 -waveform {0 680}/-name axi_clk -period 1224 -waveform {0 612}/' \
 	  $(TOP_SDC) > $(TOP_BUILD)/flat_selftest.sdc
 	grep -q -- '-period 1224 ' $(TOP_BUILD)/flat_selftest.sdc
-	! $(TOP_LAYOUT) $(TOP_FLAT_SETTINGS) SDC=$(TOP_BUILD)/flat_selftest.sdc FLAT_MODE=selftest \
-	  FLOW_LIB=$(FLOW_LIB) THREADS=$(THREADS) $(LAYPNR) -exit -no_splash -threads $(THREADS) \
-	  $(TOP_SCRIPTS)/flat.tcl > $(TOP_BUILD)/logs/flat_selftest.log 2>&1 < /dev/null || \
+	$(call run_pnr_failing,$(TOP_SCRIPTS)/flat.tcl,$(TOP_BUILD)/logs/flat_selftest.log,$(TOP_LAYOUT) \
+	  $(TOP_FLAT_SETTINGS) SDC=$(TOP_BUILD)/flat_selftest.sdc FLAT_MODE=selftest) || \
 	  { echo "FAIL  flat timing self-test: a clock cut by a tenth passed"; exit 1; }
 	grep -q "FAIL  flat timing" $(TOP_BUILD)/logs/flat_selftest.log
 	@echo "PASS  flat timing self-test: a clock cut by a tenth fails"
