@@ -43,6 +43,8 @@
       "+test=tile_datapath",
       "+test=tile_datapath_p2",
       "+test=tile_farrow",
+      "+test=tile_farrow_p0",
+      "+test=tile_farrow_p1",
       "+test=tile_lms_saturation",
       "+test=tile_batch_code"
     ]

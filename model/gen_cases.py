@@ -668,8 +668,12 @@ def run_sync_phases(taps):
 
 
 def run_restart(taps):
-    sc = Scenario("r5_restart", 1600, taps, seed=6)
-    standard_channels(sc, ppm=-200.0)
+    sc = Scenario("r5_restart", 2100, taps, seed=6)
+    standard_channels(sc, ppm=-200.0, words=1616)
+    for r in range(4):
+        later = ReadChannel(sc.seed * 10 + 4 + r, sc.cycles + 16, pw50=1.0, amplitude=16.0,
+                            ppm=-200.0)
+        sc.channels[r] = SwitchedChannel([(0, sc.channels[r]), (1600, later)])
     sc.configure_all(at=24)
     state = {}
 
@@ -685,13 +689,53 @@ def run_restart(taps):
     sc.write(ACT_ENABLE, 0b11, at=720, tag="start0")
     sc.write(ACT_ENABLE, 0b01, at=1000, tag="stop1")
     sc.write(ACT_ENABLE, 0b11, at=1000, tag="start1")
+
+    # Stops that freeze an LMS result in a reader's input stage, each followed
+    # at once by the restart, a tile-setting write and a read of the frozen
+    # tap's coefficient. The result must be dropped at the restart and must
+    # not hold the cfg port.
+    def in_burst(reader_index):
+        def condition(model, cycle):
+            tile = model.tiles[reader_index][0]
+            actuator = reader_index // 2
+            return (tile.send_seq == 2 and tile.lms_armed and model.run_top[actuator]
+                    and model.refill[actuator] == 0)
+        return condition
+
+    frozen = {}
+    frozen_coef = {}
+    frozen_reads = {}
+    for at, r in ((1600, 0), (1700, 1), (1800, 2), (1900, 3)):
+        stopped = 0b11 & ~(1 << (r // 2))
+        sc.write(ACT_ENABLE, stopped, at=at, when=in_burst(r), tag="burst_stop")
+        sc.write(ACT_ENABLE, 0b11, at=at, tag="burst_start")
+        sc.write(reader_base(r) + SLICER, THRESHOLD | LEVEL << 8, at=at, tag="burst_setting")
+        frozen_reads[r] = sc.read(coef_addr(r, 0), at=at, tag="burst_coef")
+        frozen[r] = set()
+
+    def watch_frozen(scenario, model, cycle):
+        for r in frozen:
+            reader = model.readers[r]
+            if 1600 + 100 * r <= cycle < 1700 + 100 * r and not model.run_top[r // 2]:
+                frozen[r].add((reader.in_valid, reader.in_tap))
+                frozen_coef[r] = reader.master[reader.in_tap] & 0x3FF
+                frozen_reads[r]["addr"] = coef_addr(r, reader.in_tap)
+
+    sc.post_hooks.append(watch_frozen)
     result = simulate(sc)
     outs = result["outputs"]
-    gaps = [n for n in range(sc.traffic_start + 100, sc.cycles) if not outs[n]["det_valid"][0]]
+    gaps = [n for n in range(sc.traffic_start + 100, 1600) if not outs[n]["det_valid"][0]]
     print("r5_restart: stop of actuator 0 issued in line %d with %d samples in the batch;"
           " reader 0 invalid in lines %d..%d; actuator 1 stop %s start %s" % (
               state["stop"][0], state["stop"][1], gaps[0], gaps[-1],
               results(sc, "stop1")[0][4], results(sc, "start1")[0][4]))
+    coefs = [item[2] for item in results(sc, "burst_coef")]
+    print("r5_restart: stops in an LMS burst %s, input stage (valid, tap) while stopped %s,"
+          " setting writes after the restart %s, that tap's coefficient %s, read %s" % (
+              results(sc, "burst_stop"), frozen, results(sc, "burst_setting"),
+              [frozen_coef[r] for r in range(4)], coefs))
+    assert all(len(values) == 1 and next(iter(values))[0] == 1 for values in frozen.values())
+    assert coefs == [frozen_coef[r] for r in range(4)]
     return sc, result
 
 
@@ -943,7 +987,7 @@ def run_batches(taps):
 
 
 def run_core_reset(taps):
-    sc = Scenario("core_reset", 1500, taps, seed=9)
+    sc = Scenario("core_reset", 1300, taps, seed=9)
     standard_channels(sc, ppm=-200.0, words=1116)
     sc.configure_all(at=24)
     reset_start = 600
@@ -959,7 +1003,9 @@ def run_core_reset(taps):
     # at 1.0), so every output is an interpolated sample. Two FREQ pulses each
     # leave a fixed fractional phase, and the ADC words then put every
     # interpolation of one tile phase exactly on a rounding step, taking the
-    # three phases in turn.
+    # three phases in turn for 90 lines each. The first fraction is near the
+    # top of the range, where the cube term is large enough for its lowest
+    # digits to move a step.
     phases = {}
 
     def follow_phase(scenario, model, cycle, out):
@@ -967,15 +1013,14 @@ def run_core_reset(taps):
             phases[r] = model.readers[r].phase_mu(model.regfile.fields[r]["pi_delay"])
 
     sc.hooks.append(follow_phase)
-    stretch = (sc.cycles - first - 40) // 6
+    pulses = [(first, [4992, 5163, 5333, 4821]), (first + 300, [3925, 4096, 2560, 3755])]
     for r in range(4):
         sources = [(0, sc.channels[r])]
         for part in range(6):
             boundary = BoundaryChannel(90 + 10 * r + part, (r + part) % 3,
                                        lambda r=r: phases.get(r, 0))
-            sources.append((first + 40 + part * stretch, boundary))
+            sources.append((first + 40 + 300 * (part // 3) + 90 * (part % 3), boundary))
         sc.channels[r] = SwitchedChannel(sources)
-    pulses = [(first, [3456, 4139, 4821, 5333]), (first + 260, [4096, 4096, 4438, 2560])]
     for at, steps in pulses:
         for r in range(4):
             sc.write(reader_base(r) + FREQ, steps[r], at=at)
@@ -994,6 +1039,8 @@ def run_core_reset(taps):
 
     sc.post_hooks.append(count_steps)
     sc.trace(2, 2, "tile_farrow")
+    sc.trace(3, 0, "tile_farrow_p0")
+    sc.trace(3, 1, "tile_farrow_p1")
     result = simulate(sc)
     first_read = results(sc, "first_after")[0]
     print("core_reset: read before %s; write and read at the reset %s %s; first read after"
