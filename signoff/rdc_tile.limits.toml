@@ -26,3 +26,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.020]
+
+# Outline frozen at RTL freeze: 46.170 by 82.620 um, 70% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3815

@@ -73,3 +73,8 @@ max = 20
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 12
+
+# Outline frozen at RTL freeze: the L of 394.794 by 198.720 um, bounding box
+[[goal]]
+figure = "die_area_um2"
+max = 78454
