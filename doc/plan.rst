@@ -157,6 +157,15 @@ the equalized samples are exchanged too. A positive ``ted`` means the samples
 were taken late, and a positive ``ged`` means the amplitude is above the
 target.
 
+The saturation in ``e[m]`` never acts. ``z`` lies in -128 to 127 and ``L`` in
+0 to 127, and ``thr`` is at least 0. Where ``d = +1``, ``z`` is 1 to 127, so
+``z - L`` lies in -126 to 127; where ``d = -1``, ``z`` is -128 to -1, so
+``z + L`` lies in -128 to 126; where ``d = 0`` the error is ``z`` itself. None
+of these ranges depends on ``EQ_TAPS``, since ``z`` is saturated to 8 bits at
+every tap count from 6 to 14. The two compare-and-select steps of the error in
+the detector therefore serve no function; coverage excludes them with this
+reason, and they are a candidate for removal after release.
+
 LMS gradient accumulation
 -------------------------
 
@@ -165,6 +174,13 @@ which holds 1024 samples without overflow. The ``y`` samples come from the
 delayed copy of the stream that lines up with ``e``. The batch length is
 ``B = 32 << batch_code`` with ``batch_code`` 0 to 5 (32 to 1024 samples). The
 settings register stores a written code of 6 or 7 as 5.
+
+A new batch code takes effect at the next ``lms_restart``: the tile takes the
+code into its batch counter at the edge r that takes ``lms_restart`` and keeps
+that length until the next one, so a write of ``batch_code`` alone changes no
+batch that is counting. The top sends ``lms_restart`` at the end of the refill
+that follows an actuator start or a reset, so software stops and starts the
+actuator after writing the code.
 
 Batches are counted in the tile from the edge r at which its input register
 takes ``lms_restart``. Let q(m) be the edge at which ``ted[m]`` leaves the
