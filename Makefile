@@ -166,14 +166,30 @@ include tools/equivalence.mk
 ci:
 	python3 scripts/ci.py --jobs $(THREADS)
 
+# Floorplan and scan targets, on the final DEF of each level
+.PHONY: check-floorplan
+check-floorplan: $(TILE_FINAL) $(TOP_FINAL) $(TILE_VIEWS_KEY)
+	python3 checks/floorplan_check.py rdc_tile $(TILE_FINAL_DEF)
+	python3 checks/floorplan_check.py rdc_top $(TOP_FINAL_DEF) --macro-lef $(TILE_LEF)
+
 # Whole sign-off of both levels from a clean build, the tile first since the top's
-# check of its levels reads the tile's run, then the project's own checks
+# check of its levels reads the tile's run, then every project check on the same build.
+# SIGNOFF_THREADS sets the cores of the two sign-off runs alone, so that the layout keeps
+# the thread count that it was built with. SIGNOFF_FLAGS ?= --record writes the figures to
+# runs/signoff.csv; a release run adds --release.
+SIGNOFF_THREADS ?= $(THREADS)
+SIGNOFF_FLAGS ?= --record
+SIGNOFF_CHECKS := flat-top check-vt check-latency check-four-state check-scan-tile check-scan-top \
+  check-floorplan equiv-tile equiv-top
+
 .PHONY: signoff
 signoff:
-	$(MAKE) THREADS=$(THREADS) gds-tile views-tile gds-top views-top
+	$(MAKE) THREADS=$(THREADS) gds-tile views-tile picture-tile gds-top views-top picture-top
 	status=0; \
-	signoff run signoff/rdc_tile.toml -j $(THREADS) || status=1; \
-	signoff run signoff/rdc_top.toml -j $(THREADS) || status=1; \
-	$(MAKE) -k THREADS=$(THREADS) flat-top check-vt check-latency check-four-state check-scan-tile \
-	  check-scan-top || status=1; \
+	signoff run signoff/rdc_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/rdc_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) THREADS=$(THREADS) $$check; then echo "PASS  make $$check"; \
+	  else echo "FAIL  make $$check"; status=1; fi; \
+	done; \
 	exit $$status

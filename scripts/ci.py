@@ -113,10 +113,10 @@ def main():
     # Function, model and the flow side by side
     first = {
         "signoff rdc_tile function": (["signoff", "run", "signoff/rdc_tile.toml", "-j", threads,
-                                       "--only", "lock,design,bench,mutants",
+                                       "--only", "lock,design,bench,coverage,mutants",
                                        "--out", "build/signoff/rdc_tile.function"], 3600),
         "signoff rdc_top function": (["signoff", "run", "signoff/rdc_top.toml", "-j", threads,
-                                      "--only", "lock,design,bench,mutants",
+                                      "--only", "lock,design,bench,coverage,mutants",
                                       "--out", "build/signoff/rdc_top.function"], 3600),
         "model checks": (["python3", "model/check_model.py"], 1200),
         "model self-test": (["python3", "model/check_model.py", "--self-test"], 1200),
