@@ -46,14 +46,17 @@ P9     final, ECO                  +7.3        0             +8.7       0       
 P10    detailed route              -65.4       -2,490        -3.4       0          172    -                35,168  `top_routed`_
 P11    final, ECO, GDS, views      +4.1        0             +7.5       0          0      4,697            32,591  `top_routed`_
 P12    final, ECO, GDS, views      +4.1        0             +7.5       0          0      4,697            32,591  `top_routed`_
+P13    final, ECO, GDS, views      +5.2        0             +8.2       -          -      -                -       `top_clock_alignment`_
+P14    final, ECO, GDS, views      -0.9        -             +8.0       -          0      -                -       `top_clock_alignment`_
 =====  ==========================  ==========  ============  =========  =========  =====  ===============  ======  ======================
 
 The overflow column gives global placement's final overflow until a level is
 routed, and global route's overflow from then on. The slack of P6 is that of
 the clock tree, and that of P7, P8 and P10 is taken at global route, since
-their detailed route did not end clean. P9, P11 and P12 give the slack of the
-final database after the ECO. The cell area of P8 to P10 was not recorded.
-P6 to P12 use the routed tile of T8.
+their detailed route did not end clean. P9 and P11 to P14 give the slack of
+the final database after the ECO. The cell area of P8 to P10 was not recorded,
+nor the cell area and count of P13 and P14 or the TNS of P14, which were both
+taken back. P6 to P14 use the routed tile of T8.
 
 .. _first_synthesis: first_synthesis.rst
 .. _tile_phase_strap: tile_phase_strap.rst
@@ -62,3 +65,4 @@ P6 to P12 use the routed tile of T8.
 .. _top_register_file: top_register_file.rst
 .. _tile_routed: tile_routed.rst
 .. _top_routed: top_routed.rst
+.. _top_clock_alignment: top_clock_alignment.rst

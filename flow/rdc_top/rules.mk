@@ -116,6 +116,15 @@ $(TOP_VIEWS_DIR)/rdc_top_%.lib: $(TOP_FINAL) $(TOP_SPEF) $(TOP_VIEWS_DIR)/rdc_to
 
 $(TOP_LEF): $(TOP_VIEWS_DIR)/rdc_top_SS.lib
 
+# Window for the skew between the clk and axi_clk pins, one corner a session
+$(TOP_BUILD)/reports/alignment_%.txt: $(TOP_FINAL) $(TOP_SPEF) $(TILE_VIEWS_KEY) $(TOP_SCRIPTS)/alignment.tcl $(TOP_SDC)
+	$(call run_pnr,$(TOP_SCRIPTS)/alignment.tcl,$(TOP_BUILD)/logs/alignment_$*.log,$(TOP_LAYOUT) \
+	  CORNER=$* TILE_LIB=$(TOP_TILE_LIB_$*))
+
+.PHONY: clock-alignment
+clock-alignment: $(foreach corner,SS TT FF,$(TOP_BUILD)/reports/alignment_$(corner).txt)
+	@cat $^
+
 # Pictures, drawn by OpenROAD from the DEF, since the placement and routing tool draws none
 $(TOP_BUILD)/rdc_top_placed.png: $(TOP_BUILD)/3_place.def $(TOP_SCRIPTS)/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=$@ TILE_LEF=$(TILE_LEF) FLOW_LIB=$(FLOW_LIB) \
