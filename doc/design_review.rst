@@ -269,6 +269,95 @@ same form as the rows above.
      - global and detailed route of runs P11 and P12
      - met: no overflow and no router violation (run P12)
 
+Review of the floorplan as built
+================================
+
+The change in L1 and the smaller tile changed the architecture, so the plan as
+built, with the frozen outline, was reviewed once more in the same way:
+against the statement of work and the specification alone, by a reviewer who
+had no part in the layout. It worked four cases through it with the kit's
+track pitches and Liberty tables, and found the faults below. The covering
+figures were then measured on the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 17 6
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - B1
+     - high, latent
+     - A relay on the ADC path makes the phase register at edge j serve the
+       word with ``c_w = j - 4``, so the coarse code entry is
+       ``hist[4 + pi_delay]``, which is ``hist[11]`` at ``pi_delay`` 7, one
+       beyond the history. A relay on the phase fan-out needs
+       ``hist[2 + pi_delay]``, while the plan said the index grows by one.
+       After each coarse carry two words would get ``mu = 63`` instead of
+       their fraction, an error of about 0.023 T.
+     - The specification now gives the entry for each kind of relay, the
+       depth that an ADC relay needs, and that only an ADC relay adds to the
+       ``det_`` latency. No relay is fitted at the frozen outline, so the RTL
+       is unchanged.
+     - ``r1_pi_delay0`` and ``r1_pi_delay7``, to be run again with any relay
+     - no relay fitted; both runs pass
+   * - B2
+     - medium
+     - The west spine cut at x = 87 um carries 1,026 nets against 1,733
+       horizontal tracks, and routes at 124% of capacity at its tightest spot,
+       where P10 failed at 137%. The plan gave no margin for the frozen
+       spine, so a netlist that adds about 10% more nets across the cut would
+       fail to route. The reviewer took the read-back to be per bit, which
+       would make the cut three times what the function needs.
+     - The specification now states the cut's demand, its tracks and the
+       margin of about 10%, and asks that any netlist change that adds nets
+       across the west spine be judged at global route. The read-back is
+       already one 24-bit word from each reader's region, so no RTL change
+       follows from the per-bit reading.
+     - global and detailed route of P12 and of the clean sign-off run
+     - met: no overflow and no router violation
+   * - B3
+     - medium
+     - The seven channel links between tiles carry 238 exchange bits, whose
+       clock paths part at the root or at a trunk buffer. From the kit's
+       tables the reviewer estimated hold on them at FF at -6 to +9 ps, with
+       no place for hold cells in a channel, and the plan gave no hold budget
+       at the tile's exchange pins and no limit on skew between tiles.
+     - No change. Flat timing of the routed levels, with both corners loaded,
+       gives the exchange links 61.3 ps of hold at their worst
+       (``u_tile_r0_p0`` to ``u_tile_r0_p1``) and 103 ps of setup, because
+       the tile's inputs are registered at once and its own hold repair pads
+       them. The clock table of the specification gives the skew between the
+       tiles and the top.
+     - ``make flat-top`` (boundary reports)
+     - met: worst exchange hold +61.3 ps
+   * - B4
+     - medium-low
+     - ``axi_clk`` and ``clk`` share no clock path and were balanced at SS
+       only. At FF the fifteen delay buffers of ``axi_clk`` scale differently
+       from the core tree, which the reviewer estimated would need hold
+       padding on the paths from the AXI interface, and the plan gave no FF
+       figure for ``axi_clk``.
+     - The skew between the two clock pins that the block tolerates is now
+       derived at SS, TT and FF and given in the integration notes.
+       Measured hold between the clocks is 51.1 ps (AXI to core) and 30.9 ps
+       (core to AXI) at FF. Aiming ``axi_clk`` 40 ps early (P13) and adding
+       20 ps of pin skew to the constraints (P14) did not open the window
+       further and were taken back.
+     - ``make clock-alignment``, runs P13 and P14
+     - window -51.1 to +4.1 ps (flow extraction)
+
+The reviewer found no fault in the loop latency at the frozen outline (15
+edges with no relay; the farthest tile is about 100 um of wire from its
+reader's loop logic each way, 55 to 75 ps at SS) or in the notch ports'
+distance to their registers (under 10 um, 3 to 5 ps against budgets of 390 and
+420 ps). It estimated the error-return cycle at about 15 ps over with LVT
+alone and closed with SLVT, which the routed top meets. The review ran no
+timing or routing tool.
+
 Notes on the covering runs
 ==========================
 

@@ -411,12 +411,23 @@ edge       level      stage
 =========  =========  =======================================================
 
 The five spare edges are kept for relays where a wire turns out too long in
-layout. A relay can go on the ADC path between port and relay register, on
-the error return between the tiles and the sums, or on the phase fan-out. The
-coarse code and the three phase registers must always load on the same edge,
-so a relay on the phase fan-out goes into the coarse code path as well, and
-the history index ``3 + pi_delay`` grows by one with it. Each relay adds one
-edge to the loop and to the ``det_`` latency.
+layout. None is fitted at the frozen outline. A relay can go on the ADC path
+between port and relay register, on the error return between the tiles and
+the sums, or on the phase fan-out, and each adds one edge to the loop. Only
+the ADC relay adds one to the ``det_`` latency, and it moves the first clean
+word after a restart to f+31, four cycles inside the refill.
+
+A relay changes the history entry that the phase is measured from. On the ADC
+path, the phase register that loads at edge j serves the word with
+``c_w = j - 4``, so the entry is ``hist[4 + pi_delay]``. At ``pi_delay`` 7 that
+is ``hist[11]``, one beyond the history, so such a relay needs
+``PI_HIST_DEPTH`` 12 or a limit of 6 on ``pi_delay``. The coarse code and the
+three phase registers must always load on the same edge, so a relay on the
+phase fan-out goes into the coarse code path as well. The subtract then runs
+one edge earlier against the same port register, and the entry becomes
+``hist[2 + pi_delay]``. A relay on the error return leaves the entry as it is.
+The runs ``r1_pi_delay0`` and ``r1_pi_delay7`` must pass again with any relay
+that is fitted.
 
 Stage and port budgets
 ----------------------
@@ -657,6 +668,18 @@ outputs), and 156 of them are scan links. At 24.84 um one netlist routed clean
 (P9), and the next left 172 router violations where the demand reached 137%
 of capacity (P10). At 27.0 um the same netlist routed clean with 124% at the
 tightest spot (P11). The change adds 6.48 um to the die height.
+
+At x = 87 um the 27.0 um spine has 750 horizontal tracks on M2, 562 on M4 and
+421 on M6, 1,733 in all, and the 1,026 nets use 59% of them. The margin is
+set by the tightest spot, not by the cut as a whole. Scaling the 1,026 nets
+from 124% to the 137% of P10 gives about 1,130, so the frozen spine takes
+about 10% more nets across the cut before it reaches the demand that failed.
+Register read-back adds little to the cut, because each reader returns one
+24-bit word from its own region. R3's region spans the cut in the south half,
+so its own logic crosses it, beside the register file's paths to R0 and R1,
+R2's port wires from column c and the 156 scan links. A netlist change
+that adds nets across the west spine must be judged at global route against
+this margin.
 
 Trial synthesis figures
 -----------------------
