@@ -63,7 +63,7 @@ def count_flavours(components, macros):
     return counts, physical, macro_count, unknown
 
 
-def check_level(path, result, limit, macros):
+def check_level(path, result, limit, macros, levels):
     if not os.path.isfile(path):
         result.check(False, "layout", "%s is missing" % path)
         return
@@ -73,6 +73,7 @@ def check_level(path, result, limit, macros):
         result.check(False, "layout", "%s: %s" % (path, error))
         return
     counts, physical, macro_count, unknown = count_flavours(components, macros)
+    levels[design] = (counts, macro_count)
     total = sum(counts.values())
     result.check(total > 0 and not unknown, "%s cells" % design,
                  "%d logic cells, %d tap, fill and decap cells and %d macros set aside, unknown masters: %s" % (
@@ -142,8 +143,19 @@ def main():
     result = Result()
     if not args.def_files:
         result.check(False, "layout", "no DEF given")
+    levels = {}
     for path in args.def_files:
-        check_level(path, result, args.limit, set(args.macro))
+        check_level(path, result, args.limit, set(args.macro), levels)
+
+    # The whole block, each tile counted once for every copy in the top. It stays within the
+    # limit whenever both levels do, so it is reported, not judged.
+    if "rdc_tile" in levels and "rdc_top" in levels:
+        tile, _ = levels["rdc_tile"]
+        top, copies = levels["rdc_top"]
+        slvt = top["SL"] + copies * tile["SL"]
+        total = sum(top.values()) + copies * sum(tile.values())
+        print("block SLVT share: %.1f%% (SLVT %d of %d logic cells, %d tiles and the top)" % (
+            100.0 * slvt / total, slvt, total, copies))
     print("%d passed, %d failed" % (result.passed, result.failed))
     return 0 if result.failed == 0 else 1
 
