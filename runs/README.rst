@@ -58,6 +58,20 @@ the final database after the ECO. The cell area of P8 to P10 was not recorded,
 nor the cell area and count of P13 and P14 or the TNS of P14, which were both
 taken back. P6 to P14 use the routed tile of T8.
 
+Sign-off runs
+=============
+
+Whole runs of ``make signoff``: both levels rebuilt from a clean checkout, the
+sign-off of the tile and then of the top, and every project check on the same
+build. Slack is sign-off's own, at SS for setup and FF for hold.
+
+=====  ========  =================  =============  =============  =============  ==========================
+run    commit    verdict            tile setup ps  top setup ps   top hold ps    record
+=====  ========  =================  =============  =============  =============  ==========================
+S1     afaefe1   PASS, both levels  +6.113         +2.592         +7.304         `signoff_clean`_
+=====  ========  =================  =============  =============  =============  ==========================
+
+.. _signoff_clean: signoff_clean.rst
 .. _first_synthesis: first_synthesis.rst
 .. _tile_phase_strap: tile_phase_strap.rst
 .. _tile_outline: tile_outline.rst

@@ -183,10 +183,17 @@ P12    27.0      final, ECO, GDS, views       +4.1            +7.5        0     
 Not run or unchecked
 ====================
 
-The KLayout DRC deck, LVS, the power grid, IR drop, power and antenna checks
-and the rest of sign-off were not run on the top, so the V6, V7 and V8 cut
-pitches of the mesh are unchecked against the deck. The router's antenna check
-found nothing, but the kit has no antenna rules.
+At the time of these runs the KLayout DRC deck, LVS, the power grid, IR drop,
+power and antenna checks and the rest of sign-off were not run on the top, so
+the V6, V7 and V8 cut pitches of the mesh were then unchecked against the deck.
+The router's antenna check found nothing, but the kit has no antenna rules.
+The whole sign-off run of the top on commit 5bcaddd, on the layout of P12, ran
+all of them later. It passed DRC (the deck on 160 of the die's 800 windows),
+LVS (metal and vias traced to the cells' pins, since the kit has no LVS deck),
+the grid and IR drop (1.03%, supplies fed over every M9 pin shape) and power
+(177.7 mW), and found the antenna check not applicable for the kit. The
+clean sign-off run S1 ran them all again on the same layout, with the same
+results, and its excerpt is in ``runs/signoff/``.
 
 Setup at SS has 2.6 ps in sign-off (4.1 ps in the flow), and any netlist change
 can move it either way. Between the tree and global route 5,670 hold buffers

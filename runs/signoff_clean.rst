@@ -1,0 +1,69 @@
+===========================================
+Sign-off: one clean run of both levels (S1)
+===========================================
+
+Until this run each level had passed a whole sign-off on a commit of its own
+(the tile on 463a84f, the top on 5bcaddd), and the tile's run predated five of
+its bench runs. S1 is one ``make signoff`` from a fresh clone of commit
+afaefe1 with an empty build folder. It rebuilt both levels from synthesis to
+GDS and views at 4 threads, ran the tile's and then the top's whole sign-off at
+8 threads with ``--record``, and then every project check on the same build.
+It took 82 minutes, about 59 of them in the top's sign-off, whose DRC
+(59 minutes) and mutants (46) ran beside its other checks.
+
+The limits now hold the frozen outline as a die-area goal at each level, and
+the CI's early runs add coverage. Nothing failed, so there was nothing to
+burn down::
+
+   SIGNOFF PASS rdc_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS rdc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   flat func setup 4.07 ps, hold 7.47 ps
+   flat shift setup 2620.16 ps, hold 7.47 ps
+   PASS  phase_step.log: loop latency 15 cycles, bound 20
+   PASS  make flat-top
+   PASS  make check-vt
+   PASS  make check-latency
+   PASS  make check-four-state
+   PASS  make check-scan-tile
+   PASS  make check-scan-top
+   PASS  make check-floorplan
+   PASS  make equiv-tile
+   PASS  make equiv-top
+   make signoff exit 0
+
+The layout flow is deterministic at a fixed thread count, so the rebuilt
+databases equal those of T8 and P12, and the figures equal the earlier runs'
+to the last digit. The thin margins came out of the rebuild as they were.
+
+==============================  ==================  ==================
+figure                          before (T8, P12)    S1
+==============================  ==================  ==================
+tile setup at SS                +6.113 ps           +6.113 ps
+tile hold at FF                 +8.578 ps           +8.578 ps
+top setup at SS                 +2.592 ps           +2.592 ps
+top hold at FF                  +7.304 ps           +7.304 ps
+tile die area (goal 3,815)      3,814.57 um2        3,814.57 um2
+top die area (goal 78,454)      78,453.5 um2        78,453.5 um2
+IR drop, tile / top             0.44% / 1.03%       0.44% / 1.03%
+power, top with its tiles       177.7 mW            177.7 mW
+coverage, lines and branches    top 99.8 / 99.4%    100% / 100% at both levels,
+                                                    4 unreachable points excluded
+mutants caught, all / control   top 29 of 30 and    top 29 of 30 and 19 of 20,
+                                19 of 20            tile 30 of 30 and 19 of 20
+==============================  ==================  ==================
+
+The "before" coverage and mutant figures are those of the round of vectors
+that landed in commit cfb1e2b, run with ``--only``. The survivors that are
+left are answered in `mutant survivors`_.
+
+What the run did not check
+==========================
+
+DRC ran on 160 of the top's 800 windows and on 36 of the tile's 45, as the
+command draws them, and 131,024 markers in 14 rules that stock blocks break
+too were not judged at the top. LVS traced metal and vias to the cells' pins,
+because the kit has no LVS deck, and did not look inside the tiles at the
+top. IR drop was computed with the supplies fed over every M9 pin shape, not
+over real bumps. Power takes its activity from a run without cell delays.
+
+.. _mutant survivors: mutant_survivors.rst
