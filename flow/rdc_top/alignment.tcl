@@ -31,6 +31,10 @@ set core_hold [crossing_slack clk axi_clk min]
 set early [expr {-min($axi_hold, $core_setup)}]
 set late [expr {min($axi_setup, $core_hold)}]
 
+# Insertion delay, the mean clock arrival at the top's registers
+set clk_insertion [mean_clock_arrival clk]
+set axi_insertion [mean_clock_arrival axi_clk]
+
 set reports $build/reports
 file mkdir $reports
 set out [open $reports/alignment_$corner.txt w]
@@ -38,6 +42,7 @@ puts $out "corner $corner"
 puts $out [format "axi_clk to clk setup %.2f ps, hold %.2f ps" $axi_setup $axi_hold]
 puts $out [format "clk to axi_clk setup %.2f ps, hold %.2f ps" $core_setup $core_hold]
 puts $out [format "axi_clk may arrive from %.2f to %.2f ps after clk" $early $late]
+puts $out [format "insertion delay clk %.1f ps, axi_clk %.1f ps" $clk_insertion $axi_insertion]
 close $out
 puts [format "alignment %s: axi_clk may arrive from %.2f to %.2f ps after clk" $corner $early $late]
 if {$early > $late} {
