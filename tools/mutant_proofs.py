@@ -1,0 +1,521 @@
+#!/usr/bin/env python3
+"""Sequential equivalence of mutated RTL against the original, under the specified core reset."""
+
+import argparse
+import concurrent.futures
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+ICG_MODEL = "tb/cells/icg_cell_model.sv"
+GATESYN = os.environ.get("GATESYN", "gatesyn")
+EQCHECK = os.environ.get("EQCHECK", "eqcheck")
+
+TILE_FILES = json.loads((ROOT / "designs/rdc_tile.json").read_text())["files"]
+TOP_FILES = json.loads((ROOT / "design.json").read_text())["files"]
+
+# Survivor 93 at the top: the reset of u_tile_r0_p1.u_interp_stream.before_history stuck at 0.
+# The stream gets a mutated copy of its module, so that the tile's other stream keeps the
+# original.
+STREAM_MUTANT = [
+    ("rtl/rdc_sample_stream.sv>rdc_sample_stream_mutant.sv", 2,
+     "module rdc_sample_stream #(", "module rdc_sample_stream_mutant #("),
+    ("rtl/rdc_sample_stream.sv>rdc_sample_stream_mutant.sv", 68,
+     "before_history <= '{default: '0};",
+     "before_history[1] <= before_newest; for (int word = 2; word < BEFORE_WORDS; word++) "
+     "before_history[word] <= before_history[word - 1];"),
+    ("rtl/rdc_tile.sv", 98, "rdc_sample_stream #(.WIDTH(9)", "rdc_sample_stream_mutant #(.WIDTH(9)"),
+]
+
+# Each proof names the level, the edits that make the mutant (file, line, text, replacement),
+# the reset and the expected verdict. A proof with "cuts" lets the flops that drive those
+# names take any value, the same in both copies. That only widens the inputs of the rest.
+PROOFS = {
+    # Survivor 93 in two steps. The first shows that the mutated stream agrees with the
+    # original's whenever its reset is low, the second that the tile's outputs do not depend
+    # on what the stream holds while that reset is high.
+    "top-93-stream": {
+        "mutant": "rtl/rdc_sample_stream.sv:66: reset stuck at 0 for u_interp_stream.before_history, "
+                  "stream compared outside reset",
+        "top": "rdc_tile",
+        "files": TILE_FILES + ["rdc_sample_stream_mutant.sv"],
+        "edits": STREAM_MUTANT,
+        "clock": "clk",
+        "reset": ("rst_n", 0),
+        "constants": {"scan_en": 0},
+        "probes": {"stream": "\\u_interp_stream.relative", "stream_reset": "\\u_interp_stream.reset"},
+        "assertion": "original_probe_stream_reset == mutant_probe_stream_reset && "
+                     "(original_probe_stream_reset || original_probe_stream == mutant_probe_stream)",
+        "expect": "equivalent",
+    },
+    "top-93-havoc": {
+        "mutant": "rdc_tile with u_interp_stream's outputs replaced by free values while reset_q is high",
+        "top": "rdc_tile",
+        "files": TILE_FILES,
+        "edits": [
+            ("rtl/rdc_tile.sv", 35, "output logic [3:0]  scan_out",
+             "output logic [3:0]  scan_out, input logic [9*(EQ_TAPS+15)-1:0] proof_havoc"),
+            ("rtl/rdc_tile.sv", 96, "logic [8:0] interp_stream [STREAM_LENGTH];",
+             "logic [8:0] interp_stream [STREAM_LENGTH]; logic [8:0] interp_stream_raw [STREAM_LENGTH]; "
+             "for (genvar word = 0; word < STREAM_LENGTH; word++) begin : g_proof_havoc "
+             "assign interp_stream[word] = reset_q ? proof_havoc[9*word +: 9] : interp_stream_raw[word]; end"),
+            ("rtl/rdc_tile.sv", 105, ".relative   (interp_stream)", ".relative   (interp_stream_raw)"),
+        ],
+        "clock": "clk",
+        "reset": ("rst_n", 0),
+        "constants": {"scan_en": 0},
+        # Every flop pair of the two copies is equal in every reachable state, which latch
+        # correspondence finds by induction, where pdr alone was still at frame 6 after three
+        # minutes. The combinational check after it covers every state, and bmc3 looks for a
+        # real difference where it fails.
+        "engine": "lcorr -C 1000000 -S 1000000; print_stats; sat; bmc3 -F 100 -T {limit}",
+        "expect": "equivalent",
+    },
+    # The top's reset reaches reader 0's tiles and the actuator control two edges later,
+    # unchanged, so the reset rule of the tile and module proofs holds there.
+    "top-reset-link": {
+        "mutant": "rdc_top with stub tiles: tile_r0_p1.rst_n and u_actuator_ctrl.reset_active "
+                  "follow rst_n two edges later",
+        "top": "rdc_top",
+        "files": TOP_FILES,
+        "sides": ("stubbed",),
+        "edits": [("rtl/rdc_tile.sv", 36, ");", None,
+                   "37,$c\\  (* keep *) logic probe_rst_n;\\n  assign probe_rst_n = rst_n;\\nendmodule")],
+        "clock": "clk",
+        "reset": ("rst_n", 0),
+        "constants": {"scan_en": 0},
+        "probes": {"tile_rst_n": "\\u_tile_r0_p1.probe_rst_n",
+                   "actuator_reset": "\\u_actuator_ctrl.reset_active"},
+        "extra": """
+  reg [1:0] reset_history = 2'd0;
+  reg [1:0] age = 2'd0;
+  always @(posedge clk) begin
+    reset_history <= {reset_history[0], in_reset};
+    if (age != 2'd2)
+      age <= age + 2'd1;
+  end
+""",
+        "assertion": "age != 2'd2 || (stubbed_probe_tile_rst_n == !reset_history[1] && "
+                     "stubbed_probe_actuator_reset == reset_history[1])",
+        "check_from_start": True,
+        "expect": "equivalent",
+    },
+    # The equivalence checker proves this one at the module, from a reset of 16 cycles and
+    # with the reset free after it.
+    "top-17": {
+        "mutant": "rtl/rdc_actuator_ctrl.sv:53: refill_count[5] stuck at 0 in 'refill_count[a] - 6'd1'",
+        "top": "rdc_actuator_ctrl",
+        "files": ["rtl/rdc_pkg.sv", "rtl/rdc_actuator_ctrl.sv"],
+        "edits": [("rtl/rdc_actuator_ctrl.sv", 53,
+                   "refill_count[a] - 6'd1;", "{1'b0, refill_count[a][4:0]} - 6'd1;")],
+        "checker": "eqcheck",
+        "clock": "clk",
+        "reset": ("reset_active", 1),
+        "constants": {},
+        "expect": "equivalent",
+    },
+}
+
+# Self-tests: the same proofs on mutants that do change an output, or with a reset too
+# short to flush the history. Each must end with a difference.
+SELF_TESTS = {
+    "selftest-top-93-stream": dict(PROOFS["top-93-stream"], reset_cycles=8,
+                                   mutant="survivor 93 with a reset of 8 cycles", expect="different"),
+    "selftest-top-93-havoc": dict(PROOFS["top-93-havoc"], edits=[
+        PROOFS["top-93-havoc"]["edits"][0],
+        ("rtl/rdc_tile.sv", 96, "logic [8:0] interp_stream [STREAM_LENGTH];",
+         PROOFS["top-93-havoc"]["edits"][1][3].replace("= reset_q ?", "= !reset_q ?")),
+        PROOFS["top-93-havoc"]["edits"][2],
+    ], mutant="the stream's outputs free while reset_q is low", expect="different"),
+    "selftest-top-reset-link": dict(PROOFS["top-reset-link"], edits=[
+        *PROOFS["top-reset-link"]["edits"],
+        ("rtl/rdc_reset_pipe.sv", 31, "tile_rst_n <= {4{!reset_q1}};", "tile_rst_n <= {4{!reset_q2}};"),
+    ], mutant="the tiles' reset taken one edge later", expect="different"),
+    "selftest-top-17": dict(PROOFS["top-17"], edits=[
+        ("rtl/rdc_actuator_ctrl.sv", 53,
+         "refill_count[a] - 6'd1;", "{refill_count[a][5], 1'b0, refill_count[a][3:0]} - 6'd1;")],
+        mutant="rtl/rdc_actuator_ctrl.sv:53: refill_count[4] stuck at 0", expect="different"),
+}
+
+# Survivor 100 of the tile is not proved: pdr ran 30 minutes without an answer, and the
+# equivalence checker found no relation between the registers. These run by name only.
+OPEN = {
+    "tile-100": {
+        "mutant": "rtl/rdc_lms_gradient.sv:108: restart inverted in 'active_q | restart'",
+        "top": "rdc_tile",
+        "files": TILE_FILES,
+        "edits": [("rtl/rdc_lms_gradient.sv", 108, "active_q | restart;", "active_q | ~restart;")],
+        "clock": "clk",
+        "reset": ("rst_n", 0),
+        "constants": {"scan_en": 0},
+        "cuts": ["*u_lms_gradient.g_product*bit_q"],
+        "expect": "equivalent",
+    },
+}
+OPEN["selftest-tile-100"] = dict(
+    OPEN["tile-100"],
+    edits=[("rtl/rdc_lms_gradient.sv", 108, "active_q | restart;", "active_q & restart;")],
+    mutant="rtl/rdc_lms_gradient.sv:108: 'active_q | restart' made 'active_q & restart'",
+    expect="different")
+
+RESET_CYCLES = 16
+
+
+def run(command, log, cwd, timeout=None):
+    with open(log, "w") as handle:
+        result = subprocess.run(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT,
+                                timeout=timeout, env=dict(os.environ, TMPDIR="/tmp"))
+    if result.returncode != 0:
+        raise RuntimeError(f"{command[0]} failed (exit {result.returncode}), see {log}")
+
+
+def sed_literal(text):
+    return re.sub(r"([\\/.*\[\]^$&])", r"\\\1", text)
+
+
+def write_copies(proof, work):
+    """Copy the RTL for each side and apply the edits by sed to the last side's copy.
+
+    An edit is (file, line, text, replacement), or (file, line, text, None, sed expression)
+    where the line must hold the text before the expression runs.
+    """
+    sides = proof.get("sides", ("original", "mutant"))
+    for side in sides:
+        shutil.copytree(ROOT / "rtl", work / side / "rtl")
+    for target, line, old, new, *expression in proof["edits"]:
+        source, _, created = target.partition(">")
+        path = work / sides[-1] / (created or source)
+        if created and not path.exists():
+            shutil.copy(ROOT / source, path)
+        lines = path.read_text().splitlines()
+        if old not in lines[line - 1]:
+            raise RuntimeError(f"{source}:{line} no longer holds '{old}'")
+        before = path.read_text()
+        if not expression:
+            expression = [f"{line}s/{sed_literal(old)}/{sed_literal(new)}/"]
+        subprocess.run(["sed", "-i", "-e", expression[0], str(path)], check=True)
+        if path.read_text() == before:
+            raise RuntimeError(f"{source}:{line}: sed changed nothing")
+
+
+def elaborate(proof, work, side, notes):
+    """Flatten one copy and write it as plain Verilog for the miter."""
+    folder = work / side
+    created = {target.partition(">")[2] for target, *_ in proof["edits"]} - {""}
+    last = proof.get("sides", ("original", "mutant"))[-1]
+    files = [str(folder / name) for name in proof["files"] if side == last or name not in created]
+    script = folder / "elaborate.ys"
+    script.write_text("\n".join([
+        f"read_slang --top {proof['top']} --single-unit --ignore-assertions --ignore-timing "
+        + " ".join([str(ROOT / ICG_MODEL)] + files),
+        f"hierarchy -top {proof['top']}",
+        "proc",
+        "flatten",
+        "memory_map",
+        "opt_clean",
+        f"write_json {folder / 'ports.json'}",
+        f"write_verilog -noattr {folder / 'flat.v'}",
+        "",
+    ]))
+    run(["yosys", "-q", str(script)], folder / "elaborate.log", folder)
+    text = (folder / "flat.v").read_text()
+    text = clock_gates_as_enables(text, notes)
+    text = add_probes(text, proof["top"], proof.get("probes", {}))
+    text = text.replace(f"module {proof['top']}(", f"module {proof['top']}_{side}(", 1)
+    (work / f"{side}.v").write_text(text)
+
+
+def clock_gates_as_enables(text, notes):
+    """Turn each flop behind the kit's clock gate into a flop with that gate's enable.
+
+    The gate's latch is open while the clock is low and its enable comes from flops on the
+    same clock, so at every rising edge the gated flop loads exactly when ENA | SE is 1.
+    """
+    pattern = re.compile(r"assign (\\\S+ |\S+) = (\S+) & (\\\S+)\.enable_latch ;")
+    gates = pattern.findall(text)
+    latches = re.findall(r"reg (\\\S+)\.enable_latch ;", text)
+    if sorted(latches) != sorted(prefix for _, _, prefix in gates):
+        raise RuntimeError("a clock gate of the flat netlist has no recognised output")
+    for gated, clock, prefix in gates:
+        enable = f"{prefix}.ENA  | {prefix}.SE "
+        if f"wire {prefix}.ENA ;" not in text or f"wire {prefix}.SE ;" not in text:
+            raise RuntimeError(f"clock gate {prefix}: no ENA or SE wire in the flat netlist")
+        header = f"always @(posedge {gated})"
+        count = text.count(header)
+        if count == 0:
+            raise RuntimeError(f"clock gate {prefix}: no flop on {gated}")
+        text = text.replace(header, f"always @(posedge {clock}) if ({enable})")
+        notes.append(f"  clock gate {prefix[1:]}: {count} flops on {gated} take its enable")
+    return text
+
+
+def harness(proof, ports, reset_cycles):
+    """Both copies on the same inputs, the reset held to its rule, and the check."""
+    clock = proof["clock"]
+    reset, active = proof["reset"]
+    sides = proof.get("sides", ("original", "mutant"))
+    inputs = {}
+    outputs = {}
+    for side in sides:
+        for name, port in ports[side].items():
+            table = inputs if port["direction"] == "input" else outputs
+            table.setdefault(name, len(port["bits"]))
+    free = [(name, width) for name, width in inputs.items()
+            if name not in (clock, reset) and name not in proof["constants"]]
+
+    lines = ["module mutant_miter ("]
+    lines.append(f"  input {clock},")
+    lines.append("  input reset_request" + ("," if free else ""))
+    for index, (name, width) in enumerate(free):
+        comma = "," if index < len(free) - 1 else ""
+        lines.append(f"  input [{width - 1}:0] {name}{comma}")
+    lines.append(");")
+    lines.append(f"""
+  // Until the first reset of {reset_cycles} cycles the reset may do anything. After it, every
+  // assertion lasts at least {reset_cycles} cycles and the check applies.
+  reg [5:0] low_cycles = 6'd0;
+  reg running = 1'b0;
+  reg reset_done = 1'b0;
+  wire reset_allowed_off = !reset_done || running || low_cycles >= 6'd{reset_cycles};
+  wire in_reset = reset_request || !reset_allowed_off;
+
+  always @(posedge {clock}) begin
+    running <= !in_reset;
+    low_cycles <= !in_reset ? 6'd0 : (low_cycles >= 6'd{reset_cycles} ? low_cycles : low_cycles + 6'd1);
+    if (low_cycles >= 6'd{reset_cycles})
+      reset_done <= 1'b1;
+  end
+""")
+    for side in sides:
+        side_outputs = [(name, len(port["bits"])) for name, port in ports[side].items()
+                        if port["direction"] == "output"]
+        for name, width in side_outputs:
+            lines.append(f"  wire [{width - 1}:0] {side}_{name};")
+        connections = []
+        for name, port in ports[side].items():
+            width = len(port["bits"])
+            if name == clock:
+                connections.append(f".{name}({clock})")
+            elif name == reset:
+                connections.append(f".{name}({'in_reset' if active else '!in_reset'})")
+            elif name in proof["constants"]:
+                connections.append(f".{name}({width}'d{proof['constants'][name]})")
+            elif port["direction"] == "input":
+                connections.append(f".{name}({name})")
+            else:
+                connections.append(f".{name}({side}_{name})")
+        lines.append(f"  {proof['top']}_{side} {side} (")
+        lines.append("    " + ",\n    ".join(connections))
+        lines.append("  );")
+    lines.append(proof.get("extra", ""))
+    if "assertion" in proof:
+        check = proof["assertion"]
+    else:
+        compared = [name for name in outputs if not name.startswith("probe_")]
+        left = ", ".join(f"original_{name}" for name in compared)
+        right = ", ".join(f"mutant_{name}" for name in compared)
+        check = f"{{{left}}} == {{{right}}}"
+    guard = "1'b1" if proof.get("check_from_start") else "reset_done"
+    lines.append(f"  always @* if ({guard}) assert ({check});")
+    lines.append("endmodule\n")
+    return "\n".join(lines)
+
+
+def add_probes(text, top, probes):
+    """Bring internal nets of the flat netlist out as ports named probe_*."""
+    if not probes:
+        return text
+    header = f"module {top}("
+    declarations = []
+    for name, net in probes.items():
+        match = re.search(r"wire (?:\[(\d+):0\] )?" + re.escape(net) + " ;", text)
+        if not match:
+            raise RuntimeError(f"probe {name}: no net {net} in the flat netlist")
+        width = int(match.group(1) or 0) + 1
+        declarations.append(f"  output [{width - 1}:0] probe_{name};\n  assign probe_{name} = {net} ;\n")
+    text = text.replace(header, header + "".join(f"probe_{name}, " for name in probes), 1)
+    position = text.rindex("endmodule")
+    return text[:position] + "".join(declarations) + text[position:]
+
+
+def prove_with_checker(proof, work, notes):
+    """The same claim with the equivalence checker: both copies from one reset, then free."""
+    inputs = work / "in"
+    inputs.mkdir()
+    for side in ("original", "mutant"):
+        created = {target.partition(">")[2] for target, *_ in proof["edits"]} - {""}
+        files = [str(work / side / name) for name in proof["files"]
+                 if side == "mutant" or name not in created]
+        run([GATESYN, "ref", "--top", proof["top"], "--threads", "1", "-o", str(inputs / f"{side}.ref.v"),
+             *files], work / f"{side}.ref.log", work)
+
+    # The checker reads gate cells on the candidate side, so the mutant's reference is
+    # mapped to Yosys's gates with its names kept.
+    (work / "lower.ys").write_text("\n".join([
+        "read_verilog -icells in/mutant.ref.v",
+        f"hierarchy -top {proof['top']}",
+        "techmap",
+        "opt_clean",
+        "dffunmap",
+        "setundef -zero",
+        "opt_clean -purge",
+        "write_verilog -noattr -noexpr in/mutant.v",
+        "",
+    ]))
+    run(["yosys", "-q", "lower.ys"], work / "lower.log", work)
+
+    reset, active = proof["reset"]
+    constants = ", ".join(f"{name}: {value}" for name, value in proof["constants"].items())
+    (work / "job.yaml").write_text("\n".join([
+        "input_paths:",
+        "  - ['in/original.ref.v']",
+        "  - ['in/mutant.v']",
+        f"verilog_design1_top: '{proof['top']}'",
+        f"verilog_design2_top: '{proof['top']}'",
+        "mode: reset",
+        f"reset: {{{reset}: {active}}}",
+        f"reset_cycles: {proof.get('reset_cycles', RESET_CYCLES)}",
+        "golden_x: free",
+        "coarse_cells: true",
+        "fine_cells: both",
+        f"clock: ['{proof['clock']}']",
+        *([f"constants: {{{constants}}}"] if constants else []),
+        "budget_wall_s: 600",
+        "threads: 1",
+        "report_json: 'report.json'",
+        "log_file: 'checker.log'",
+        "",
+    ]))
+    start = time.time()
+    with open(work / "checker.out", "w") as handle:
+        result = subprocess.run([EQCHECK, "--config", "job.yaml"], cwd=work.resolve(),
+                                stdout=handle, stderr=subprocess.STDOUT)
+    verdict = {0: "equivalent", 1: "different"}.get(result.returncode, "undecided")
+    line = next((text for text in (work / "checker.out").read_text().splitlines() if "Verdict" in text), "")
+    notes.append(f"  eqcheck exit {result.returncode} after {time.time() - start:.0f} s: "
+                 f"{line.partition('Verdict: ')[2][:100]} (log {work / 'checker.out'})")
+    return verdict
+
+
+def probe_width(netlist, name):
+    match = re.search(rf"output \[(\d+):0\] probe_{name};", netlist.read_text())
+    return int(match.group(1)) + 1
+
+
+def prove(name, proof, build, time_limit, notes):
+    work = build / name
+    if work.exists():
+        shutil.rmtree(work)
+    work.mkdir(parents=True)
+    notes.append(f"{name}: {proof['mutant']}")
+    write_copies(proof, work)
+    if proof.get("checker") == "eqcheck":
+        return prove_with_checker(proof, work, notes)
+    sides = proof.get("sides", ("original", "mutant"))
+    for side in sides:
+        elaborate(proof, work, side, notes)
+
+    ports = {}
+    for side in sides:
+        design = json.loads((work / side / "ports.json").read_text())
+        ports[side] = design["modules"][proof["top"]]["ports"]
+        for name in proof.get("probes", {}):
+            width = probe_width(work / f"{side}.v", name)
+            ports[side][f"probe_{name}"] = {"direction": "output", "bits": [0] * width}
+    reset_cycles = proof.get("reset_cycles", RESET_CYCLES)
+    (work / "miter.sv").write_text(harness(proof, ports, reset_cycles))
+
+    cuts = []
+    for pattern in proof.get("cuts", []):
+        cuts.append(f"select -assert-min 1 w:*{pattern} %ci1:+[Q] t:* %i")
+        cuts.append(f"cutpoint w:*{pattern} %ci1:+[Q] t:* %i")
+    (work / "miter.ys").write_text("\n".join([
+        *[f"read_verilog {side}.v" for side in sides],
+        "read_verilog -formal -sv miter.sv",
+        "prep -top mutant_miter",
+        "flatten",
+        "chformal -lower",
+        "setundef -zero -init",
+        "opt",
+        *cuts,
+        "opt",
+        "setundef -undriven -anyseq",
+        "techmap",
+        "opt -fast",
+        "dffunmap",
+        "aigmap",
+        "opt_clean",
+        "tee -q -o miter.stat stat",
+        "write_aiger -zinit -map miter.aim miter.aig",
+        "",
+    ]))
+    run(["yosys", "-q", "miter.ys"], work / "miter.log", work)
+
+    start = time.time()
+    engine = proof.get("engine", "pdr -T {limit}").format(limit=time_limit)
+    command = ["yosys-abc", "-c", f"read_aiger miter.aig; print_stats; {engine}"]
+    try:
+        run(command, work / "abc.log", work, timeout=time_limit + 60)
+    except subprocess.TimeoutExpired:
+        pass
+    log = (work / "abc.log").read_text()
+    stats = re.search(r"i/o =\s*(\d+)/\s*(\d+)\s+lat =\s*(\d+)\s+and =\s*(\d+)", log)
+    if re.search(r"was asserted in frame", log):
+        verdict = "different"
+    elif "Property proved" in log or "UNSATISFIABLE" in log:
+        verdict = "equivalent"
+    else:
+        verdict = "undecided"
+    frame = re.search(r"asserted in frame (\d+)", log)
+    size = f"{stats.group(3)} flops, {stats.group(4)} AND gates" if stats else "no AIG statistics"
+    detail = f", first difference in frame {frame.group(1)}" if frame else ""
+    notes.append(f"  {size}, {engine.split()[0]} {verdict} after {time.time() - start:.0f} s{detail} "
+                 f"(log {work / 'abc.log'})")
+    return verdict
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("names", nargs="*", help="proofs or self-tests to run, else all but the open ones")
+    parser.add_argument("--build", default="build/mutant_proofs")
+    parser.add_argument("--time-limit", type=int, default=900, help="seconds for each ABC run")
+    parser.add_argument("--jobs", type=int, default=1, help="proofs run side by side")
+    args = parser.parse_args()
+
+    table = dict(PROOFS, **SELF_TESTS, **OPEN)
+    names = args.names or list(PROOFS) + list(SELF_TESTS)
+    unknown = [name for name in names if name not in table]
+    if unknown:
+        sys.exit(f"unknown proof: {' '.join(unknown)}")
+    build = Path(args.build).resolve()
+
+    def attempt(name):
+        notes = []
+        try:
+            verdict = prove(name, table[name], build, args.time_limit, notes)
+        except (RuntimeError, OSError) as error:
+            verdict = f"error: {error}"
+        return notes, verdict
+
+    failed = 0
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for name, (notes, verdict) in zip(names, pool.map(attempt, names)):
+            print("\n".join(notes))
+            expected = table[name]["expect"]
+            if verdict == expected:
+                print(f"PASS  {name}: {verdict}")
+            else:
+                print(f"FAIL  {name}: {verdict}, expected {expected}")
+                failed += 1
+    print(f"{len(names) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
