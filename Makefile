@@ -193,3 +193,4 @@ signoff:
 	  else echo "FAIL  make $$check"; status=1; fi; \
 	done; \
 	exit $$status
+include tools/mutant_proofs.mk
