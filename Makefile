@@ -160,6 +160,7 @@ include tools/checks.mk
 .PHONY: all
 all: $(ALL_RESULTS)
 include tools/equivalence.mk
+include flow/handoff.mk
 
 # Checks of every landing
 .PHONY: ci

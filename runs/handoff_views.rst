@@ -1,0 +1,226 @@
+=========================================================
+Hand-off views of both levels against their own databases
+=========================================================
+
+The views were built from the databases of the clean sign-off run S1 (commit
+``afaefe1``), which gave SIGNOFF PASS at both levels. The S1 build folder was
+copied, and ``make handoff`` collected each level's GDS, LEF, Liberty at SS,
+TT and FF, final netlist with scan, SPEF, scan chain list and one stand-alone
+SDC a mode under ``build/handoff/LEVEL/``. Nothing of the layout ran again.
+The top's three timing views were written once more, because the working
+tree's copy of its functional SDC had a newer date, and came out byte for
+byte equal to S1's. ``make handoff-check`` then held each view to the
+database it came from, in OpenROAD on the final DEF and the flow's own SPEF.
+
+========================  ==============================================  =========================
+check                     result                                          failures
+========================  ==============================================  =========================
+stand-alone SDC           slack within 0.473 ps of the project's SDC      none
+Liberty, tile             700 arcs a corner within 0.7 ps                 none
+Liberty, top              AXI input arcs up to 17.6 ps off                48 setup and 18 hold arcs
+                                                                          at SS, fewer at TT and FF
+LEF, tile                 pins, outline and obstructions agree            none
+LEF, top                  pins agree, notch free in the LEF               shapes reach 9 to 23 nm
+                                                                          into the notch in the GDS
+========================  ==============================================  =========================
+
+``make handoff-selftest`` feeds each check a damaged input (a tile SDC with
+the inputs' budget cut from 60% to 55% of the period, a Liberty view with one
+setup arc 5 ps later, a tile LEF with one pin moved by a track, a top LEF
+whose M5 obstruction closes the notch, a missing view), and each is caught.
+
+Stand-alone SDC
+===============
+
+The project's SDCs take every port budget from the sign-off helper, which
+names the register nearest the mean clock arrival at the corner loaded. An
+SDC handed over cannot source it, so it must name the register itself. We
+kept a ``-reference_pin`` rather than a number, since the mean arrival moves
+by some 60 ps from SS to FF at the tile and 140 ps at the top, and a number
+holds at one corner only.
+
+The first try named the register that the helper picks with all three
+corners loaded. That missed the 0.5 ps limit, because no one register tracks
+the mean at every corner:
+
+==================  ================================  ===================================
+level and mode      worst difference, helper's pin    worst difference, pin + correction
+==================  ================================  ===================================
+tile func           0.22 ps (port)                    0.074 ps (port)
+tile shift          0.80 ps (port), 0.66 ps (WNS)     0.337 ps
+top func            1.02 ps (port and WNS)            0.473 ps
+top shift           1.02 ps (port and WNS)            0.473 ps
+==================  ================================  ===================================
+
+So ``flow/handoff/sdc.tcl`` now reads the helper's register at each corner
+from the project's own timing sessions, and picks the register whose early
+and late arrivals follow those three most closely once each side is moved by
+a fixed amount. The SDC names that register and carries the two amounts (for
+example ``core_early`` 3.381 ps and ``core_late`` 2.801 ps at the top), added
+to the input budgets and taken from the output budgets. The timer takes the
+named register's late arrival for every ``-max`` budget, outputs included,
+and its early arrival for every ``-min`` one. A first version that used the
+early arrival for output ``-max`` budgets left ``det_data`` 1.05 ps off at TT,
+which showed that.
+
+Each pair of sessions reads the same DEF and SPEF with one corner loaded and
+differs in the SDC alone. The stand-alone session checks that no helper
+procedure exists after reading. Slack in ps, project's SDC against the
+stand-alone one:
+
+==========  ======  ====================  ====================  ==============
+level       corner  setup                 hold                  worst port
+==========  ======  ====================  ====================  ==============
+tile func   SS      5.916 / 5.845         26.199 / 26.199       0.074
+tile func   TT      48.190 / 48.262       14.887 / 14.887       0.072
+tile func   FF      70.911 / 70.872       8.904 / 8.904         0.073
+tile shift  SS      1810.535 / 1810.871   26.844 / 26.844       0.337
+tile shift  TT      1861.333 / 1861.276   14.887 / 14.887       0.059
+tile shift  FF      1888.551 / 1888.215   8.904 / 8.904         0.337
+top func    SS      3.891 / 3.891         22.318 / 22.318       0.473
+top func    TT      101.718 / 101.246     13.060 / 13.060       0.472
+top func    FF      154.859 / 155.233     7.466 / 7.466         0.471
+top shift   SS      2613.804 / 2614.276   22.318 / 22.318       0.473
+top shift   TT      2971.980 / 2971.508   13.060 / 13.060       0.472
+top shift   FF      3163.472 / 3163.846   7.466 / 7.466         0.471
+==========  ======  ====================  ====================  ==============
+
+The worst port column compares the setup and hold slack of every port, 806
+at the top, without reconvergence credit, so that a budget changed on a port
+off the worst path shows too (the damaged tile SDC left the worst slack alone
+and moved 83 port slacks by up to 34 ps). With the credit the port slacks
+differ by the same amounts. The top's margin to the limit is small, 0.027 ps
+at TT, and a new layout may need the correction computed differently (for
+example a register for each side).
+
+Liberty views
+=============
+
+``flow/handoff/arcs.tcl`` times, for each level and corner, every arc that a
+view stands for on the routed database, from the views SDC with scan_en left
+free, as the views were written. Setup and hold of each input to each clock
+are taken with the SDC's 5% derates, and clock to output and the clock tree's
+minimum and maximum without them, because that is how the views hold them:
+the top applies its own derates to a block's delay arcs. The tables are read
+at the session's own conditions (no input slew, 5 fF on each output). An arc
+passes within 1% or 0.5 ps, whichever is larger, as sign-off rebuilds a
+Liberty view. An absolute 0.5 ps cannot hold for clock to output. The tile's
+``ted_error[5]`` reads 0.4 ps under the routed timing at the view's own load
+points (2.88 and 46.08 fF), and 0.53 ps under it at 5 fF, between them.
+
+Worst difference, view minus routed, in ps:
+
+========  ======  ==============  ==============  =========  =========  =====
+level     corner  setup           hold            late out   early out  tree
+========  ======  ==============  ==============  =========  =========  =====
+tile      SS      +0.18           -0.10           -0.53      -0.68      -0.04
+tile      TT      +0.33           -0.05           -0.30      -0.51      -0.02
+tile      FF      +0.06           -0.07           -0.22      -0.33      +0.02
+top       SS      +17.59 (48)     +12.64 (18)     -4.82      -5.74      +0.15
+top       TT      +12.38 (44)     +9.28 (17)      -3.63      -4.10      +0.05
+top       FF      +9.87 (42)      +7.33 (17)      -2.82      -3.36      +0.04
+========  ======  ==============  ==============  =========  =========  =====
+
+The counts in brackets are the arcs beyond the limit, of 318 setup and 318
+hold arcs. The tile has 180 of each, 168 clock-to-output arcs of each kind
+and four clock-tree arcs, and the view and the routed timing list the same
+set at both levels.
+
+Every failing arc is an AXI input. The two paths we traced each run through
+an ``AO32x1`` of the AXI interface whose A2 and A3 share one net, and the
+router's timer, which writes the views, gives that cell a later maximum and
+an earlier minimum than OpenROAD::
+
+   router's timer   43.27 ps   ^ u_axi_slave._0700_/Y (AO32x1_ASAP7_75t_L)  s_axi_araddr[3] setup
+   OpenROAD         35.92 ps   ^ u_axi_slave._0700_/Y (AO32x1_ASAP7_75t_L)
+   router's timer   19.08 ps   v u_axi_slave._0518_/Y (AO32x1_ASAP7_75t_L)  s_axi_wdata[0] hold
+   OpenROAD         30.24 ps   v u_axi_slave._0518_/Y (AO32x1_ASAP7_75t_L)
+
+Both timers list the same four A2 arcs of the cell with nearly the same
+delays, so they differ in which arc, or which of the two shared inputs, they
+take for the transition. We have not found which. The error is on the safe
+side for the SoC, because the view asks for more setup and more hold than the
+layout needs, but it is outside the limit and the check fails. The top's
+clock-to-output arcs pass, yet reach 5.7 ps on ``scan_out[19]`` at SS, which
+1% of 669 ps admits.
+
+LEF
+===
+
+``checks/lef_views.py`` reads the LEF, the final DEF and the GDS (KLayout,
+with the layer map of the GDS merge). At both levels the outline, every pin's
+name, direction, layer and rectangles, and every pin label agree across the
+three, and every drawn metal and via of the tile lies under the LEF's
+obstructions or its pins. At the top the notch (186.894 by 83.700 um at the
+south-east corner) is free of obstructions on all 13 obstructed layers, 133
+pins lie on its two edges and none inside, and the DEF closes it with a
+placement blockage of exactly its size.
+
+The top fails where the GDS reaches into the notch from its north edge, by 9
+nm for the M1 and M2 rails, V0 and V1 of the row that abuts the edge, up to
+22 nm for that row's own cell layers, and up to 23 nm for the M3 to M5 wire
+ends at the notch's pins::
+
+   FAIL  rdc_top obstructions against the GDS: M1: 406 shapes, 1.672 um2 within
+         (207.900 83.691 393.714 83.700), outside the LEF's obstructions
+   FAIL  rdc_top obstructions against the GDS: M5: 102 shapes, 0.094 um2 within
+         (211.920 83.677 390.240 83.700), outside the LEF's obstructions
+
+The outer edges show nothing of the kind, because the core there stands
+back from the die. At the notch the rows run up to the edge, and the notch's
+routing obstructions stand back 0.3 um, so the router may end wires past the
+pins. The analog front end must keep its spacing from y = 83.677 um, or the
+floorplan must stop the rows and pin wires short of the notch.
+
+Figures for the SoC
+===================
+
+Mean register clock arrival from the clock pin, with no driver on the pin
+(the helper's figure over the registers of that level, which at the top
+leaves the tiles out), in ps:
+
+============  ======  ======  ======
+clock         SS      TT      FF
+============  ======  ======  ======
+tile clk      149.7   112.9   92.4
+top clk       335.3   248.4   198.6
+top axi_clk   329.6   239.2   186.5
+============  ======  ======  ======
+
+The tile's flow report gives 167.4 ps at SS and sign-off's clock latency in
+S1 165.5 ps, because the project's SDC drives ``clk`` from a BUFx4.
+
+=====================  ===================================================
+item                   tile / top
+=====================  ===================================================
+supply pins            tile: VDD and VSS 15 horizontal M6 straps each,
+                       0.288 um wide, 5.4 um pitch. Top: 45 VDD and 46 VSS
+                       vertical M9 straps, 1.6 um wide, 8.64 um pitch per
+                       net (4.32 um between VDD and VSS). Those over the
+                       notch's columns start at y = 84.4 um.
+scan chains            tile: 4 chains of 610, 611, 610 and 611 flops. Top:
+                       21 chains. Chains 0 to 15 pass through the three
+                       tiles of a reader and hold 1830 or 1833 flops, 16 to
+                       19 hold 1178 top flops each, and 20 holds the 140
+                       flops of the AXI interface (axi_clk).
+top pins by edge       west 158, north 112, notch north 67, notch west 66,
+                       none on the south and east edges
+=====================  ===================================================
+
+Not checked
+===========
+
+Sign-off extracts afresh, and these sessions read the flow's SPEF, so the
+slack above is the flow's. In S1 sign-off read 6.1 ps of setup at SS for the
+tile and 2.6 ps for the top, against 5.9 and 3.9 ps here. The views'
+``min_pulse_width`` and ``minimum_period`` arcs, their capacitances and
+limits, and arcs at other slews and loads than the session's are not
+compared. The LEF check does not compare implant layers or the cell
+layers outside the notch. The stand-alone SDC names an internal register pin,
+so it serves the block's own netlist and SPEF, not a timing of the SoC that
+uses the Liberty view.
+
+The S1 build was copied by ``cp -a``. Its content keys name the build folder,
+so a copy passed as ``BUILD=/absolute/path`` would have rebuilt both levels
+from the tile's floorplan on. The copy's keys were rewritten by a one-off script for
+the new path, with their dates kept, before any make run.
