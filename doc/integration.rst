@@ -1,0 +1,250 @@
+===============================
+Birchwood-RDC integration notes
+===============================
+
+Birchwood-RDC is a hard macro of about 223,000 placed cells in ASAP7, built
+as twelve copies of the tile ``rdc_tile`` under the top ``rdc_top``. The SoC
+places ``rdc_top`` as one block beside the analog front end of the four
+readers, feeds it the ADC words, the core clock and the AXI4-Lite bus, and
+takes the equalized samples to the detector. The function and the cycle
+relations are given in *Birchwood-RDC specification* and *Birchwood-RDC ports
+and registers*. This note covers what the SoC's floorplan, clocks, power grid
+and sign-off must provide. Figures come from the clean sign-off run S1 on
+commit afaefe1, or from timing sessions on its final databases, and the
+README's release section names the run that repeated them for release 1.0.
+
+Outline
+=======
+
+The macro is an L: a rectangle with its south-east corner notched out for the
+analog front end (ADC, VGA and phase interpolator), which sits beside the
+preamp bumps. Coordinates are in um from the macro's south-west corner.
+
+=====================================  ==============================================
+item                                   value
+=====================================  ==============================================
+bounding rectangle (LEF ``SIZE``)      394.794 x 198.720 um (78,453.5 um2)
+notch                                  x 207.900 to 394.794, y 0 to 83.700 (186.894 x 83.700 um)
+L, rectangle less notch                62,810.4 um2
+ADC, VGA and coarse code pins          on the notch's two inner edges
+``clk`` pin                            notch north edge, x 208.9, 1 um east of the inner corner
+detector bus                           north edge
+AXI4-Lite, resets and scan             west edge
+routing layers used                    M1 to M7 for signals, M8 and M9 for the supply
+=====================================  ==============================================
+
+The kit's technology LEF has no overlap layer, so the L cannot be given as an
+overlap polygon. The hand-off LEF gives it instead by its obstructions. Every
+obstruction that would cover the whole macro is cut into the two rectangles
+of the L (x 0 to 394.794 with y 83.7 to 198.72, and x 0 to 207.9 with y 0 to
+83.7), so no layer is obstructed in the notch. The SoC must keep this in mind
+in two places. Most placers treat a macro's whole ``SIZE`` as blocked and
+flag a second macro that overlaps it, so the analog front end must be placed
+in the notch by hand, with that overlap waived or with the L entered as an
+overlap shape in the SoC's own technology. The SoC's router may then use
+every layer in the notch, and the rest of the macro is closed on M1 to M9
+except at the pins.
+
+Pins
+====
+
+Every signal pin is on M4 on the west edge and on the notch's west edge, and
+on M5 on the north edge and on the notch's north edge. The port delays below
+are the ones the block was signed off with. Each counts from the mean clock
+arrival at the block's registers, not from the clock pin, so the SoC's
+registers must meet them against that arrival (see `Clocks`_).
+
+======================================  ================  =========================  ==========================
+ports                                   edge              external delay             assumed driver or load
+======================================  ================  =========================  ==========================
+``adc_data`` (72)                       notch, inner      240 ps input, hold 0       BUFx2
+``vga_code`` (32), ``pi_coarse`` (28)   notch, inner      270 ps output, hold 0      5 fF
+``det_data``, ``det_valid``,            north             340 ps output, hold 0      5 fF
+``det_sync``, ``det_sync_phase``
+``s_axi_*``                             west              680 ps (half of            BUFx2 inputs, 5 fF outputs
+                                                          ``axi_clk``), hold 0
+``rst_n``                               west              340 ps input, hold 0       BUFx2
+``s_axi_aresetn``                       west              680 ps input, hold 0       BUFx2
+``scan_in``, ``scan_out``, ``scan_en``  west              see `Scan`_                BUFx2 inputs, 5 fF outputs
+``clk``, ``axi_clk``                    notch, west       clocks                     BUFx4
+======================================  ================  =========================  ==========================
+
+Readers 0 and 1 (actuator 0) have their ADC, VGA and coarse code pins on the
+notch's north edge, reader 1 next to the inner corner and reader 0 under its
+tiles. Readers 2 and 3 (actuator 1) use the notch's west edge, reader 3 above
+reader 2. The ADC's retiming flops are expected to abut the block, which is
+why 240 ps of the 680 ps period go outside it.
+
+Clocks
+======
+
+``clk`` (680 ps, 1.47 GHz) enters on the notch's north edge at the inner
+corner. ``axi_clk`` is ``clk`` divided by two in the SoC, with its rising edges
+on every other rising edge of ``clk``, and enters on the west edge beside the
+AXI4-Lite pins. The block times the AXI interface and its register file
+against each other at that phase, with no exception, so the SoC must deliver
+both clocks from one source and hold the skew between the two pins.
+
+The insertion delays below are the mean clock arrival at the top's registers,
+from the final database with the flow's extraction, one corner at a time, with
+the BUFx4 driver that the constraints put on each clock pin (an ideal edge at
+the pin gives 3 to 8 ps less at the top). The
+tiles' flops are balanced to the same arrival: each tile pin gets the clock
+early by the tile's own insertion delay (165 ps at SS in the tile's sign-off).
+
+======  ==================  ==================
+corner  ``clk`` insertion   ``axi_clk`` insertion
+======  ==================  ==================
+SS      343.1 ps            335.7 ps
+TT      253.6 ps            243.4 ps
+FF      202.5 ps            189.3 ps
+======  ==================  ==================
+
+The paths between the two clocks set how far apart the SoC may bring the two
+clock edges to the pins. With ``axi_clk`` arriving d ps after ``clk``, the
+paths from ``axi_clk`` into the register file lose d of setup and gain d of
+hold, and the paths back the other way round, so each corner gives a window
+for d (``make clock-alignment``):
+
+======  ======================  ======================  ====================
+corner  axi_clk to clk          clk to axi_clk          window for d
+        setup / hold            setup / hold
+======  ======================  ======================  ====================
+SS      4.07 / 114.16 ps        120.36 / 49.18 ps       -114.2 to +4.1 ps
+TT      182.25 / 80.78 ps       174.10 / 37.16 ps       -80.8 to +37.2 ps
+FF      277.12 / 51.13 ps       201.77 / 30.86 ps       -51.1 to +30.9 ps
+======  ======================  ======================  ====================
+
+Over the three corners ``axi_clk`` may arrive from 51.1 ps before to 4.1 ps
+after ``clk``. Sign-off's setup at SS is 1.5 ps below the flow's on this
+layout, so we take the late side as +2.6 ps. The SoC must therefore deliver
+``axi_clk`` 24 ps ahead of ``clk`` at the pins, within 26 ps either way, at
+every corner. Two layouts that tried to centre the window on zero are
+recorded in ``runs/top_clock_alignment.rst``.
+
+The port delays of `Pins`_ count from the mean register arrival of their
+clock, which is the clock pin's edge plus the insertion delay above. The SoC's
+own timing of a path into or out of the block must see the block's edge that
+late, and the Liberty views already carry it in their arcs.
+
+In ``shift`` mode both clock pins are driven at 200 MHz with their rising edges
+together.
+
+Resets
+======
+
+``rst_n`` resets the core domain and ``s_axi_aresetn`` the AXI interface. Both
+are active low and synchronous to their own clocks, and each acts on its own
+domain alone. ``rst_n`` must stay low for at least 16 ``clk`` cycles. Every
+flop is a scan flop without a reset pin, so the resets act through the data
+inputs and need the clocks running. A core reset returns the datapath, the
+loops, the actuator control and the registers to their reset values, and the
+AXI interface accepts no transfer while it lasts. An AXI reset returns only
+the interface to idle. Which transfer each interface accepts first after each
+reset, and what happens to a transfer that a reset cuts, are given in
+*Birchwood-RDC ports and registers* (sections Reset values and AXI4-Lite
+transfers). After a core reset both actuators run, and ``det_valid`` rises 33
+edges after the edge on which the core logic leaves reset.
+
+Scan
+====
+
+Every flop is a scan flop, and the block has 21 chains between ``scan_in[i]``
+and ``scan_out[i]`` on the west edge, with ``scan_en`` beside them. Shift runs
+at 200 MHz on both clock pins with ``scan_en`` high, which also holds every
+clock gate of both levels open through its test enable, so the readers of a
+stopped actuator shift too. With ``scan_en`` low the chains carry nothing,
+and the functional constraints time the block with ``scan_en`` held at 0.
+
+==========  ==========================================  ========  ======
+chains      flops                                       clock     length
+==========  ==========================================  ========  ======
+0 to 15     chain c (0 to 3) of reader R's three tiles  ``clk``   1,830 or 1,833
+            (i = 4R + c), tile p0 first
+16 to 19    the top's core-domain flops                 ``clk``   1,178
+20          the AXI interface's flops                   axi_clk   140
+==========  ==========================================  ========  ======
+
+A tile's four chains hold 610, 611, 610 and 611 flops, so the chains with
+even c are 1,830 flops long and those with odd c 1,833. The kit's scan flop
+has only an inverted output, and a chain through an odd count of them returns
+its pattern inverted: the chains with odd c do, and every other chain returns
+it true. No chain mixes the two clocks. The shift
+constraints give every scan and functional port 1,000 ps of the 5,000 ps
+shift period at either end.
+
+Power
+=====
+
+The block has one supply, VDD at 0.63 V at SS, and ground VSS. It owns M7 to
+M9 over its whole L, with a mesh of 1.6 um straps on M8 and M9 at a pitch of
+8.64 um for each net. The M9 straps are the supply pins: 45 on VDD and 46 on
+VSS, running north and south, reached from above. The SoC must connect every
+one of them, because the drop figures below assume each M9 pin shape to be an
+ideal source over its whole length. Inside, M7 straps join the mesh to the
+top's rows and to the tiles' M6 supply pins (15 on each net in every tile).
+
+==============================  ===========  ==============  ==================
+figure                          limit        measured        run
+==============================  ===========  ==============  ==================
+static drop in the tile         0.8%         0.44% (3.1 mV)  S1, tile sign-off
+static drop in the top          1.2%         1.03% (7.2 mV)  S1, top sign-off
+sum of the two                  2%           1.47%           S1
+power at the workload, TT       not limited  177.7 mW        S1, top sign-off
+==============================  ===========  ==============  ==================
+
+The 2% of the statement of work is shared between the levels because their
+drops add. The figures rest on the ideal feed above. Fed from bumps, the top's
+own drop will be higher by the resistance from each bump to the M9 straps,
+which depends on the SoC's bump plan and is not known here, so the SoC's
+power analysis must take the block's current (177.7 mW at 0.7 V typical, about
+0.25 A) at its own bump positions. The power figure counts each of the twelve
+tiles with the 12.66 mW of its own sign-off run, with activity from the
+sustained workload run without cell delays, so glitches are not counted.
+
+Hand-off views
+==============
+
+``make handoff`` collects the views of both levels from the final databases
+under ``build/handoff/rdc_tile/`` and ``build/handoff/rdc_top/``, and
+``make handoff-check`` holds each to the database it came from. The SoC needs
+the top's set. The tile's set is what the top was built and timed with.
+
+==============================  ======================================  ==========================================
+view                            written by                              checked against
+==============================  ======================================  ==========================================
+GDS (``rdc_top.gds``)           the GDS merge of the final DEF with     sign-off's DRC and LVS (run S1)
+                                the kit's and the tile's GDS
+LEF (``rdc_top.lef``)           the router's abstract, its              the final DEF and the GDS: pins, outline,
+                                obstructions cut to the L               obstructions, notch (``handoff-check-lef``)
+Liberty at SS, TT and FF        the router's timer, one corner a        the routed database's own timing of every
+(``rdc_top_SS.lib`` and so on)  session, from the SDC without driving   arc, one corner a session
+                                cells                                   (``handoff-check-liberty``)
+netlist with scan               the final database                      the RTL by the equivalence check
+(``rdc_top.v``)                                                         (``make equiv-top``), and the scan shift
+                                                                        (``check-scan-top``)
+SPEF (``rdc_top.spef``)         the flow's extraction                   read by every timing session above
+SDC, one a mode                 from the final database, with the       slack with the project's SDC, every port
+(``rdc_top_func.sdc``,          register that the budgets count from    at every corner (``handoff-check-sdc``)
+``rdc_top_shift.sdc``)          named in the file
+scan chains                     traced from the final netlist           ``check-scan-top``
+(``rdc_top_chains.txt``)
+==============================  ======================================  ==========================================
+
+The results are recorded in ``runs/handoff_views.rst``. Two checks fail at the
+top, and the SoC must allow for both.
+
+* The top's Liberty views ask for more setup and hold on some AXI4-Lite inputs
+  than the routed timing needs, up to 17.6 ps of setup and 12.6 ps of hold at
+  SS. The timer that writes the views and the one that checks them differ on
+  an ``AO32x1`` of the AXI interface whose two inputs share a net. The error
+  is on the safe side, and every other arc agrees within 1% or 0.5 ps.
+* The GDS reaches up to 23 nm into the notch along its north edge: the rails
+  and cell layers of the row that abuts the edge, and the wire ends at the
+  notch's pins. The LEF leaves the notch free, so the analog front end must
+  keep its spacing from y = 83.677 um and not from the notch's edge at y =
+  83.700 um.
+
+The stand-alone SDC names a register pin inside the block, so it serves the
+block's own netlist and SPEF. The SoC's own timing of the macro uses the
+Liberty views.
