@@ -88,9 +88,9 @@ both clocks from one source and hold the skew between the two pins.
 The insertion delays below are the mean clock arrival at the top's registers,
 from the final database with the flow's extraction, one corner at a time, with
 the BUFx4 driver that the constraints put on each clock pin (an ideal edge at
-the pin gives 3 to 8 ps less at the top). The
-tiles' flops are balanced to the same arrival: each tile pin gets the clock
-early by the tile's own insertion delay (165 ps at SS in the tile's sign-off).
+the pin gives 3 to 8 ps less at the top). The tiles' flops are balanced to the
+same arrival: each tile pin gets the clock early by the tile's own insertion
+delay (165 ps at SS in the tile's sign-off).
 
 ======  ==================  ==================
 corner  ``clk`` insertion   ``axi_clk`` insertion
@@ -165,13 +165,12 @@ chains      flops                                       clock     length
 20          the AXI interface's flops                   axi_clk   140
 ==========  ==========================================  ========  ======
 
-A tile's four chains hold 610, 611, 610 and 611 flops, so the chains with
-even c are 1,830 flops long and those with odd c 1,833. The kit's scan flop
-has only an inverted output, and a chain through an odd count of them returns
-its pattern inverted: the chains with odd c do, and every other chain returns
-it true. No chain mixes the two clocks. The shift
-constraints give every scan and functional port 1,000 ps of the 5,000 ps
-shift period at either end.
+A tile's four chains hold 610, 611, 610 and 611 flops, so the chains with even
+c are 1,830 flops long and those with odd c 1,833. The kit's scan flop has
+only an inverted output, and a chain through an odd count of them returns its
+pattern inverted: the chains with odd c do, and every other chain returns it
+true. No chain mixes the two clocks. The shift constraints give every scan and
+functional port 1,000 ps of the 5,000 ps shift period at either end.
 
 Power
 =====
@@ -193,14 +192,14 @@ sum of the two                  2%           1.47%           S1
 power at the workload, TT       not limited  177.7 mW        S1, top sign-off
 ==============================  ===========  ==============  ==================
 
-The 2% of the statement of work is shared between the levels because their
-drops add. The figures rest on the ideal feed above. Fed from bumps, the top's
-own drop will be higher by the resistance from each bump to the M9 straps,
-which depends on the SoC's bump plan and is not known here, so the SoC's
-power analysis must take the block's current (177.7 mW at 0.7 V typical, about
-0.25 A) at its own bump positions. The power figure counts each of the twelve
-tiles with the 12.66 mW of its own sign-off run, with activity from the
-sustained workload run without cell delays, so glitches are not counted.
+The specification's 2% limit is shared between the levels because their drops
+add. The figures rest on the ideal feed above. Fed from bumps, the top's own
+drop will be higher by the resistance from each bump to the M9 straps, which
+depends on the SoC's bump plan and is not known here, so the SoC's power
+analysis must take the block's current (177.7 mW at 0.7 V typical, about 0.25
+A) at its own bump positions. The power figure counts each of the twelve tiles
+with the 12.66 mW of its own sign-off run, with activity from the sustained
+workload run without cell delays, so glitches are not counted.
 
 Hand-off views
 ==============

@@ -69,6 +69,8 @@ build. Slack is sign-off's own, at SS for setup and FF for hold.
 run    commit    verdict            tile setup ps  top setup ps   top hold ps    record
 =====  ========  =================  =============  =============  =============  ==========================
 S1     afaefe1   PASS, both levels  +6.113         +2.592         +7.304         `signoff_clean`_
+S2     2da0200   PASS, both levels  +6.113         +2.592         +7.304         `signoff_clean`_
+                 with --release
 =====  ========  =================  =============  =============  =============  ==========================
 
 .. _signoff_clean: signoff_clean.rst

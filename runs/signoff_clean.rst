@@ -1,8 +1,8 @@
-===========================================
-Sign-off: one clean run of both levels (S1)
-===========================================
+============================================
+Sign-off: clean runs of both levels (S1, S2)
+============================================
 
-Until this run each level had passed a whole sign-off on a commit of its own
+Until S1 each level had passed a whole sign-off on a commit of its own
 (the tile on 463a84f, the top on 5bcaddd), and the tile's run predated five of
 its bench runs. S1 is one ``make signoff`` from a fresh clone of commit
 afaefe1 with an empty build folder. It rebuilt both levels from synthesis to
@@ -56,8 +56,38 @@ The "before" coverage and mutant figures are those of the round of vectors
 that landed in commit cfb1e2b, run with ``--only``. The survivors that are
 left are answered in `mutant survivors`_.
 
-What the run did not check
-==========================
+S2: the release run
+===================
+
+S2 repeated the whole ``make signoff`` from a fresh clone of the release
+commit 2da0200, which adds the mutant proofs to the project checks, with
+``--release`` at both levels in place of ``--record``. The release bars
+allow nothing open, and the record check held the figures to
+``runs/signoff.csv`` within 2%. No input of the layout changed after S1, and
+the figures came out the same::
+
+   PASS  record       14 of 14 items passed, 0 s
+   SIGNOFF PASS rdc_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rdc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  make flat-top
+   PASS  make check-vt
+   PASS  make check-latency
+   PASS  make check-four-state
+   PASS  make check-scan-tile
+   PASS  make check-scan-top
+   PASS  make check-floorplan
+   PASS  make equiv-tile
+   PASS  make equiv-top
+   PASS  make mutant-proofs
+   make signoff exit 0
+
+It took 82 minutes. The excerpts in ``runs/signoff/`` are S2's. The tile's
+mutant check lists survivor 100 and the top's survivors 17 and 93, as in S1;
+``make mutant-proofs`` proved 17 and 93 again in the same run.
+
+What the runs did not check
+===========================
 
 DRC ran on 160 of the top's 800 windows and on 36 of the tile's 45, as the
 command draws them, and 131,024 markers in 14 rules that stock blocks break
@@ -65,5 +95,9 @@ too were not judged at the top. LVS traced metal and vias to the cells' pins,
 because the kit has no LVS deck, and did not look inside the tiles at the
 top. IR drop was computed with the supplies fed over every M9 pin shape, not
 over real bumps. Power takes its activity from a run without cell delays.
+The tile's ``rtl`` check notes that 17 of its 7,406 compare points (Farrow
+registers) rest on 20,000 random cycles, not on a proof; the project's own
+equivalence of the tile's final netlist (``make equiv-tile``) proved the
+whole netlist in the same run.
 
 .. _mutant survivors: mutant_survivors.rst
