@@ -24,6 +24,14 @@ LEF, top                  pins agree, notch free in the LEF               shapes
                                                                           into the notch in the GDS
 ========================  ==============================================  =========================
 
+The same targets ran again on the build of the release run S2 (commit
+``2da0200``), with ``make -j 8``, and gave the same results: the stand-alone
+SDCs ``28 passed, 0 failed``, the LEF checks ``4 passed, 0 failed`` for the
+tile and ``6 passed, 2 failed`` for the top, and the Liberty checks ``38
+passed, 6 failed``, with the top's worst arcs at SS again +17.59 ps of setup
+(``s_axi_wvalid``) and +12.64 ps of hold (``s_axi_wdata[8]``). The
+self-tests gave ``5 passed, 0 failed``.
+
 ``make handoff-selftest`` feeds each check a damaged input (a tile SDC with
 the inputs' budget cut from 60% to 55% of the period, a Liberty view with one
 setup arc 5 ps later, a tile LEF with one pin moved by a track, a top LEF
