@@ -200,18 +200,27 @@ only on ``axi_clk`` edges. AW and W may come in either order
 or together. The write is issued at the ``axi_clk`` edge of the later of the
 two handshakes.
 
+The register file takes every request from the slave through a request
+register on ``clk`` beside the slave (the address selects, data, strobes, the
+request toggle and the AXI reset), so that no path from an ``axi_clk``
+register runs across the die. A request issued at an ``axi_clk`` edge is
+therefore seen by the register file one core edge later and performed on the
+core edge after that.
+
 Write, with both handshakes at edge 10:
 
 ====  ===========================================================================
 edge  event
 ====  ===========================================================================
 10    AW and W handshakes. The write is issued, and AWREADY and WREADY fall.
-11    The register file performs the write. A tile setting waits instead for the
-      first core edge without an LMS write on that reader's ``cfg_`` port.
-12    BVALID rises with BRESP (the first ``axi_clk`` edge after the write was
+11    The request register takes the write.
+12    The register file performs the write. A tile setting waits instead for the
+      first core edge from 12 on without an LMS write on that reader's ``cfg_``
+      port.
+14    BVALID rises with BRESP (the first ``axi_clk`` edge after the write was
       performed).
-14    BVALID falls if BREADY was high. AWREADY and WREADY rise after this edge.
-16    The next write can be accepted.
+16    BVALID falls if BREADY was high. AWREADY and WREADY rise after this edge.
+18    The next write can be accepted.
 ====  ===========================================================================
 
 Read, with the AR handshake at edge 10 and no write pending:
@@ -220,13 +229,14 @@ Read, with the AR handshake at edge 10 and no write pending:
 edge  event
 ====  ===========================================================================
 10    AR handshake. The read is issued and ARREADY falls.
-11    The register file reads the value held before this edge.
-12    RVALID rises with RDATA and RRESP.
-14    RVALID falls if RREADY was high. ARREADY rises after this edge.
+11    The request register takes the read.
+12    The register file reads the value held before this edge.
+14    RVALID rises with RDATA and RRESP.
+16    RVALID falls if RREADY was high. ARREADY rises after this edge.
 ====  ===========================================================================
 
 With BREADY and RREADY held high the slave completes at most one write every
-three ``axi_clk`` cycles, and likewise one read. A read is issued at its handshake only if no
+four ``axi_clk`` cycles, and likewise one read. A read is issued at its handshake only if no
 write is held, in progress or being issued on the same edge. Otherwise it is
 issued at the edge at which that write's BVALID rises, so a read never passes
 a write. Note that this includes a write of which only AW or only W has
@@ -250,11 +260,14 @@ transfer is accepted while the core reset lasts.
 
 An AXI reset returns the slave to idle. The slave registers
 ``s_axi_aresetn``, so the READY outputs fall after the first edge that sees it
-low, and BVALID and RVALID fall one ``axi_clk`` edge later. A request that the
-register file has not yet performed, including a tile-setting write waiting
-for the ``cfg_`` port, is dropped and changes no register. A write that was
-performed before the AXI reset stays performed, and its response is
-discarded. No response from before the reset can appear after it.
+low, and BVALID and RVALID fall one ``axi_clk`` edge later. The register file
+sees the AXI reset through its request register, one core edge after the
+slave. If the ``axi_clk`` edge that first samples ``s_axi_aresetn`` low is
+edge e, a request can still be performed at core edge e+1, and a request that
+is not performed by then, including a tile-setting write waiting for the
+``cfg_`` port, is dropped and changes no register. A write that was performed
+stays performed, and its response is discarded. No response from before the
+reset can appear after it.
 
 BRESP, RRESP and RDATA keep their last values while BVALID and RVALID are low,
 and are 0 (OKAY) after an AXI reset.
@@ -292,7 +305,7 @@ Requests that meet
        the old ``FREQ``.
    * - read of a register that the core updates (``PHASE``, ``FREQ``,
        ``GAIN``, ``COEF`` k, ``STATUS``)
-     - The read returns the value held before its core edge (edge 11
+     - The read returns the value held before its core edge (edge 12
        above), and an update on that edge shows in the next read.
    * - core reset during a transfer
      - SLVERR, as described above. Registers return to their reset values.

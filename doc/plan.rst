@@ -15,8 +15,9 @@ all four readers, sync-mark arbitration, the register file behind a 32-bit AXI4-
 slave, and the ports. The tiles are named ``u_tile_r<R>_p<P>`` for reader R
 (0 to 3) and phase P (0 to 2). The top's logic for one reader sits in one
 ``rdc_reader`` (``u_reader_r<R>``), beside the reset pipeline
-(``rdc_reset_pipe``), the AXI slave (``rdc_axi_slave``), the register file
-(``rdc_regfile``) and the actuator control (``rdc_actuator_ctrl``). Actuator 0
+(``rdc_reset_pipe``), the AXI slave (``rdc_axi_slave``), the request register
+(``rdc_request_register``), the register file (``rdc_regfile``) and the
+actuator control (``rdc_actuator_ctrl``). Actuator 0
 drives readers 0 and 1, and actuator 1 drives readers 2 and 3.
 
 What is seen at the ports and registers, with the collisions between
@@ -466,6 +467,17 @@ path of one core period (a core edge to the next ``axi_clk`` edge, or an
 no exception. There is no asynchronous input and no synchronizer. In ``shift``
 mode both clock ports are driven at 200 MHz.
 
+Every signal from the AXI slave to the core goes through the request register,
+a row of ``clk`` flops beside the slave in the west column, before it fans
+out to the register file and the readers. So every path from ``axi_clk`` to
+``clk`` is a short one inside the column, and the long wires to the readers
+start from ``clk`` flops. The paths back, from the register file and the
+readers' read stages to the slave, end in ``axi_clk`` flops as before. This
+lets the SoC deliver ``axi_clk`` up to 20 ps before or after ``clk`` at the
+pins at every corner (see *Clock distribution*). The request register costs
+each access one core edge, which *Birchwood-RDC ports and registers* shows in
+its transfer tables.
+
 Resets
 ------
 
@@ -478,8 +490,9 @@ alone.
   accepts no transfer, and a transfer it already holds is answered with
   SLVERR.
 * An AXI reset returns only the interface to idle and drops any request that
-  the register file has not yet performed. The registers and the datapath run
-  on.
+  the register file has not performed by the core edge after the slave sees
+  the reset (the request register delays it by one edge). The registers and
+  the datapath run on.
 * An access in the first ``axi_clk`` cycle after either reset ends is
   accepted.
 
@@ -789,19 +802,46 @@ corner.
     x         0  9.18                   202.5 207.9                     394.794
 
 The die is a rectangle, and the notch is made by blockages. A hard placement
-blockage keeps cells out of it, the rows stop at its west edge, and
-obstructions on every metal from M1 to M9 close it to the top's wiring. The
-obstructions stand 0.3 um back from the notch's two inner edges, so the pins
-there keep their spacing. A die drawn as a polygon was tried first. The router
-then treats everything outside the polygon as an obstruction, and the pins on
-the notch edges gave 180 end-of-line and short violations, while the rectangle
-with blockages routes the same pins with none.
+blockage keeps cells out of it, and obstructions on every metal from M1 to M9
+close it to the top's wiring. A die drawn as a polygon was tried first. The
+router then treats everything outside the polygon as an obstruction, and the
+pins on the notch edges gave 180 end-of-line and short violations, while the
+rectangle with blockages routes the same pins with none.
+
+The analog front end abuts both inner edges of the notch, so no shape of the
+top may reach into it, and every shape keeps a clearance from the two edges of
+half its layer's minimum spacing. The front end keeps the other half, and the
+two blocks are then clean side by side. The clearance is 9 nm on M1 to M3 and
+on V0 to V3, 12 nm on M4 and M5, 16 nm on M6 and M7, 17 nm on V4 and V5, 20 nm
+on M8 and M9, 23 nm on V6 and V7 and 29 nm on V8, from the minimum spacings of
+the technology LEF (metals) and of the kit's DRC deck (vias). The cell layers keep
+54 nm, half of the well's vertical spacing of 108 nm, which is the widest of
+their rules. Three measures give these clearances:
+
+* The rows south of the spine stop one site (54 nm) short of the notch's west
+  edge, and so does the spine's lowest row, so no row abuts the north edge.
+  A cell's well and implants reach past its outline at the top and bottom, up
+  to 22 nm, which the second row's 270 nm clears. The lowest spine row held
+  no cells over the notch anyway, because the readers' regions begin a halo
+  above it.
+* Each layer's obstruction over the notch stands back from the two edges, so
+  that the router, which keeps a spacing from it, ends every wire outside the
+  clearance band. An obstruction counts as wide metal, and on M4 to M7 the
+  spacing of wide metal is 72 nm, so the obstruction stands back by 72 nm less
+  the clearance there (60 nm on M4 and M5, 56 nm on M6 and M7), and by the
+  clearance itself on the other layers. A first try that stood it back by the
+  clearance on every layer left 133 spacing violations between the notch pins
+  and the obstruction (run P16).
+* The pins on the notch edges stand back by their layer's clearance (12 nm on
+  M4 and M5), in the same places and order along the edge as before.
 
 The hand-off LEF gives the SoC the L. Its SIZE is the bounding rectangle, and
 every obstruction that would cover the whole die is cut into the two
-rectangles of the L (x 0 to 394.794 with y 83.7 to 198.72, and x 0 to 207.9
-with y 0 to 83.7). The notch therefore carries no obstruction on any layer,
-and the SoC can place and route the analog front end in it. The kit's
+rectangles of the L less the clearance of its layer (for M5, x 0 to 394.794
+with y 83.712 to 198.72, and x 0 to 207.888 with y 0 to 83.712). The notch
+and its clearance band therefore carry no obstruction on any layer, and the
+SoC can place and route the analog front end in it and reach the notch pins
+across the band. The kit's
 technology LEF leaves out the OVERLAP layer, so the L is not given as an
 overlap polygon. An SoC flow with an overlap layer of its own can take the L
 as the die less the notch.
@@ -872,9 +912,11 @@ x (um)             north half  south half  tiles beside it
 249.75 to 393.71   R0          R0          N5, N6, N7
 =================  ==========  ==========  ================
 
-The AXI slave, the register file, the reset pipeline and the actuator control
-use the west column (x 1.08 to 9.18, y 1.08 to 197.64) beside their pins, so
-the western spine holds only reader logic. A settings register that feeds a
+The AXI slave, the request register, the register file, the reset pipeline
+and the actuator control use the west column (x 1.08 to 9.18, y 1.08 to
+197.64) beside their pins, so the western spine holds only reader logic. The
+request register always stays in the column, even where one of its flops feeds
+a single reader, because its inputs come from ``axi_clk`` flops. A settings register that feeds a
 single reader (100 of them) stands in that reader's region instead, so that
 the long wires of a setting are its write and its read back. Column c (x 202.5
 to 207.9, y 1.08 to 83.70) runs along the notch's west edge and holds the ADC,
@@ -900,7 +942,8 @@ ports                                                  edge
 Pins on the notch's north edge are on M5, like the supply straps that reach
 down to that edge from the spine's rows. A pin that would stand on a strap or
 beside it moves east by whole tracks, because two such pins gave M5 spacing
-violations in run P7.
+violations in run P7. The pins on both notch edges stand back from the edge by
+their layer's clearance, as described under the outline.
 
 Clock distribution
 ------------------
@@ -931,6 +974,22 @@ the view carries only the shortest and longest path, whose midpoint (158 ps)
 is 9 ps under the mean. ``axi_clk`` is balanced to the core clock as well,
 because the AXI interface and the register file are timed against each other
 at their real phase.
+
+The request register has a tree of its own from the root, which is balanced to
+arrive 50 ps before the aim and takes no part in setting it. Its outputs
+cross the die in one cycle to the master copies and settings of every reader,
+from the west column, where the register tree arrives about 40 ps after its
+mean. Without the lead, the write data to R0's master copies missed setup by
+60 ps after the tree (run P15). The paths into the request register come from
+the ``axi_clk`` flops beside it and gain the lead in hold, and the short paths
+from it into the register file get hold buffers for it.
+
+The SoC may deliver ``axi_clk`` up to 20 ps before or after ``clk`` at the
+pins, at every corner. The repair stages therefore time the paths between the
+two clocks with 20 ps more uncertainty than the specification's, in setup and
+in hold, and ``make clock-alignment`` fails when the window that the final
+database allows does not hold 20 ps on both sides at SS, TT or FF. The final
+report and sign-off keep the specification's uncertainty.
 
 The skew of a tile is taken between its flops (the pin arrival plus the tile's
 insertion delay) and the top registers that drive or take its pins. Measured
