@@ -17,6 +17,7 @@
     "rtl/rdc_reader.sv",
     "rtl/rdc_reg_decode.sv",
     "rtl/rdc_regfile.sv",
+    "rtl/rdc_request_register.sv",
     "rtl/rdc_reset_pipe.sv",
     "rtl/rdc_sample_stream.sv",
     "rtl/rdc_sync_arbiter.sv",

@@ -1,6 +1,6 @@
 // Birchwood-RDC read-channel front end. Four readers, each with three tiles
 // that own one sample phase apiece, sit under the reset pipeline, the AXI4-Lite
-// slave, the register file and the actuator control. Tile P of a reader takes
+// slave, its request register, the register file and the actuator control. Tile P of a reader takes
 // its siblings' exchange outputs from phases P+1 and P+2 (mod 3), and each
 // reader's four scan chains pass through its tiles p0, p1 and p2 in turn.
 module rdc_top (
@@ -54,7 +54,27 @@ module rdc_top (
   logic [3:0]       tile_rst_n;
   logic             axi_reset;
 
-  // AXI slave to register file
+  // AXI slave to the request register
+  logic             slave_axi_reset;
+  logic             slave_write_request;
+  logic [3:0]       slave_write_reader;
+  logic [3:0]       slave_write_global_word;
+  logic [8:0]       slave_write_reader_word;
+  logic             slave_write_mapped;
+  logic             slave_write_tile;
+  logic [4:0]       slave_write_cfg_addr;
+  logic [31:0]      slave_write_data;
+  logic [3:0]       slave_write_strb;
+  logic             slave_read_request;
+  logic [3:0]       slave_read_reader;
+  logic [3:0]       slave_read_global_word;
+  logic [8:0]       slave_read_reader_word;
+  logic             slave_read_coef;
+  logic [3:0]       slave_read_word;
+  logic             slave_read_mapped;
+  logic [rdc_pkg::EQ_TAPS-1:0] slave_coef_select;
+
+  // Request register to the register file and readers
   logic             write_request;
   logic [3:0]       write_reader;
   logic [3:0]       write_global_word;
@@ -167,29 +187,70 @@ module rdc_top (
     .s_axi_rvalid      (s_axi_rvalid),
     .s_axi_rready      (s_axi_rready),
     .rst_n             (rst_n),
-    .axi_reset         (axi_reset),
-    .write_request     (write_request),
-    .write_reader      (write_reader),
-    .write_global_word (write_global_word),
-    .write_reader_word (write_reader_word),
-    .write_mapped      (write_mapped),
-    .write_tile        (write_tile),
-    .write_cfg_addr    (write_cfg_addr),
-    .write_data        (write_data),
-    .write_strb        (write_strb),
+    .axi_reset         (slave_axi_reset),
+    .write_request     (slave_write_request),
+    .write_reader      (slave_write_reader),
+    .write_global_word (slave_write_global_word),
+    .write_reader_word (slave_write_reader_word),
+    .write_mapped      (slave_write_mapped),
+    .write_tile        (slave_write_tile),
+    .write_cfg_addr    (slave_write_cfg_addr),
+    .write_data        (slave_write_data),
+    .write_strb        (slave_write_strb),
     .write_ack         (write_ack),
     .write_error       (write_error),
-    .read_request      (read_request),
-    .read_reader       (read_reader),
-    .read_global_word  (read_global_word),
-    .read_reader_word  (read_reader_word),
-    .read_coef         (read_coef),
-    .read_word         (read_word),
-    .read_mapped       (read_mapped),
-    .coef_select       (coef_select),
+    .read_request      (slave_read_request),
+    .read_reader       (slave_read_reader),
+    .read_global_word  (slave_read_global_word),
+    .read_reader_word  (slave_read_reader_word),
+    .read_coef         (slave_read_coef),
+    .read_word         (slave_read_word),
+    .read_mapped       (slave_read_mapped),
+    .coef_select       (slave_coef_select),
     .read_ack          (read_ack),
     .read_data         (read_data),
     .read_error        (read_error)
+  );
+
+  // Request register
+  rdc_request_register u_request_register (
+    .clk                  (clk),
+    .axi_reset_in         (slave_axi_reset),
+    .write_request_in     (slave_write_request),
+    .write_reader_in      (slave_write_reader),
+    .write_global_word_in (slave_write_global_word),
+    .write_reader_word_in (slave_write_reader_word),
+    .write_mapped_in      (slave_write_mapped),
+    .write_tile_in        (slave_write_tile),
+    .write_cfg_addr_in    (slave_write_cfg_addr),
+    .write_data_in        (slave_write_data),
+    .write_strb_in        (slave_write_strb),
+    .read_request_in      (slave_read_request),
+    .read_reader_in       (slave_read_reader),
+    .read_global_word_in  (slave_read_global_word),
+    .read_reader_word_in  (slave_read_reader_word),
+    .read_coef_in         (slave_read_coef),
+    .read_word_in         (slave_read_word),
+    .read_mapped_in       (slave_read_mapped),
+    .coef_select_in       (slave_coef_select),
+    .axi_reset            (axi_reset),
+    .write_request        (write_request),
+    .write_reader         (write_reader),
+    .write_global_word    (write_global_word),
+    .write_reader_word    (write_reader_word),
+    .write_mapped         (write_mapped),
+    .write_tile           (write_tile),
+    .write_cfg_addr       (write_cfg_addr),
+    .write_data           (write_data),
+    .write_strb           (write_strb),
+    .read_request         (read_request),
+    .read_reader          (read_reader),
+    .read_global_word     (read_global_word),
+    .read_reader_word     (read_reader_word),
+    .read_coef            (read_coef),
+    .read_word            (read_word),
+    .read_mapped          (read_mapped),
+    .coef_select          (coef_select)
   );
 
   // Register file
