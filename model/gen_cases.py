@@ -698,7 +698,7 @@ def run_restart(taps):
         def condition(model, cycle):
             tile = model.tiles[reader_index][0]
             actuator = reader_index // 2
-            return (tile.send_seq == 2 and tile.lms_armed and model.run_top[actuator]
+            return (tile.send_seq == 1 and tile.lms_armed and model.run_top[actuator]
                     and model.refill[actuator] == 0)
         return condition
 
@@ -755,7 +755,7 @@ def random_coefficient(rng):
 
 
 def run_coef_writes(taps):
-    sc = Scenario("r6_coef_writes", 3000, taps, seed=7)
+    sc = Scenario("r6_coef_writes", 3500, taps, seed=7)
     standard_channels(sc, ppm=-200.0, words=1416)
     sc.configure_all(at=24)
     sc.write(ACT_ENABLE, 0b01, at=500, tag="stop")
@@ -784,10 +784,10 @@ def run_coef_writes(taps):
 
     # a tap reaches the input stage, or the delta stage, on the write's edge
     drop_in = sc.write(coef_addr(0, 0), 0x3FB, at=800, tag="drop_in")
-    drop_in["when"] = tap_arrives(0, [(0, 1), (1, 2)], "in_stage", drop_in)
+    drop_in["when"] = tap_arrives(0, [(0, 0), (1, 1)], "in_stage", drop_in)
     drop_in_read = sc.read(coef_addr(0, 0), at=800, tag="drop_in_read")
     drop_delta = sc.write(coef_addr(2, 0), 0x3FC, at=900, tag="drop_delta")
-    drop_delta["when"] = tap_arrives(2, [(0, 2)], "delta_stage", drop_delta)
+    drop_delta["when"] = tap_arrives(2, [(0, 1)], "delta_stage", drop_delta)
     drop_delta_read = sc.read(coef_addr(2, 0), at=900, tag="drop_delta_read")
 
     def aim_reads(scenario, model, cycle, out):
@@ -815,7 +815,7 @@ def run_coef_writes(taps):
             if not (tile.lms_armed and model.refill[actuator] == 0 and model.run_top[actuator]):
                 return False
             comp_shift = model.regfile.fields[reader_index]["comp_shift"]
-            for tap, offset in ((0, 1), (1, 2)):
+            for tap, offset in ((0, 0), (1, 1)):
                 delta = lms_gradient(model, reader_index, tap) - (reader.dprev[tap] >> comp_shift)
                 if tile.send_seq == offset and delta:
                     item["addr"] = reader_base(reader_index) + settings[tap][0]
@@ -1013,7 +1013,7 @@ def run_core_reset(taps):
             phases[r] = model.readers[r].phase_mu(model.regfile.fields[r]["pi_delay"])
 
     sc.hooks.append(follow_phase)
-    pulses = [(first, [4992, 5163, 5333, 4821]), (first + 300, [3925, 4096, 2560, 3755])]
+    pulses = [(first, [3744, 3872, 4000, 3616]), (first + 300, [2944, 3072, 1920, 2816])]
     for r in range(4):
         sources = [(0, sc.channels[r])]
         for part in range(6):
@@ -1061,35 +1061,89 @@ def run_core_reset(taps):
 
 
 def run_axi_reset(taps):
-    sc = Scenario("axi_reset", 1100, taps, seed=10)
+    sc = Scenario("axi_reset", 1300, taps, seed=10)
     standard_channels(sc, ppm=-200.0)
     sc.configure_all(at=24)
-    state = {}
+    slicer = reader_base(1) + SLICER
+    later = 1 << 30
+    state = {"performed": []}
 
     def burst(model, cycle):
         return model.readers[1].in_valid and model.readers[1].in_tap <= 1
 
-    sc.write(reader_base(1) + SLICER, 30 | LEVEL << 8, at=600, when=burst, tag="pending")
+    def lms_busy(model):
+        return model.readers[1].lms_write(model.run_top[0], model.refill[0] != 0)
+
+    # Three resets, each followed by a read in the first cycle after it:
+    # a SLICER write waiting for a cfg port that is still busy one edge after
+    # the slave sees the reset, a SCRATCH write held in the request register,
+    # and a SLICER write whose cfg port frees on that edge.
+    cases = [
+        ("dropped", sc.write(slicer, 30 | LEVEL << 8, at=600, when=burst, tag="dropped"),
+         sc.read(slicer, at=later, tag="after_dropped"),
+         lambda model: model.axi.wr_busy and lms_busy(model)),
+        ("in_register", sc.write(SCRATCH, 0x5CA7C4ED, at=800, tag="in_register"),
+         sc.read(SCRATCH, at=later, tag="after_in_register"),
+         lambda model: model.axi.wr_busy and model.axi.wr_req != model.request[0]),
+        ("late", sc.write(slicer, 28 | LEVEL << 8, at=950, when=burst, tag="late"),
+         sc.read(slicer, at=later, tag="after_late"),
+         lambda model: (model.axi.wr_busy and model.readers[1].in_valid
+                        and not model.tiles[1][0].lms_valid)),
+    ]
 
     def start_reset(scenario, model, cycle, out):
-        if "reset" in state or cycle % 2 or cycle < 600:
+        if cycle % 2 or ("reset" in state and cycle < state["reset"] + 20):
             return
-        axi = model.axi
-        if axi.wr_busy and model.readers[1].lms_write(model.run_top[0], model.refill[0] != 0):
-            state["reset"] = cycle
-            scenario.axi_reset.append((cycle, cycle + 6))
-            first = cycle + 8
-            state["first"] = first
-            scenario.read(reader_base(1) + SLICER, at=first, tag="first_after")
+        for name, write, read, condition in cases:
+            if name in state or "result" in write or write.get("start") is None:
+                continue
+            if condition(model):
+                state[name] = cycle
+                state["reset"] = cycle
+                scenario.axi_reset.append((cycle, cycle + 6))
+                read["at"] = cycle + 8
+            return
+
+    # edge at which the slave first sees each reset, and the writes performed
+    def watch(scenario, model, cycle):
+        if model.axi.axi_rst_q and not state.get("slave_reset", 1):
+            state.setdefault("sampled", []).append(cycle)
+        state["slave_reset"] = model.axi.axi_rst_q
+        plan = model.write_done
+        if plan is not None and cycle > 590:
+            state["performed"].append((cycle, plan["kind"], plan["reader"], plan["index"]))
 
     sc.hooks.append(start_reset)
+    sc.post_hooks.append(watch)
     result = simulate(sc)
-    first_read = results(sc, "first_after")[0]
-    print("axi_reset: reset in lines %d..%d with the SLICER write pending (%s); first read"
-          " after %s" % (state["reset"], state["reset"] + 5, results(sc, "pending"),
-                         first_read))
-    assert first_read[2] == THRESHOLD | LEVEL << 8
-    assert first_read[4] == state["first"] + 2
+    sampled = state["sampled"]
+    print("axi_reset: resets from lines %s, first seen by the slave at edges %s; writes"
+          " performed from line 590 (edge, kind, reader, word) %s" % (
+              [state[name] for name, _, _, _ in cases], sampled, state["performed"]))
+    reads = {}
+    for name, write, read, _ in cases:
+        reads[name] = read["result"]
+        print("axi_reset: %s write %s, first read after %s" % (name, write["result"],
+                                                              read["result"]))
+        assert write["result"][0] == "dropped", write["result"]
+        assert read["result"][4] == state[name] + 10, read["result"]
+    assert len(sampled) == 3 and all(edge == state[name] + 1
+                                     for edge, (name, _, _, _) in zip(sampled, cases))
+
+    # The register file sees the reset one edge after the slave does. A write
+    # held in the request register lands on the edge that resets the slave, a
+    # waiting write whose cfg port frees on the next edge still lands, and one
+    # still blocked then is lost.
+    slicer_word = SLICER >> 2
+    performed = {(edge, kind, reader, index) for edge, kind, reader, index in state["performed"]}
+    assert not any(kind == "reader" and index == slicer_word and
+                   state["dropped"] <= edge < state["dropped"] + 20
+                   for edge, kind, _, index in performed), state["performed"]
+    assert reads["dropped"][2] == THRESHOLD | LEVEL << 8
+    assert (sampled[1], "global", 0, SCRATCH >> 2) in performed, state["performed"]
+    assert reads["in_register"][2] == 0x5CA7C4ED
+    assert (sampled[2] + 1, "reader", 1, slicer_word) in performed, state["performed"]
+    assert reads["late"][2] == 28 | LEVEL << 8
     return sc, result
 
 
@@ -1137,13 +1191,13 @@ def run_port_collisions(taps):
     sc.read(SCRATCH, at=1300, tag="scratch_unmapped")
 
     # AW and W in different axi cycles, with a read waiting behind the write
-    sc.write(SCRATCH, 0x0BADF00D, at=1500, lag=2, tag="aw_first")
-    sc.read(SCRATCH, at=1500, together=True, tag="aw_first_read")
-    sc.write(SCRATCH, 0x600DCAFE, at=1500, lag=-2, tag="w_first")
-    sc.read(SCRATCH, at=1500, together=True, tag="w_first_read")
-    sc.write(coef_addr(3, 4), 0x011, at=1500, lag=1, tag="aw_first_coef")
-    sc.read(coef_addr(3, 4), at=1500, tag="aw_first_coef_read")
-    sc.write(reader_base(3) + SYNC_THRESHOLD, SYNC_THR, at=1500, lag=-1, tag="w_first_setting")
+    sc.write(SCRATCH, 0x0BADF00D, at=1580, lag=2, tag="aw_first")
+    sc.read(SCRATCH, at=1580, together=True, tag="aw_first_read")
+    sc.write(SCRATCH, 0x600DCAFE, at=1580, lag=-2, tag="w_first")
+    sc.read(SCRATCH, at=1580, together=True, tag="w_first_read")
+    sc.write(coef_addr(3, 4), 0x011, at=1580, lag=1, tag="aw_first_coef")
+    sc.read(coef_addr(3, 4), at=1580, tag="aw_first_coef_read")
+    sc.write(reader_base(3) + SYNC_THRESHOLD, SYNC_THR, at=1580, lag=-1, tag="w_first_setting")
 
     # Writes of one byte lane, with the other lanes holding a wrong value.
     # Each entry gives the value that must read back.
@@ -1156,8 +1210,8 @@ def run_port_collisions(taps):
                   (base + offset, value & 0xFF00 | 0x00FE, 0x2, value)]
     lanes.append((base + GLOOP, 0x00F0, 0x2, 1 | KG_SHIFT << 4))
     for addr, value, strobes, _ in lanes:
-        sc.write(addr, value, strobes=strobes, at=1600, tag="lane")
-        sc.read(addr, at=1600, tag="lane_read")
+        sc.write(addr, value, strobes=strobes, at=1640, tag="lane")
+        sc.read(addr, at=1640, tag="lane_read")
 
     # FREQ one lane at a time on every reader. The lane takes the integrator's
     # value when the write is issued, so the loop keeps its frequency.
@@ -1188,7 +1242,7 @@ def run_port_collisions(taps):
     result = simulate(sc)
     waiting = results(sc, "waiting")[0]
     print("port_collisions: SYNC_PATTERN write during an LMS burst answered %s" % (waiting,))
-    assert waiting[4] - waiting[2] > 6
+    assert waiting[4] - waiting[2] > 8
     print("port_collisions: SCRATCH write and read together %s %s" % (
         results(sc, "together_write"), results(sc, "together_read")))
     assert results(sc, "together_read")[0][2] == 0xA5A50F0F

@@ -3,7 +3,8 @@
 Every block keeps its registers as attributes. A call to step() takes the
 inputs of one clock cycle, works out the value of every register after the
 next clk edge from the values before it, and only then commits them. The
-axi_clk registers change on even clk edges only.
+axi_clk registers change on even clk edges only. The register file sees the
+AXI slave through the request register, one clk edge behind it.
 """
 
 import re
@@ -792,9 +793,15 @@ class RdcTop:
         self.refill = [REFILL_CYCLES, REFILL_CYCLES]
         self.regfile = RegFile(taps)
         self.axi = AxiSlave()
+        self.request = self.slave_request()
         self.readers = [Reader(taps) for _ in range(4)]
         self.tiles = [[Tile(p, taps) for p in range(3)] for _ in range(4)]
         self.tile_inputs = None
+
+    def slave_request(self):
+        axi = self.axi
+        return (axi.wr_req, axi.rd_req, axi.awaddr, axi.wdata, axi.wstrb, axi.araddr,
+                axi.axi_rst_q)
 
     # ports
 
@@ -847,8 +854,8 @@ class RdcTop:
                      for r in range(4)]
         fields_now = [dict(f) for f in regfile.fields]
         act_now = regfile.act
-        axi_now = (axi.wr_req, axi.rd_req, axi.awaddr, axi.wdata, axi.wstrb, axi.araddr,
-                   axi.axi_rst_q)
+        request_now = self.request
+        slave_now = self.slave_request()
         regfile_now = (regfile.wr_ack, regfile.wr_error, regfile.rd_ack, regfile.rd_data,
                        regfile.rd_error)
 
@@ -864,7 +871,7 @@ class RdcTop:
             regfile.rd_data = 0
             regfile.rd_error = 0
         else:
-            wr_req, rd_req, awaddr, wdata, wstrb, araddr, axi_rst = axi_now
+            wr_req, rd_req, awaddr, wdata, wstrb, araddr, axi_rst = request_now
             write_pending = wr_req != regfile.wr_ack and not axi_rst
             read_pending = rd_req != regfile.rd_ack and not axi_rst
             if read_pending:
@@ -898,6 +905,9 @@ class RdcTop:
         # AXI interface on axi_clk
         if axi_edge:
             axi.edge(stim, stim["rst_n"], *regfile_now)
+
+        # request register, no reset of its own
+        self.request = slave_now
 
         # readers
         for r in range(4):
