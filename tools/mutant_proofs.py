@@ -143,8 +143,209 @@ SELF_TESTS = {
         mutant="rtl/rdc_actuator_ctrl.sv:53: refill_count[4] stuck at 0", expect="different"),
 }
 
-# Survivor 100 of the tile is not proved: pdr ran 30 minutes without an answer, and the
-# equivalence checker found no relation between the registers. These run by name only.
+# Survivor 100 of the tile in four parts: three inductions of a written invariant and a check
+# of the tile's structure. The two gradient parts read the same free products in both copies. That cut is sound because the
+# product stage is one register on the module's own inputs and reset, which the mutant leaves
+# alone, so both copies hold the same products from the first edge on.
+EQ_TAPS = int(re.search(r"parameter int EQ_TAPS = (\d+);", (ROOT / "rtl/rdc_pkg.sv").read_text()).group(1))
+GRADIENT_FILES = ["rtl/rdc_pkg.sv", "rtl/rdc_csa_stage.sv", "rtl/rdc_lms_gradient.sv"]
+PRODUCT_CUT = [
+    ("rtl/rdc_lms_gradient.sv", 18, "output logic [15:0] lms_data",
+     "output logic [15:0] lms_data, input logic [16:0] proof_products [2 * EQ_TAPS]"),
+    ("rtl/rdc_lms_gradient.sv", 89, "assign product_sum_q[tap] = reduced_q[0];",
+     "assign product_sum_q[tap] = proof_products[2 * tap];"),
+    ("rtl/rdc_lms_gradient.sv", 90, "assign product_carry_q[tap] = reduced_q[1];",
+     "assign product_carry_q[tap] = proof_products[2 * tap + 1];"),
+]
+SURVIVOR_100 = ("rtl/rdc_lms_gradient.sv", 108, "active_q | restart;", "active_q | ~restart;")
+CONTROL = ["active_q", "count_q", "length_code_q", "sending_q", "send_step_q", "first_q", "add_q", "end_q"]
+GRADIENT_PROBES = {name: name for name in CONTROL}
+GRADIENT_PROBES.update({f"sum_q_{tap}": f"\\sum_q[{tap}]" for tap in range(EQ_TAPS)})
+GRADIENT_PROBES.update({f"hold_q_{tap}": f"\\hold_q[{tap}]" for tap in range(EQ_TAPS)})
+
+
+def equal(names):
+    return " &&\n      ".join(f"original_probe_{name} == mutant_probe_{name}" for name in names)
+
+
+# The gradient's phase, stepped on its own clock edges: none before the first reset, then
+# reset, waiting for the first restart, and restarted.
+GRADIENT_PHASE = """
+  localparam [1:0] NONE = 2'd0;
+  localparam [1:0] RESET = 2'd1;
+  localparam [1:0] WAITING = 2'd2;
+  localparam [1:0] RESTARTED = 2'd3;
+  reg [1:0] phase = NONE;
+
+  always @(posedge clk)
+    if ({edge})
+      if ({reset})
+        phase <= RESET;
+      else if (phase == RESET)
+        phase <= WAITING;
+      else if (phase == WAITING && {restart})
+        phase <= RESTARTED;
+"""
+
+TILE_100_BEFORE = GRADIENT_PHASE.format(edge="1'b1", reset="reset", restart="restart") + """
+  // What the tile gives the gradient (tile-100-link)
+  always @* begin
+    if (phase == RESET)
+      assume (!restart);
+    if (phase == RESET || phase == WAITING)
+      assume (!armed);
+  end
+
+  // Invariant
+  always @* begin
+    if (phase == RESET || phase == WAITING)
+      assert ({original_lms_valid, original_lms_tap, original_lms_data,
+               mutant_lms_valid, mutant_lms_tap, mutant_lms_data} == 42'd0);
+    if (phase == WAITING)
+      assert (mutant_probe_active_q);
+  end
+"""
+
+TILE_100_AFTER = f"""
+  reg started = 1'b0;
+
+  always @(posedge clk)
+    started <= 1'b1;
+
+  // The first edge takes a restart while the mutant is already active, which
+  // tile-100-before-restart proves for the first restart after every reset. A later reset
+  // is left to that proof.
+  always @* begin
+    assume (!reset);
+    if (!started)
+      assume (restart && mutant_probe_active_q);
+  end
+
+  // Invariant
+  always @* begin
+    if (started) begin
+      assert (original_probe_active_q && mutant_probe_active_q);
+      assert ({equal(name for name in CONTROL if name not in ("active_q", "send_step_q"))});
+      assert ({equal(f"sum_q_{tap}" for tap in range(EQ_TAPS))});
+      assert ({{original_lms_valid, original_lms_tap, original_lms_data}} ==
+              {{mutant_lms_valid, mutant_lms_tap, mutant_lms_data}});
+      if (original_probe_sending_q) begin
+        assert (original_probe_send_step_q == mutant_probe_send_step_q);
+        if (original_probe_send_step_q == 5'd0)
+          assert (original_probe_end_q);
+        else
+          assert ({equal(f"hold_q_{tap}" for tap in range(EQ_TAPS))});
+      end
+    end
+  end
+"""
+
+# The link is checked on the original tile. The nets it reads lie outside the gradient, so
+# they are the same in the mutant. The clock gate is an enable here, as in the other proofs.
+TILE_100_LINK = GRADIENT_PHASE.format(edge="original_probe_gradient_edge",
+                                      reset="original_probe_gradient_reset",
+                                      restart="original_probe_gradient_restart") + """
+  // What tile-100-before-restart assumes, on every cycle
+  always @* begin
+    if (phase == RESET)
+      assert (!original_probe_gradient_restart);
+    if (phase == RESET || phase == WAITING)
+      assert (!original_probe_gradient_armed);
+  end
+"""
+
+TILE_100_OUTPUTS = [
+    "select -assert-count 1 t:rdc_lms_gradient",
+    "cd rdc_tile",
+    "select -set outputs c:u_lms_gradient %co1 w:* %i",
+    "select -assert-none @outputs o:lms_* %d",
+    "select -assert-none o:lms_* @outputs %d",
+    "select -set cone o:* o:lms_* %d c:u_lms_gradient %ci1 w:* %i %u %ci*:-rdc_lms_gradient",
+    "select -assert-none @cone @outputs %i",
+]
+
+PROOFS.update({
+    "tile-100-before-restart": {
+        "mutant": "rtl/rdc_lms_gradient.sv:108, gradient only: lms_ outputs 0 and the mutant "
+                  "active from the first edge after reset until the first restart",
+        "top": "rdc_lms_gradient",
+        "files": GRADIENT_FILES,
+        "shared_edits": PRODUCT_CUT,
+        "edits": [SURVIVOR_100],
+        "checker": "sby",
+        "clock": "clk",
+        "constants": {},
+        "probes": GRADIENT_PROBES,
+        "invariant": TILE_100_BEFORE,
+        "expect": "proved",
+    },
+    "tile-100-after-restart": {
+        "mutant": "rtl/rdc_lms_gradient.sv:108, gradient only: from a restart taken while the "
+                  "mutant is active, equal state and outputs until the next reset",
+        "top": "rdc_lms_gradient",
+        "files": GRADIENT_FILES,
+        "shared_edits": PRODUCT_CUT,
+        "edits": [SURVIVOR_100],
+        "checker": "sby",
+        "clock": "clk",
+        "constants": {},
+        "probes": GRADIENT_PROBES,
+        "invariant": TILE_100_AFTER,
+        "expect": "proved",
+    },
+    "tile-100-link": {
+        "mutant": "rdc_tile: no restart on the gradient's first edge after reset, and armed low "
+                  "until its first restart",
+        "top": "rdc_tile",
+        "files": TILE_FILES,
+        "sides": ("original",),
+        "edits": [],
+        "checker": "sby",
+        "clock": "clk",
+        "constants": {"scan_en": 0},
+        "probes": {"gradient_edge": "\\u_clock_gate.u_icg.ENA", "gradient_reset": "\\u_lms_gradient.reset",
+                   "gradient_restart": "\\u_lms_gradient.restart", "gradient_armed": "\\u_lms_gradient.armed"},
+        "invariant": TILE_100_LINK,
+        "expect": "proved",
+    },
+    "tile-100-outputs": {
+        "mutant": "rdc_tile with the gradient as a black box: one instance, its outputs go only "
+                  "to the lms_ ports, and no other output or gradient input depends on them",
+        "top": "rdc_tile",
+        "files": TILE_FILES,
+        "sides": ("original",),
+        "edits": [("rtl/rdc_lms_gradient.sv", 6, "module rdc_lms_gradient",
+                   "(* blackbox *) module rdc_lms_gradient")],
+        "checker": "structure",
+        "selections": TILE_100_OUTPUTS,
+        "expect": "proved",
+    },
+})
+
+SELF_TESTS.update({
+    "selftest-tile-100-before-restart": dict(
+        PROOFS["tile-100-before-restart"], mode="bmc", depth=40,
+        invariant=TILE_100_BEFORE.replace("assume (!armed);", "assume (1'b1);"),
+        mutant="survivor 100 with armed free before the first restart", expect="disproved"),
+    "selftest-tile-100-after-restart": dict(
+        PROOFS["tile-100-after-restart"], mode="bmc", depth=10,
+        invariant=TILE_100_AFTER.replace("assume (restart && mutant_probe_active_q);", "assume (restart);"),
+        mutant="survivor 100 with the first restart taken while the mutant may be idle",
+        expect="disproved"),
+    "selftest-tile-100-link": dict(
+        PROOFS["tile-100-link"], mode="bmc", depth=10,
+        edits=[("rtl/rdc_tile.sv", 174, "restart_q <= 1'b0;", "restart_q <= lms_restart;")],
+        mutant="rdc_tile with restart_q loaded during reset", expect="disproved"),
+    "selftest-tile-100-outputs": dict(
+        PROOFS["tile-100-outputs"], edits=[
+            *PROOFS["tile-100-outputs"]["edits"],
+            ("rtl/rdc_tile.sv", 193, ".restart      (restart_q),", ".restart      (restart_q | lms_valid),")],
+        mutant="rdc_tile with lms_valid fed back into the gradient's restart", expect="disproved"),
+})
+
+# The first attempt at survivor 100, on the whole tile: pdr ran 30 minutes without an answer,
+# and the equivalence checker found no relation between the registers. The parts above prove
+# it instead. These run by name only.
 OPEN = {
     "tile-100": {
         "mutant": "rtl/rdc_lms_gradient.sv:108: restart inverted in 'active_q | restart'",
@@ -180,7 +381,8 @@ def sed_literal(text):
 
 
 def write_copies(proof, work):
-    """Copy the RTL for each side and apply the edits by sed to the last side's copy.
+    """Copy the RTL for each side, apply the shared edits to every copy and the edits to the
+    last side's copy, all by sed.
 
     An edit is (file, line, text, replacement), or (file, line, text, None, sed expression)
     where the line must hold the text before the expression runs.
@@ -188,9 +390,11 @@ def write_copies(proof, work):
     sides = proof.get("sides", ("original", "mutant"))
     for side in sides:
         shutil.copytree(ROOT / "rtl", work / side / "rtl")
-    for target, line, old, new, *expression in proof["edits"]:
+    edits = [(side, edit) for side in sides for edit in proof.get("shared_edits", [])]
+    edits += [(sides[-1], edit) for edit in proof["edits"]]
+    for side, (target, line, old, new, *expression) in edits:
         source, _, created = target.partition(">")
-        path = work / sides[-1] / (created or source)
+        path = work / side / (created or source)
         if created and not path.exists():
             shutil.copy(ROOT / source, path)
         lines = path.read_text().splitlines()
@@ -293,26 +497,7 @@ def harness(proof, ports, reset_cycles):
   end
 """)
     for side in sides:
-        side_outputs = [(name, len(port["bits"])) for name, port in ports[side].items()
-                        if port["direction"] == "output"]
-        for name, width in side_outputs:
-            lines.append(f"  wire [{width - 1}:0] {side}_{name};")
-        connections = []
-        for name, port in ports[side].items():
-            width = len(port["bits"])
-            if name == clock:
-                connections.append(f".{name}({clock})")
-            elif name == reset:
-                connections.append(f".{name}({'in_reset' if active else '!in_reset'})")
-            elif name in proof["constants"]:
-                connections.append(f".{name}({width}'d{proof['constants'][name]})")
-            elif port["direction"] == "input":
-                connections.append(f".{name}({name})")
-            else:
-                connections.append(f".{name}({side}_{name})")
-        lines.append(f"  {proof['top']}_{side} {side} (")
-        lines.append("    " + ",\n    ".join(connections))
-        lines.append("  );")
+        lines += instance(proof, ports[side], side, {reset: "in_reset" if active else "!in_reset"})
     lines.append(proof.get("extra", ""))
     if "assertion" in proof:
         check = proof["assertion"]
@@ -327,6 +512,49 @@ def harness(proof, ports, reset_cycles):
     return "\n".join(lines)
 
 
+def instance(proof, side_ports, side, driven):
+    """One copy in the miter: its outputs on wires named after the side, its inputs on the
+    miter's own, except the clock, the constants and the nets given in driven."""
+    lines = []
+    connections = []
+    for name, port in side_ports.items():
+        width = len(port["bits"])
+        if name == proof["clock"]:
+            connections.append(f".{name}({name})")
+        elif name in driven:
+            connections.append(f".{name}({driven[name]})")
+        elif name in proof["constants"]:
+            connections.append(f".{name}({width}'d{proof['constants'][name]})")
+        elif port["direction"] == "input":
+            connections.append(f".{name}({name})")
+        else:
+            lines.append(f"  wire [{width - 1}:0] {side}_{name};")
+            connections.append(f".{name}({side}_{name})")
+    lines.append(f"  {proof['top']}_{side} {side} (")
+    lines.append("    " + ",\n    ".join(connections))
+    lines.append("  );")
+    return lines
+
+
+def induction_harness(proof, ports):
+    """Both copies on the same free inputs, followed by the proof's own assumptions and
+    invariant."""
+    sides = proof.get("sides", ("original", "mutant"))
+    inputs = {}
+    for side in sides:
+        for name, port in ports[side].items():
+            if port["direction"] == "input" and name != proof["clock"] and name not in proof["constants"]:
+                inputs.setdefault(name, len(port["bits"]))
+    declarations = [f"  input {proof['clock']}"] + [f"  input [{width - 1}:0] {name}"
+                                                   for name, width in inputs.items()]
+    lines = ["module mutant_miter (", ",\n".join(declarations), ");", ""]
+    for side in sides:
+        lines += instance(proof, ports[side], side, {})
+    lines.append(proof["invariant"])
+    lines.append("endmodule\n")
+    return "\n".join(lines)
+
+
 def add_probes(text, top, probes):
     """Bring internal nets of the flat netlist out as ports named probe_*."""
     if not probes:
@@ -334,7 +562,7 @@ def add_probes(text, top, probes):
     header = f"module {top}("
     declarations = []
     for name, net in probes.items():
-        match = re.search(r"wire (?:\[(\d+):0\] )?" + re.escape(net) + " ;", text)
+        match = re.search(r"(?:wire|reg) (?:\[(\d+):0\] )?" + re.escape(net) + " ?;", text)
         if not match:
             raise RuntimeError(f"probe {name}: no net {net} in the flat netlist")
         width = int(match.group(1) or 0) + 1
@@ -403,6 +631,85 @@ def prove_with_checker(proof, work, notes):
     return verdict
 
 
+def prove_by_induction(proof, work, ports, time_limit, notes):
+    """k-induction of the written invariant with SymbiYosys, or a bounded search where the
+    proof gives mode bmc. Only a pass of both the base case and the induction step proves. A
+    failed induction step ends as UNKNOWN, and FAIL always comes with a trace from the initial
+    state."""
+    (work / "miter.sv").write_text(induction_harness(proof, ports))
+    sides = proof.get("sides", ("original", "mutant"))
+    mode = proof.get("mode", "prove")
+    depth = proof.get("depth", 1)
+    (work / "proof.sby").write_text("\n".join([
+        "[options]",
+        f"mode {mode}",
+        f"depth {depth}",
+        f"timeout {time_limit}",
+        "",
+        "[engines]",
+        "smtbmc yices",
+        "",
+        "[script]",
+        *[f"read_verilog {side}.v" for side in sides],
+        "read_verilog -formal -sv miter.sv",
+        "prep -top mutant_miter",
+        "flatten",
+        "opt_clean",
+        "tee -q -o miter.stat stat",
+        "",
+        "[files]",
+        *[str(work / f"{side}.v") for side in sides],
+        str(work / "miter.sv"),
+        "",
+    ]))
+    start = time.time()
+    try:
+        with open(work / "sby.log", "w") as handle:
+            subprocess.run(["sby", "-j", "1", "-f", "proof.sby"], cwd=work, stdout=handle, stderr=subprocess.STDOUT,
+                           timeout=time_limit + 120, env=dict(os.environ, TMPDIR="/tmp"))
+    except subprocess.TimeoutExpired:
+        pass
+    log = (work / "sby.log").read_text()
+    status = re.search(r"DONE \((\w+), rc=", log)
+    status = status.group(1) if status else "none"
+    failed_step = re.findall(r"Checking assertions in step (\d+)", log.partition("Assert failed")[0])
+    verdict = {"PASS": "proved", "FAIL": "disproved"}.get(status, "undecided")
+    detail = f", assertion failed in step {failed_step[-1]}" if verdict == "disproved" and failed_step else ""
+    notes.append(f"  {mode} depth {depth}: {status}, {verdict} after {time.time() - start:.0f} s{detail} "
+                 f"(log {work / 'sby.log'})")
+    return verdict
+
+
+def check_structure(proof, work, notes):
+    """Yosys selections on one unflattened copy. Each must hold for a pass."""
+    folder = work / proof["sides"][-1]
+    files = [str(ROOT / ICG_MODEL)] + [str(folder / name) for name in proof["files"]]
+    script = folder / "structure.ys"
+    script.write_text("\n".join([
+        f"read_slang --top {proof['top']} --single-unit --ignore-assertions --ignore-timing " + " ".join(files),
+        f"hierarchy -top {proof['top']}",
+        "proc",
+        "opt_clean",
+        *proof["selections"],
+        "",
+    ]))
+    start = time.time()
+    with open(folder / "structure.log", "w") as handle:
+        result = subprocess.run(["yosys", "-q", str(script)], cwd=folder, stdout=handle, stderr=subprocess.STDOUT)
+    log = (folder / "structure.log").read_text()
+    failed = re.search(r"ERROR: Assertion failed: (.*)", log)
+    if result.returncode == 0:
+        verdict = "proved"
+    elif failed:
+        verdict = "disproved"
+    else:
+        raise RuntimeError(f"yosys failed (exit {result.returncode}), see {folder / 'structure.log'}")
+    detail = f": {failed.group(1)[:100]}" if failed else ""
+    notes.append(f"  selections {verdict} after {time.time() - start:.0f} s{detail} "
+                 f"(log {folder / 'structure.log'})")
+    return verdict
+
+
 def probe_width(netlist, name):
     match = re.search(rf"output \[(\d+):0\] probe_{name};", netlist.read_text())
     return int(match.group(1)) + 1
@@ -417,6 +724,8 @@ def prove(name, proof, build, time_limit, notes):
     write_copies(proof, work)
     if proof.get("checker") == "eqcheck":
         return prove_with_checker(proof, work, notes)
+    if proof.get("checker") == "structure":
+        return check_structure(proof, work, notes)
     sides = proof.get("sides", ("original", "mutant"))
     for side in sides:
         elaborate(proof, work, side, notes)
@@ -428,6 +737,8 @@ def prove(name, proof, build, time_limit, notes):
         for name in proof.get("probes", {}):
             width = probe_width(work / f"{side}.v", name)
             ports[side][f"probe_{name}"] = {"direction": "output", "bits": [0] * width}
+    if proof.get("checker") == "sby":
+        return prove_by_induction(proof, work, ports, time_limit, notes)
     reset_cycles = proof.get("reset_cycles", RESET_CYCLES)
     (work / "miter.sv").write_text(harness(proof, ports, reset_cycles))
 
