@@ -9,6 +9,23 @@ import sys
 
 SHOWN_FAILURES = 10
 
+# Notch clearance, in nm
+# Half of each layer's minimum spacing (the kit's technology LEF for metals, its DRC deck for
+# vias), which the top keeps from both inner edges of the notch so that the analog front end
+# can keep the other half. Cell layers all take half of the well's vertical spacing (108 nm),
+# the widest of their rules.
+NOTCH_CLEARANCE_NM = {
+    "M1": 9, "M2": 9, "M3": 9, "M4": 12, "M5": 12, "M6": 16, "M7": 16, "M8": 20, "M9": 20,
+    "V0": 9, "V1": 9, "V2": 9, "V3": 9, "V4": 17, "V5": 17, "V6": 23, "V7": 23, "V8": 29,
+}
+CELL_LAYER_CLEARANCE_NM = 54
+
+# GDS layer numbers of the kit's metals and vias, every datatype (drawing, pin) alike
+GDS_LAYER_NAMES = {
+    19: "M1", 20: "M2", 30: "M3", 40: "M4", 50: "M5", 60: "M6", 70: "M7", 80: "M8", 90: "M9",
+    18: "V0", 21: "V1", 25: "V2", 35: "V3", 45: "V4", 55: "V5", 65: "V6", 75: "V7", 85: "V8",
+}
+
 
 # LEF reading, in nanometres
 def nm(value):
@@ -232,6 +249,27 @@ class Gds:
                 found["%d/%d" % (info.layer, info.datatype)] = (region.count(), self.to_nm(region.bbox()))
         return found
 
+    def shapes_near(self, notch, clearance_of, skipped):
+        """Shapes of every other layer that come closer to the notch's two inner edges than their
+        layer's clearance: by layer, the layer's name, their count and the smallest gap in nm"""
+        db = self.db
+        found = {}
+        for index in self.layout.layer_indexes():
+            if index in skipped:
+                continue
+            info = self.layout.get_info(index)
+            clearance = clearance_of(info.layer)
+            band = (notch[0] - clearance, notch[1], notch[2], notch[3] + clearance)
+            inner = self.to_dbu(band).enlarged(-1, -1)
+            region = db.Region(self.top.begin_shapes_rec_overlapping(index, inner)) & db.Region(inner)
+            if region.is_empty():
+                continue
+            gap = min(max(notch[0] - box[2], box[1] - notch[3])
+                      for box in (self.to_nm(polygon.bbox()) for polygon in region.each()))
+            found["%d/%d" % (info.layer, info.datatype)] = (
+                GDS_LAYER_NAMES.get(info.layer, "cell layer"), region.count(), gap)
+        return found
+
     def name(self, index):
         info = self.layout.get_info(index)
         return "%d/%d" % (info.layer, info.datatype)
@@ -302,12 +340,22 @@ def via_layers(layers):
     return sorted((name for name in layers if re.fullmatch(r"V\d+", name)), key=lambda name: int(name[1:]))
 
 
+def clearance_of(layer):
+    return NOTCH_CLEARANCE_NM.get(layer, CELL_LAYER_CLEARANCE_NM)
+
+
+def notch_band(notch, clearance):
+    """The notch grown by a clearance across its two inner edges"""
+    return (notch[0] - clearance, notch[1], notch[2], notch[3] + clearance)
+
+
 def edge_of(box, die, notch):
     x0, y0, x1, y1 = box
     if notch:
-        if y0 == notch[3] and x0 >= notch[0]:
+        reach = max(NOTCH_CLEARANCE_NM.values())
+        if notch[3] <= y0 <= notch[3] + reach and x0 >= notch[0]:
             return "notch north"
-        if x1 == notch[0] and y1 <= notch[3]:
+        if notch[0] - reach <= x1 <= notch[0] and y1 <= notch[3]:
             return "notch west"
     if y1 == die[3]:
         return "north"
@@ -429,17 +477,19 @@ def check_level(result, args):
     if args.notch:
         notch = (die[2] - nm(args.notch[0]), die[1], die[2], die[1] + nm(args.notch[1]))
         blocked = ["%s %s" % (layer, box_text(box)) for layer, boxes in sorted(lef["obstructions"].items())
-                   for box in boxes if overlaps_inside(box, notch)]
+                   for box in boxes if overlaps_inside(box, notch_band(notch, clearance_of(layer)))]
         result.check(not blocked, level + " notch obstructions",
-                     "notch %s free on all %d obstructed layers" % (box_text(notch), len(lef["obstructions"]))
-                     if not blocked else "obstructions reach into the notch %s: %s" % (box_text(notch), ", ".join(blocked[:5])))
+                     "notch %s and its clearance free on all %d obstructed layers" % (
+                         box_text(notch), len(lef["obstructions"]))
+                     if not blocked else "obstructions reach into the notch %s or its clearance: %s" % (
+                         box_text(notch), ", ".join(blocked[:5])))
         entering = ["%s %s %s" % (name, layer, box_text(box)) for name, pin in sorted(lef["pins"].items())
-                    for layer, box in pin["rects"] if overlaps_inside(box, notch)]
+                    for layer, box in pin["rects"] if overlaps_inside(box, notch_band(notch, clearance_of(layer)))]
         on_edge = sum(1 for pin in lef["pins"].values() if any(edge_of(box, die, notch).startswith("notch")
                                                              for layer, box in pin["rects"]))
         result.check(not entering, level + " notch pins",
-                     "no pin shape inside the notch, %d pins on its edges" % on_edge if not entering
-                     else "pin shapes inside the notch: %s" % ", ".join(entering[:5]))
+                     "no pin shape inside the notch or its clearance, %d pins on its edges" % on_edge
+                     if not entering else "pin shapes inside the notch or its clearance: %s" % ", ".join(entering[:5]))
         markers = gds.markers([box for kind, box in design["blockages"] if kind == "PLACEMENT"])
         skipped = markers + [gds.index("DIEAREA")]
         if markers:
@@ -450,6 +500,14 @@ def check_level(result, args):
                      "no shape of any layer inside the notch" if not drawn else "shapes inside the notch: %s" % (
                          ", ".join("%s %d within %s" % (layer, count, box_text(extent))
                                    for layer, (count, extent) in sorted(drawn.items()))))
+        near = gds.shapes_near(notch, lambda number: clearance_of(GDS_LAYER_NAMES.get(number)), skipped)
+        result.check(not near, level + " notch clearance in the GDS",
+                     "every layer keeps its clearance (%s nm, cell layers %d nm) from the notch's inner edges" % (
+                         "/".join("%s %d" % item for item in sorted(NOTCH_CLEARANCE_NM.items())
+                                  if item[0] in ("M1", "M4", "M6", "M8")), CELL_LAYER_CLEARANCE_NM)
+                     if not near else "shapes within their clearance of the notch: %s" % ", ".join(
+                         "%s (%s) %d, nearest %d nm" % (layer, names_of, count, gap)
+                         for layer, (names_of, count, gap) in sorted(near.items())))
         closing = [box for kind, box in design["blockages"] if kind == "PLACEMENT" and box == notch]
         result.check(bool(closing), level + " notch in the DEF",
                      "a placement blockage covers exactly the notch" if closing

@@ -96,8 +96,18 @@ foreach iterm $tile_pins {
 set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
 set spine_net [clock_buffer clk_root BUFx16f_ASAP7_75t_L $port_x [expr {$spine_bottom + 0.8}] $clock_net]
 set register_net [clock_buffer clk_register_root BUFx12f_ASAP7_75t_L $port_x [expr {$spine_bottom + 2.0}] $spine_net]
+set request_net [clock_buffer clk_request_root BUFx12f_ASAP7_75t_L $port_x [expr {$spine_bottom + 2.6}] $spine_net]
+set request_pins 0
 foreach iterm $register_pins {
-  $iterm connect $register_net
+  if {[string match u_request_register.* [[$iterm getInst] getName]]} {
+    $iterm connect $request_net
+    incr request_pins
+  } else {
+    $iterm connect $register_net
+  }
+}
+if {$request_pins == 0} {
+  error "clock: no request register flops on clk"
 }
 
 # Trunk
@@ -166,7 +176,7 @@ puts "clock trunk: [llength $trunk] trunk buffers, [dict size $taps] taps"
 # axi_clk, which enters on the west edge beside the AXI column. Each tree keeps its own
 # skew within 30 ps, or the builder would spend it on data paths. The trees are balanced
 # against each other below.
-set tree_nets [list [$register_net getName] [[[$block findBTerm axi_clk] getNet] getName]]
+set tree_nets [list [$register_net getName] [$request_net getName] [[[$block findBTerm axi_clk] getNet] getName]]
 foreach iterm $gate_pins {
   lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
 }
@@ -258,6 +268,16 @@ foreach branch $branches {
   set aim [expr {max($aim, [mean_arrival $measure $corner] + $offset)}]
 }
 puts [format "clock balance: aim %.1f ps at %s, tile insertion %.1f ps" $aim $corner $tile_insertion]
+
+# The request register leads the aim
+# Its outputs cross the die to every reader's master copies and settings in one cycle,
+# from the west column, where the register tree arrives late. It gets a tree of its own,
+# which is balanced to arrive 50 ps before the others and takes no part in the aim. The
+# paths into it come from axi_clk flops beside it and gain that lead in hold, and the
+# short paths from it to the register file get hold buffers for it.
+set request_lead 50.0
+lappend branches [list clk_request_root_buf/A [tree_sinks $request_net] $request_lead]
+
 foreach branch $branches {
   lassign $branch pin measure offset
   set now [expr {[mean_arrival $measure $corner] + $offset}]
@@ -265,13 +285,14 @@ foreach branch $branches {
   puts [format "clock balance: %-28s %6.1f ps, %2d buffers, then %6.1f ps" $pin $now $count \
     [expr {[mean_arrival $measure $corner] + $offset}]]
 }
-set_dont_touch [get_cells {clk_root_buf clk_register_root_buf clk_trunk_* clk_tap_* *_delay*}]
+set_dont_touch [get_cells {clk_root_buf clk_register_root_buf clk_request_root_buf clk_trunk_* clk_tap_* *_delay*}]
 detailed_placement
 global_connect
 
 # Port budgets
 # at_mean_arrival now gives each budget a reference pin at the mean arrival of the tree.
 read_flow_constraints $::env(SDC)
+keep_clock_window
 estimate_parasitics -placement
 report_clock_tree 4_cts_tree $reports clk
 

@@ -18,6 +18,7 @@ proc extract_and_time {spef} {
     read_spef -corner $corner $spef
   }
   read_flow_constraints $::env(SDC)
+  keep_clock_window
   set_propagated_clock [all_clocks]
   list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]
 }
@@ -94,11 +95,14 @@ proc eco_round {round} {
 
 # Rounds
 # Three at most: each reroutes its nets from the start of the router's passes, which
-# costs a few minutes however small the change.
+# costs a few minutes however small the change. A round runs until 5 ps of setup and hold
+# are in hand, not just 0, because sign-off's own extraction read the top's setup 1.5 ps
+# below the flow's in run S1.
+set aim 5.0
 set round 0
 lassign [extract_and_time $build/5_route.spef] setup hold
 puts [format "eco: routed database, setup %.1f ps, hold %.1f ps" $setup $hold]
-while {($setup < 0 || $hold < 0) && $round < 3} {
+while {($setup < $aim || $hold < $aim) && $round < 3} {
   incr round
   eco_round $round
   lassign [extract_and_time $build/5_2_eco.spef] setup hold

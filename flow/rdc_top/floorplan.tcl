@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_verilog $build/1_synth.v
 link_design rdc_top
+source [file join [file dirname [info script]] netlist.tcl]
 read_flow_constraints $::env(SDC)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -64,28 +65,31 @@ initialize_floorplan -site asap7sc7p5t \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 source $::kit_dir/openRoad/make_tracks.tcl
 
-# Rows stop at the notch's west edge
+# Notch clearance
+# The rows keep more than the metals, because cell layers such as the well reach past a
+# cell's outline: rows south of the spine stop one site short of the west edge, and the
+# spine's lowest row stops there too, so no row abuts the north edge. That row is empty
+# over the notch anyway, since the readers' regions begin a halo above it.
+source [file join [file dirname [info script]] notch.tcl]
 foreach row [$block getRows] {
   lassign [$row getOrigin] x y
-  if {$y >= [dbu $notch_y]} {
+  if {$y > [dbu $notch_y]} {
     continue
   }
   set name [$row getName]
   set site [$row getSite]
   set orient [$row getOrient]
   set spacing [$row getSpacing]
-  set count [expr {([dbu $notch_x] - $x) / $spacing}]
+  set count [expr {([dbu $notch_x] - $x) / $spacing - 1}]
   odb::dbRow_destroy $row
   odb::dbRow_create $block $name $site $x $y $orient HORIZONTAL $count $spacing
 }
 
-# The notch is closed to cells and to every metal of the top. Its obstructions stand
-# back from the two inner edges, so the pins there keep their spacing.
-set notch_gap 0.3
+# The notch is closed to cells and to every metal of the top
 set notch_blockage [odb::dbBlockage_create $block [dbu $notch_x] 0 [dbu $die_width] [dbu $notch_y]]
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+dict for {layer gap} $notch_obstruction_gap {
   odb::dbObstruction_create $block [$tech findLayer $layer] \
-    [dbu [expr {$notch_x + $notch_gap}]] 0 [dbu $die_width] [dbu [expr {$notch_y - $notch_gap}]]
+    [dbu [expr {$notch_x + $gap}]] 0 [dbu $die_width] [dbu [expr {$notch_y - $gap}]]
 }
 
 # Tile pins on tracks
@@ -323,11 +327,13 @@ proc place_pin_row {ports edge from step} {
       set along [expr {$along + $track}]
     }
     set inward [expr {$::pin_depth / 2}]
+    set notch_west_x [expr {$::notch_x - [dict get $::notch_clearance M4] - $inward}]
+    set notch_north_y [expr {$::notch_y + [dict get $::notch_clearance M5] + $inward}]
     switch $edge {
       west { place_pin -pin_name $name -layer M4 -location [list $inward $along] -pin_size [list $::pin_depth 0.024] }
       north { place_pin -pin_name $name -layer M5 -location [list $along [expr {$::die_height - $inward}]] -pin_size [list 0.024 $::pin_depth] }
-      notch_west { place_pin -pin_name $name -layer M4 -location [list [expr {$::notch_x - $inward}] $along] -pin_size [list $::pin_depth 0.024] }
-      notch_north { place_pin -pin_name $name -layer M5 -location [list $along [expr {$::notch_y + $inward}]] -pin_size [list 0.024 $::pin_depth] }
+      notch_west { place_pin -pin_name $name -layer M4 -location [list $notch_west_x $along] -pin_size [list $::pin_depth 0.024] }
+      notch_north { place_pin -pin_name $name -layer M5 -location [list $along $notch_north_y] -pin_size [list 0.024 $::pin_depth] }
     }
     incr place
   }
@@ -499,13 +505,13 @@ foreach inst [$block getInsts] {
 }
 puts "register file slices beside their readers: $slices"
 
-# The AXI slave, the register file and the top's control (reset pipeline and actuator
-# control) share the west column.
+# The AXI slave, its request register, the register file and the top's control (reset
+# pipeline and actuator control) share the west column.
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^u_reader_r(\d)[./]} $name -> reader]} {
     claim $inst reader_r$reader
-  } elseif {[regexp {^u_(axi_slave|regfile|actuator_ctrl|reset_pipe)[./]} $name]} {
+  } elseif {[regexp {^u_(axi_slave|request_register|regfile|actuator_ctrl|reset_pipe)[./]} $name]} {
     claim $inst axi_column
   }
 }

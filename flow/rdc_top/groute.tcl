@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] setup.tcl]
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
 read_flow_constraints $::env(SDC)
+keep_clock_window
 set_propagated_clock [all_clocks]
 routing_settings
 

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build/2_floorplan.odb
 read_flow_constraints $::env(SDC)
+keep_clock_window
 set block [ord::get_db_block]
 
 # Global placement

@@ -46,7 +46,7 @@ $(TOP_NETLIST): $(TOP_KEYS)/1_synth.key
 
 # The floorplan is sized from the tile's LEF, so it follows the views too.
 $(TOP_KEYS)/2_floorplan.key: $(TOP_NETLIST) $(TILE_VIEWS_KEY) FORCE
-	$(call content_key,$(TOP_NETLIST) $(TILE_VIEWS_KEY) $(TOP_SDC) $(TOP_SETUP) $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/pdn.tcl)
+	$(call content_key,$(TOP_NETLIST) $(TILE_VIEWS_KEY) $(TOP_SDC) $(TOP_SETUP) $(TOP_SCRIPTS)/netlist.tcl $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/notch.tcl $(TOP_SCRIPTS)/pdn.tcl)
 
 $(TOP_FLOORPLAN): $(TOP_KEYS)/2_floorplan.key | $(TOP_NETLIST)
 	$(call run_pnr,$(TOP_SCRIPTS)/floorplan.tcl,$(TOP_BUILD)/logs/2_floorplan.log,$(TOP_LAYOUT))
@@ -105,24 +105,40 @@ $(TOP_GDS): $(TOP_FINAL_DEF) $(TILE_GDS)
 
 # Hand-off views
 # One session a corner, from an SDC without driving cells, as for the tile. The LEF gets
-# the L outline from the notch's blockage in the database.
+# the L outline from the notch's blockage in the database. The timer settings file has
+# gates with one net on two inputs timed input by input, as sign-off does.
+TOP_VIEWS_SETTINGS := tools/views_settings.tcl
+
 $(TOP_VIEWS_DIR)/rdc_top_views.sdc: $(TOP_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(TOP_VIEWS_DIR)/rdc_top_%.lib: $(TOP_FINAL) $(TOP_SPEF) $(TOP_VIEWS_DIR)/rdc_top_views.sdc $(TOP_SCRIPTS)/views.tcl
+$(TOP_VIEWS_DIR)/rdc_top_%.lib: $(TOP_FINAL) $(TOP_SPEF) $(TOP_VIEWS_DIR)/rdc_top_views.sdc $(TOP_SCRIPTS)/views.tcl \
+  $(TOP_SCRIPTS)/notch.tcl $(TOP_VIEWS_SETTINGS)
 	$(call run_pnr,$(TOP_SCRIPTS)/views.tcl,$(TOP_BUILD)/logs/views_$*.log,$(TOP_LAYOUT) \
-	  SDC=$(TOP_VIEWS_DIR)/rdc_top_views.sdc CORNER=$* TILE_LIB=$(TOP_TILE_LIB_$*))
+	  SDC=$(TOP_VIEWS_DIR)/rdc_top_views.sdc CORNER=$* TILE_LIB=$(TOP_TILE_LIB_$*) \
+	  VIEWS_SETTINGS=$(TOP_VIEWS_SETTINGS))
+	$(call mark_views,$@ $(if $(filter SS,$*),$(TOP_LEF)),rdc_top,views-top)
 
 $(TOP_LEF): $(TOP_VIEWS_DIR)/rdc_top_SS.lib
 
-# Window for the skew between the clk and axi_clk pins, one corner a session
+# Window for the skew between the clk and axi_clk pins, one corner a session, on the flow's
+# extraction, and on sign-off's when it has run (clock-alignment-signoff)
 $(TOP_BUILD)/reports/alignment_%.txt: $(TOP_FINAL) $(TOP_SPEF) $(TILE_VIEWS_KEY) $(TOP_SCRIPTS)/alignment.tcl $(TOP_SDC)
 	$(call run_pnr,$(TOP_SCRIPTS)/alignment.tcl,$(TOP_BUILD)/logs/alignment_$*.log,$(TOP_LAYOUT) \
 	  CORNER=$* TILE_LIB=$(TOP_TILE_LIB_$*))
 
-.PHONY: clock-alignment
+.PHONY: clock-alignment clock-alignment-signoff
 clock-alignment: $(foreach corner,SS TT FF,$(TOP_BUILD)/reports/alignment_$(corner).txt)
+	@cat $^
+
+SIGNOFF_SPEF_DIR := $(BUILD)/signoff/rdc_top/parasitics
+$(TOP_BUILD)/reports/signoff/alignment_%.txt: $(SIGNOFF_SPEF_DIR)/%.spef $(TOP_FINAL) $(TILE_VIEWS_KEY) \
+  $(TOP_SCRIPTS)/alignment.tcl $(TOP_SDC)
+	$(call run_pnr,$(TOP_SCRIPTS)/alignment.tcl,$(TOP_BUILD)/logs/alignment_signoff_$*.log,$(TOP_LAYOUT) \
+	  CORNER=$* TILE_LIB=$(TOP_TILE_LIB_$*) SPEF_DIR=$(SIGNOFF_SPEF_DIR) REPORT=$@)
+
+clock-alignment-signoff: $(foreach corner,SS TT FF,$(TOP_BUILD)/reports/signoff/alignment_$(corner).txt)
 	@cat $^
 
 # Pictures, drawn by OpenROAD from the DEF, since the placement and routing tool draws none

@@ -124,3 +124,17 @@ proc tile_insertion {report corner} {
   }
   return $delay
 }
+
+# Skew between the clock pins
+# The SoC may deliver axi_clk up to 20 ps before or after clk at the pins, at every
+# corner. Repair therefore keeps 20 ps more setup and hold on the paths between the two
+# clocks than the specification's uncertainty asks for. Only the repair stages call this,
+# so their reports show the wider margins, while the final report and every check keep the
+# specification's uncertainty.
+proc keep_clock_window {} {
+  set window 20
+  foreach {from to} {axi_clk clk clk axi_clk} {
+    set_clock_uncertainty -setup [expr {20 + $window}] -from [get_clocks $from] -to [get_clocks $to]
+    set_clock_uncertainty -hold [expr {8 + $window}] -from [get_clocks $from] -to [get_clocks $to]
+  }
+}

@@ -17,6 +17,11 @@ set ::clock_tree_built 1
 read_flow_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# Timer settings of the tool in use, so that the views are timed as sign-off times them
+if {[info exists ::env(VIEWS_SETTINGS)]} {
+  source $::env(VIEWS_SETTINGS)
+}
+
 set views $build/views
 file mkdir $views
 write_timing_model -library_name rdc_top_$corner -cell_name rdc_top $views/rdc_top_$corner.lib
@@ -25,8 +30,10 @@ write_timing_model -library_name rdc_top_$corner -cell_name rdc_top $views/rdc_t
 # The die is a rectangle with the notch closed by blockages, so the abstract covers the
 # notch too. The kit's technology LEF has no overlap layer, so the L is given by the
 # obstructions alone: each one that covers the die is cut into the two rectangles of the
-# L, and the notch is left free on every layer for the analog front end.
+# L. The notch and its clearance on that layer are left free for the analog front end,
+# so a wire of the SoC can reach the notch pins, which stand back by the same clearance.
 if {$corner eq "SS"} {
+  source [file join [file dirname [info script]] notch.tcl]
   set block [ord::get_db_block]
   set unit [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
@@ -51,11 +58,15 @@ if {$corner eq "SS"} {
   close $file
   set out [open $views/rdc_top.lef w]
   set cut 0
+  set layer ""
   foreach line $lines {
+    regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer
     if {[regexp {^(\s*)RECT\s+0\s+0\s+(\S+)\s+(\S+)\s*;} $line -> indent x2 y2]
         && abs($x2 - $width) < 0.001 && abs($y2 - $height) < 0.001} {
-      puts $out [format "%sRECT 0 %g %g %g ;" $indent $notch_y $width $height]
-      puts $out [format "%sRECT 0 0 %g %g ;" $indent $notch_x $notch_y]
+      set clearance [notch_clearance_of $layer]
+      set north [expr {$notch_y + $clearance}]
+      puts $out [format "%sRECT 0 %g %g %g ;" $indent $north $width $height]
+      puts $out [format "%sRECT 0 0 %g %g ;" $indent [expr {$notch_x - $clearance}] $north]
       incr cut
     } else {
       puts $out $line
