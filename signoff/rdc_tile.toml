@@ -57,3 +57,14 @@ reason = "the layout flow swaps in the scan flops and stitches the four chains"
 module = "rdc_detector"
 text = ["(error_wide > 10'sd127) ? 8'sd127", "(error_wide < -10'sd128) ? -8'sd128"]
 reason = "unreachable: with z in -128..127, L in 0..127 and thr >= 0 the error z - d*L stays in -128..127 at every EQ_TAPS"
+
+# Released views
+# The LEF and the Liberty views handed over are committed under views/, and every build
+# must give them again. A change that moves a view commits the new one with it.
+[[rebuilt]]
+committed = "views/rdc_tile.lef"
+built = "build/rdc_tile/views/rdc_tile.lef"
+
+[[rebuilt]]
+committed = "views/rdc_tile_*.lib"
+built = "build/rdc_tile/views/rdc_tile_*.lib"

@@ -87,3 +87,14 @@ reason = "the interface ignores the protection type and the byte offset, as the 
 module = "rdc_detector"
 text = ["(error_wide > 10'sd127) ? 8'sd127", "(error_wide < -10'sd128) ? -8'sd128"]
 reason = "unreachable: with z in -128..127, L in 0..127 and thr >= 0 the error z - d*L stays in -128..127 at every EQ_TAPS"
+
+# Released views
+# The LEF and the Liberty views handed over are committed under views/, and every build
+# must give them again. A change that moves a view commits the new one with it.
+[[rebuilt]]
+committed = "views/rdc_top.lef"
+built = "$top/views/rdc_top.lef"
+
+[[rebuilt]]
+committed = "views/rdc_top_*.lib"
+built = "$top/views/rdc_top_*.lib"
