@@ -8,7 +8,8 @@ drives a VGA code and a coarse phase code back to each reader's front end.
 Everything there is synchronous to ``clk`` (680 ps), with no handshake. The
 registers sit behind a 32-bit AXI4-Lite slave on ``axi_clk``, which is ``clk``
 divided by two, with its rising edges on every other rising edge of ``clk``.
-How the outputs are computed is in *Birchwood-RDC specification*.
+At the pins ``axi_clk`` may arrive up to 20 ps before or after ``clk``. How the
+outputs are computed is in *Birchwood-RDC specification*.
 
 In this document core edges are numbered so that ``axi_clk`` rises with the
 even ones. Word w of a reader is the ADC word that the top's port register

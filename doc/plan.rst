@@ -33,6 +33,7 @@ target                                     value
 =========================================  ==========================================================
 core clock ``clk``                         680 ps (1.47 GHz)
 AXI4-Lite clock ``axi_clk``                1,360 ps, the core clock divided by two, rising edges aligned
+skew between the clock pins                ``axi_clk`` up to 20 ps before or after ``clk``, at SS, TT and FF
 scan shift                                 5 ns (200 MHz) on both clocks
 corners                                    setup at SS (0.63 V, 100 C) with 5% OCV, hold at SS and FF
 clock uncertainty                          20 ps setup, 8 ps hold
@@ -474,9 +475,10 @@ out to the register file and the readers. So every path from ``axi_clk`` to
 start from ``clk`` flops. The paths back, from the register file and the
 readers' read stages to the slave, end in ``axi_clk`` flops as before. This
 lets the SoC deliver ``axi_clk`` up to 20 ps before or after ``clk`` at the
-pins at every corner (see *Clock distribution*). The request register costs
-each access one core edge, which *Birchwood-RDC ports and registers* shows in
-its transfer tables.
+pins at every corner (see *Clock distribution*). The request register delays
+each access by one core edge and its response by one ``axi_clk`` cycle, so the
+slave completes one access every four ``axi_clk`` cycles instead of three.
+*Birchwood-RDC ports and registers* shows this in its transfer tables.
 
 Resets
 ------
@@ -662,7 +664,7 @@ script and of runs P11 and P12.
 band or column   size um  contents
 ===============  =======  ================================================================
 margin           1.08     pins only, no rows
-west column      8.1      AXI slave, register file, reset pipeline, actuator control
+west column      8.1      AXI slave, request register, register file, reset pipeline, actuator control
 channel          2.16     exchange wires only, no rows (the halos of its two tiles cover it)
 spine            27.0     reader logic, ADC relays, LMS update, sync arbitration
 column c         5.4      ADC, VGA and coarse code port registers of actuator 1
@@ -958,9 +960,10 @@ tap of its own (BUFx4) on the nearest trunk buffer, which makes 16 taps, and
 no tile shares its last stage with another.
 
 Each reader's clock gate is moved to the middle of the registers that it
-clocks. The tree builder then makes six trees, each within 30 ps of skew: the
-free-running register tree, the four gated trees behind the readers' clock
-gates, and the ``axi_clk`` tree from the west edge beside the AXI column.
+clocks. The tree builder then makes seven trees, each within 30 ps of skew: the
+free-running register tree, the request register's tree, the four gated trees
+behind the readers' clock gates, and the ``axi_clk`` tree from the west edge
+beside the AXI column.
 
 The branches are then balanced at SS. A tile's flops see the clock one tile
 insertion delay after the tile's pin, which is 167.4 ps at SS in the routed
@@ -978,8 +981,9 @@ at their real phase.
 The request register has a tree of its own from the root, which is balanced to
 arrive 50 ps before the aim and takes no part in setting it. Its outputs
 cross the die in one cycle to the master copies and settings of every reader,
-from the west column, where the register tree arrives about 40 ps after its
-mean. Without the lead, the write data to R0's master copies missed setup by
+from the west column, where the register tree's leaves arrive up to 40 ps after
+its mean (run P15, 378 ps against a mean of 341 ps at SS; the tree's own skew
+figure counts its sinks' spread about their mean, not this tail). Without the lead, the write data to R0's master copies missed setup by
 60 ps after the tree (run P15). The paths into the request register come from
 the ``axi_clk`` flops beside it and gain the lead in hold, and the short paths
 from it into the register file get hold buffers for it.
