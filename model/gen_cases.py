@@ -1061,8 +1061,15 @@ def run_core_reset(taps):
 
 
 def run_axi_reset(taps):
-    sc = Scenario("axi_reset", 1300, taps, seed=10)
-    standard_channels(sc, ppm=-200.0)
+    sc = Scenario("axi_reset", 1760, taps, seed=10)
+    standard_channels(sc, ppm=-200.0, words=1316)
+
+    # The one-cycle resets from line 1300 get channels of their own, so the
+    # lines before it and the timing of the first three resets stay as they were.
+    for r in range(4):
+        later = ReadChannel(sc.seed * 10 + 4 + r, sc.cycles + 16, pw50=1.0, amplitude=16.0,
+                            ppm=-200.0)
+        sc.channels[r] = SwitchedChannel([(0, sc.channels[r]), (1300, later)])
     sc.configure_all(at=24)
     slicer = reader_base(1) + SLICER
     later = 1 << 30
@@ -1113,7 +1120,56 @@ def run_axi_reset(taps):
         if plan is not None and cycle > 590:
             state["performed"].append((cycle, plan["kind"], plan["reader"], plan["index"]))
 
+    # One-cycle resets with both toggles at 1, so that a request register
+    # still holding the old toggle after the acknowledge has cleared would
+    # replay a request. Each is followed by an access in the first cycle
+    # after it, and two have a transfer issued on the axi_clk edge before it.
+    short = []
+
+    def short_reset(name, line, before, after):
+        sc.axi_reset.append((line, line + 2))
+        short.append({"name": name, "line": line, "before": before, "after": after})
+
+    # A replayed FREQ write shows, because the integrator has moved on from
+    # the written value by the time a replay could land.
+    freq = reader_base(0) + FREQ
+    short_reset("odd_writes", 1380,
+                [sc.write(SCRATCH, 0x1111, at=1320), sc.write(SCRATCH, 0x2222, at=1320),
+                 sc.write(freq, 0x000200, at=1320)],
+                [sc.write(SCRATCH, 0x4444, at=1384), sc.read(freq, at=1384, together=True)])
+    short_reset("odd_reads", 1500,
+                [sc.read(SCRATCH, at=1440) for _ in range(2)],
+                [sc.read(SCRATCH, at=1504)])
+    short_reset("write_last", 1600,
+                [sc.write(SCRATCH, 0x5555, at=1540), sc.write(SCRATCH, 0x6666, at=1540),
+                 sc.write(freq, 0xFFFE00, at=1598)],
+                [sc.read(freq, at=1604)])
+    short_reset("read_last", 1700,
+                [sc.read(SCRATCH, at=1640), sc.read(SCRATCH, at=1698)],
+                [sc.write(SCRATCH, 0x8888, at=1704),
+                 sc.read(SCRATCH, at=1704, together=True)])
+    activity = {"pending": [], "valid": [], "freq": {}}
+
+    def short_watch(scenario, model, cycle, out):
+        if cycle < 1300:
+            return
+        if not model.reset_q2:
+            wr_req, rd_req, _, _, _, _, axi_rst = model.request
+            if not axi_rst and wr_req != model.regfile.wr_ack:
+                activity["pending"].append((cycle, "w"))
+            if not axi_rst and rd_req != model.regfile.rd_ack:
+                activity["pending"].append((cycle, "r"))
+        activity["freq"][cycle] = model.readers[0].freq
+        for channel in ("bvalid", "rvalid"):
+            if out[channel]:
+                activity["valid"].append((cycle, channel))
+        for case in short:
+            if cycle == case["line"]:
+                case["toggles"] = (model.axi.wr_req, model.regfile.wr_ack,
+                                   model.axi.rd_req, model.regfile.rd_ack)
+
     sc.hooks.append(start_reset)
+    sc.hooks.append(short_watch)
     sc.post_hooks.append(watch)
     result = simulate(sc)
     sampled = state["sampled"]
@@ -1127,8 +1183,8 @@ def run_axi_reset(taps):
                                                               read["result"]))
         assert write["result"][0] == "dropped", write["result"]
         assert read["result"][4] == state[name] + 10, read["result"]
-    assert len(sampled) == 3 and all(edge == state[name] + 1
-                                     for edge, (name, _, _, _) in zip(sampled, cases))
+    assert len(sampled) == 3 + len(short) and all(
+        edge == state[name] + 1 for edge, (name, _, _, _) in zip(sampled, cases))
 
     # The register file sees the reset one edge after the slave does. A write
     # held in the request register lands on the edge that resets the slave, a
@@ -1144,6 +1200,77 @@ def run_axi_reset(taps):
     assert reads["in_register"][2] == 0x5CA7C4ED
     assert (sampled[2] + 1, "reader", 1, slicer_word) in performed, state["performed"]
     assert reads["late"][2] == 28 | LEVEL << 8
+
+    # The one-cycle resets. Edge n ends line n - 1, so a reset on lines R and
+    # R + 1 is first sampled at edge R + 2 and a transfer issued on the edge
+    # before it is performed at R + 2. The access that follows is accepted at
+    # R + 6 and performed at R + 8, and a read behind a write at R + 12.
+    # Nothing else may be performed and no other response may rise.
+    toggles = {"odd_writes": (1, 1, 1, 1), "odd_reads": (1, 1, 1, 1),
+               "write_last": (1, 0, 1, 1), "read_last": (0, 0, 1, 0)}
+    performed_lines = {"odd_writes": [(7, "w"), (11, "r")], "odd_reads": [(7, "r")],
+                       "write_last": [(1, "w"), (7, "r")],
+                       "read_last": [(1, "r"), (7, "w"), (11, "r")]}
+    valid_lines = {"odd_writes": [(10, "bvalid"), (11, "bvalid"), (14, "rvalid"),
+                                  (15, "rvalid")],
+                   "odd_reads": [(10, "rvalid"), (11, "rvalid")],
+                   "write_last": [(10, "rvalid"), (11, "rvalid")],
+                   "read_last": [(10, "bvalid"), (11, "bvalid"), (14, "rvalid"),
+                                 (15, "rvalid")]}
+    read_values = {"odd_reads": 0x4444, "read_last": 0x8888}
+    for index, case in enumerate(short):
+        name, line = case["name"], case["line"]
+        pending = [(cycle - line, kind) for cycle, kind in activity["pending"]
+                   if line <= cycle < line + 20]
+        valid = [(cycle - line, channel) for cycle, channel in activity["valid"]
+                 if line <= cycle < line + 20]
+        print("axi_reset: %s, reset on lines %d and %d with toggles (wr_req, wr_ack, rd_req,"
+              " rd_ack) %s; requests taken on the edge after line R + %s, responses on"
+              " lines R + %s; before %s; after %s" % (
+                  name, line, line + 1, case["toggles"], pending, valid,
+                  [item["result"] for item in case["before"]],
+                  [item["result"] for item in case["after"]]))
+        assert sampled[3 + index] == line + 1, (name, sampled)
+        assert case["toggles"] == toggles[name], (name, case["toggles"])
+        assert pending == performed_lines[name], (name, pending)
+        assert valid == valid_lines[name], (name, valid)
+        last = case["before"][-1]["result"]
+        if name in ("write_last", "read_last"):
+            assert last == ("dropped", line), (name, last)
+            assert case["before"][-1]["start"] == line - 2, name
+            assert case["before"][-1].get("aw_cycle", line) == line, name
+        else:
+            assert last[0] in "br" and last[-1] < line - 4, (name, last)
+        assert all(item["result"][0] in "br" and item["result"][1] == 0
+                   for item in case["before"][:-1] + case["after"]), name
+        for item in case["after"]:
+            if item["at"] == line + 4:
+                assert item["start"] == line + 4 and item["result"][-2] == line + 6, (
+                    name, item["result"])
+        if name in read_values:
+            assert case["after"][-1]["result"][2] == read_values[name], (name, case["after"])
+    assert all(item["result"][2] == 0x4444 for item in short[1]["before"])
+    assert all(item["result"][2] == 0x6666 for item in short[3]["before"][:-1])
+
+    # FREQ differs from the written value on every edge where a replay could
+    # land, and the write issued before the reset stays performed
+    freq_lines = activity["freq"]
+    for line, value in ((1380, 0x000200), (1600, 0xFFFE00)):
+        assert all(freq_lines[line + k] != value for k in (3, 4, 5)), freq_lines
+    assert freq_lines[1600 + 2] == 0xFFFE00, freq_lines[1600 + 2]
+
+    # each of the eight writes from line 1300 is performed exactly once
+    written = [edge for edge, _, _, _ in state["performed"] if edge >= 1300]
+    taken = [cycle for cycle, kind in activity["pending"] if kind == "w"]
+    assert written == taken and len(taken) == 8, (written, taken)
+
+    # every response after line 1300 is one that the manager asked for
+    for channel, kind in (("bvalid", "b"), ("rvalid", "r")):
+        lines = {cycle for cycle, name in activity["valid"] if name == channel}
+        rises = len([cycle for cycle in lines if cycle - 1 not in lines])
+        answered = [item for case in short for item in case["before"] + case["after"]
+                    if item["result"][0] == kind]
+        assert rises == len(answered), (channel, rises, len(answered))
     return sc, result
 
 
