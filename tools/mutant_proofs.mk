@@ -1,4 +1,4 @@
-# Proofs for the mutants that no bench run can catch
+# Answers to the mutants that survive the bench runs
 # The equivalence checker runs where it gives an answer, and Yosys with ABC stand in where it
 # can't (see README.rst).
 

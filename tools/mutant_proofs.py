@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Sequential equivalence of mutated RTL against the original, under the specified core reset."""
+"""Answers to surviving mutants: equivalence with the original under the specified core reset,
+or a bench run that fails on the mutant."""
 
 import argparse
 import concurrent.futures
@@ -16,9 +17,11 @@ ROOT = Path(__file__).resolve().parent.parent
 ICG_MODEL = "tb/cells/icg_cell_model.sv"
 GATESYN = os.environ.get("GATESYN", "gatesyn")
 EQCHECK = os.environ.get("EQCHECK", "eqcheck")
+POPPY = os.environ.get("POPPY", "poppy")
 
 TILE_FILES = json.loads((ROOT / "designs/rdc_tile.json").read_text())["files"]
 TOP_FILES = json.loads((ROOT / "design.json").read_text())["files"]
+TILE_DESIGN = json.loads((ROOT / "designs/rdc_tile.json").read_text())
 
 # Survivor 93 at the top: the reset of u_tile_r0_p1.u_interp_stream.before_history stuck at 0.
 # The stream gets a mutated copy of its module, so that the tile's other stream keeps the
@@ -342,6 +345,26 @@ SELF_TESTS.update({
             ("rtl/rdc_tile.sv", 193, ".restart      (restart_q),", ".restart      (restart_q | lms_valid),")],
         mutant="rdc_tile with lms_valid fed back into the gradient's restart", expect="disproved"),
 })
+
+# Survivor 8 of the top is a tile mutant that the tile's own bench catches. The top can't show
+# it: its update takes a result only while the reader's phase 0 tile has lms_valid set, and the
+# other tiles then hold the same armed flag and send the same words.
+SURVIVOR_8 = ("rtl/rdc_tile.sv", 181, "if (reset_q || !clk_en_q) begin", "if (reset_q || !1'b1) begin")
+
+PROOFS["top-8"] = {
+    "mutant": "rtl/rdc_tile.sv:181: clk_en_q stuck at 1 in '!clk_en_q' (lms_armed_q), "
+              "tile bench runs with a stop during a batch",
+    "top": "rdc_tile",
+    "files": TILE_FILES,
+    "edits": [SURVIVOR_8],
+    "checker": "bench",
+    "runs": ["tile_datapath", "tile_settings"],
+    "expect": "caught",
+}
+
+# tile_workload has no stop, so the mutant must pass it
+SELF_TESTS["selftest-top-8"] = dict(PROOFS["top-8"], runs=["tile_workload"],
+                                    mutant="survivor 8 in a run without a stop", expect="missed")
 
 # The first attempt at survivor 100, on the whole tile: pdr ran 30 minutes without an answer,
 # and the equivalence checker found no relation between the registers. The parts above prove
@@ -710,6 +733,41 @@ def check_structure(proof, work, notes):
     return verdict
 
 
+def run_bench(proof, work, notes):
+    """The tile bench on the original and the mutated copy. The mutant is caught when every
+    named run passes on the original and ends on the mutant with output mismatches."""
+    bench = TILE_DESIGN["bench"]
+    period = TILE_DESIGN["clocks"][0]["period_ns"]
+    passed = {}
+    for side in ("original", "mutant"):
+        folder = work / side
+        files = [str(folder / name) for name in proof["files"]]
+        files += [str(ROOT / ICG_MODEL)] + [str(ROOT / name) for name in bench["files"]]
+        for test in proof["runs"]:
+            log = folder / f"{test}.log"
+            start = time.time()
+            with open(log, "w") as handle:
+                result = subprocess.run([POPPY, "sim", "--threads", "1", "--timescale", bench["timescale"],
+                                         "--seed", "1", "--cache", str(folder / "cache"), *files,
+                                         "--top", bench["top"], f"+test={test}", f"+period_ns={period}",
+                                         f"+cases={ROOT / 'tests/cases'}"],
+                                        cwd=folder, stdout=handle, stderr=subprocess.STDOUT)
+            text = log.read_text()
+            lines = [line for line in text.splitlines() if line.strip() and not line.startswith("- ")]
+            passed[side, test] = (result.returncode == 0 and "BENCH FAIL" not in text
+                                  and lines[-1:] == ["BENCH PASS"])
+            mismatch = re.search(r"MISMATCH cycle \d+: \S+", text)
+            if not passed[side, test] and not mismatch:
+                raise RuntimeError(f"{side} {test} failed without an output mismatch, see {log}")
+            detail = "BENCH PASS" if passed[side, test] else mismatch.group(0)
+            notes.append(f"  {side} {test}: {detail} after {time.time() - start:.0f} s (log {log})")
+
+    failing = [test for test in proof["runs"] if not passed["original", test]]
+    if failing:
+        raise RuntimeError(f"the original fails {' '.join(failing)}")
+    return "missed" if any(passed["mutant", test] for test in proof["runs"]) else "caught"
+
+
 def probe_width(netlist, name):
     match = re.search(rf"output \[(\d+):0\] probe_{name};", netlist.read_text())
     return int(match.group(1)) + 1
@@ -726,6 +784,8 @@ def prove(name, proof, build, time_limit, notes):
         return prove_with_checker(proof, work, notes)
     if proof.get("checker") == "structure":
         return check_structure(proof, work, notes)
+    if proof.get("checker") == "bench":
+        return run_bench(proof, work, notes)
     sides = proof.get("sides", ("original", "mutant"))
     for side in sides:
         elaborate(proof, work, side, notes)
