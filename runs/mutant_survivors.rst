@@ -2,20 +2,28 @@
 Surviving mutants
 =================
 
-The last mutant runs passed at both levels, with three survivors between them.
-The tile caught 30 of 30 mutants and 19 of 20 in control logic. The top caught
-29 of 30 and 19 of 20. For each survivor we first looked for a legal stimulus
-at that level's ports that shows it, and found none. All three are therefore
-proved equivalent, the two at the top under the core reset of the
-specification (*Birchwood-RDC specification*, section Resets: ``rst_n`` low
-for at least 16 cycles) and the tile's after any reset. No test vectors were
-added, and the draw and the RTL are unchanged, so sign-off will still list all
-three.
+The mutant runs on the RTL with the request register passed at both levels,
+with four survivors between them. The tile caught 30 of 30 mutants and 19 of
+20 in control logic, as before. The top caught 28 of 30 and 19 of 20. The
+top's draw changed with the RTL, so its numbers changed too. Its survivor 18
+is the mutant that the release 1.0 draw numbered 17, and survivor 93 kept its
+number. Survivor 8 is new.
 
-=====  ======  ============================  ===========================================  ==================
+Survivor 8 is a mutant inside one tile, and the tile's own bench catches it.
+For each of the other three we first looked for a legal stimulus at that
+level's ports that shows it, and found none, so they are proved equivalent,
+the two at the top under the core reset of the specification
+(*Birchwood-RDC specification*, section Resets: ``rst_n`` low for at least 16
+cycles) and the tile's after any reset. The draw and the RTL are unchanged,
+so sign-off will still list all four.
+
+=====  ======  ============================  ===========================================  =====================
 level  number  place                         mutant                                       answer
-=====  ======  ============================  ===========================================  ==================
-top    17      rtl/rdc_actuator_ctrl.sv:53   ``refill_count[5]`` stuck at 0 in            proved equivalent
+=====  ======  ============================  ===========================================  =====================
+top    8       rtl/rdc_tile.sv:181           ``clk_en_q`` stuck at 1 in ``!clk_en_q``,    caught by the tile
+                                             in the logic of                              bench
+                                             ``u_tile_r1_p1.lms_armed_q``
+top    18      rtl/rdc_actuator_ctrl.sv:53   ``refill_count[5]`` stuck at 0 in            proved equivalent
                                              ``refill_count[a] - 6'd1``
 top    93      rtl/rdc_sample_stream.sv:66   reset stuck at 0 as the condition of         proved equivalent
                                              ``if (reset)``, in the logic of
@@ -23,15 +31,73 @@ top    93      rtl/rdc_sample_stream.sv:66   reset stuck at 0 as the condition o
                                              ``.before_history``
 tile   100     rtl/rdc_lms_gradient.sv:108   ``restart`` inverted in                      proved equivalent
                                              ``active_q | restart`` (``active_next``)
-=====  ======  ============================  ===========================================  ==================
+=====  ======  ============================  ===========================================  =====================
+
+The proofs and the bench check keep the names they were given for the
+release 1.0 draw. ``top-17`` and its self-test answer survivor 18 of the
+current draw, the ``top-93-*`` entries survivor 93, and ``top-8`` survivor 8.
 
 The proofs run with ``make mutant-proofs`` (``tools/mutant_proofs.py``), which
 writes the mutated RTL by ``sed`` at run time. How the miters are built, and
-why the equivalence checker serves only survivor 17, is described in *Tools*,
+why the equivalence checker serves only survivor 18, is described in *Tools*,
 section Mutant proofs. The induction proofs of survivor 100 are described
 below.
 
-Survivor 17
+Survivor 8
+==========
+
+The tile clears ``lms_armed_q`` on every edge where ``clk_en_q`` is low, so
+that a batch frozen by a stop is never sent after the clock restarts. The
+mutant removes that clear and keeps the flag set through a stop. We applied
+exactly that change (``!clk_en_q`` made ``!1'b1``, in the condition of
+``lms_armed_q`` only) to a copy of the RTL and ran the tile's bench runs in
+the simulator, in Verilator as ``sim.mk`` builds them, and with
+``signoff run --only bench`` on the tile. All three gave the same result.
+Five of the nine runs fail, each within ten cycles after the clock restarts.
+
+=======================  =========  ============  ===========================================
+run                      stop       first fault   first mismatch
+=======================  =========  ============  ===========================================
+tile_datapath            505-528    cycle 531     ``lms_valid`` expected 0x0 got 0x1, tap 1
+tile_datapath_p2         505-528    cycle 531     ``lms_valid`` expected 0x0 got 0x1, tap 1
+tile_settings            705-736    cycle 739     ``lms_valid`` expected 0x0 got 0x1, tap 9
+tile_lms_saturation      251-258    cycle 261     ``lms_valid`` expected 0x0 got 0x1, tap 3
+tile_batch_code          305-376    cycle 386     ``lms_valid`` expected 0x0 got 0x1
+=======================  =========  ============  ===========================================
+
+The stop column gives the lines of ``stim.hex`` with ``clk_en`` low. In the
+first four runs the stop falls in the middle of a send, and the tile holds
+``lms_valid`` through the stop. The original drops the rest of the batch when
+the clock restarts, and the mutant goes on sending it (taps 1, 2 and so on in
+``tile_datapath``). In ``tile_batch_code`` a batch ends during the refill
+after the restart, and the mutant sends it where the original stays at 0.
+``tile_workload`` and the three ``tile_farrow`` runs have no stop and pass.
+The unmutated copy passes all nine.
+
+The top's bench can't show this mutant, and we found no stimulus at the top
+that could. The flag only changes the tile's ``lms_`` outputs, and the top
+reads them only in its LMS update. There the valid flag and the tap come from
+the reader's phase 0 tile alone, and ``lms_data`` of phases 1 and 2 is used
+only with that flag. The three tiles of a reader share ``rst_n``, ``clk_en``
+and ``lms_restart``, so from the first reset on the phase 0 tile's
+``lms_armed_q`` equals the original's in ``u_tile_r1_p1``. On every edge where
+the mutant sends a word that the original would not, the phase 0 tile sends
+nothing and the top takes nothing. The refill alone would not hide it. Refill
+ends on the edge that sets the top's ``lms_restart`` register, and the tile's
+``restart_q`` takes it one edge later, so the words loaded on those two edges
+by a send that is still running reach the update with refill already low. That
+is why the same mutant in a phase 0 tile could probably be seen at the top,
+given a stop that leaves a batch ending about 20 cycles after the restart. We
+did not simulate that case.
+
+``python3 tools/mutant_proofs.py top-8`` repeats the answer. It applies the
+mutation to a copy by ``sed``, runs ``tile_datapath`` and ``tile_settings``
+on the original and the mutated copy, and passes only when both runs pass on
+the original and both end with an output mismatch on the mutant. Its
+self-test runs ``tile_workload``, which has no stop, and must find the mutant
+missed.
+
+Survivor 18
 ===========
 
 The refill counter starts at 32. With bit 5 lost from the subtraction, 32 steps
@@ -173,35 +239,40 @@ expected to stay undecided.
 Runs
 ====
 
-``make mutant-proofs`` with 2 jobs took 9 min 18 s and ended with
-``16 passed, 0 failed``. Each self-test of survivors 17 and 93 is the same
-proof with a change that does alter an output, or with too short a reset,
-and must end with a difference. Those of survivor 100 are listed above. The
-last two rows were run by name, in the earlier attempt. A run that ends
-undecided, as ``tile-100`` does, fails.
+``make mutant-proofs`` with 3 jobs, on the RTL with the request register,
+took 6 min 51 s and ended with ``18 passed, 0 failed``. Each self-test of
+survivors 18 and 93 is the same proof with a change that does alter an
+output, or with too short a reset, and must end with a difference. Those of
+survivor 100 are listed above, and that of survivor 8 must find the mutant
+missed. The last two rows were run by name, in the earlier attempt on the
+release 1.0 RTL. A run that ends undecided, as ``tile-100`` does, fails.
 
-================================  ============================  ========  ===============================
-proof                             engine or change              time      verdict
-================================  ============================  ========  ===============================
-top-17                            equivalence checker           under 1s  equivalent
-top-93-stream                     ``pdr``, 191 flops            1 s       equivalent
-top-93-havoc                      ``lcorr``, then ``sat``       189 s     equivalent
-top-reset-link                    ``pdr``, 13 flops             under 1s  equivalent
-tile-100-before-restart           1-step induction              28 s      proved
-tile-100-after-restart            1-step induction              41 s      proved
-tile-100-link                     1-step induction              24 s      proved
-tile-100-outputs                  selections on the tile        2 s       proved
-selftest-top-17                   bit 4 lost instead of bit 5   under 1s  different
-selftest-top-93-stream            reset of 8 cycles             under 1s  different, frame 11
-selftest-top-93-havoc             values free outside reset     18 s      different, frame 20
-selftest-top-reset-link           tile reset one edge later     under 1s  different, frame 2
-selftest-tile-100-before-restart  bounded, depth 40             124 s     counterexample, step 37
-selftest-tile-100-after-restart   bounded, depth 10             26 s      counterexample, step 1
-selftest-tile-100-link            bounded, depth 10             22 s      counterexample, step 1
-selftest-tile-100-outputs         selections on the tile        2 s       cone check fails
-tile-100                          ``pdr``, 1,401 flops          1,800 s   undecided
-selftest-tile-100                 ``active_q & restart``        1 s       different, frame 54
-================================  ============================  ========  ===============================
+================================  ========  ============================  ========  ===============================
+proof                             survivor  engine or change              time      verdict
+================================  ========  ============================  ========  ===============================
+top-8                             top 8     tile bench, 2 runs            2 s       caught
+top-17                            top 18    equivalence checker           1 s       equivalent
+top-93-stream                     top 93    ``pdr``, 191 flops            1 s       equivalent
+top-93-havoc                      top 93    ``lcorr``, then ``sat``       158 s     equivalent
+top-reset-link                    top 18,   ``pdr``, 13 flops             under 1s  equivalent
+                                  top 93
+tile-100-before-restart           tile 100  1-step induction              30 s      proved
+tile-100-after-restart            tile 100  1-step induction              40 s      proved
+tile-100-link                     tile 100  1-step induction              24 s      proved
+tile-100-outputs                  tile 100  selections on the tile        1 s       proved
+selftest-top-8                    top 8     ``tile_workload``, no stop    2 s       missed
+selftest-top-17                   top 18    bit 4 lost instead of bit 5   1 s       different
+selftest-top-93-stream            top 93    reset of 8 cycles             under 1s  different, frame 11
+selftest-top-93-havoc             top 93    values free outside reset     21 s      different, frame 20
+selftest-top-reset-link           top 18,   tile reset one edge later     under 1s  different, frame 2
+                                  top 93
+selftest-tile-100-before-restart  tile 100  bounded, depth 40             136 s     counterexample, step 37
+selftest-tile-100-after-restart   tile 100  bounded, depth 10             29 s      counterexample, step 1
+selftest-tile-100-link            tile 100  bounded, depth 10             24 s      counterexample, step 1
+selftest-tile-100-outputs         tile 100  selections on the tile        2 s       cone check fails
+tile-100                          tile 100  ``pdr``, 1,401 flops          1,800 s   undecided
+selftest-tile-100                 tile 100  ``active_q & restart``        1 s       different, frame 54
+================================  ========  ============================  ========  ===============================
 
 What the proofs leave out
 =========================
@@ -222,3 +293,12 @@ What the proofs leave out
   above. No single proof was run on the whole tile.
 * The claims at the top rest on the module and tile proofs together with the
   proved reset link. No proof was run on the whole top.
+* The claim that the top can't show survivor 8 rests on reading the RTL and
+  the specification. No proof was run on it, and no top simulation of the
+  mutant was run apart from sign-off's own draw.
+* ``top-8`` runs the tile bench in the simulator only. The Verilator runs of
+  ``sim.mk`` and the tile's ``signoff run --only bench`` gave the same five
+  failures once, and are not repeated by ``make mutant-proofs``.
+* ``top-8`` rests on the committed vectors of ``tile_datapath`` and
+  ``tile_settings``. If the vectors are written again and a stop no longer
+  meets a send, the mutant passes those runs and the entry fails.
