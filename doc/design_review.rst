@@ -358,6 +358,95 @@ distance to their registers (under 10 um, 3 to 5 ps against budgets of 390 and
 alone and closed with SLVT, which the routed top meets. The review ran no
 timing or routing tool.
 
+Review of the request register and the notch clearance
+=======================================================
+
+Release 1.1 changed the register path and the floorplan: a request register
+on ``clk`` between the AXI slave and the core, with a clock tree of its own
+that leads the others by 50 ps, and a clearance from the notch's inner edges
+for rows, obstructions and pins. A reviewer who had no part in it got the
+statement of work and the changed specification and interface notes, worked
+the transfers, both resets, the collision rules, the new timing budgets, scan
+and the clearances through them by hand, and reported four faults. The
+covering figures come from the layout of run P19.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 17 6
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - status
+   * - C1
+     - high
+     - The specification named three measures for the clearance (rows,
+       obstructions, pins), but the M5 supply straps reach down to the notch's
+       north edge, and straps and rails are drawn by the grid, not by the
+       router. A strap ending on the edge keeps 0 nm where 12 nm are needed.
+     - No change to the grid. The grid generator ends its straps at the
+       notch's obstructions with a spacing of their own, and the LEF check now
+       measures every drawn shape of the GDS, the grid included, against its
+       layer's clearance.
+     - ``make handoff-check-lef`` (notch clearance in the GDS), run P19
+     - met: every layer at or beyond its clearance
+   * - C2
+     - medium
+     - The 50 ps lead was not shown to close the long paths from the request
+       register to the readers, and a tile-setting write's pending state
+       launches from the register file on the register tree, which arrives
+       about 40 ps late in the west column, the same point that failed in P15.
+     - No change. Measured on the final database: the request register's
+       worst path to a reader has +54.1 ps of setup at SS, and the register
+       file's write acknowledge to a reader +35.8 ps. The whole top has
+       +10.2 ps on the flow's extraction.
+     - timing of the final database of P19, and the top's sign-off
+     - met
+   * - C3
+     - medium
+     - The hand-off LEF's M5 obstruction begins where the notch pins begin, so
+       every pin lies inside it on a shared edge. A router that keeps its
+       spacing from an obstruction even where it meets a pin cannot reach the
+       pins from the notch.
+     - Not fixed. Release 1.0 had the same form, with the pins on the edge.
+       Cutting each pin out of the obstruction would also bare the block's own
+       wires beside the pins, which the abstract must cover. The integration
+       notes state it.
+     - none
+     - open
+   * - C4
+     - low
+     - The specification said the request register costs each access one core
+       edge, while its own tables move BVALID and RVALID by one ``axi_clk``
+       cycle and the rate from one access in three ``axi_clk`` cycles to one in
+       four. It still spoke of six clock trees and left the request register
+       out of the west column's band, and the interface notes gave the SoC no
+       pin skew.
+     - The plan and the interface notes now state the cost in ``axi_clk``
+       cycles and the rate, seven trees, the request register in the west
+       column, and a skew of up to 20 ps either way between the clock pins as
+       a target.
+     - bench runs ``port_collisions`` and ``axi_reset``, ``make clock-alignment``
+     - met
+
+The reviewer found the transfers and both resets sound edge by edge
+(including a request held in the request register when the AXI reset arrives,
+and the first access after either reset), the collision rules shifted by one
+edge as a whole, the short paths into and out of the request register, the
+notch geometry of rows, obstructions and pins, and the scan chains. It could
+not check the via clearances (which the GDS check now measures), end-of-line
+rules of the front end, the lead at FF, the four-state start of the request
+register's flops (``make check-four-state`` passes), or a one-cycle AXI reset
+after an odd number of requests, which it suspected could replay a request.
+That case is now in the ``axi_reset`` run, with four such resets: no request
+is replayed and no response appears that was not asked for, because the
+register file sees the AXI reset on exactly the two edges on which the stale
+toggle reaches it. The margin is zero, so a change to either path must keep
+them equal, and a register file without the mask fails the run. The review
+ran no tool.
+
 Notes on the covering runs
 ==========================
 

@@ -28,6 +28,7 @@ notch                                  x 207.900 to 394.794, y 0 to 83.700 (186.
 L, rectangle less notch                62,810.4 um2
 ADC, VGA and coarse code pins          on the notch's two inner edges
 ``clk`` pin                            notch north edge, x 208.9, 1 um east of the inner corner
+clearance from the notch's edges       half of each layer's minimum spacing (see below)
 detector bus                           north edge
 AXI4-Lite, resets and scan             west edge
 routing layers used                    M1 to M7 for signals, M8 and M9 for the supply
@@ -36,8 +37,9 @@ routing layers used                    M1 to M7 for signals, M8 and M9 for the s
 The kit's technology LEF has no overlap layer, so the L cannot be given as an
 overlap polygon. The hand-off LEF gives it instead by its obstructions. Every
 obstruction that would cover the whole macro is cut into the two rectangles
-of the L (x 0 to 394.794 with y 83.7 to 198.72, and x 0 to 207.9 with y 0 to
-83.7), so no layer is obstructed in the notch. The SoC must keep this in mind
+of the L less a band along the notch's two inner edges (for M5, x 0 to
+394.794 with y 83.712 to 198.72, and x 0 to 207.888 with y 0 to 83.712), so no
+layer is obstructed in the notch or in that band. The SoC must keep this in mind
 in two places. Most placers treat a macro's whole ``SIZE`` as blocked and
 flag a second macro that overlaps it, so the analog front end must be placed
 in the notch by hand, with that overlap waived or with the L entered as an
@@ -45,11 +47,38 @@ overlap shape in the SoC's own technology. The SoC's router may then use
 every layer in the notch, and the rest of the macro is closed on M1 to M9
 except at the pins.
 
+Along the notch's two inner edges every shape of the block keeps half of its
+layer's minimum spacing from the edge, so the front end must keep the other
+half on its side for the two to be clean side by side:
+
+=============================  ====================
+layers                         clearance from edge
+=============================  ====================
+M1, M2, M3, V0 to V3           9 nm
+M4, M5                         12 nm
+M6, M7                         16 nm
+V4, V5                         17 nm
+M8, M9                         20 nm
+V6, V7                         23 nm
+V8                             29 nm
+well, implants, cell layers    54 nm
+=============================  ====================
+
+The notch pins stand back from the edge by the same 12 nm (M4 on the west
+edge, M5 on the north edge), so a wire of the SoC crosses that band to reach
+them. The LEF covers each notch pin with the obstruction of its layer, whose
+edge meets the pin's outer edge, as most abstracts cover their pins. A router
+that keeps its spacing from an obstruction even where a pin of the block
+meets it will need the notch pins cut out of the obstruction in the SoC's
+copy of the LEF. End-of-line and wide-metal rules of the front end's own
+shapes are not covered by the clearance above.
+
 Pins
 ====
 
 Every signal pin is on M4 on the west edge and on the notch's west edge, and
-on M5 on the north edge and on the notch's north edge. The port delays below
+on M5 on the north edge and on the notch's north edge. The notch pins stand
+12 nm back from the notch's edges (see `Outline`_). The port delays below
 are the ones the block was signed off with. Each counts from the mean clock
 arrival at the block's registers, not from the clock pin, so the SoC's
 registers must meet them against that arrival (see `Clocks`_).
@@ -95,31 +124,34 @@ delay (165 ps at SS in the tile's sign-off).
 ======  ==================  ==================
 corner  ``clk`` insertion   ``axi_clk`` insertion
 ======  ==================  ==================
-SS      343.1 ps            335.7 ps
-TT      253.6 ps            243.4 ps
-FF      202.5 ps            189.3 ps
+SS      342.5 ps            344.8 ps
+TT      252.4 ps            250.5 ps
+FF      201.1 ps            195.4 ps
 ======  ==================  ==================
 
-The paths between the two clocks set how far apart the SoC may bring the two
-clock edges to the pins. With ``axi_clk`` arriving d ps after ``clk``, the
-paths from ``axi_clk`` into the register file lose d of setup and gain d of
-hold, and the paths back the other way round, so each corner gives a window
-for d (``make clock-alignment``):
+The SoC may deliver ``axi_clk`` up to 20 ps before or after ``clk`` at the
+pins, at every corner. Every signal from the AXI interface goes into a row of
+``clk`` flops beside it before it reaches the register file and the readers,
+so the paths between the two clocks are short, and the layout keeps 20 ps
+more setup and hold on them than the constraints ask for. With ``axi_clk``
+arriving d ps after ``clk``, the paths from ``axi_clk`` lose d of setup and
+gain d of hold, and the paths back the other way round, so each corner gives
+a window for d (``make clock-alignment``, flow extraction of the final
+database):
 
 ======  ======================  ======================  ====================
 corner  axi_clk to clk          clk to axi_clk          window for d
         setup / hold            setup / hold
 ======  ======================  ======================  ====================
-SS      4.07 / 114.16 ps        120.36 / 49.18 ps       -114.2 to +4.1 ps
-TT      182.25 / 80.78 ps       174.10 / 37.16 ps       -80.8 to +37.2 ps
-FF      277.12 / 51.13 ps       201.77 / 30.86 ps       -51.1 to +30.9 ps
+SS      285.06 / 184.22 ps      39.40 / 63.40 ps        -39.4 to +63.4 ps
+TT      406.56 / 119.21 ps      120.64 / 45.09 ps       -119.2 to +45.1 ps
+FF      472.11 / 83.94 ps       161.15 / 36.51 ps       -83.9 to +36.5 ps
 ======  ======================  ======================  ====================
 
-Over the three corners ``axi_clk`` may arrive from 51.1 ps before to 4.1 ps
-after ``clk``. Sign-off's setup at SS is 1.5 ps below the flow's on this
-layout, so we take the late side as +2.6 ps. The SoC must therefore deliver
-``axi_clk`` 24 ps ahead of ``clk`` at the pins, within 26 ps either way, at
-every corner. Two layouts that tried to centre the window on zero are
+Over the three corners ``axi_clk`` may arrive from 39.4 ps before to 36.5 ps
+after ``clk``. The same sessions on sign-off's own extraction
+(``make clock-alignment-signoff``) are given in the README's release section.
+How the window was opened from release 1.0's 51 ps early to 4 ps late is
 recorded in ``runs/top_clock_alignment.rst``.
 
 The port delays of `Pins`_ count from the mean register arrival of their

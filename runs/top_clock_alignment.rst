@@ -96,3 +96,57 @@ The window is taken on the flow's extraction. Sign-off's worst setup at SS on
 this layout is 2.6 ps against the flow's 4.1 ps, so the late side may be up to
 1.5 ps smaller there. P13 and P14 were judged on the flow's figures alone, and
 no sign-off ran on them.
+
+Release 1.1: the request register (P15 to P19)
+==============================================
+
+The late side was set by the setup of the AXI write registers to the
+coefficient master copies at SS, and the early side by their hold at FF,
+because those paths ran from ``axi_clk`` flops in the west column to every
+reader across the die. Release 1.1 moves the crossing: every signal from the
+slave goes into a row of ``clk`` flops beside it (the request register), and
+the long wires start from there. Each access is performed one core edge later
+and answered one ``axi_clk`` cycle later, which the specification and the
+interface tables now say. The repair stages time the paths between the two
+clocks with 20 ps more uncertainty than the specification's, in setup and in
+hold, and the final report and sign-off keep the specification's.
+
+P15, the request register alone, moved the problem instead of removing it.
+The register tree reaches the west column late, so the request register
+launched 378 ps after the edge at SS while R0's master copies captured at
+314 ps, and the write data missed setup by 60 ps after the tree::
+
+   Startpoint: u_request_register.write_data[0]$_DFF_P_
+   Endpoint: u_reader_r0.u_lms_update.master[13][0]$_DFFE_PP_
+             -60.49   slack (VIOLATED)
+
+From P16 on the request register has a tree of its own from the root,
+balanced 50 ps ahead of the aim. It arrives at 296.5 ps at SS against an aim
+of 339.1 ps, which turned -60.5 ps after the tree into +2.1 ps. The paths
+into it come from ``axi_clk`` flops beside it and gain the lead in hold, and
+its short paths into the register file get hold buffers. In P19 it arrives
+at 294.6 ps against an aim of 340.3 ps. On the final database of P19 the
+request register's worst path to a reader has +54.1 ps of setup at SS, and
+the register file's write acknowledge, which still launches from the
+register tree, +35.8 ps (P18: +25.9 and +39.8 ps).
+
+Window for d, ``axi_clk`` arriving d ps after ``clk``, on the flow's extraction
+of the final database, in ps:
+
+======  ===================  ===================  ===================  ===================
+corner  release 1.0 (P12)    axi_clk to clk       clk to axi_clk       release 1.1 (P19)
+                             setup / hold         setup / hold
+======  ===================  ===================  ===================  ===================
+SS      -114.16 to +4.07     285.06 / 184.22      39.40 / 63.40        -39.40 to +63.40
+TT      -80.78 to +37.16     406.56 / 119.21      120.64 / 45.09       -119.21 to +45.09
+FF      -51.13 to +30.86     472.11 / 83.94       161.15 / 36.51       -83.94 to +36.51
+======  ===================  ===================  ===================  ===================
+
+Over the three corners ``axi_clk`` may now arrive from 39.4 ps before to
+36.5 ps after ``clk``, against the target of 20 ps on each side. The early
+side is now set by the read data from the readers' read stages into the
+slave at SS, and the late side by hold of the register file's answers into
+the slave at FF. ``make clock-alignment`` fails unless both sides hold 20 ps
+at every corner, and failed as it should on the release 1.0 database
+(``FAIL  alignment at SS: the window -114.16 to 4.07 ps does not hold -20 to
++20 ps``).
