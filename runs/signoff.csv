@@ -6,22 +6,22 @@ rdc_tile,excepted_endpoints,0
 rdc_tile,exceptions,2
 rdc_tile,hold_slack_ns,0.008578
 rdc_tile,period_ns,0.68
-rdc_tile,power_mw,12.6626
+rdc_tile,power_mw,12.5752
 rdc_tile,setup_slack_ns,0.006113
 rdc_tile,synth_cells,14630
 rdc_tile,timed_endpoints,9936
 rdc_tile,wire_length_um,66666.6
 rdc_top,bench_loop_latency_cycles,15
 rdc_top,bench_samples_per_cycle,12
-rdc_top,cell_area_um2,4696.47
+rdc_top,cell_area_um2,4576.72
 rdc_top,core_area_um2,77176.1
 rdc_top,die_area_um2,78453.5
 rdc_top,excepted_endpoints,0
 rdc_top,exceptions,1
-rdc_top,hold_slack_ns,0.007304
+rdc_top,hold_slack_ns,0.007899
 rdc_top,period_ns,0.68
-rdc_top,power_mw,177.727
-rdc_top,setup_slack_ns,0.002592
-rdc_top,synth_cells,20478
-rdc_top,timed_endpoints,26840
-rdc_top,wire_length_um,357717
+rdc_top,power_mw,176.292
+rdc_top,setup_slack_ns,0.017625
+rdc_top,synth_cells,20532
+rdc_top,timed_endpoints,27320
+rdc_top,wire_length_um,337889
