@@ -401,7 +401,7 @@ covering figures come from the layout of run P19.
      - No change. Measured on the final database: the request register's
        worst path to a reader has +54.1 ps of setup at SS, and the register
        file's write acknowledge to a reader +35.8 ps. The whole top has
-       +10.2 ps on the flow's extraction.
+       +10.2 ps on the flow's extraction and +17.6 ps in sign-off (S3).
      - timing of the final database of P19, and the top's sign-off
      - met
    * - C3

@@ -9,9 +9,8 @@ readers, feeds it the ADC words, the core clock and the AXI4-Lite bus, and
 takes the equalized samples to the detector. The function and the cycle
 relations are given in *Birchwood-RDC specification* and *Birchwood-RDC ports
 and registers*. This note covers what the SoC's floorplan, clocks, power grid
-and sign-off must provide. Figures come from the clean sign-off run S1 on
-commit afaefe1, or from timing sessions on its final databases, and the
-README's release section names the run that repeated them for release 1.0.
+and sign-off must provide. Figures come from the release sign-off run S3 on
+commit e151d4c, or from timing sessions on its final databases.
 
 Outline
 =======
@@ -149,8 +148,9 @@ FF      472.11 / 83.94 ps       161.15 / 36.51 ps       -83.9 to +36.5 ps
 ======  ======================  ======================  ====================
 
 Over the three corners ``axi_clk`` may arrive from 39.4 ps before to 36.5 ps
-after ``clk``. The same sessions on sign-off's own extraction
-(``make clock-alignment-signoff``) are given in the README's release section.
+after ``clk``. On sign-off's own extraction of the release run S3
+(``make clock-alignment-signoff``) the window is 35.4 ps early to 38.5 ps
+late.
 How the window was opened from release 1.0's 51 ps early to 4 ps late is
 recorded in ``runs/top_clock_alignment.rst``.
 
@@ -218,19 +218,19 @@ top's rows and to the tiles' M6 supply pins (15 on each net in every tile).
 ==============================  ===========  ==============  ==================
 figure                          limit        measured        run
 ==============================  ===========  ==============  ==================
-static drop in the tile         0.8%         0.44% (3.1 mV)  S1, tile sign-off
-static drop in the top          1.2%         1.03% (7.2 mV)  S1, top sign-off
-sum of the two                  2%           1.47%           S1
-power at the workload, TT       not limited  177.7 mW        S1, top sign-off
+static drop in the tile         0.8%         0.44% (3.1 mV)  S3, tile sign-off
+static drop in the top          1.2%         1.00% (7.0 mV)  S3, top sign-off
+sum of the two                  2%           1.44%           S3
+power at the workload, TT       not limited  175.2 mW        S3, top sign-off
 ==============================  ===========  ==============  ==================
 
 The specification's 2% limit is shared between the levels because their drops
 add. The figures rest on the ideal feed above. Fed from bumps, the top's own
 drop will be higher by the resistance from each bump to the M9 straps, which
 depends on the SoC's bump plan and is not known here, so the SoC's power
-analysis must take the block's current (177.7 mW at 0.7 V typical, about 0.25
+analysis must take the block's current (175.2 mW at 0.7 V typical, about 0.25
 A) at its own bump positions. The power figure counts each of the twelve tiles
-with the 12.66 mW of its own sign-off run, with activity from the sustained
+with the 12.58 mW of its own sign-off run, with activity from the sustained
 workload run without cell delays, so glitches are not counted.
 
 Hand-off views
@@ -244,13 +244,16 @@ the top's set. The tile's set is what the top was built and timed with.
 ==============================  ======================================  ==========================================
 view                            written by                              checked against
 ==============================  ======================================  ==========================================
-GDS (``rdc_top.gds``)           the GDS merge of the final DEF with     sign-off's DRC and LVS (run S1)
+GDS (``rdc_top.gds``)           the GDS merge of the final DEF with     sign-off's DRC and LVS (run S3)
                                 the kit's and the tile's GDS
 LEF (``rdc_top.lef``)           the router's abstract, its              the final DEF and the GDS: pins, outline,
-                                obstructions cut to the L               obstructions, notch (``handoff-check-lef``)
+                                obstructions cut to the L less the      obstructions, notch and its clearance
+                                notch's clearance band                  (``handoff-check-lef``), and the committed
+                                                                        copy in ``views/`` (sign-off ``rebuilt``)
 Liberty at SS, TT and FF        the router's timer, one corner a        the routed database's own timing of every
 (``rdc_top_SS.lib`` and so on)  session, from the SDC without driving   arc, one corner a session
-                                cells                                   (``handoff-check-liberty``)
+                                cells, gates with one net on two        (``handoff-check-liberty``), and the
+                                inputs timed input by input             committed copies (sign-off ``rebuilt``)
 netlist with scan               the final database                      the RTL by the equivalence check
 (``rdc_top.v``)                                                         (``make equiv-top``), and the scan shift
                                                                         (``check-scan-top``)
@@ -262,19 +265,19 @@ scan chains                     traced from the final netlist           ``check-
 (``rdc_top_chains.txt``)
 ==============================  ======================================  ==========================================
 
-The results are recorded in ``runs/handoff_views.rst``. Two checks fail at the
-top, and the SoC must allow for both.
+The results are recorded in ``runs/handoff_views.rst``. The LEF and the
+stand-alone SDCs pass at both levels, and so do the tile's Liberty views. Of
+the top's Liberty views, every arc agrees with the routed timing within 1% or
+0.5 ps but one: the setup of ``s_axi_araddr[3]`` falling at SS, where the view
+asks 27.42 ps and the routed timing 26.88 ps. That is 0.55 ps on the safe
+side.
 
-* The top's Liberty views ask for more setup and hold on some AXI4-Lite inputs
-  than the routed timing needs, up to 17.6 ps of setup and 12.6 ps of hold at
-  SS. The timer that writes the views and the one that checks them differ on
-  an ``AO32x1`` of the AXI interface whose two inputs share a net. The error
-  is on the safe side, and every other arc agrees within 1% or 0.5 ps.
-* The GDS reaches up to 23 nm into the notch along its north edge: the rails
-  and cell layers of the row that abuts the edge, and the wire ends at the
-  notch's pins. The LEF leaves the notch free, so the analog front end must
-  keep its spacing from y = 83.677 um and not from the notch's edge at y =
-  83.700 um.
+The top's views time a gate with one net on two inputs input by input, as
+sign-off does. On such a gate both inputs switch together, and at SS that is
+about 8 ps slower to rise and 9 ps faster to fall than either input alone, so
+the views are optimistic there by that much on the paths through the 1,008
+gates of the top that keep a shared input. The block's own layout was
+repaired against the pessimistic side (``runs/liberty_shared_input``).
 
 The stand-alone SDC names a register pin inside the block, so it serves the
 block's own netlist and SPEF. The SoC's own timing of the macro uses the

@@ -48,6 +48,11 @@ P11    final, ECO, GDS, views      +4.1        0             +7.5       0       
 P12    final, ECO, GDS, views      +4.1        0             +7.5       0          0      4,697            32,591  `top_routed`_
 P13    final, ECO, GDS, views      +5.2        0             +8.2       -          -      -                -       `top_clock_alignment`_
 P14    final, ECO, GDS, views      -0.9        -             +8.0       -          0      -                -       `top_clock_alignment`_
+P15    clock tree                  -60.5       -799.7        +5.1       -          -      -                -       `top_clock_alignment`_
+P16    detailed route              -7.8        -             +2.9       1 edge     133    -                -       `top_notch_clearance`_
+P17    final, ECO, GDS, views      +1.0        0             +3.6       -          0      -                -       `top_notch_clearance`_
+P18    final, ECO, GDS, views      +10.4       0             +8.3       -          0      -                -       `top_clock_alignment`_
+P19    final, ECO, GDS, views      +10.2       0             +8.0       1 edge     0      4,577            30,835  `liberty_shared_input`_
 =====  ==========================  ==========  ============  =========  =========  =====  ===============  ======  ======================
 
 The overflow column gives global placement's final overflow until a level is
@@ -56,7 +61,21 @@ the clock tree, and that of P7, P8 and P10 is taken at global route, since
 their detailed route did not end clean. P9 and P11 to P14 give the slack of
 the final database after the ECO. The cell area of P8 to P10 was not recorded,
 nor the cell area and count of P13 and P14 or the TNS of P14, which were both
-taken back. P6 to P14 use the routed tile of T8.
+taken back. P6 to P19 use the routed tile of T8.
+
+P15 to P19 are release 1.1's layouts: the request register and the notch
+clearance from P15, the request register's own clock tree from P16, the
+notch obstructions set back by the wide-metal spacing from P17, the ECO's
+aim of 5 ps from P18 and the merged shared-input gates from P19. Their repair
+stages time the paths between ``clk`` and ``axi_clk`` with 20 ps more
+uncertainty, which the clock tree figure of P15 includes, while the figures of
+a final database are taken with the specification's. P15 was stopped after
+the clock tree, and the slack of P16 is taken at global route because its
+detailed route did not end clean. The TNS of P16 and the cell area and count
+of P15 to P18 and the overflow of P17 and P18 were not recorded. Global placement of P19 ended at an overflow
+of 0.386 against 0.096 in P12, with the regions as full as before (the AXI
+column at 28.5% against 24.6%); legalization placed every cell and routing
+ended clean, so the cause was not looked for.
 
 Sign-off runs
 =============
@@ -71,6 +90,8 @@ run    commit    verdict            tile setup ps  top setup ps   top hold ps   
 S1     afaefe1   PASS, both levels  +6.113         +2.592         +7.304         `signoff_clean`_
 S2     2da0200   PASS, both levels  +6.113         +2.592         +7.304         `signoff_clean`_
                  with --release
+S3     e151d4c   PASS, both levels  +6.113         +17.625        +7.899         `signoff_clean`_
+                 with --release
 =====  ========  =================  =============  =============  =============  ==========================
 
 .. _signoff_clean: signoff_clean.rst
@@ -82,3 +103,5 @@ S2     2da0200   PASS, both levels  +6.113         +2.592         +7.304        
 .. _tile_routed: tile_routed.rst
 .. _top_routed: top_routed.rst
 .. _top_clock_alignment: top_clock_alignment.rst
+.. _top_notch_clearance: top_notch_clearance.rst
+.. _liberty_shared_input: liberty_shared_input/README.rst

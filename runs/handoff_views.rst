@@ -232,3 +232,50 @@ The S1 build was copied by ``cp -a``. Its content keys name the build folder,
 so a copy passed as ``BUILD=/absolute/path`` would have rebuilt both levels
 from the tile's floorplan on. The copy's keys were rewritten by a one-off script for
 the new path, with their dates kept, before any make run.
+
+Release 1.1 (run S3)
+====================
+
+``make handoff`` and ``make handoff-check`` ran on the build of the release
+run S3 (commit ``e151d4c``), with ``make -j 8``, after its ``make signoff``.
+The views of the top are now timed input by input, the top's netlist has its
+shared-input gates merged, and the notch keeps its clearance
+(``runs/liberty_shared_input/README.rst``, ``runs/top_notch_clearance.rst``).
+
+========================  ==============================================  ==============================================
+check                     release 1.0 (S2's build)                        release 1.1 (S3's build)
+========================  ==============================================  ==============================================
+stand-alone SDC           28 passed, worst port 0.473 ps                  28 passed, worst port 0.337 ps (tile),
+                                                                          0.322 ps (top)
+Liberty, tile             every arc within the limit                      every arc within the limit
+Liberty, top              48 setup and 18 hold arcs outside at SS,        1 setup arc outside at SS (+0.55 ps against
+                          up to +17.59 and +12.64 ps                      0.50 ps), none at TT and FF
+LEF, tile                 4 passed                                        4 passed
+LEF, top                  6 passed, 2 failed (shapes in the notch)        9 passed, including the clearance of every
+                                                                          layer from the notch's edges
+self-tests                5 passed                                        5 passed, the closed notch caught
+========================  ==============================================  ==============================================
+
+Worst difference of the top's views, view minus routed, in ps, with the arcs
+outside the limit in brackets:
+
+========  ======  ==============  ==============  =========  =========  =====
+level     corner  setup           hold            late out   early out  tree
+========  ======  ==============  ==============  =========  =========  =====
+top       SS      +0.62 (1)       +0.19           +0.86      -1.18      +0.08
+top       TT      +0.40           -0.18           -0.43      -0.88      +0.09
+top       FF      +0.30           -0.12           +0.46      -0.68      +0.07
+========  ======  ==============  ==============  =========  =========  =====
+
+The worst setup difference at SS (+0.62 ps on ``s_axi_araddr[5]``) lies
+within 1% of its 105.8 ps, while the arc outside the limit is
+``s_axi_araddr[3]`` falling, whose 27 ps admit only the absolute 0.50 ps::
+
+   FAIL  rdc_top SS setup: s_axi_araddr[3] fall setup to axi_clk view 27.42 ps, routed 26.88 ps, +0.55 ps beyond 0.50
+   FAIL  rdc_top SS setup: 318 arcs, 1 outside the limit, worst +0.62 ps at s_axi_araddr[5] fall setup to axi_clk (view 105.80, routed 105.18)
+   43 passed, 1 failed
+
+Its cause is not in the two timers: the router's own timer, with the views'
+settings and the check's session, gives 26.82 ps for that arc. The path
+passes an OA332x1 with one net on A1 and B1, which the cleanup cannot shorten.
+The arc stays open with that figure.

@@ -86,6 +86,72 @@ It took 82 minutes. The excerpts in ``runs/signoff/`` are S2's. The tile's
 mutant check lists survivor 100 and the top's survivors 17 and 93, as in S1;
 ``make mutant-proofs`` proved 17 and 93 again in the same run.
 
+S3: the release run of 1.1
+==========================
+
+S3 is one ``make signoff`` from a fresh clone of the release commit
+``e151d4c``, with an empty build folder, the layout at 4 threads and both
+sign-off runs at 8 with ``--release``, and a copy of the locked limits beside
+the clone so that ``lock`` ran. It took 79 minutes, 55 of them in the top's
+sign-off, whose DRC took 55 minutes and its mutants 42. The layouts are those
+of the tile's T8 and the top's P19, rebuilt from the committed files, and the
+figures equal those of the record runs that wrote ``runs/signoff.csv`` but for
+the top's power::
+
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  record       14 of 14 items passed, 0 s
+   SIGNOFF PASS rdc_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rdc_top: 31 passed; not applicable: frozen, antenna, faults
+   PASS  make flat-top
+   PASS  make check-vt
+   PASS  make check-latency
+   PASS  make check-four-state
+   PASS  make check-scan-tile
+   PASS  make check-scan-top
+   PASS  make check-floorplan
+   PASS  make equiv-tile
+   PASS  make equiv-top
+   PASS  make mutant-proofs
+   PASS  make clock-alignment
+   PASS  make clock-alignment-signoff
+   make signoff exit 0
+
+``rebuilt`` compared each level's LEF and Liberty views with those committed
+under ``views/``, which release 1.1 puts under sign-off for the first time.
+
+==============================  ==================  ==================
+figure                          S2 (release 1.0)    S3 (release 1.1)
+==============================  ==================  ==================
+tile setup at SS                +6.113 ps           +6.113 ps
+tile hold at FF                 +8.578 ps           +8.578 ps
+top setup at SS                 +2.592 ps           +17.625 ps
+top hold at FF                  +7.304 ps           +7.899 ps
+flat timing, setup / hold       +4.07 / +7.47 ps    +10.15 / +7.99 ps
+clock-pin window, flow          -51.1 to +4.1 ps    -39.4 to +36.5 ps
+clock-pin window, sign-off's    not measured        -35.4 to +38.5 ps
+extraction
+top clock skew, sign-off        32.1 ps             74.1 ps (the request
+                                                    register's 50 ps lead)
+IR drop, tile / top             0.44% / 1.03%       0.44% / 1.00%
+power, top with its tiles       177.7 mW            175.2 mW
+top cell area                   4,696.5 um2         4,576.7 um2
+synthesized cells, top          20,478              20,532
+mutants caught, top             29 of 30, 19 of 20  28 of 30, 19 of 20
+coverage, lines and branches    100% / 100%         100% / 100%
+==============================  ==================  ==================
+
+The top's mutant check lists survivors 8, 18 and 93 of its new draw, and
+``make mutant-proofs`` answered each in the same run: 18 and 93 are release
+1.0's 17 and 93, proved as before, and 8 is caught by two of the tile's bench
+runs. The tile's check lists survivor 100, now proved in four parts by
+induction. The record run of the top (``--only``, with ``--record``) gave
+176.3 mW against S3's 175.2 mW, within the record check's 2%. It counted each
+tile with the 12.66 mW of the tile's release 1.0 sign-off report, which was
+still in that build folder, where S3 counts the 12.58 mW of its own tile run:
+12 x 0.088 mW is the whole difference.
+
 What the runs did not check
 ===========================
 

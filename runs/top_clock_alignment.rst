@@ -130,6 +130,16 @@ request register's worst path to a reader has +54.1 ps of setup at SS, and
 the register file's write acknowledge, which still launches from the
 register tree, +35.8 ps (P18: +25.9 and +39.8 ps).
 
+P17, with the notch routed clean, ended the ECO with +1.0 ps of setup and
++3.6 ps of hold, because the ECO ran a round only on a negative slack and
+sign-off's extraction read the top 1.5 ps below the flow's in S1. The worst
+path was inside R1's LMS update (``scaled_select`` to ``master``), not on the
+new paths. From P18 on the ECO runs until 5 ps of setup and hold are in hand.
+One round of 518 cells and 1,199 rerouted nets gave +10.4 and +8.3 ps, and
+sign-off's timing of P18 (``--only slack,electrical``) read +10.74 and
++8.37 ps. P19 adds the merged gates of ``runs/liberty_shared_input`` and ends
+at +10.2 and +8.0 ps after one round of 794 cells.
+
 Window for d, ``axi_clk`` arriving d ps after ``clk``, on the flow's extraction
 of the final database, in ps:
 
@@ -143,7 +153,22 @@ FF      -51.13 to +30.86     472.11 / 83.94       161.15 / 36.51       -83.94 to
 ======  ===================  ===================  ===================  ===================
 
 Over the three corners ``axi_clk`` may now arrive from 39.4 ps before to
-36.5 ps after ``clk``, against the target of 20 ps on each side. The early
+36.5 ps after ``clk``, against the target of 20 ps on each side. The same
+sessions on sign-off's own SPEF of the release run S3
+(``make clock-alignment-signoff``) agree within 7 ps:
+
+======  ======================  ======================  ===================
+corner  axi_clk to clk          clk to axi_clk          window for d
+        setup / hold            setup / hold
+======  ======================  ======================  ===================
+SS      292.85 / 175.48         35.38 / 65.64           -35.38 to +65.64
+TT      412.71 / 112.19         117.32 / 47.17          -112.19 to +47.17
+FF      477.46 / 78.05          158.49 / 38.52          -78.05 to +38.52
+======  ======================  ======================  ===================
+
+On sign-off's extraction the window is 35.4 ps early to 38.5 ps late, and the
+sign-off run itself reads +17.6 ps of setup and +7.9 ps of hold for the whole
+top, so no path between the two clocks sets the top's margin. The early
 side is now set by the read data from the readers' read stages into the
 slave at SS, and the late side by hold of the register file's answers into
 the slave at FF. ``make clock-alignment`` fails unless both sides hold 20 ps

@@ -1,6 +1,6 @@
-===============================================
+=================================================
 Top: the notch kept clear in the GDS (P15 to P19)
-===============================================
+=================================================
 
 The analog front end abuts the two inner edges of the notch. In release 1.0
 the top's GDS reached 9 to 23 nm into the notch along its north edge, while

@@ -104,7 +104,7 @@ byte for byte the same. The tile's views were not written again. They are
 made with the router's default and pass, but the tile has such cells too.
 
 The cause, and release 1.1
-=========================
+==========================
 
 The cause is synthesis, which maps many small functions onto a larger gate
 with two pins on one net. Cells that take one net on two or more inputs in
