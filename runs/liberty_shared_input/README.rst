@@ -162,5 +162,17 @@ path passes ``u_axi_slave._0692_``, an OA332x1 with one net on A1 and B1,
 which the cleanup cannot shorten. We have not found the cause inside the
 view writer.
 
+A third try wrote the top's views with OpenROAD's own ``write_timing_model``,
+the timer that the check and sign-off use, from the final DEF and SPEF of the
+release run S3 with the same SDC, one corner a session (a scratch session,
+not part of the flow). That missed every arc class: at SS all 318 setup and
+318 hold arcs were outside the limit (setup up to 45.7 ps low, hold up to
+34.0 ps low), the late clock-to-output arcs up to 14.6 ps high and the early
+ones up to 110.6 ps high, and the clock tree's latest arc 187 ps low. That
+writer does not carry the propagated clock and the derates into its arcs as
+the check times them, so it was not taken further, and the router's views with
+the input-by-input setting stay. The one arc stays open at 0.05 ps beyond its
+limit, on the safe side.
+
 Not checked here: TT and FF at transistor level, input waveforms other than
 linear ramps, and gates other than AO32x1.
