@@ -122,8 +122,11 @@ Each tile sends its ``y`` to its two siblings and registers theirs, so
 the word ``Y_w = (y[3w], y[3w+1], y[3w+2])`` is complete in all three tiles on
 the same edge. A tile keeps the reader's interpolated stream deep enough for
 the FIR and for the delayed copy that the LMS gradient uses (``EQ_TAPS`` plus
-three times the error latency, in samples). Stream registers reset to 0, so
-samples from before the first word after reset count as 0.
+three times the error latency, in samples). The newest words of the stream
+reset to 0, and so do the Farrow and FIR outputs that enter it. The older words
+have no reset. A core reset lasts at least 16 cycles, and zeros are shifted
+through the deepest history (nine words) well within that, so samples from
+before the first word after reset still count as 0.
 
 Tile P computes, for ``m = 3w + P``::
 
@@ -151,7 +154,7 @@ The ternary slicer uses the 7-bit unsigned threshold ``thr`` and target level
 
    ted[m] = d[m] * z[m-1] - d[m-1] * z[m]         10 bits
    ged[m] = d[m] * z[m] - |d[m]| * L              10 bits
-   e[m]   = sat_8(z[m] - d[m] * L)                8 bits
+   e[m]   = z[m] - d[m] * L                       8 bits
 
 ``ted`` is the Mueller-Muller timing error and ``ged`` the gain error. Tile 0
 takes ``z[m-1]`` and ``d[m-1]`` from phase 2 of the previous word, which is why
@@ -159,14 +162,14 @@ the equalized samples are exchanged too. A positive ``ted`` means the samples
 were taken late, and a positive ``ged`` means the amplitude is above the
 target.
 
-The saturation in ``e[m]`` never acts. ``z`` lies in -128 to 127 and ``L`` in
-0 to 127, and ``thr`` is at least 0. Where ``d = +1``, ``z`` is 1 to 127, so
-``z - L`` lies in -126 to 127; where ``d = -1``, ``z`` is -128 to -1, so
-``z + L`` lies in -128 to 126; where ``d = 0`` the error is ``z`` itself. None
+The error ``e[m]`` always fits in 8 bits, so the detector keeps its low 8
+bits and does not saturate it. ``z`` lies in -128 to 127 and ``L`` in 0 to
+127, and ``thr`` is at least 0. Where ``d = +1``, ``z`` is 1 to 127, so
+``z - L`` lies in -126 to 127. Where ``d = -1``, ``z`` is -128 to -1, so
+``z + L`` lies in -128 to 126. Where ``d = 0`` the error is ``z`` itself. None
 of these ranges depends on ``EQ_TAPS``, since ``z`` is saturated to 8 bits at
-every tap count from 6 to 14. The two compare-and-select steps of the error in
-the detector therefore serve no function; coverage excludes them with this
-reason, and they are a candidate for removal after release.
+every tap count from 6 to 14. Release 1.1 still had the saturation, which
+could never act.
 
 LMS gradient accumulation
 -------------------------
@@ -215,9 +218,10 @@ Tile settings
 Coefficients, the slicer threshold and level, the sync pattern, the sync
 threshold and the batch code are held in the tile's settings registers and
 written over the ``cfg_`` port. These registers and the port stay on the
-free-running clock, so a write to a stopped tile is kept. The address map and
-the write timing are in the tile section of *Birchwood-RDC ports and
-registers*.
+free-running clock, so a write to a stopped tile is kept. The registers sit
+behind clock gates of their own that open only on a write (see *Register clock
+gates*). The address map and the write timing are in the tile section of
+*Birchwood-RDC ports and registers*.
 
 Top logic of a reader
 =====================
@@ -322,8 +326,8 @@ previous ``delta`` of the same tap to avoid correcting it twice. Results are
 taken only from a running reader outside refill and with ``lms_en`` set.
 
 The master copies of the coefficients live in the top on the free-running
-clock. Register reads return it, and an AXI write updates it and the three
-tiles together. An AXI write to tap k drops any result for tap k that is still
+clock, behind one clock gate per tap. Register reads return it, and an AXI
+write updates it and the three tiles together. An AXI write to tap k drops any result for tap k that is still
 in the update pipeline and clears ``dprev[k]``, so the written value is never
 overwritten by an update computed from the old one.
 
@@ -505,8 +509,8 @@ top's logic. Copies of ``reset_q2``, loaded from ``reset_q1`` like it, go to
 the readers and, inverted, to the tiles' ``rst_n`` pins, and each tile
 registers its pin once more. The clock gates of both levels are held open
 while reset is active (gate enable ``run | reset_active`` in the top,
-``clk_en_q | tile_reset`` in the tile). ``rst_n`` must stay low for at least
-16 cycles, and every output reaches its reset value within 16 cycles of
+``clk_en_q | tile_reset`` in the tile), and so are the register clock gates.
+``rst_n`` must stay low for at least 16 cycles, and every output reaches its reset value within 16 cycles of
 ``rst_n`` falling. A four-state simulation from power-up checks that no
 control output is unknown after reset.
 
@@ -516,6 +520,66 @@ a reset of their own, so both are 1 well before a 16-cycle reset ends. The
 refill counter holds 32 through the reset and counts down from the first edge
 after ``reset_active`` falls. With x the edge on which ``reset_active`` falls,
 ``lms_restart`` is 1 after edge x+32 and ``det_valid`` rises after edge x+33.
+
+Register clock gates
+--------------------
+
+Most of the registers that hold settings, coefficients and results change on
+few edges, yet a flop that sees every edge costs about 2 uW even when its data
+holds. Such groups therefore get a clock gate of their own (``rdc_clock_gate``,
+the kit's ICGx1). A gate sits on the clock that its group had before, which is
+the tile's datapath clock for the hold registers and the free-running clock for
+the others. Its enable must be 1 on every edge where any register of the group
+could load a new value. Every flop resets through its D input, so each enable
+includes the reset of its group. The test enable is ``scan_en``, so every flop
+sees the shift clock. Each enable is formed from registers of the same clock
+in at most a few gates, to meet the enable's setup at the gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 30 34
+
+   * - group (gate)
+     - flops
+     - enable
+     - why it covers every change
+   * - tile coefficient digits of taps 2j and 2j+1
+       (``u_settings.g_coef_gate[j]``, seven gates)
+     - 30
+     - ``reset | write_q & address_q[4:1] == j``
+     - a tap's digits load only on reset or on a write to that tap's address
+   * - tile slicer threshold and level, sync pattern and threshold, batch
+       code (``u_settings.u_setting_gate``)
+     - 45
+     - ``reset | write_q & address_q[4]``
+     - they load only on reset or on a write at address 16 to 19
+   * - tile LMS hold registers (``u_lms_gradient.u_hold_gate``, behind the
+       datapath gate)
+     - 266
+     - ``reset | end_q``
+     - they load only on reset or when ``end_q`` closes a batch
+   * - top master copy and previous update of tap k, in each reader
+       (``u_lms_update.g_master[k].u_master_gate``, 14 gates a reader)
+     - 29
+     - ``reset | coef_write & coef_select[k] | lms_write & scaled_select[k]``
+     - the pair loads only on reset, on a register write to tap k or on an
+       update of tap k
+   * - top register file settings (``u_regfile.u_setting_gate``)
+     - 312
+     - ``reset_active | write_pending``
+     - every write to them is a local or setting write, which needs a pending
+       write request
+   * - top register file read data (``u_regfile.u_read_gate``)
+     - 37
+     - ``reset_active | read_pending``
+     - ``read_local``, ``read_remote_q`` and ``read_error`` load only on reset
+       or while a read is pending
+
+This adds nine gates to a tile and 58 to the top. The other registers change
+on most edges in traffic and stay on their clocks. In the tile these are the sample streams and the
+datapath, and the gradient's sums and product registers, which load on every
+edge of a running batch. In the top they are the loops, the detector outputs,
+the sync arbiter and the request register.
 
 Actuator stop, restart and refill
 =================================
@@ -613,6 +677,18 @@ chains are wired through the tiles, and the ``scan_out`` ports of the tiles
 and the top are tied to 0. The flow inserts and stitches the real chains by
 location after the floorplan, and a short simulation shifts a pattern through
 every chain.
+
+Within a clock the flow orders each chain by clock tree: the flops of one tree
+(a clock gate's, or the free-running tree's) follow each other, tree after
+tree, and a chain passes from one tree to the next only a few times. Where it
+does, a lock-up latch (DHLx1, open while its clock is high) stands in front of
+the first flop of the new tree and is clocked like it. A shift path between two
+trees then has half a period of hold margin, instead of hold buffers for the
+difference of two trees that part near the root. A chain's first run has no
+latch, because that latch would close half a period after the edge, which the
+functional budget of a scan input cannot meet. In release 1.1 the chains
+mixed trees by location, and 3,530 of the top's 6,702 hold buffers sat on
+shift paths between trees.
 
 Floorplan
 =========
@@ -977,6 +1053,13 @@ the view carries only the shortest and longest path, whose midpoint (158 ps)
 is 9 ps under the mean. ``axi_clk`` is balanced to the core clock as well,
 because the AXI interface and the register file are timed against each other
 at their real phase.
+
+The register clock gates of the top (the master copies' and the register
+file's, see *Register clock gates*) share a root buffer beside the register
+tree's root. Each gate is moved to the middle of its registers and gets a tree
+of its own. The root is delayed until the registers of the latest gate meet the
+aim, and each earlier gate then gets its own delay buffers in front of its
+clock pin, so the gated registers switch with the free-running ones.
 
 The request register has a tree of its own from the root, which is balanced to
 arrive 50 ps before the aim and takes no part in setting it. Its outputs

@@ -70,9 +70,9 @@ module rdc_detector (
     end
   end
 
-  assign error = (error_wide > 10'sd127) ? 8'sd127
-               : (error_wide < -10'sd128) ? -8'sd128
-               : error_wide[7:0];
+  // With z in -128..127, L in 0..127 and a threshold of 0 or more, z - d L
+  // stays in -128..127, so the error needs no saturation.
+  assign error = error_wide[7:0];
   assign error_extended = {error, 1'b0};
 
   function automatic logic [2:0] booth_digit(logic high, logic middle, logic low);

@@ -8,6 +8,7 @@ module rdc_lms_gradient
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic [2:0]  error_digits [4],
   input  logic [8:0]  samples [EQ_TAPS],
   input  logic        restart,
@@ -163,6 +164,15 @@ module rdc_lms_gradient
 
   logic [SUM_WIDTH-1:0]  sum_q [EQ_TAPS];
   logic [HOLD_WIDTH-1:0] hold_q [EQ_TAPS];
+  logic                  hold_clk;
+
+  // Hold register clock gate, open on reset and at the end of a batch
+  rdc_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (reset | end_q),
+    .test_enable (scan_en),
+    .gated_clk   (hold_clk)
+  );
 
   for (genvar tap = 0; tap < EQ_TAPS; tap++) begin : g_sum
     logic [SUM_WIDTH-1:0] updated;
@@ -181,7 +191,7 @@ module rdc_lms_gradient
     end
 
     // Only the bits above the port's shift are kept
-    always_ff @(posedge clk) begin
+    always_ff @(posedge hold_clk) begin
       if (reset) begin
         hold_q[tap] <= '0;
       end else if (end_q) begin

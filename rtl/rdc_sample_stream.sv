@@ -57,29 +57,25 @@ module rdc_sample_stream #(
   assign before_newest = phase_zero_q ? b_last_q : b_now_q;
   assign two_before_newest = phase_two_q ? a_now_q : a_last_q;
 
-  // Older words
+  // Older words. They have no reset of their own, because every word that
+  // enters them is held at 0 in reset (the newest words here, the Farrow and
+  // FIR outputs), and a core reset of 16 cycles shifts zeros through them all.
   logic [WIDTH-1:0] own_history [OWN_WORDS];
   logic [WIDTH-1:0] before_history [1:BEFORE_WORDS-1];
   logic [WIDTH-1:0] two_before_history [1:TWO_BEFORE_WORDS-1];
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      own_history <= '{default: '0};
-      before_history <= '{default: '0};
-      two_before_history <= '{default: '0};
-    end else begin
-      own_history[0] <= own_sample;
-      before_history[1] <= before_newest;
-      two_before_history[1] <= two_before_newest;
-      for (int word = 1; word < OWN_WORDS; word++) begin
-        own_history[word] <= own_history[word - 1];
-      end
-      for (int word = 2; word < BEFORE_WORDS; word++) begin
-        before_history[word] <= before_history[word - 1];
-      end
-      for (int word = 2; word < TWO_BEFORE_WORDS; word++) begin
-        two_before_history[word] <= two_before_history[word - 1];
-      end
+    own_history[0] <= own_sample;
+    before_history[1] <= before_newest;
+    two_before_history[1] <= two_before_newest;
+    for (int word = 1; word < OWN_WORDS; word++) begin
+      own_history[word] <= own_history[word - 1];
+    end
+    for (int word = 2; word < BEFORE_WORDS; word++) begin
+      before_history[word] <= before_history[word - 1];
+    end
+    for (int word = 2; word < TWO_BEFORE_WORDS; word++) begin
+      two_before_history[word] <= two_before_history[word - 1];
     end
   end
 

@@ -71,6 +71,7 @@ module rdc_tile
   rdc_tile_settings u_settings (
     .clk               (clk),
     .reset             (reset_q),
+    .scan_en           (scan_en),
     .cfg_we            (cfg_we),
     .cfg_addr          (cfg_addr),
     .cfg_data          (cfg_data),
@@ -188,6 +189,7 @@ module rdc_tile
   rdc_lms_gradient u_lms_gradient (
     .clk          (datapath_clk),
     .reset        (reset_q),
+    .scan_en      (scan_en),
     .error_digits (error_digits),
     .samples      (gradient_samples),
     .restart      (restart_q),

@@ -4,6 +4,7 @@ module rdc_tile_settings
 (
   input  logic        clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        cfg_we,
   input  logic [4:0]  cfg_addr,
   input  logic [15:0] cfg_data,
@@ -56,6 +57,30 @@ module rdc_tile_settings
     end
   end
 
+  // Register clock gates. A coefficient register loads only on reset or on a
+  // write to its own address, so each pair of taps shares a gate that opens on
+  // exactly those edges. The other settings lie at address 16 and above.
+  localparam int COEF_PAIRS = (EQ_TAPS + 1) / 2;
+
+  logic [COEF_PAIRS-1:0] coef_clk;
+  logic                  setting_clk;
+
+  for (genvar pair = 0; pair < COEF_PAIRS; pair++) begin : g_coef_gate
+    rdc_clock_gate u_coef_gate (
+      .clk         (clk),
+      .enable      (reset | (write_q & address_q[4:1] == 4'(pair))),
+      .test_enable (scan_en),
+      .gated_clk   (coef_clk[pair])
+    );
+  end
+
+  rdc_clock_gate u_setting_gate (
+    .clk         (clk),
+    .enable      (reset | (write_q & address_q[4])),
+    .test_enable (scan_en),
+    .gated_clk   (setting_clk)
+  );
+
   // Coefficients
   logic [14:0] write_digits;
 
@@ -64,7 +89,7 @@ module rdc_tile_settings
   for (genvar tap = 0; tap < EQ_TAPS; tap++) begin : g_coef
     logic [14:0] digits_q;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge coef_clk[tap / 2]) begin
       if (reset) begin
         digits_q <= (tap == 0) ? UNITY_DIGITS : 15'd0;
       end else if (write_q && address_q == 5'(tap)) begin
@@ -84,7 +109,7 @@ module rdc_tile_settings
   assign sync_pattern_next = (write_q && address_q == 5'd17) ? data_q : sync_pattern;
 
   // Slicer, sync mark and batch length
-  always_ff @(posedge clk) begin
+  always_ff @(posedge setting_clk) begin
     if (reset) begin
       slicer_threshold <= 7'd16;
       target_level <= 7'd64;

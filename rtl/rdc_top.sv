@@ -258,6 +258,7 @@ module rdc_top (
     .clk               (clk),
     .reset_active      (reset_active),
     .axi_reset         (axi_reset),
+    .scan_en           (scan_en),
     .write_request     (write_request),
     .write_reader      (write_reader),
     .write_global_word (write_global_word),

@@ -115,6 +115,11 @@ before, from the third cycle on.
 Survivor 93
 ===========
 
+In release 1.2 the code that this mutant changed is gone. The older words of
+``rdc_sample_stream`` no longer have a reset, so the ``top-93-*`` proofs and
+their self-tests were taken out of ``make mutant-proofs``. The record below is
+that of release 1.1.
+
 While reset is high, ``b_now_q`` and ``b_last_q`` hold 0, so the mutated
 history shifts in zeros and is clear after 10 edges. The tile registers its
 ``rst_n`` pin once and the stream's reset lasts as long as the pin's, so a

@@ -49,15 +49,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in the scan flops and stitches the four chains"
 
-# The error's saturation in the detector can't act: z is 8 bits, the level L is 0 to 127
-# and the threshold at least 0, so z - L (d = +1, z >= 1) lies in -126..127, z + L (d = -1,
-# z <= -1) in -128..126, and z alone (d = 0) in -128..127. See the slicer section of the
-# specification.
-[[coverage.exclude]]
-module = "rdc_detector"
-text = ["(error_wide > 10'sd127) ? 8'sd127", "(error_wide < -10'sd128) ? -8'sd128"]
-reason = "unreachable: with z in -128..127, L in 0..127 and thr >= 0 the error z - d*L stays in -128..127 at every EQ_TAPS"
-
 # Released views
 # The LEF and the Liberty views handed over are committed under views/, and every build
 # must give them again. A change that moves a view commits the new one with it.
