@@ -125,8 +125,12 @@ the FIR and for the delayed copy that the LMS gradient uses (``EQ_TAPS`` plus
 three times the error latency, in samples). The newest words of the stream
 reset to 0, and so do the Farrow and FIR outputs that enter it. The older words
 have no reset. A core reset lasts at least 16 cycles, and zeros are shifted
-through the deepest history (nine words) well within that, so samples from
-before the first word after reset still count as 0.
+through the deepest history (nine words) well within that, so the stream holds
+only zeros when the reset ends. The ADC window and the first stages of the
+Farrow interpolator and the FIR have no reset, so words taken during the reset
+can still enter the stream after it, but the refill that follows every reset
+hides them: the first valid word reaches back only to samples taken after the
+reset.
 
 Tile P computes, for ``m = 3w + P``::
 
@@ -564,22 +568,20 @@ in at most a few gates, to meet the enable's setup at the gate.
      - ``reset | coef_write & coef_select[k] | lms_write & scaled_select[k]``
      - the pair loads only on reset, on a register write to tap k or on an
        update of tap k
-   * - top register file settings (``u_regfile.u_setting_gate``)
-     - 312
-     - ``reset_active | write_pending``
-     - every write to them is a local or setting write, which needs a pending
-       write request
    * - top register file read data (``u_regfile.u_read_gate``)
      - 37
      - ``reset_active | read_pending``
      - ``read_local``, ``read_remote_q`` and ``read_error`` load only on reset
        or while a read is pending
 
-This adds nine gates to a tile and 58 to the top. The other registers change
+This adds nine gates to a tile and 57 to the top. The other registers change
 on most edges in traffic and stay on their clocks. In the tile these are the sample streams and the
 datapath, and the gradient's sums and product registers, which load on every
 edge of a running batch. In the top they are the loops, the detector outputs,
-the sync arbiter and the request register.
+the sync arbiter and the request register. The register file's settings (312
+flops) stay on the free clock too. They are placed beside the readers that
+use them, all over the die, and behind one gate their tree left some of them
+120 ps late against the others (run P22).
 
 Actuator stop, restart and refill
 =================================
@@ -1054,12 +1056,13 @@ is 9 ps under the mean. ``axi_clk`` is balanced to the core clock as well,
 because the AXI interface and the register file are timed against each other
 at their real phase.
 
-The register clock gates of the top (the master copies' and the register
-file's, see *Register clock gates*) share a root buffer beside the register
-tree's root. Each gate is moved to the middle of its registers and gets a tree
-of its own. The root is delayed until the registers of the latest gate meet the
-aim, and each earlier gate then gets its own delay buffers in front of its
-clock pin, so the gated registers switch with the free-running ones.
+The register clock gates of the top (see *Register clock gates*) have two
+root buffers beside the register tree's root, one for the 56 gates of the
+master copies and one for the register file's read gate. Each gate is moved
+to the middle of its registers and gets a tree of its own. A root is delayed
+until the registers of its latest gate meet the aim, and each earlier gate
+then gets its own delay buffers in front of its clock pin, so the gated
+registers switch with the free-running ones.
 
 The request register has a tree of its own from the root, which is balanced to
 arrive 50 ps before the aim and takes no part in setting it. Its outputs

@@ -147,18 +147,11 @@ module rdc_regfile (
   assign act_we = local_write && write_global_word[WordActEnable];
   assign act_wdata = write_strb[0] ? write_data[1:0] : act_q;
 
-  // Register clock gates. Every register below changes only on reset or on
-  // an edge that performs a pending request, so a gate opens on reset and
-  // while its kind of request is pending.
-  logic setting_clk;
+  // Read data clock gate. The read data changes only on reset or on an edge
+  // that performs a pending read. The settings stay on the free clock, since
+  // they are placed beside the readers that use them all over the die, and
+  // one tree behind one gate left some of them 120 ps late (run P22).
   logic read_clk;
-
-  rdc_clock_gate u_setting_gate (
-    .clk         (clk),
-    .enable      (reset_active | write_pending),
-    .test_enable (scan_en),
-    .gated_clk   (setting_clk)
-  );
 
   rdc_clock_gate u_read_gate (
     .clk         (clk),
@@ -185,7 +178,7 @@ module rdc_regfile (
   end
 
   // Scratch
-  always_ff @(posedge setting_clk) begin
+  always_ff @(posedge clk) begin
     if (reset_active) begin
       scratch <= 32'd0;
     end else if (local_write && write_global_word[WordScratch]) begin
@@ -198,7 +191,7 @@ module rdc_regfile (
   end
 
   // Loop settings
-  always_ff @(posedge setting_clk) begin
+  always_ff @(posedge clk) begin
     for (int r = 0; r < 4; r++) begin
       if (reset_active) begin
         loop_en[r] <= 1'b0;
@@ -218,7 +211,7 @@ module rdc_regfile (
     end
   end
 
-  always_ff @(posedge setting_clk) begin
+  always_ff @(posedge clk) begin
     for (int r = 0; r < 4; r++) begin
       if (reset_active) begin
         gain_en[r] <= 1'b0;
@@ -233,7 +226,7 @@ module rdc_regfile (
   // LMS settings. The batch code is also a tile setting, so this register is
   // written only when the reader takes it. Codes 6 and 7 are kept as 5, as in
   // the tiles.
-  always_ff @(posedge setting_clk) begin
+  always_ff @(posedge clk) begin
     for (int r = 0; r < 4; r++) begin
       if (reset_active) begin
         lms_en[r] <= 1'b0;
@@ -254,7 +247,7 @@ module rdc_regfile (
   end
 
   // Copies of the tile settings
-  always_ff @(posedge setting_clk) begin
+  always_ff @(posedge clk) begin
     for (int r = 0; r < 4; r++) begin
       if (reset_active) begin
         slicer_thr[r] <= 7'd16;
@@ -270,7 +263,7 @@ module rdc_regfile (
     end
   end
 
-  always_ff @(posedge setting_clk) begin
+  always_ff @(posedge clk) begin
     for (int r = 0; r < 4; r++) begin
       if (reset_active) begin
         sync_pattern[r] <= 16'hE9B3;
@@ -284,7 +277,7 @@ module rdc_regfile (
     end
   end
 
-  always_ff @(posedge setting_clk) begin
+  always_ff @(posedge clk) begin
     for (int r = 0; r < 4; r++) begin
       if (reset_active) begin
         sync_threshold[r] <= 12'd1500;
