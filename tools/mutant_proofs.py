@@ -23,65 +23,13 @@ TILE_FILES = json.loads((ROOT / "designs/rdc_tile.json").read_text())["files"]
 TOP_FILES = json.loads((ROOT / "design.json").read_text())["files"]
 TILE_DESIGN = json.loads((ROOT / "designs/rdc_tile.json").read_text())
 
-# Survivor 93 at the top: the reset of u_tile_r0_p1.u_interp_stream.before_history stuck at 0.
-# The stream gets a mutated copy of its module, so that the tile's other stream keeps the
-# original.
-STREAM_MUTANT = [
-    ("rtl/rdc_sample_stream.sv>rdc_sample_stream_mutant.sv", 2,
-     "module rdc_sample_stream #(", "module rdc_sample_stream_mutant #("),
-    ("rtl/rdc_sample_stream.sv>rdc_sample_stream_mutant.sv", 68,
-     "before_history <= '{default: '0};",
-     "before_history[1] <= before_newest; for (int word = 2; word < BEFORE_WORDS; word++) "
-     "before_history[word] <= before_history[word - 1];"),
-    ("rtl/rdc_tile.sv", 98, "rdc_sample_stream #(.WIDTH(9)", "rdc_sample_stream_mutant #(.WIDTH(9)"),
-]
-
 # Each proof names the level, the edits that make the mutant (file, line, text, replacement),
 # the reset and the expected verdict. A proof with "cuts" lets the flops that drive those
 # names take any value, the same in both copies. That only widens the inputs of the rest.
 PROOFS = {
-    # Survivor 93 in two steps. The first shows that the mutated stream agrees with the
-    # original's whenever its reset is low, the second that the tile's outputs do not depend
-    # on what the stream holds while that reset is high.
-    "top-93-stream": {
-        "mutant": "rtl/rdc_sample_stream.sv:66: reset stuck at 0 for u_interp_stream.before_history, "
-                  "stream compared outside reset",
-        "top": "rdc_tile",
-        "files": TILE_FILES + ["rdc_sample_stream_mutant.sv"],
-        "edits": STREAM_MUTANT,
-        "clock": "clk",
-        "reset": ("rst_n", 0),
-        "constants": {"scan_en": 0},
-        "probes": {"stream": "\\u_interp_stream.relative", "stream_reset": "\\u_interp_stream.reset"},
-        "assertion": "original_probe_stream_reset == mutant_probe_stream_reset && "
-                     "(original_probe_stream_reset || original_probe_stream == mutant_probe_stream)",
-        "expect": "equivalent",
-    },
-    "top-93-havoc": {
-        "mutant": "rdc_tile with u_interp_stream's outputs replaced by free values while reset_q is high",
-        "top": "rdc_tile",
-        "files": TILE_FILES,
-        "edits": [
-            ("rtl/rdc_tile.sv", 35, "output logic [3:0]  scan_out",
-             "output logic [3:0]  scan_out, input logic [9*(EQ_TAPS+15)-1:0] proof_havoc"),
-            ("rtl/rdc_tile.sv", 96, "logic [8:0] interp_stream [STREAM_LENGTH];",
-             "logic [8:0] interp_stream [STREAM_LENGTH]; logic [8:0] interp_stream_raw [STREAM_LENGTH]; "
-             "for (genvar word = 0; word < STREAM_LENGTH; word++) begin : g_proof_havoc "
-             "assign interp_stream[word] = reset_q ? proof_havoc[9*word +: 9] : interp_stream_raw[word]; end"),
-            ("rtl/rdc_tile.sv", 105, ".relative   (interp_stream)", ".relative   (interp_stream_raw)"),
-        ],
-        "clock": "clk",
-        "reset": ("rst_n", 0),
-        "constants": {"scan_en": 0},
-        # Every flop pair of the two copies is equal in every reachable state, which latch
-        # correspondence finds by induction, where pdr alone was still at frame 6 after three
-        # minutes. The combinational check after it covers every state, and bmc3 looks for a
-        # real difference where it fails.
-        "engine": "lcorr -C 1000000 -S 1000000; print_stats; sat; bmc3 -F 100 -T {limit}",
-        "expect": "equivalent",
-    },
     # The top's reset reaches reader 0's tiles and the actuator control two edges later,
-    # unchanged, so the reset rule of the tile and module proofs holds there.
+    # unchanged, so the reset rule of the tile and module proofs holds there. The removal
+    # proofs of the stream's history reset rest on it too.
     "top-reset-link": {
         "mutant": "rdc_top with stub tiles: tile_r0_p1.rst_n and u_actuator_ctrl.reset_active "
                   "follow rst_n two edges later",
@@ -125,17 +73,9 @@ PROOFS = {
     },
 }
 
-# Self-tests: the same proofs on mutants that do change an output, or with a reset too
-# short to flush the history. Each must end with a difference.
+# Self-tests: the same proofs on mutants that do change an output. Each must end with a
+# difference.
 SELF_TESTS = {
-    "selftest-top-93-stream": dict(PROOFS["top-93-stream"], reset_cycles=8,
-                                   mutant="survivor 93 with a reset of 8 cycles", expect="different"),
-    "selftest-top-93-havoc": dict(PROOFS["top-93-havoc"], edits=[
-        PROOFS["top-93-havoc"]["edits"][0],
-        ("rtl/rdc_tile.sv", 96, "logic [8:0] interp_stream [STREAM_LENGTH];",
-         PROOFS["top-93-havoc"]["edits"][1][3].replace("= reset_q ?", "= !reset_q ?")),
-        PROOFS["top-93-havoc"]["edits"][2],
-    ], mutant="the stream's outputs free while reset_q is low", expect="different"),
     "selftest-top-reset-link": dict(PROOFS["top-reset-link"], edits=[
         *PROOFS["top-reset-link"]["edits"],
         ("rtl/rdc_reset_pipe.sv", 31, "tile_rst_n <= {4{!reset_q1}};", "tile_rst_n <= {4{!reset_q2}};"),
@@ -151,16 +91,16 @@ SELF_TESTS = {
 # product stage is one register on the module's own inputs and reset, which the mutant leaves
 # alone, so both copies hold the same products from the first edge on.
 EQ_TAPS = int(re.search(r"parameter int EQ_TAPS = (\d+);", (ROOT / "rtl/rdc_pkg.sv").read_text()).group(1))
-GRADIENT_FILES = ["rtl/rdc_pkg.sv", "rtl/rdc_csa_stage.sv", "rtl/rdc_lms_gradient.sv"]
+GRADIENT_FILES = ["rtl/rdc_pkg.sv", "rtl/rdc_clock_gate.sv", "rtl/rdc_csa_stage.sv", "rtl/rdc_lms_gradient.sv"]
 PRODUCT_CUT = [
-    ("rtl/rdc_lms_gradient.sv", 18, "output logic [15:0] lms_data",
+    ("rtl/rdc_lms_gradient.sv", 19, "output logic [15:0] lms_data",
      "output logic [15:0] lms_data, input logic [16:0] proof_products [2 * EQ_TAPS]"),
-    ("rtl/rdc_lms_gradient.sv", 89, "assign product_sum_q[tap] = reduced_q[0];",
+    ("rtl/rdc_lms_gradient.sv", 90, "assign product_sum_q[tap] = reduced_q[0];",
      "assign product_sum_q[tap] = proof_products[2 * tap];"),
-    ("rtl/rdc_lms_gradient.sv", 90, "assign product_carry_q[tap] = reduced_q[1];",
+    ("rtl/rdc_lms_gradient.sv", 91, "assign product_carry_q[tap] = reduced_q[1];",
      "assign product_carry_q[tap] = proof_products[2 * tap + 1];"),
 ]
-SURVIVOR_100 = ("rtl/rdc_lms_gradient.sv", 108, "active_q | restart;", "active_q | ~restart;")
+SURVIVOR_100 = ("rtl/rdc_lms_gradient.sv", 109, "active_q | restart;", "active_q | ~restart;")
 CONTROL = ["active_q", "count_q", "length_code_q", "sending_q", "send_step_q", "first_q", "add_q", "end_q"]
 GRADIENT_PROBES = {name: name for name in CONTROL}
 GRADIENT_PROBES.update({f"sum_q_{tap}": f"\\sum_q[{tap}]" for tap in range(EQ_TAPS)})
@@ -269,7 +209,7 @@ TILE_100_OUTPUTS = [
 
 PROOFS.update({
     "tile-100-before-restart": {
-        "mutant": "rtl/rdc_lms_gradient.sv:108, gradient only: lms_ outputs 0 and the mutant "
+        "mutant": "rtl/rdc_lms_gradient.sv:109, gradient only: lms_ outputs 0 and the mutant "
                   "active from the first edge after reset until the first restart",
         "top": "rdc_lms_gradient",
         "files": GRADIENT_FILES,
@@ -277,13 +217,13 @@ PROOFS.update({
         "edits": [SURVIVOR_100],
         "checker": "sby",
         "clock": "clk",
-        "constants": {},
+        "constants": {"scan_en": 0},
         "probes": GRADIENT_PROBES,
         "invariant": TILE_100_BEFORE,
         "expect": "proved",
     },
     "tile-100-after-restart": {
-        "mutant": "rtl/rdc_lms_gradient.sv:108, gradient only: from a restart taken while the "
+        "mutant": "rtl/rdc_lms_gradient.sv:109, gradient only: from a restart taken while the "
                   "mutant is active, equal state and outputs until the next reset",
         "top": "rdc_lms_gradient",
         "files": GRADIENT_FILES,
@@ -291,7 +231,7 @@ PROOFS.update({
         "edits": [SURVIVOR_100],
         "checker": "sby",
         "clock": "clk",
-        "constants": {},
+        "constants": {"scan_en": 0},
         "probes": GRADIENT_PROBES,
         "invariant": TILE_100_AFTER,
         "expect": "proved",
@@ -337,22 +277,22 @@ SELF_TESTS.update({
         expect="disproved"),
     "selftest-tile-100-link": dict(
         PROOFS["tile-100-link"], mode="bmc", depth=10,
-        edits=[("rtl/rdc_tile.sv", 174, "restart_q <= 1'b0;", "restart_q <= lms_restart;")],
+        edits=[("rtl/rdc_tile.sv", 175, "restart_q <= 1'b0;", "restart_q <= lms_restart;")],
         mutant="rdc_tile with restart_q loaded during reset", expect="disproved"),
     "selftest-tile-100-outputs": dict(
         PROOFS["tile-100-outputs"], edits=[
             *PROOFS["tile-100-outputs"]["edits"],
-            ("rtl/rdc_tile.sv", 193, ".restart      (restart_q),", ".restart      (restart_q | lms_valid),")],
+            ("rtl/rdc_tile.sv", 195, ".restart      (restart_q),", ".restart      (restart_q | lms_valid),")],
         mutant="rdc_tile with lms_valid fed back into the gradient's restart", expect="disproved"),
 })
 
 # Survivor 8 of the top is a tile mutant that the tile's own bench catches. The top can't show
 # it: its update takes a result only while the reader's phase 0 tile has lms_valid set, and the
 # other tiles then hold the same armed flag and send the same words.
-SURVIVOR_8 = ("rtl/rdc_tile.sv", 181, "if (reset_q || !clk_en_q) begin", "if (reset_q || !1'b1) begin")
+SURVIVOR_8 = ("rtl/rdc_tile.sv", 182, "if (reset_q || !clk_en_q) begin", "if (reset_q || !1'b1) begin")
 
 PROOFS["top-8"] = {
-    "mutant": "rtl/rdc_tile.sv:181: clk_en_q stuck at 1 in '!clk_en_q' (lms_armed_q), "
+    "mutant": "rtl/rdc_tile.sv:182: clk_en_q stuck at 1 in '!clk_en_q' (lms_armed_q), "
               "tile bench runs with a stop during a batch",
     "top": "rdc_tile",
     "files": TILE_FILES,
@@ -371,10 +311,10 @@ SELF_TESTS["selftest-top-8"] = dict(PROOFS["top-8"], runs=["tile_workload"],
 # it instead. These run by name only.
 OPEN = {
     "tile-100": {
-        "mutant": "rtl/rdc_lms_gradient.sv:108: restart inverted in 'active_q | restart'",
+        "mutant": "rtl/rdc_lms_gradient.sv:109: restart inverted in 'active_q | restart'",
         "top": "rdc_tile",
         "files": TILE_FILES,
-        "edits": [("rtl/rdc_lms_gradient.sv", 108, "active_q | restart;", "active_q | ~restart;")],
+        "edits": [("rtl/rdc_lms_gradient.sv", 109, "active_q | restart;", "active_q | ~restart;")],
         "clock": "clk",
         "reset": ("rst_n", 0),
         "constants": {"scan_en": 0},
@@ -384,8 +324,8 @@ OPEN = {
 }
 OPEN["selftest-tile-100"] = dict(
     OPEN["tile-100"],
-    edits=[("rtl/rdc_lms_gradient.sv", 108, "active_q | restart;", "active_q & restart;")],
-    mutant="rtl/rdc_lms_gradient.sv:108: 'active_q | restart' made 'active_q & restart'",
+    edits=[("rtl/rdc_lms_gradient.sv", 109, "active_q | restart;", "active_q & restart;")],
+    mutant="rtl/rdc_lms_gradient.sv:109: 'active_q | restart' made 'active_q & restart'",
     expect="different")
 
 RESET_CYCLES = 16
@@ -404,8 +344,9 @@ def sed_literal(text):
 
 
 def write_copies(proof, work):
-    """Copy the RTL for each side, apply the shared edits to every copy and the edits to the
-    last side's copy, all by sed.
+    """Copy the RTL for each side, put in the first side the files of an earlier release where
+    the proof names one, and apply the shared edits to every copy, the original edits to the
+    first side's copy and the edits to the last side's, all by sed.
 
     An edit is (file, line, text, replacement), or (file, line, text, None, sed expression)
     where the line must hold the text before the expression runs.
@@ -413,7 +354,14 @@ def write_copies(proof, work):
     sides = proof.get("sides", ("original", "mutant"))
     for side in sides:
         shutil.copytree(ROOT / "rtl", work / side / "rtl")
+    if "release" in proof:
+        revision, names = proof["release"]
+        for name in names:
+            old = subprocess.run(["git", "-C", str(ROOT), "show", f"{revision}:{name}"], check=True,
+                                 capture_output=True, text=True).stdout
+            (work / sides[0] / name).write_text(old)
     edits = [(side, edit) for side in sides for edit in proof.get("shared_edits", [])]
+    edits += [(sides[0], edit) for edit in proof.get("original_edits", [])]
     edits += [(sides[-1], edit) for edit in proof["edits"]]
     for side, (target, line, old, new, *expression) in edits:
         source, _, created = target.partition(">")
@@ -462,23 +410,32 @@ def clock_gates_as_enables(text, notes):
     """Turn each flop behind the kit's clock gate into a flop with that gate's enable.
 
     The gate's latch is open while the clock is low and its enable comes from flops on the
-    same clock, so at every rising edge the gated flop loads exactly when ENA | SE is 1.
+    same clock, so at every rising edge the gated flop loads exactly when ENA | SE is 1. A gate
+    on the output of another gate takes the free clock and both enables.
     """
-    pattern = re.compile(r"assign (\\\S+ |\S+) = (\S+) & (\\\S+)\.enable_latch ;")
+    pattern = re.compile(r"assign (\\\S+ (?:\[\d+\] )?|\S+) = (\\\S+ (?:\[\d+\] )?|\S+) & (\\\S+)\.enable_latch ;")
     gates = pattern.findall(text)
     latches = re.findall(r"reg (\\\S+)\.enable_latch ;", text)
     if sorted(latches) != sorted(prefix for _, _, prefix in gates):
         raise RuntimeError("a clock gate of the flat netlist has no recognised output")
+    sources = {}
     for gated, clock, prefix in gates:
-        enable = f"{prefix}.ENA  | {prefix}.SE "
         if f"wire {prefix}.ENA ;" not in text or f"wire {prefix}.SE ;" not in text:
             raise RuntimeError(f"clock gate {prefix}: no ENA or SE wire in the flat netlist")
+        sources[gated.strip()] = (clock, f"{prefix}.ENA  | {prefix}.SE ")
+    for gated, clock, prefix in gates:
+        root, enables = clock, [sources[gated.strip()][1]]
+        while root.strip() in sources:
+            root, enable = sources[root.strip()]
+            enables.append(enable)
         header = f"always @(posedge {gated})"
         count = text.count(header)
         if count == 0:
             raise RuntimeError(f"clock gate {prefix}: no flop on {gated}")
-        text = text.replace(header, f"always @(posedge {clock}) if ({enable})")
-        notes.append(f"  clock gate {prefix[1:]}: {count} flops on {gated} take its enable")
+        condition = " & ".join(f"({enable})" for enable in enables) if len(enables) > 1 else enables[0]
+        text = text.replace(header, f"always @(posedge {root}) if ({condition})")
+        notes.append(f"  clock gate {prefix[1:]}: {count} flops on {gated.strip()} take "
+                     + ("its enable" if len(enables) == 1 else f"{len(enables)} enables"))
     return text
 
 
