@@ -330,8 +330,8 @@ previous ``delta`` of the same tap to avoid correcting it twice. Results are
 taken only from a running reader outside refill and with ``lms_en`` set.
 
 The master copies of the coefficients live in the top on the free-running
-clock, behind one clock gate per tap. Register reads return it, and an AXI
-write updates it and the three tiles together. An AXI write to tap k drops any result for tap k that is still
+clock. Register reads return it, and an AXI write updates it and the three
+tiles together. An AXI write to tap k drops any result for tap k that is still
 in the update pipeline and clears ``dprev[k]``, so the written value is never
 overwritten by an update computed from the old one.
 
@@ -562,26 +562,26 @@ in at most a few gates, to meet the enable's setup at the gate.
      - 266
      - ``reset | end_q``
      - they load only on reset or when ``end_q`` closes a batch
-   * - top master copy and previous update of tap k, in each reader
-       (``u_lms_update.g_master[k].u_master_gate``, 14 gates a reader)
-     - 29
-     - ``reset | coef_write & coef_select[k] | lms_write & scaled_select[k]``
-     - the pair loads only on reset, on a register write to tap k or on an
-       update of tap k
    * - top register file read data (``u_regfile.u_read_gate``)
      - 37
      - ``reset_active | read_pending``
      - ``read_local``, ``read_remote_q`` and ``read_error`` load only on reset
        or while a read is pending
 
-This adds nine gates to a tile and 57 to the top. The other registers change
+This adds nine gates to a tile and one to the top. The other registers change
 on most edges in traffic and stay on their clocks. In the tile these are the sample streams and the
 datapath, and the gradient's sums and product registers, which load on every
 edge of a running batch. In the top they are the loops, the detector outputs,
 the sync arbiter and the request register. The register file's settings (312
 flops) stay on the free clock too. They are placed beside the readers that
 use them, all over the die, and behind one gate their tree left some of them
-120 ps late against the others (run P22).
+120 ps late against the others (run P22). So do the master copies of the
+coefficients and their previous updates (406 flops a reader), although they
+load only on a register write or an update of their tap. The update's adder
+paths into them start from the reader's gated tree, and behind gates of their
+own (one a tap, 56 in all) they missed setup after routing by 9 to 17 ps in
+three layouts with three clock structures (runs P24 to P26), where the
+free-running tree of release 1.1 meets it.
 
 Actuator stop, restart and refill
 =================================
@@ -1056,13 +1056,11 @@ is 9 ps under the mean. ``axi_clk`` is balanced to the core clock as well,
 because the AXI interface and the register file are timed against each other
 at their real phase.
 
-The register clock gates of the top (see *Register clock gates*) have two
-root buffers beside the register tree's root, one for the 56 gates of the
-master copies and one for the register file's read gate. Each gate is moved
-to the middle of its registers and gets a tree of its own. A root is delayed
-until the registers of its latest gate meet the aim, and each earlier gate
-then gets its own delay buffers in front of its clock pin, so the gated
-registers switch with the free-running ones.
+The top's register clock gate (the register file's read gate, see *Register
+clock gates*) has a root buffer of its own beside the register tree's root.
+The gate is moved to the middle of its registers and gets a tree of its own,
+and the root is delayed until those registers meet the aim, so they switch
+with the free-running ones.
 
 The request register has a tree of its own from the root, which is balanced to
 arrive 50 ps before the aim and takes no part in setting it. Its outputs

@@ -9,7 +9,6 @@ module rdc_lms_update
   input  logic        clk,
   input  logic        gated_clk,
   input  logic        reset,
-  input  logic        scan_en,
   input  logic        run,
   input  logic        run_next,
   input  logic        refill,
@@ -180,19 +179,8 @@ module rdc_lms_update
   end
 
   // Master copies and update history
-  // Each tap has its own clock gate, open on reset and on the edges that write
-  // that tap from the register file or from the update.
-  for (genvar k = 0; k < EQ_TAPS; k++) begin : g_master
-    logic master_clk;
-
-    rdc_clock_gate u_master_gate (
-      .clk         (clk),
-      .enable      (reset | (coef_write & coef_select[k]) | (lms_write & scaled_select[k])),
-      .test_enable (scan_en),
-      .gated_clk   (master_clk)
-    );
-
-    always_ff @(posedge master_clk) begin
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < EQ_TAPS; k++) begin
       if (reset) begin
         master[k] <= (k == 0) ? 10'd256 : 10'd0;
         delta_previous[k] <= '0;
