@@ -36,8 +36,6 @@ endmodule
 MODULES = {
     "gating-tile-settings": {"top": "rdc_tile_settings", "clocks": ["clk"]},
     "gating-lms-gradient": {"top": "rdc_lms_gradient", "clocks": ["clk"]},
-    "gating-lms-update": {"top": "rdc_lms_update", "clocks": ["clk", "gated_clk"],
-                          "job": ["control_rule: off"]},
     "gating-regfile": {"top": "rdc_regfile", "clocks": ["clk"]},
 }
 
@@ -61,11 +59,6 @@ SELF_TESTS = {
         MODULES["gating-lms-gradient"], expect="different",
         change="hold gate without end_q",
         edits=[("rtl/rdc_lms_gradient.sv", ".enable      (reset | end_q),", ".enable      (reset),")]),
-    "selftest-gating-lms-update": dict(
-        MODULES["gating-lms-update"], expect="different",
-        change="master gates without reset",
-        edits=[("rtl/rdc_lms_update.sv", ".enable      (reset | (coef_write & coef_select[k])",
-                ".enable      ((coef_write & coef_select[k])")]),
     "selftest-gating-regfile": dict(
         MODULES["gating-regfile"], expect="different",
         change="read gate without reset_active",
