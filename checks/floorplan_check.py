@@ -193,7 +193,7 @@ def notch_of(die, blockages):
 
 
 def trace_chains(design, sizes):
-    """Follows each scan input port through SI pins, and buffers or inverters, to a scan output."""
+    """Follows each scan input port through SI pins, buffers, inverters and lock-up latches, to a scan output."""
     pin_nets = {}
     for net, connections in design["nets"].items():
         for instance, pin in connections:
@@ -211,7 +211,10 @@ def trace_chains(design, sizes):
             if pin == "SI" or (pin.startswith("scan_in") and instance in macro_names):
                 hops.append(("cell", instance, pin))
             elif re.match(r"(BUF|INV|HB)", master) and pin == "A":
-                hops.append(("buffer", instance, pin))
+                hops.append(("buffer", instance, "Y"))
+            elif master.startswith("DLLx") and pin == "D":
+                # A lock-up latch between two clock trees
+                hops.append(("buffer", instance, "Q"))
         return hops
 
     def reach(net, visited):
@@ -220,7 +223,7 @@ def trace_chains(design, sizes):
         found = []
         for hop in next_hops(net):
             if hop[0] == "buffer":
-                out = pin_nets.get((hop[1], "Y"))
+                out = pin_nets.get((hop[1], hop[2]))
                 if out and out not in visited:
                     found.extend(reach(out, visited))
             else:

@@ -49,6 +49,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps in the scan flops and stitches the four chains"
 
+# Lock-up latches where a scan chain passes from one clock tree to the next
+[[allow]]
+what = "latch"
+names = ["*_lockup"]
+reason = "the layout flow puts a lock-up latch, open while its clock is low, between two runs of a scan chain on different clock trees; it only passes shift data"
+
 # Released views
 # The LEF and the Liberty views handed over are committed under views/, and every build
 # must give them again. A change that moves a view commits the new one with it.

@@ -79,6 +79,12 @@ what = "unread_input"
 names = ["s_axi_awprot", "s_axi_arprot", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
 reason = "the interface ignores the protection type and the byte offset, as the register map specifies"
 
+# Lock-up latches where a scan chain passes from one clock tree to the next
+[[allow]]
+what = "latch"
+names = ["*_lockup"]
+reason = "the layout flow puts a lock-up latch, open while its clock is low, between two runs of a scan chain on different clock trees; it only passes shift data"
+
 # Released views
 # The LEF and the Liberty views handed over are committed under views/, and every build
 # must give them again. A change that moves a view commits the new one with it.

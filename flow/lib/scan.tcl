@@ -60,21 +60,73 @@ proc scan_clock {inst} {
   get_name [lindex $clocks 0]
 }
 
-# One chain through the flops listed as {x y inst}, climbing the west half of their strip
-# and coming back down the east half, so that it starts and ends near the south edge. The
-# scan output port leaves the tie cell that held it low, which is then removed.
-proc scan_chain {flops in_port out_port} {
-  set block [ord::get_db_block]
-  set half [expr {[llength $flops] / 2}]
-  set order [concat \
-    [lsort -integer -increasing -index 1 [lrange $flops 0 [expr {$half - 1}]]] \
-    [lsort -integer -decreasing -index 1 [lrange $flops $half end]]]
+# The tree that clocks a flop before the clock trees are built: the clock gate that drives
+# its clock pin, else the first of the named groups that it belongs to, else its clock's
+# free-running tree. Each entry of groups is {pattern tree}.
+proc scan_tree {inst clock groups} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  foreach group $groups {
+    if {[string match [lindex $group 0] [$inst getName]]} {
+      return [lindex $group 1]
+    }
+  }
+  return $clock
+}
 
+# Lock-up latch
+# A latch that is open while the clock is low stands where a chain passes from one tree to
+# the next, clocked like the last flop before it, whose name it takes. It passes that
+# flop's new value only after the falling edge, so the flops of the next tree see it half a
+# period after their own rising edge, and the hold check across the two trees gets half a
+# period. Its input is not timed through it in the same phase, so nothing borrows time.
+proc scan_lockup {flop net} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+  set latch [odb::dbInst_create $block $master [$flop getName]_lockup]
+  lassign [scan_center $flop] x y
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  [$latch findITerm D] connect $net
+  [$latch findITerm CLK] connect [[$flop findITerm CLK] getNet]
+  set output [odb::dbNet_create $block [$flop getName]_lockup_Q]
+  [$latch findITerm Q] connect $output
+  return $output
+}
+
+# One chain through runs of flops, each run a list of {x y inst} on one tree, sorted by x.
+# Each run snakes up and down an even number of vertical strips of about 300 flops, so it
+# starts and ends near the same edge, and a lock-up latch stands between each run and the
+# next. The scan output port leaves the tie cell that held it low, which is then removed.
+# Returns {flops latches}.
+proc scan_chain {runs in_port out_port} {
+  set block [ord::get_db_block]
   set net [[$block findBTerm $in_port] getNet]
-  foreach entry $order {
-    set inst [lindex $entry 2]
-    [$inst findITerm SI] connect $net
-    set net [scan_output_net $inst QN]
+  set flops 0
+  set latches 0
+  foreach run $runs {
+    set strips [expr {2 * max(1, round([llength $run] / 600.0))}]
+    set order {}
+    for {set strip 0} {$strip < $strips} {incr strip} {
+      set first [expr {$strip * [llength $run] / $strips}]
+      set last [expr {($strip + 1) * [llength $run] / $strips - 1}]
+      set direction [expr {$strip % 2 ? "-decreasing" : "-increasing"}]
+      lappend order {*}[lsort -integer $direction -index 1 [lrange $run $first $last]]
+    }
+    if {$flops > 0} {
+      set net [scan_lockup $inst $net]
+      incr latches
+    }
+    foreach entry $order {
+      set inst [lindex $entry 2]
+      [$inst findITerm SI] connect $net
+      set net [scan_output_net $inst QN]
+      incr flops
+    }
   }
 
   set port [$block findBTerm $out_port]
@@ -84,7 +136,7 @@ proc scan_chain {flops in_port out_port} {
   if {$tied ne "NULL"} {
     scan_remove_dead $tied
   }
-  return [llength $order]
+  return [list $flops $latches]
 }
 
 # Synthesis ties each scan output low, through a buffer of its own. Once the port has left
@@ -119,15 +171,19 @@ proc scan_remove_dead {net} {
 }
 
 # Chains by location, after a first global placement. Each entry of chains is
-# {clock scan_in_port scan_out_port}. The flops of a clock are shared evenly among its
-# chains, in vertical strips from west to east, so no chain mixes clocks.
-proc scan_stitch {chains} {
+# {clock scan_in_port scan_out_port}, and groups names flops that form a tree of their own
+# (see scan_tree). The flops of a clock are shared evenly among its chains, tree by tree in
+# the order of their mean x, and each tree's flops in vertical strips from west to east. A
+# chain thus crosses from one tree to the next at most a few times, and never mixes
+# clocks. Returns {out_port flops latches ...}.
+proc scan_stitch {chains {groups {}}} {
   set block [ord::get_db_block]
   set flops [dict create]
   foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
       lassign [scan_center $inst] x y
-      dict lappend flops [scan_clock $inst] [list $x $y $inst]
+      set clock [scan_clock $inst]
+      dict lappend flops $clock [list $x $y $inst [scan_tree $inst $clock $groups]]
     }
   }
   foreach clock [dict keys $flops] {
@@ -140,14 +196,45 @@ proc scan_stitch {chains} {
   foreach clock [lsort -unique [lmap chain $chains { lindex $chain 0 }]] {
     set ports [lsearch -all -inline -index 0 $chains $clock]
     set count [llength $ports]
-    set sorted [lsort -integer -index 0 [dict get $flops $clock]]
+
+    # Trees in the order of their mean x, each sorted by x
+    set trees [dict create]
+    foreach entry [dict get $flops $clock] {
+      dict lappend trees [lindex $entry 3] $entry
+    }
+    set keyed {}
+    dict for {tree members} $trees {
+      set sum 0
+      foreach entry $members {
+        incr sum [lindex $entry 0]
+      }
+      lappend keyed [list [expr {double($sum) / [llength $members]}] $members]
+    }
+    set sorted {}
+    foreach entry [lsort -real -index 0 $keyed] {
+      lappend sorted {*}[lsort -integer -index 0 [lindex $entry 1]]
+    }
+
     set total [llength $sorted]
     for {set chain 0} {$chain < $count} {incr chain} {
       lassign [lindex $ports $chain] -> in_port out_port
       set first [expr {$chain * $total / $count}]
       set last [expr {($chain + 1) * $total / $count - 1}]
-      lappend lengths $out_port [scan_chain [lrange $sorted $first $last] $in_port $out_port]
+      set runs {}
+      set run {}
+      set tree ""
+      foreach entry [lrange $sorted $first $last] {
+        if {[lindex $entry 3] ne $tree && [llength $run]} {
+          lappend runs $run
+          set run {}
+        }
+        set tree [lindex $entry 3]
+        lappend run $entry
+      }
+      lappend runs $run
+      lappend lengths $out_port {*}[scan_chain $runs $in_port $out_port]
     }
   }
+  global_connect
   return $lengths
 }

@@ -9,6 +9,7 @@ import sys
 FLOP = re.compile(r"^SDF[HL]x")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
+LOCKUP = re.compile(r"^DLLx")
 
 
 # Netlist reading
@@ -159,6 +160,12 @@ def next_hops(module, modules, net, inversions, visited):
             hops.append(("flop", name, pins, inversions))
         elif master in modules and re.match(r"scan_in\[\d+\]$", pin):
             hops.append(("macro", name, (master, pin), inversions))
+        elif LOCKUP.match(master) and pin == "D":
+            # A lock-up latch between two clock trees passes the bit on in the same shift cycle
+            output = normal_net(pins.get("Q", ""))
+            if output and output not in visited:
+                visited.add(output)
+                hops.extend(next_hops(module, modules, output, inversions, visited))
         elif (BUFFER.match(master) or INVERTER.match(master)) and pin == "A":
             output = normal_net(pins.get("Y", ""))
             if output and output not in visited:
