@@ -7,37 +7,39 @@ read_flow_constraints $::env(SDC)
 set_routing_layers -signal M2-M6 -clock M4-M6
 set block [ord::get_db_block]
 
-# Datapath clock gate
-# The tile has one gate, and it clocks seven in eight of the flops. It is moved to the
-# centroid of the registers it drives, so its tree spreads from the middle of the tile and
-# the trunk from the clk pin on the south edge runs straight up to it. The settings
-# registers and the enable flops stay on the free-running branch.
+# Clock gates
+# The datapath gate clocks most of the flops, and the register gates clock groups that load
+# seldom: the coefficients, the other settings and the gradient's holding register. Each
+# gate is moved to the centroid of the registers it drives, so its tree spreads from the
+# middle of its group and the trunk from the clk pin on the south edge runs straight to
+# it. The enable flops stay on the free-running branch.
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     lappend gates $inst
   }
 }
-if {[llength $gates] != 1} {
-  error "clock: expected one clock gate, found [llength $gates]"
+if {[$block findInst u_clock_gate.u_icg] eq "NULL"} {
+  error "clock: no datapath clock gate u_clock_gate.u_icg"
 }
-set gate [lindex $gates 0]
-set sum_x 0
-set sum_y 0
-set sinks 0
-foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-  if {[$iterm isInputSignal]} {
-    lassign [scan_center [$iterm getInst]] x y
-    incr sum_x $x
-    incr sum_y $y
-    incr sinks
+foreach gate $gates {
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [scan_center [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr sinks
+    }
   }
+  $gate setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+  $gate setPlacementStatus PLACED
+  puts [format "clock gate: %s drives %d sinks, placed at %.2f %.2f um" [$gate getName] $sinks \
+    [expr {[[$gate getBBox] xMin] / 1000.0}] [expr {[[$gate getBBox] yMin] / 1000.0}]]
 }
-$gate setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
-$gate setPlacementStatus PLACED
 detailed_placement
-puts [format "clock gate: %s drives %d registers, placed at %.2f %.2f um" [$gate getName] $sinks \
-  [expr {[[$gate getBBox] xMin] / 1000.0}] [expr {[[$gate getBBox] yMin] / 1000.0}]]
 
 # Tree
 # LVT buffers only, so the tree adds nothing to the SLVT share. Skew is bounded at 20 ps,
@@ -58,11 +60,12 @@ estimate_parasitics -placement
 report_clock_tree 4_cts_tree $reports clk
 
 # Timing repair at both corners
-# Hold gets 10 ps in hand, because the tile's hold reads a few ps worse in flat timing at
-# the top than alone.
+# Hold gets 8 ps in hand, because the tile's hold reads a few ps worse in flat timing at
+# the top than alone. With 10 ps, the hold buffers on the phase_mu inputs left those
+# paths 0.6 ps short of setup.
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 8
 detailed_placement
 check_placement -verbose
 

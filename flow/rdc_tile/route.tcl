@@ -22,7 +22,7 @@ global_route -verbose -congestion_report_file $reports/5_route_congestion.rpt
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 8
 detailed_placement
 check_placement -verbose
 

@@ -57,15 +57,21 @@ foreach iterm [$clock_net getITerms] {
     lappend register_pins $iterm
   }
 }
+set register_gate_pins [lmap iterm $gate_pins {
+  expr {[string match u_reader_r?.u_clock_gate.* [[$iterm getInst] getName]] ? [continue] : $iterm}
+}]
+set gate_pins [lmap iterm $gate_pins {
+  expr {[string match u_reader_r?.u_clock_gate.* [[$iterm getInst] getName]] ? $iterm : [continue]}
+}]
 if {[llength $tile_pins] != 12 || [llength $gate_pins] != 4} {
   error "clock: expected 12 tile clock pins and 4 reader clock gates on clk,\
     found [llength $tile_pins] and [llength $gate_pins]"
 }
 
-# Reader clock gates
-# Each reader's gate moves to the middle of the registers that it clocks, so its tree
-# spreads from there.
-foreach iterm $gate_pins {
+# Clock gates
+# Each reader's gate, and the register file's read gate, moves to the middle of the
+# registers that it clocks, so its tree spreads from there.
+foreach iterm [concat $gate_pins $register_gate_pins] {
   set gate [$iterm getInst]
   set sum_x 0.0
   set sum_y 0.0
@@ -97,6 +103,19 @@ set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
 set spine_net [clock_buffer clk_root BUFx16f_ASAP7_75t_L $port_x [expr {$spine_bottom + 0.8}] $clock_net]
 set register_net [clock_buffer clk_register_root BUFx12f_ASAP7_75t_L $port_x [expr {$spine_bottom + 2.0}] $spine_net]
 set request_net [clock_buffer clk_request_root BUFx12f_ASAP7_75t_L $port_x [expr {$spine_bottom + 2.6}] $spine_net]
+# Register gates
+# The register file's read gate, the top's one register gate, gets a root of its own
+# beside the register tree's, and each further gate would share it.
+set gate_roots [dict create]
+set group_gates [dict create]
+foreach iterm $register_gate_pins {
+  if {![dict exists $gate_roots register]} {
+    dict set gate_roots register [clock_buffer clk_register_gate_root BUFx12f_ASAP7_75t_L $port_x \
+      [expr {$spine_bottom + 3.8}] $spine_net]
+  }
+  $iterm connect [dict get $gate_roots register]
+  dict lappend group_gates register [$iterm getInst]
+}
 set request_pins 0
 foreach iterm $register_pins {
   if {[string match u_request_register.* [[$iterm getInst] getName]]} {
@@ -176,8 +195,12 @@ puts "clock trunk: [llength $trunk] trunk buffers, [dict size $taps] taps"
 # axi_clk, which enters on the west edge beside the AXI column. Each tree keeps its own
 # skew within 30 ps, or the builder would spend it on data paths. The trees are balanced
 # against each other below.
-set tree_nets [list [$register_net getName] [$request_net getName] [[[$block findBTerm axi_clk] getNet] getName]]
-foreach iterm $gate_pins {
+set tree_nets [list [$register_net getName] [$request_net getName] \
+  [[[$block findBTerm axi_clk] getNet] getName]]
+foreach net [dict values $gate_roots] {
+  lappend tree_nets [$net getName]
+}
+foreach iterm [concat $gate_pins $register_gate_pins] {
   lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
 }
 clock_tree_synthesis -clk_nets $tree_nets \
@@ -223,7 +246,7 @@ proc mean_arrival {pins corner} {
 # within half a buffer of the aim. Returns the count.
 proc delay_pin {pin measure delay corner} {
   set aim [expr {[mean_arrival $measure $corner] + $delay}]
-  set name [string map {/ _ . _} $pin]
+  set name [string map {/ _ . _ [ _ ] _ \\ {}} $pin]
   set count 0
   while {[mean_arrival $measure $corner] < $aim - 7.0} {
     if {$count == 24} {
@@ -278,6 +301,24 @@ puts [format "clock balance: aim %.1f ps at %s, tile insertion %.1f ps" $aim $co
 set request_lead 50.0
 lappend branches [list clk_request_root_buf/A [tree_sinks $request_net] $request_lead]
 
+# Register gates
+# A root is delayed until its latest gate's registers meet the aim, and each earlier gate
+# then in front of its own clock pin. A gate whose registers come later than the aim is
+# left as it is.
+dict for {group root} $gate_roots {
+  set gated {}
+  foreach gate [dict get $group_gates $group] {
+    lappend gated [list [$gate getName]/CLK [tree_sinks [[$gate findITerm GCLK] getNet]]]
+  }
+  set latest [lindex [lsort -real -decreasing -index 0 [lmap entry $gated {
+    list [mean_arrival [lindex $entry 1] $corner] [lindex $entry 1]
+  }]] 0 1]
+  lappend branches [list clk_${group}_gate_root_buf/A $latest 0.0]
+  foreach entry $gated {
+    lappend branches [list {*}$entry 0.0]
+  }
+}
+
 foreach branch $branches {
   lassign $branch pin measure offset
   set now [expr {[mean_arrival $measure $corner] + $offset}]
@@ -285,7 +326,8 @@ foreach branch $branches {
   puts [format "clock balance: %-28s %6.1f ps, %2d buffers, then %6.1f ps" $pin $now $count \
     [expr {[mean_arrival $measure $corner] + $offset}]]
 }
-set_dont_touch [get_cells {clk_root_buf clk_register_root_buf clk_request_root_buf clk_trunk_* clk_tap_* *_delay*}]
+set_dont_touch [get_cells {clk_root_buf clk_register_root_buf clk_request_root_buf clk_*_gate_root_buf \
+  clk_trunk_* clk_tap_* *_delay*}]
 detailed_placement
 global_connect
 
