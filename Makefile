@@ -172,7 +172,9 @@ include tools/checks.mk
 .PHONY: all
 all: $(ALL_RESULTS)
 include tools/equivalence.mk
+include tools/shared_input.mk
 include flow/handoff.mk
+include flow/report/breakdown.mk
 
 # Checks of every landing
 .PHONY: ci

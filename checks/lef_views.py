@@ -20,6 +20,13 @@ NOTCH_CLEARANCE_NM = {
 }
 CELL_LAYER_CLEARANCE_NM = 54
 
+# Pin access, in nm
+# The spacing that a wire of the SoC keeps from an obstruction of the block. A router takes
+# an obstruction as wide metal, and the kit's spacing table asks 72 nm beside wide metal
+# on M4 to M7. Every signal pin needs a slot of this spacing around it, free of obstructions
+# of its layer, out to the nearest edge of the outline.
+ACCESS_SPACING_NM = {"M1": 18, "M2": 18, "M3": 18, "M4": 72, "M5": 72, "M6": 72, "M7": 72, "M8": 40, "M9": 40}
+
 # GDS layer numbers of the kit's metals and vias, every datatype (drawing, pin) alike
 GDS_LAYER_NAMES = {
     19: "M1", 20: "M2", 30: "M3", 40: "M4", 50: "M5", 60: "M6", 70: "M7", 80: "M8", 90: "M9",
@@ -270,6 +277,19 @@ class Gds:
                 GDS_LAYER_NAMES.get(info.layer, "cell layer"), region.count(), gap)
         return found
 
+    def loose_in(self, layer, slot, pin):
+        """Shapes of a metal, drawing and pin alike, inside a slot that do not touch its pin,
+        so belong to another net: their count and bounding box in nm"""
+        db = self.db
+        found = db.Region()
+        for name in (layer, layer + ".PIN"):
+            index = self.index(name)
+            if index is not None:
+                found += db.Region(self.top.begin_shapes_rec_overlapping(index, self.to_dbu(slot)))
+        found = (found & db.Region(self.to_dbu(slot))).merged()
+        loose = found.not_interacting(db.Region(self.to_dbu(pin)))
+        return loose.count(), self.to_nm(loose.bbox())
+
     def name(self, index):
         info = self.layout.get_info(index)
         return "%d/%d" % (info.layer, info.datatype)
@@ -368,6 +388,67 @@ def edge_of(box, die, notch):
     return "inside"
 
 
+def touches(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
+def access_slot(layer, box, die, notch):
+    """The side from which a pin is reached, the nearest edge of the outline, and its slot:
+    the pin grown by its layer's spacing sideways and inwards and run out to that edge"""
+    spacing = ACCESS_SPACING_NM[layer]
+    x0, y0, x1, y1 = box
+    reach = {"west": (x0 - die[0], die[0]), "east": (die[2] - x1, die[2]),
+             "south": (y0 - die[1], die[1]), "north": (die[3] - y1, die[3])}
+    if notch:
+        if y1 <= notch[3] and x1 <= notch[0]:
+            reach["east"] = (notch[0] - x1, notch[0])
+        if x0 >= notch[0] and y0 >= notch[3]:
+            reach["south"] = (y0 - notch[3], notch[3])
+    side = min(reach, key=lambda name: reach[name][0])
+    edge = reach[side][1]
+    slot = {"west": (edge, y0 - spacing, x1 + spacing, y1 + spacing),
+            "east": (x0 - spacing, y0 - spacing, edge, y1 + spacing),
+            "south": (x0 - spacing, edge, x1 + spacing, y1 + spacing),
+            "north": (x0 - spacing, y0 - spacing, x1 + spacing, edge)}[side]
+    return side, slot
+
+
+def check_pin_access(result, level, lef, die, notch, gds):
+    slots = []
+    problems = []
+    for name, pin in sorted(lef["pins"].items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        for layer, box in pin["rects"]:
+            if layer not in ACCESS_SPACING_NM:
+                problems.append("%s: pin on %s, a layer without a spacing for the check" % (name, layer))
+                continue
+            side, slot = access_slot(layer, box, die, notch)
+            slots.append((name, layer, box, side, slot))
+            obstructions = lef["obstructions"].get(layer, [])
+            covering = [other for other in obstructions if touches(other, box)]
+            blocking = [other for other in obstructions if overlaps_inside(other, slot)]
+            if covering:
+                problems.append("%s %s %s: covered or touched by the obstruction %s" % (
+                    name, layer, box_text(box), box_text(covering[0])))
+            elif blocking:
+                problems.append("%s %s %s: no path of %d nm to the %s edge, obstruction %s in %s" % (
+                    name, layer, box_text(box), ACCESS_SPACING_NM[layer], side, box_text(blocking[0]),
+                    box_text(slot)))
+    report(result, level + " pin access", problems,
+           "%d signal pin shapes, each with a slot of its layer's spacing (%s nm) free of obstructions "
+           "out to the edge" % (len(slots), "/".join("%s %d" % (layer, ACCESS_SPACING_NM[layer]) for layer in
+                                                    sorted({slot[1] for slot in slots}))))
+    problems = []
+    for name, layer, box, side, slot in slots:
+        count, extent = gds.loose_in(layer, slot, box)
+        if count:
+            problems.append("%s %s: %d shapes of another net within %s in its slot %s" % (
+                name, layer, count, box_text(extent), box_text(slot)))
+    report(result, level + " pin access in the GDS", problems,
+           "no shape of another net in the %d slots" % len(slots))
+
+
 def supply_notes(level, lef):
     for name, pin in sorted(lef["pins"].items()):
         if pin["use"] not in ("POWER", "GROUND"):
@@ -442,7 +523,7 @@ def check_level(result, args):
            "every LEF pin shape is a pin shape of the GDS and the reverse, every pin labelled on its shape")
 
     # Obstructions: every drawn shape lies under the obstruction or a pin of its layer, and every
-    # via under the obstruction of the metal above it
+    # via under the obstruction or a pin of the metal above it
     frame = (die[0] - 10000, die[1] - 10000, die[2] + 10000, die[3] + 10000)
     pin_boxes = {}
     for pin in lef["pins"].values():
@@ -458,11 +539,11 @@ def check_level(result, args):
             allowed = lef["obstructions"].get(layer, []) + pin_boxes.get(layer, [])
         else:
             above = "M%d" % (int(layer[1:]) + 1)
-            allowed = lef["obstructions"].get(above, [])
+            allowed = lef["obstructions"].get(above, []) + pin_boxes.get(above, [])
         count, area, extent = gds.outside(index, allowed, frame)
         if count:
             problems.append("%s: %d shapes, %.3f um2 within %s, outside the LEF's obstructions%s" % (
-                layer, count, area, box_text(extent), "" if layer.startswith("M") else " of the metal above"))
+                layer, count, area, box_text(extent), "" if layer.startswith("M") else " and pins of the metal above"))
         elif not gds.top.bbox_per_layer(index).empty():
             covered.append(layer)
     report(result, level + " obstructions against the GDS", problems,
@@ -513,6 +594,9 @@ def check_level(result, args):
                      "a placement blockage covers exactly the notch" if closing
                      else "no placement blockage of the DEF covers exactly %s" % box_text(notch))
 
+    # Pin access
+    check_pin_access(result, level, lef, die, notch, gds)
+
     # Notes for integration
     edges = {}
     for name, pin in lef["pins"].items():
@@ -526,10 +610,22 @@ def check_level(result, args):
     supply_notes(level, lef)
 
 
-# Damage for the self-test: one signal pin moved by one track along its edge, or the
-# obstruction of one layer closed over the notch
+# Damage for the self-test: one signal pin moved by one track along its edge, the obstruction
+# of one layer closed over the notch, or one pin's slot closed again
 def damage(kind, source, target):
     lines = open(source).read().split("\n")
+    if kind == "access":
+        pins = read_lef(source)["pins"]
+        name = min(name for name, pin in pins.items() if pin["use"] == "SIGNAL" and pin["rects"])
+        layer, box = pins[name]["rects"][0]
+        start = [number for number, line in enumerate(lines) if line.strip() == "OBS"]
+        for number in range(start[0] if start else len(lines), len(lines)):
+            if lines[number].strip() == "LAYER %s ;" % layer:
+                grown = (box[0] - 24, box[1] - 24, box[2] + 24, box[3] + 24)
+                lines.insert(number + 1, "     RECT %s %s %s %s ;" % tuple(um(value) for value in grown))
+                open(target, "w").write("\n".join(lines))
+                print("damaged the %s obstruction at line %d to cover pin %s" % (layer, number + 2, name))
+                return 0
     if kind == "pin":
         for number, line in enumerate(lines):
             match = re.match(r"(\s*RECT\s+)(\S+)(\s+\S+\s+)(\S+)(\s+\S+\s*;.*)", line)

@@ -44,7 +44,7 @@ flag a second macro that overlaps it, so the analog front end must be placed
 in the notch by hand, with that overlap waived or with the L entered as an
 overlap shape in the SoC's own technology. The SoC's router may then use
 every layer in the notch, and the rest of the macro is closed on M1 to M9
-except at the pins.
+except for a slot at each signal pin (see `Reaching the pins`_).
 
 Along the notch's two inner edges every shape of the block keeps half of its
 layer's minimum spacing from the edge, so the front end must keep the other
@@ -65,12 +65,8 @@ well, implants, cell layers    54 nm
 
 The notch pins stand back from the edge by the same 12 nm (M4 on the west
 edge, M5 on the north edge), so a wire of the SoC crosses that band to reach
-them. The LEF covers each notch pin with the obstruction of its layer, whose
-edge meets the pin's outer edge, as most abstracts cover their pins. A router
-that keeps its spacing from an obstruction even where a pin of the block
-meets it will need the notch pins cut out of the obstruction in the SoC's
-copy of the LEF. End-of-line and wide-metal rules of the front end's own
-shapes are not covered by the clearance above.
+them. End-of-line and wide-metal rules of the front end's own shapes are not
+covered by the clearance above.
 
 Pins
 ====
@@ -102,6 +98,39 @@ notch's north edge, reader 1 next to the inner corner and reader 0 under its
 tiles. Readers 2 and 3 (actuator 1) use the notch's west edge, reader 3 above
 reader 2. The ADC's retiming flops are expected to abut the block, which is
 why 240 ps of the 680 ps period go outside it.
+
+Reaching the pins
+-----------------
+
+Every signal pin is 24 nm wide and 192 nm deep, on a track of its layer, and
+reaches in from its edge. The LEF's obstruction on the pin's layer has a slot
+at each pin. The slot runs from the edge of the outline (the die's edge, or
+the notch's edge for a notch pin) to 72 nm past the pin's inner end, and it is
+72 nm wider than the pin on both sides. The SoC's router takes the obstruction
+as wide metal, and the kit asks 72 nm between wide metal and any wire on M4
+and M5, so a wire of minimum width can come in on the pin's track and land on
+the pin, or drop a via onto it, with that spacing to the obstruction on every
+side. The layers above and below the pin stay closed. For example, ``adc_data[0]``
+is on M5 at x 306.912 to 306.936 and y 83.712 to 83.904, and its slot is x
+306.840 to 307.008 from the notch's north edge (y 83.700) up to y 83.976.
+
+=============  =====  ====  ==========================================
+edge           layer  pins  slot
+=============  =====  ====  ==========================================
+west           M4     158   x 0 to 0.264, pin's y widened by 72 nm
+north          M5     112   y 198.456 to 198.720, pin's x widened by 72 nm
+notch, north   M5     67    y 83.700 to 83.976, pin's x widened by 72 nm
+notch, west    M4     66    x 207.624 to 207.900, pin's y widened by 72 nm
+=============  =====  ====  ==========================================
+
+Inside the block, routing blockages on the pin's layer close each slot on its
+three inner sides, 72 nm from the pin. The block's router keeps the same
+spacing from them, so no wire of another net lies in a slot, and the pin's own
+net leaves the pin through a via. ``make handoff-check-lef`` fails on a pin
+that an obstruction of its layer covers or touches, on a slot that an
+obstruction enters, and on a shape of the GDS in a slot that does not touch its
+pin. The supply pins are the M9 straps (see `Power`_), which are reached from
+above and have no slots.
 
 Clocks
 ======
@@ -247,9 +276,10 @@ view                            written by                              checked 
 GDS (``rdc_top.gds``)           the GDS merge of the final DEF with     sign-off's DRC and LVS (run S3)
                                 the kit's and the tile's GDS
 LEF (``rdc_top.lef``)           the router's abstract, its              the final DEF and the GDS: pins, outline,
-                                obstructions cut to the L less the      obstructions, notch and its clearance
-                                notch's clearance band                  (``handoff-check-lef``), and the committed
-                                                                        copy in ``views/`` (sign-off ``rebuilt``)
+                                obstructions cut to the L less the      obstructions, notch and its clearance,
+                                notch's clearance band, with a slot     pin slots (``handoff-check-lef``), and the
+                                at each signal pin                      committed copy in ``views/`` (sign-off
+                                                                        ``rebuilt``)
 Liberty at SS, TT and FF        the router's timer, one corner a        the routed database's own timing of every
 (``rdc_top_SS.lib`` and so on)  session, from the SDC without driving   arc, one corner a session
                                 cells, gates with one net on two        (``handoff-check-liberty``), and the

@@ -129,8 +129,8 @@ handoff-check-liberty: $(HANDOFF_ARCS) $(HANDOFF_FILES)
 	  $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS), \
 	    --view $(level) $(corner) $(HANDOFF)/$(level)/$(level)_$(corner).lib $(HANDOFF_CHECKS)/$(level)/arcs_$(corner).txt))
 
-# LEF against the GDS and the final DEF. The top's notch is the floorplan's, 186.894 by
-# 83.700 um at the south-east corner.
+# LEF against the GDS and the final DEF, with a clear slot at every signal pin. The top's
+# notch is the floorplan's, 186.894 by 83.700 um at the south-east corner.
 HANDOFF_NOTCH_rdc_top := --notch 186.894 83.700
 HANDOFF_LEF_CHECK = $(HANDOFF_PYTHON) checks/lef_views.py --level $(1) --lef $(2) --def $(BUILD)/$(1)/6_final.def \
   --gds $(HANDOFF)/$(1)/$(1).gds --lyt $(BUILD)/$(1)/objects/klayout.lyt $(HANDOFF_NOTCH_$(1))
@@ -152,7 +152,8 @@ handoff-check:
 
 # Self-tests: a stand-alone SDC with one input budget cut from 60% to 55% of the period, a
 # Liberty view with one setup arc 5 ps later, a tile LEF with one pin a track off, a top LEF
-# whose M5 obstruction closes the notch, and a missing view
+# whose M5 obstruction closes the notch, a tile LEF with one pin's slot closed, and a missing
+# view
 HANDOFF_DAMAGED := $(HANDOFF_CHECKS)/damaged
 
 $(HANDOFF_DAMAGED)/rdc_tile_func.sdc: $(HANDOFF)/rdc_tile/rdc_tile_func.sdc
@@ -171,6 +172,7 @@ handoff-selftest: $(HANDOFF_DAMAGED)/func_SS.handoff.txt $(HANDOFF_CHECKS)/rdc_t
 	python3 checks/liberty_arcs.py --damage $(HANDOFF)/rdc_tile/rdc_tile_SS.lib $(HANDOFF_DAMAGED)/rdc_tile_SS.lib
 	$(HANDOFF_PYTHON) checks/lef_views.py --damage pin $(HANDOFF)/rdc_tile/rdc_tile.lef $(HANDOFF_DAMAGED)/rdc_tile.lef
 	$(HANDOFF_PYTHON) checks/lef_views.py --damage notch $(HANDOFF)/rdc_top/rdc_top.lef $(HANDOFF_DAMAGED)/rdc_top.lef
+	$(HANDOFF_PYTHON) checks/lef_views.py --damage access $(HANDOFF)/rdc_tile/rdc_tile.lef $(HANDOFF_DAMAGED)/rdc_tile_access.lef
 	@passed=0; failed=0; \
 	$(call expect_failure,SDC budget changed,python3 checks/handoff_sdc.py --sdc rdc_tile func $(HANDOFF_DAMAGED)/rdc_tile_func.sdc \
 	  --pair rdc_tile func SS $(HANDOFF_CHECKS)/rdc_tile/func_SS.project.txt $(HANDOFF_DAMAGED)/func_SS.handoff.txt,$(HANDOFF_DAMAGED)/sdc.log,rdc_tile func SS budgets); \
@@ -178,6 +180,7 @@ handoff-selftest: $(HANDOFF_DAMAGED)/func_SS.handoff.txt $(HANDOFF_CHECKS)/rdc_t
 	  $(HANDOFF_CHECKS)/rdc_tile/arcs_SS.txt,$(HANDOFF_DAMAGED)/liberty.log,rdc_tile SS setup); \
 	$(call expect_failure,LEF pin moved,$(call HANDOFF_LEF_CHECK,rdc_tile,$(HANDOFF_DAMAGED)/rdc_tile.lef),$(HANDOFF_DAMAGED)/lef_pin.log,rdc_tile pins against the DEF); \
 	$(call expect_failure,notch closed,$(call HANDOFF_LEF_CHECK,rdc_top,$(HANDOFF_DAMAGED)/rdc_top.lef),$(HANDOFF_DAMAGED)/lef_notch.log,rdc_top notch obstructions); \
+	$(call expect_failure,pin slot closed,$(call HANDOFF_LEF_CHECK,rdc_tile,$(HANDOFF_DAMAGED)/rdc_tile_access.lef),$(HANDOFF_DAMAGED)/lef_access.log,rdc_tile pin access); \
 	$(call expect_failure,missing view,python3 checks/liberty_arcs.py --view rdc_tile SS $(HANDOFF_DAMAGED)/missing.lib \
 	  $(HANDOFF_CHECKS)/rdc_tile/arcs_SS.txt,$(HANDOFF_DAMAGED)/missing.log,rdc_tile SS); \
 	$(self_test_summary)

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_verilog $build/1_synth.v
 link_design rdc_tile
+source $::env(FLOW_LIB)/netlist.tcl
 read_flow_constraints $::env(SDC)
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
@@ -37,10 +38,28 @@ set scan_area [expr {double($scan_area) / $unit / $unit}]
 set core_area [expr {$scan_area * $growth / $utilization}]
 set core_width [expr {$site_width * round(sqrt($core_area / $aspect) / $site_width)}]
 set core_height [expr {2 * $row_height * round($core_area / $core_width / $row_height / 2)}]
+
+# The outline of release 1.1 stands while the estimate fills at least 67% of its core,
+# the floor of the utilization window. The top's pins, notch and straps are laid out
+# around the tile slots, and a tile shrunk with its cells moved the notch's west edge onto
+# a supply strap, which shorted eight notch pins (run P23).
+set kept_width 44.010
+set kept_height 80.460
+if {$scan_area * $growth / ($kept_width * $kept_height) >= 0.67} {
+  set core_width $kept_width
+  set core_height $kept_height
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "outline: scan netlist %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
   $scan_area $core_width $core_height $die_width $die_height]
+
+# Gates with a shared input
+# They are merged after the outline is counted, and only where the merged gate is no
+# wider, because the kit has several merged functions only at a larger drive, and merging
+# those took 25 um2 (1%) more area, which the tile's frozen outline and cell area do not
+# allow.
+merge_shared_inputs 0
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -122,6 +141,7 @@ incr placed [place_edge_pins {xch_interp_out* xch_eq_out* xch_interp_in_a* xch_e
 if {$placed != [llength [$block getBTerms]]} {
   error "pins: $placed placed of [llength [$block getBTerms]] ports"
 }
+source $::env(FLOW_LIB)/pin_keepout.tcl; pin_keepout
 
 # Power grid
 # Rails on M1 and M2, straps on M5 and M6, with the M6 straps as the tile's supply pins.

@@ -26,6 +26,12 @@ set views $build/views
 set corner [lindex $corners 0]
 file mkdir $views
 write_timing_model -library_name rdc_tile_$corner -cell_name rdc_tile $views/rdc_tile_$corner.lib
+
+# LEF with a slot in the obstruction at every pin, so the top's router reaches the pins
+# from outside the tile
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/rdc_tile.lef
+  source $::env(FLOW_LIB)/pin_keepout.tcl
+  write_abstract_lef -bloat_occupied_layers $views/rdc_tile.full.lef
+  pin_access_cut_lef $views/rdc_tile.full.lef $views/rdc_tile.lef
+  file delete $views/rdc_tile.full.lef
 }

@@ -4,7 +4,8 @@ source [file join [file dirname [info script]] setup.tcl]
 
 read_verilog $build/1_synth.v
 link_design rdc_top
-source [file join [file dirname [info script]] netlist.tcl]
+source $::env(FLOW_LIB)/netlist.tcl
+merge_shared_inputs
 read_flow_constraints $::env(SDC)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -412,6 +413,7 @@ set signal_ports [llength [lmap bterm [$block getBTerms] {
 if {$placed != $signal_ports} {
   error "pins: $placed placed of $signal_ports ports"
 }
+source $::env(FLOW_LIB)/pin_keepout.tcl; pin_keepout
 
 # Region members
 # Each cell takes the first region that claims it: detector port cones, then the other

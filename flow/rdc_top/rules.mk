@@ -46,7 +46,7 @@ $(TOP_NETLIST): $(TOP_KEYS)/1_synth.key
 
 # The floorplan is sized from the tile's LEF, so it follows the views too.
 $(TOP_KEYS)/2_floorplan.key: $(TOP_NETLIST) $(TILE_VIEWS_KEY) FORCE
-	$(call content_key,$(TOP_NETLIST) $(TILE_VIEWS_KEY) $(TOP_SDC) $(TOP_SETUP) $(TOP_SCRIPTS)/netlist.tcl $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/notch.tcl $(TOP_SCRIPTS)/pdn.tcl)
+	$(call content_key,$(TOP_NETLIST) $(TILE_VIEWS_KEY) $(TOP_SDC) $(TOP_SETUP) $(TOP_SCRIPTS)/floorplan.tcl $(TOP_SCRIPTS)/notch.tcl $(TOP_SCRIPTS)/pdn.tcl)
 
 $(TOP_FLOORPLAN): $(TOP_KEYS)/2_floorplan.key | $(TOP_NETLIST)
 	$(call run_pnr,$(TOP_SCRIPTS)/floorplan.tcl,$(TOP_BUILD)/logs/2_floorplan.log,$(TOP_LAYOUT))

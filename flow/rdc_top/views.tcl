@@ -30,8 +30,7 @@ write_timing_model -library_name rdc_top_$corner -cell_name rdc_top $views/rdc_t
 # The die is a rectangle with the notch closed by blockages, so the abstract covers the
 # notch too. The kit's technology LEF has no overlap layer, so the L is given by the
 # obstructions alone: each one that covers the die is cut into the two rectangles of the
-# L. The notch and its clearance on that layer are left free for the analog front end,
-# so a wire of the SoC can reach the notch pins, which stand back by the same clearance.
+# L. The notch and its clearance on that layer are left free for the analog front end.
 if {$corner eq "SS"} {
   source [file join [file dirname [info script]] notch.tcl]
   set block [ord::get_db_block]
@@ -56,7 +55,7 @@ if {$corner eq "SS"} {
   set file [open $views/rdc_top.full.lef]
   set lines [split [read $file] \n]
   close $file
-  set out [open $views/rdc_top.lef w]
+  set out [open $views/rdc_top.notch.lef w]
   set cut 0
   set layer ""
   foreach line $lines {
@@ -76,4 +75,9 @@ if {$corner eq "SS"} {
   file delete $views/rdc_top.full.lef
   puts [format "views: LEF obstructions on %d layers cut to the L, notch %.3f x %.3f um" \
     $cut [expr {$width - $notch_x}] $notch_y]
+
+  # A slot at every pin, out to the die or notch edge
+  source $::env(FLOW_LIB)/pin_keepout.tcl
+  pin_access_cut_lef $views/rdc_top.notch.lef $views/rdc_top.lef
+  file delete $views/rdc_top.notch.lef
 }

@@ -1,11 +1,11 @@
-# Gates with one net on two inputs become the kit gate of the merged function
+# Gates with one net on two inputs, and their merge into the kit gate of the merged function
 
 # Synthesis often maps a small function onto a larger AND-OR or OR-AND gate with two pins
 # of one group on the same net (AO32 with A2 = A3 is AO22). We swap each such gate for the
 # gate with that group shortened, because the router's timer and sign-off's timer disagree
 # by several picoseconds on inputs that switch together. A plain AND, OR, NAND or NOR gate
 # counts as one group. A gate with one net in two groups has no plain kit twin and stays.
-set merge_families {AO OA AOI OAI AND OR NAND NOR}
+set ::merge_families {AO OA AOI OAI AND OR NAND NOR}
 
 # Input pins by group: {size pins} for each group, largest first
 proc gate_groups {family pins} {
@@ -19,6 +19,28 @@ proc gate_groups {family pins} {
     lappend sized [list [llength $pins] $pins]
   }
   lsort -integer -decreasing -index 0 $sized
+}
+
+# Input pins that share a net with another input of the same instance, as {net {pin ...}}
+proc shared_input_pins {inst} {
+  set pins [dict create]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      dict lappend pins [$iterm getNet] [[$iterm getMTerm] getName]
+    }
+  }
+  dict filter $pins script {net names} { expr {[llength $names] > 1} }
+}
+
+# Standard cells of the block with one net on two or more inputs
+proc shared_input_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isCore] && [dict size [shared_input_pins $inst]]} {
+      lappend gates $inst
+    }
+  }
+  return $gates
 }
 
 # The merged gate for an instance, as {master {pin net ...}}, or nothing
@@ -99,55 +121,52 @@ proc merged_gate {inst} {
   list $master $connections
 }
 
-set block [ord::get_db_block]
-set replaced [dict create]
-set left [dict create]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isCore]} {
-    continue
-  }
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
+# Swaps every gate that has a merged twin, and prints what was swapped and what stays. With
+# grow 0, a gate whose merged twin is larger stays as it is (the kit has several merged
+# functions only at a larger drive).
+proc merge_shared_inputs {{grow 1}} {
+  set block [ord::get_db_block]
+  set replaced [dict create]
+  set left [dict create]
+  foreach inst [shared_input_gates] {
+    set old_master [[$inst getMaster] getName]
+    set gate [merged_gate $inst]
+    if {$gate eq ""} {
+      dict incr left $old_master
+      continue
     }
-  }
-  if {[llength [lsort -unique $nets]] == [llength $nets]} {
-    continue
-  }
-
-  set old_master [[$inst getMaster] getName]
-  set gate [merged_gate $inst]
-  if {$gate eq ""} {
-    dict incr left $old_master
-    continue
-  }
-  lassign $gate master connections
-
-  # Swap in place
-  set name [$inst getName]
-  set keep [$inst isDoNotTouch]
-  odb::dbInst_destroy $inst
-  set inst [odb::dbInst_create $block $master $name]
-  if {$inst eq "NULL"} {
-    set inst [odb::dbInst_create $block $master ${name}_merged]
-  }
-  $inst setDoNotTouch $keep
-  foreach {pin net} $connections {
-    if {$net ne "NULL"} {
-      [$inst findITerm $pin] connect $net
+    lassign $gate master connections
+    if {!$grow && [$master getWidth] > [[$inst getMaster] getWidth]} {
+      dict incr left $old_master
+      continue
     }
-  }
-  dict incr replaced "$old_master [$master getName]"
-}
 
-# Summary
-set total_replaced [tcl::mathop::+ 0 {*}[dict values $replaced]]
-set total_left [tcl::mathop::+ 0 {*}[dict values $left]]
-puts "merged gates: $total_replaced replaced, $total_left left with one net on two inputs"
-foreach {swap count} [lsort -stride 2 -index 1 -integer -decreasing $replaced] {
-  puts [format "  %6d  %s -> %s" $count {*}$swap]
-}
-foreach {master count} [lsort -stride 2 -index 1 -integer -decreasing $left] {
-  puts [format "  %6d  %s left" $count $master]
+    # Swap in place
+    set name [$inst getName]
+    set keep [$inst isDoNotTouch]
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block $master $name]
+    if {$inst eq "NULL"} {
+      set inst [odb::dbInst_create $block $master ${name}_merged]
+    }
+    $inst setDoNotTouch $keep
+    foreach {pin net} $connections {
+      if {$net ne "NULL"} {
+        [$inst findITerm $pin] connect $net
+      }
+    }
+    dict incr replaced "$old_master [$master getName]"
+  }
+
+  # Summary
+  set total_replaced [tcl::mathop::+ 0 {*}[dict values $replaced]]
+  set total_left [tcl::mathop::+ 0 {*}[dict values $left]]
+  puts "merged gates: $total_replaced replaced, $total_left left with one net on two inputs"
+  foreach {swap count} [lsort -stride 2 -index 1 -integer -decreasing $replaced] {
+    puts [format "  %6d  %s -> %s" $count {*}$swap]
+  }
+  foreach {master count} [lsort -stride 2 -index 1 -integer -decreasing $left] {
+    puts [format "  %6d  %s left" $count $master]
+  }
+  list $total_replaced $total_left
 }
