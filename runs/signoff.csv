@@ -1,27 +1,27 @@
 name,figure,value
-rdc_tile,cell_area_um2,2449.32
+rdc_tile,cell_area_um2,2395.87
 rdc_tile,core_area_um2,3541.04
 rdc_tile,die_area_um2,3814.57
 rdc_tile,excepted_endpoints,0
 rdc_tile,exceptions,2
-rdc_tile,hold_slack_ns,0.008578
+rdc_tile,hold_slack_ns,0.00724
 rdc_tile,period_ns,0.68
-rdc_tile,power_mw,12.5752
-rdc_tile,setup_slack_ns,0.006113
-rdc_tile,synth_cells,14630
-rdc_tile,timed_endpoints,9936
-rdc_tile,wire_length_um,66666.6
+rdc_tile,power_mw,11.0252
+rdc_tile,setup_slack_ns,0.007839
+rdc_tile,synth_cells,14240
+rdc_tile,timed_endpoints,9974
+rdc_tile,wire_length_um,67780.5
 rdc_top,bench_loop_latency_cycles,15
 rdc_top,bench_samples_per_cycle,12
-rdc_top,cell_area_um2,4576.72
+rdc_top,cell_area_um2,4464.08
 rdc_top,core_area_um2,77176.1
 rdc_top,die_area_um2,78453.5
 rdc_top,excepted_endpoints,0
 rdc_top,exceptions,1
-rdc_top,hold_slack_ns,0.007899
+rdc_top,hold_slack_ns,0.004453
 rdc_top,period_ns,0.68
-rdc_top,power_mw,176.292
-rdc_top,setup_slack_ns,0.017625
-rdc_top,synth_cells,20532
-rdc_top,timed_endpoints,27320
-rdc_top,wire_length_um,337889
+rdc_top,power_mw,157.223
+rdc_top,setup_slack_ns,0.019298
+rdc_top,synth_cells,20550
+rdc_top,timed_endpoints,27335
+rdc_top,wire_length_um,337215
