@@ -16,8 +16,12 @@ LEVELS = ["rdc_tile", "rdc_top"]
 # Flow targets: both levels through detailed routing and the ECO
 FLOW_TARGETS = ["views-tile", "final-top"]
 
-# The stage whose database CI judges before routing
+# The stage whose database the early sign-off judges before routing, and the routed one that
+# the floorplan and scan targets are held to, as make signoff holds them. The tile's
+# utilization window is a target of the routed tile, which the placed tile of release 1.2
+# (66.9%) lies under until repair and the clock tree add their cells (67.7%).
 PLACED_DEF = {"rdc_tile": "build/rdc_tile/3_place.def", "rdc_top": "build/rdc_top/3_place.def"}
+FINAL_DEF = {"rdc_tile": "build/rdc_tile/6_final.def", "rdc_top": "build/rdc_top/6_final.def"}
 STAGES = ["6_final", "5_route", "4_cts", "3_place"]
 
 
@@ -124,14 +128,15 @@ def main():
         "four-state": (["make", "THREADS=" + threads, "check-four-state"], 1200),
         "flow": (["make", "THREADS=" + threads] + FLOW_TARGETS, 7200),
     }
-    # Judged on the placed databases, once the flow has ended
+    # Judged once the flow has ended
     second = {}
     for level in LEVELS:
         def_file = PLACED_DEF[level]
         second["signoff %s early" % level] = (["signoff", "run", "signoff/%s.toml" % level, "-j", threads,
                                                 "--early", def_file, "--out", "build/signoff/%s.early" % level], 3600)
         macro = ["--macro-lef", "build/rdc_tile/views/rdc_tile.lef"] if level == "rdc_top" else []
-        second["floorplan %s" % level] = (["python3", "checks/floorplan_check.py", level, def_file] + macro, 600)
+        second["floorplan %s" % level] = (["python3", "checks/floorplan_check.py", level, FINAL_DEF[level]] + macro,
+                                          600)
     # One make at a time on the build folder, since the stage keys are rewritten in place
     second["netlist checks"] = (["make", "THREADS=" + threads, "equiv-tile", "equiv-top", "equiv-selftest",
                                  "check-vt", "check-scan-tile", "check-scan-top", "check-latency",
