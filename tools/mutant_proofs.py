@@ -306,6 +306,78 @@ PROOFS["top-8"] = {
 SELF_TESTS["selftest-top-8"] = dict(PROOFS["top-8"], runs=["tile_workload"],
                                     mutant="survivor 8 in a run without a stop", expect="missed")
 
+# Survivor 6 of the top: bit 4 of u_tile_r0_p2.u_eq_stream.a_last_q reads 1. a_last_q is read
+# only through the multiplexer below, while phase_two_q is low, and phase_two_q loads
+# tile_phase == 2 on every edge. The first edge after power-up can still pass the bit into
+# two_before_history, so the proof waits until every stream register has been loaded from the
+# shared inputs, which takes seven edges (own_history is the deepest).
+SYNC_LEN = int(re.search(r"parameter int SYNC_LEN = (\d+);", (ROOT / "rtl/rdc_pkg.sv").read_text()).group(1))
+EQ_STREAM_SIZE = [
+    ("rtl/rdc_sample_stream.sv", 3, "parameter int WIDTH = 9,", "parameter int WIDTH = 8,"),
+    ("rtl/rdc_sample_stream.sv", 4, "parameter int LENGTH = 16", f"parameter int LENGTH = {SYNC_LEN + 3}"),
+]
+SURVIVOR_6 = ("rtl/rdc_sample_stream.sv", 58, "phase_two_q ? a_now_q : a_last_q;",
+              "phase_two_q ? a_now_q : {a_last_q[7:5], 1'b1, a_last_q[3:0]};")
+STREAM_6_EDGES = 7
+STREAM_6 = f"""
+  reg [2:0] edges = 3'd0;
+
+  always @(posedge clk)
+    if (edges != 3'd{STREAM_6_EDGES})
+      edges <= edges + 3'd1;
+
+  always @*
+    if (edges == 3'd{STREAM_6_EDGES})
+      assert (original_relative == mutant_relative);
+"""
+
+PROOFS["top-6"] = {
+    "mutant": "rtl/rdc_sample_stream.sv:40: a_last_q[4] stuck at 1, stream alone with tile_phase 2: "
+              f"relative agrees from the {STREAM_6_EDGES}th edge on, from any two states",
+    "top": "rdc_sample_stream",
+    "files": ["rtl/rdc_sample_stream.sv"],
+    "shared_edits": EQ_STREAM_SIZE,
+    "edits": [SURVIVOR_6],
+    "checker": "sby",
+    "clock": "clk",
+    "constants": {"tile_phase": 2},
+    "invariant": STREAM_6,
+    "depth": STREAM_6_EDGES + 3,
+    "expect": "proved",
+}
+
+# The top ties u_tile_r0_p2's tile_phase to 2 and gives it the reset that top-reset-link
+# checks for u_tile_r0_p1
+PROOFS["top-6-link"] = {
+    "mutant": "rdc_top with stub tiles: u_tile_r0_p2.tile_phase is 2 on every cycle and its "
+              "rst_n follows rst_n two edges later",
+    "top": "rdc_top",
+    "files": TOP_FILES,
+    "sides": ("stubbed",),
+    "edits": [("rtl/rdc_tile.sv", 36, ");", None,
+               "37,$c\\  (* keep *) logic [1:0] probe_phase;\\n  assign probe_phase = tile_phase;"
+               "\\n  (* keep *) logic probe_rst_n;\\n  assign probe_rst_n = rst_n;\\nendmodule")],
+    "clock": "clk",
+    "reset": ("rst_n", 0),
+    "constants": {"scan_en": 0},
+    "probes": {"tile_phase": "\\u_tile_r0_p2.probe_phase",
+               "tile_rst_n": "\\u_tile_r0_p2.probe_rst_n"},
+    "extra": PROOFS["top-reset-link"]["extra"],
+    "assertion": "stubbed_probe_tile_phase == 2'd2 && "
+                 "(age != 2'd2 || stubbed_probe_tile_rst_n == !reset_history[1])",
+    "check_from_start": True,
+    "expect": "equivalent",
+}
+
+SELF_TESTS["selftest-top-6"] = dict(
+    PROOFS["top-6"], mode="bmc", depth=STREAM_6_EDGES + 3, constants={"tile_phase": 1},
+    mutant="survivor 6 in a stream with tile_phase 1, where a_last_q is read", expect="disproved")
+SELF_TESTS["selftest-top-6-link"] = dict(
+    PROOFS["top-6-link"], edits=[
+        *PROOFS["top-6-link"]["edits"],
+        ("rtl/rdc_top.sv", 467, ".tile_phase      (2'd2),", ".tile_phase      (2'd1),")],
+    mutant="rdc_top with u_tile_r0_p2 strapped to phase 1", expect="different")
+
 # The first attempt at survivor 100, on the whole tile: pdr ran 30 minutes without an answer,
 # and the equivalence checker found no relation between the registers. The parts above prove
 # it instead. These run by name only.
@@ -322,6 +394,27 @@ OPEN = {
         "expect": "equivalent",
     },
 }
+# Survivor 6 on the whole tile, from zeros: pdr had no answer after 600 s. The tile sees the
+# top's rst_n two edges late, so a rule of 14 cycles starts the comparison where the top's would.
+OPEN["tile-6"] = {
+    "mutant": "rtl/rdc_sample_stream.sv:40: a_last_q[4] stuck at 1 in u_eq_stream of a tile "
+              "with tile_phase 2, all tile outputs compared",
+    "top": "rdc_tile",
+    "files": TILE_FILES + ["rdc_sample_stream_mutant.sv"],
+    "edits": [
+        ("rtl/rdc_sample_stream.sv>rdc_sample_stream_mutant.sv", 2,
+         "module rdc_sample_stream #(", "module rdc_sample_stream_mutant #("),
+        ("rtl/rdc_sample_stream.sv>rdc_sample_stream_mutant.sv", *SURVIVOR_6[1:]),
+        ("rtl/rdc_tile.sv", 130, "rdc_sample_stream #(.WIDTH(8)", "rdc_sample_stream_mutant #(.WIDTH(8)"),
+    ],
+    "clock": "clk",
+    "reset": ("rst_n", 0),
+    "reset_cycles": 14,
+    "constants": {"scan_en": 0, "tile_phase": 2},
+    "expect": "equivalent",
+}
+OPEN["selftest-tile-6"] = dict(OPEN["tile-6"], constants={"scan_en": 0, "tile_phase": 1},
+                               mutant="survivor 6 in a tile with tile_phase 1", expect="different")
 OPEN["selftest-tile-100"] = dict(
     OPEN["tile-100"],
     edits=[("rtl/rdc_lms_gradient.sv", 109, "active_q | restart;", "active_q & restart;")],
