@@ -410,12 +410,20 @@ covering figures come from the layout of run P19.
        every pin lies inside it on a shared edge. A router that keeps its
        spacing from an obstruction even where it meets a pin cannot reach the
        pins from the notch.
-     - Not fixed. Release 1.0 had the same form, with the pins on the edge.
-       Cutting each pin out of the obstruction would also bare the block's own
-       wires beside the pins, which the abstract must cover. The integration
-       notes state it.
-     - none
-     - open
+     - Fixed at both levels, every edge. The obstruction of a pin's layer in
+       the LEF has a slot at each signal pin, out to the die or notch edge and
+       72 nm wider than the pin on both sides and past its inner end, which is
+       the spacing beside wide metal on M4 and M5. Routing blockages on the
+       pin's layer close the slot's three inner sides in the floorplan, so the
+       block's own wires of other nets stay out of it and the bared area holds
+       only the pin and its via. The LEF check fails on a covered or touched
+       pin, a blocked slot, or another net's shape in a slot of the GDS. On
+       the 1.1 views it fails 175 tile pins and 403 top pins, and finds three
+       wires of other nets in notch slots of the top's GDS.
+     - ``make handoff-check-lef`` (pin access, in the LEF and the GDS) on the
+       build of release run S5, in which both levels routed with 0 router
+       violations and passed sign-off.
+     - met (release 1.2)
    * - C4
      - low
      - The specification said the request register costs each access one core
@@ -446,6 +454,152 @@ register file sees the AXI reset on exactly the two edges on which the stale
 toggle reaches it. The margin is zero, so a change to either path must keep
 them equal, and a register file without the mask fails the run. The review
 ran no tool.
+
+Review of the register clock gates and the clock structure
+==========================================================
+
+Release 1.2 gates the clocks of register groups that load on few edges, orders
+the scan chains by clock tree with lock-up latches between trees, gives the
+top's register gates clock roots of their own, and removes the detector's
+error saturation and the sample stream's history reset. A reviewer who had no
+part in the change got the statement of work and the changed specification,
+worked the enables, resets, scan, timing and the removals through them by hand,
+and reported thirteen findings (G1 to G13). The covering figures come from the
+release run S5 unless a row names another run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 17 6
+
+   * - id
+     - severity
+     - failing case
+     - answer
+     - covered by
+     - status
+   * - G1
+     - high
+     - The enable of a master copy's gate comes from the same request register
+       whose write path to R0's master copies once missed setup by 60 ps, and
+       the gate's clock pin is earlier than the flops' by the gate and its
+       subtree.
+     - The gates of the master copies were built and timed in three layouts.
+       The enables met setup, but the update's adder paths into the gated
+       copies did not, by 16.5 ps (P24), 12.8 ps at global route (P25, the
+       gates aimed 20 ps late) and 4.0 ps (P26, their roots on each reader's
+       gate tap). The master copies stay on the free-running tree, as in
+       release 1.1, and the top keeps only the register file's read gate.
+     - runs P24 to P27, sign-off ``slack`` on the top
+     - met by removing the gates
+   * - G2
+     - medium
+     - The register file's setting gate clocks 312 flops in the west column and
+       in every reader region, so its tree spans the die.
+     - Found in run P22, where some of those flops were clocked 120 ps late and
+       the top missed setup by 60 ps at global route. The settings stay on the
+       free-running tree, and only the register file's read data (37 flops, in
+       the west column) keeps a gate.
+     - runs P22 and P24
+     - met
+   * - G3
+     - medium
+     - The balancing figures of the clock distribution predate the change, and
+       the balance is aimed at SS while hold is required at FF.
+     - The aim, the tile's insertion delay and every branch's delay buffers are
+       recomputed in each build and logged by the clock stage. The breakdown
+       reports each tree's arrivals at SS and FF, and hold at FF is met in
+       sign-off.
+     - ``make breakdown``, sign-off ``slack`` at FF
+     - met: hold +7.2 ps in the tile, +11.4 ps in the top in function and +4.5 ps in shift (see G12)
+   * - G4
+     - medium
+     - The tile's tree with nine more gates is not described, and the gated
+       coefficients launch into the FIR's first stage.
+     - The tile's clock stage moves each gate to the middle of its registers and
+       builds one tree through all of them. The tile's insertion delay rose
+       from 167 ps to 188 ps at SS.
+     - tile sign-off ``slack`` and ``clocks``
+     - met: tile setup +7.8 ps, hold +7.2 ps
+   * - G5
+     - medium
+     - A lock-up latch's input is timed in the functional mode too, as a
+       half-cycle path.
+     - The latches are open while their clock is low and clocked like the last
+       flop before them, so the latch's input is captured on the falling edge
+       half a period after the launch, and its output goes to the next tree a
+       half period later. No path borrows time. An earlier try with latches
+       open while the clock is high (runs P20 and P21) left every latch input borrowing
+       and the design's worst slack at zero.
+     - sign-off ``slack`` in both modes, ``make check-scan-top``
+     - met
+   * - G6
+     - medium
+     - No check shows that each enable covers every edge on which its group
+       loads.
+     - ``make gating-proofs`` proves each module that holds gates equal to its
+       release 1.1 version at every output on every cycle, with each gate
+       taken as an enable, and each proof has a self-test with one enable term
+       dropped that must end with a difference.
+     - ``make gating-proofs``: 3 proved, 4 self-tests fail as they should
+     - met
+   * - G7
+     - low
+     - ``dprev[k]`` might be on the reader's gated clock, so a register write
+       to a stopped reader could not clear it.
+     - ``dprev[k]`` stays with the master copies on the free-running clock, as
+       in release 1.1, since their gates were removed (G1).
+     - the RTL of ``rdc_lms_update``, unchanged from release 1.1
+     - met
+   * - G8
+     - medium
+     - The change adds cells to a tile that routed at 69.8% in a frozen
+       outline, and clock nets across the spine.
+     - The removals and the gating leave the tile at 2,395.9 um2 of cells
+       in the outline of release 1.1. The top's global route ends with
+       an overflow of 1 track on 1 edge, as in release 1.1.
+     - ``make check-floorplan``, run S5's global route
+     - met: 67.7% of the core, window 67% to 73%
+   * - G9
+     - low
+     - The saving of about 2 uW a flop has no stated basis.
+     - The power is measured by sign-off on the workload, before and after
+       (``runs/power_and_cells.rst``).
+     - sign-off ``power`` of runs S3 and S5
+     - met
+   * - G10
+     - low
+     - The saturation's removal is sound, and a combinational proof needs the
+       ranges of its operands.
+     - ``removal-detector`` proves the release 1.1 detector equal to the new
+       one from a reset, and its self-test (a saturation at 126) fails.
+     - ``make removal-proofs``
+     - met
+   * - G11
+     - medium
+     - "Samples from before reset count as 0" does not hold for the pipeline
+       stages that have no reset, although the refill hides them.
+     - The specification now says that the stream's own history is cleared by
+       the reset and that the first valid word after the refill takes no sample
+       from before it. The four-state reset runs check control outputs only.
+     - ``removal-stream-*`` proofs, ``make check-four-state``
+     - met for the stream; the data ports are not checked for unknowns
+   * - G12
+     - low
+     - ``scan_en`` reaches the test enable of every gate and must be timed in
+       shift mode.
+     - Sign-off times the shift mode with every port at a budget of 1 ns, and
+       the shift simulation passes a pattern through every chain.
+     - sign-off ``slack`` in shift mode, ``make check-scan-top``
+     - met; the shift mode's worst hold, from ``scan_en`` to a flop's SE, is +4.5 ps
+   * - G13
+     - medium
+     - It is not stated whether the batch counter runs during the refill, so a
+       batch could end inside the refill and its result be taken after the
+       restart.
+     - This behaviour predates the change and is unchanged in release 1.2.
+       The bench is locked for this release, and no new run was added for it.
+     - none
+     - open
 
 Notes on the covering runs
 ==========================

@@ -17,6 +17,10 @@ the two at the top under the core reset of the specification
 cycles) and the tile's after any reset. The draw and the RTL are unchanged,
 so sign-off will still list all four.
 
+Sign-off's mutant run on the release 1.2 RTL of the top leaves two
+survivors. Survivor 18 is the one above, unchanged. Survivor 6 is new and is
+proved equivalent under the same reset rule (see Survivor 6 below).
+
 =====  ======  ============================  ===========================================  =====================
 level  number  place                         mutant                                       answer
 =====  ======  ============================  ===========================================  =====================
@@ -29,6 +33,9 @@ top    93      rtl/rdc_sample_stream.sv:66   reset stuck at 0 as the condition o
                                              ``if (reset)``, in the logic of
                                              ``u_tile_r0_p1.u_interp_stream``
                                              ``.before_history``
+top    6       rtl/rdc_sample_stream.sv:40   ``a_last_q[4]`` stuck at 1, in               proved equivalent
+                                             ``u_tile_r0_p2.u_eq_stream``
+                                             (release 1.2 draw)
 tile   100     rtl/rdc_lms_gradient.sv:108   ``restart`` inverted in                      proved equivalent
                                              ``active_q | restart`` (``active_next``)
 =====  ======  ============================  ===========================================  =====================
@@ -42,6 +49,57 @@ writes the mutated RTL by ``sed`` at run time. How the miters are built, and
 why the equivalence checker serves only survivor 18, is described in *Tools*,
 section Mutant proofs. The induction proofs of survivor 100 are described
 below.
+
+Survivor 6
+==========
+
+The equalized stream of ``u_tile_r0_p2`` keeps the word two samples before
+the newest in ``a_now_q`` or ``a_last_q``, chosen by ``phase_two_q``, which
+loads ``tile_phase == 2`` on every datapath edge and has no reset. The top
+ties this tile's ``tile_phase`` to 2, so ``a_last_q`` is read only before the
+stream's first edge, and the mutant (bit 4 of ``a_last_q`` reading 1) can
+change only what that first edge stores. The stored bit then shifts through
+``two_before_history`` for five more edges, so the stream's outputs do not
+agree from the second edge on, as one might expect, but they do agree from
+the seventh.
+
+We proved it in two parts:
+
+``top-6``
+   ``rdc_sample_stream`` alone at WIDTH 8 and LENGTH 19 (``SYNC_LEN`` + 3),
+   with ``tile_phase`` held at 2 and the bit forced to 1 in the mutated copy.
+   Both copies start from any state, not necessarily the same one, and share
+   their inputs. ``relative`` agrees on every cycle from the seventh edge on.
+   The sixth edge is not enough even without the mutant, because the deepest
+   own word is loaded from the shared input only on the seventh.
+
+``top-6-link``
+   In ``rdc_top`` with stub tiles, ``u_tile_r0_p2.tile_phase`` is 2 on every
+   cycle, and the tile's ``rst_n`` equals the top's ``rst_n`` of two cycles
+   before, from the third cycle on.
+
+These reach the ports as follows. A core reset of at least 16 cycles holds
+the tile's ``reset_q`` high for at least 16 edges, and the datapath clock
+gate is open on all of them, so the stream agrees from the seventh edge of
+the first reset at the latest. The stream feeds the detector, which reads
+only ``relative[0]`` and ``relative[1]``, and the correlator. Every register
+of the correlator (the first stage, ``negated_count_q``, ``fresh_q``,
+``sync_hit`` and ``sync_metric``) loads its reset value on each edge with
+``reset_q`` high. So when the first reset ends, the two tiles hold the same
+state apart from the unread ``a_last_q[4]``, and they stay equal after it.
+Before that, only ``sync_hit`` and ``sync_metric`` of this tile can differ.
+They go to the sync arbiter of reader 0, whose registers all load their
+reset values while ``reset_active`` is high, which is the window in which the
+tile's ``rst_n`` is low. Whatever they passed on before the reset is cleared
+by the reset of the top's logic, as the specification requires of every
+core reset. This last step, and the one through the correlator, were read
+from the RTL and were not proved.
+
+We also tried the mutant on the whole tile from zeros, with every tile output
+compared after 14 cycles of the first reset, where the top starts to
+compare, since the tile sees ``rst_n`` two edges late (``tile-6``, 3,099
+flops and 59,870 AND gates). ``pdr`` had no answer after 600 s, and its self-test with
+``tile_phase`` 1 was undecided too. These entries run by name only.
 
 Survivor 8
 ==========
@@ -249,14 +307,23 @@ took 6 min 51 s and ended with ``18 passed, 0 failed``. Each self-test of
 survivors 18 and 93 is the same proof with a change that does alter an
 output, or with too short a reset, and must end with a difference. Those of
 survivor 100 are listed above, and that of survivor 8 must find the mutant
-missed. The last two rows were run by name, in the earlier attempt on the
-release 1.0 RTL. A run that ends undecided, as ``tile-100`` does, fails.
+missed. The rows ``tile-100`` and ``selftest-tile-100`` were run by name, in
+the earlier attempt on the release 1.0 RTL, and ``tile-6`` and its self-test
+by name on the release 1.2 RTL. A run that ends undecided, as these do, fails.
+
+With the survivor 6 entries added, ``make mutant-proofs THREADS=3`` on the
+release 1.2 RTL took 6 min 35 s and ended with ``18 passed, 0 failed``
+(the ``top-93-*`` entries are no longer in it). The self-test of ``top-6``
+holds ``tile_phase`` at 1, and that of ``top-6-link`` straps
+``u_tile_r0_p2`` to phase 1 in ``rdc_top``.
 
 ================================  ========  ============================  ========  ===============================
 proof                             survivor  engine or change              time      verdict
 ================================  ========  ============================  ========  ===============================
 top-8                             top 8     tile bench, 2 runs            2 s       caught
 top-17                            top 18    equivalence checker           1 s       equivalent
+top-6                             top 6     10-step induction             3 s       proved
+top-6-link                        top 6     ``pdr``, 13 flops             under 1s  equivalent
 top-93-stream                     top 93    ``pdr``, 191 flops            1 s       equivalent
 top-93-havoc                      top 93    ``lcorr``, then ``sat``       158 s     equivalent
 top-reset-link                    top 18,   ``pdr``, 13 flops             under 1s  equivalent
@@ -267,6 +334,8 @@ tile-100-link                     tile 100  1-step induction              24 s  
 tile-100-outputs                  tile 100  selections on the tile        1 s       proved
 selftest-top-8                    top 8     ``tile_workload``, no stop    2 s       missed
 selftest-top-17                   top 18    bit 4 lost instead of bit 5   1 s       different
+selftest-top-6                    top 6     ``tile_phase`` 1, depth 10    2 s       counterexample, step 7
+selftest-top-6-link               top 6     r0_p2 strapped to phase 1     under 1s  different, frame 0
 selftest-top-93-stream            top 93    reset of 8 cycles             under 1s  different, frame 11
 selftest-top-93-havoc             top 93    values free outside reset     21 s      different, frame 20
 selftest-top-reset-link           top 18,   tile reset one edge later     under 1s  different, frame 2
@@ -277,6 +346,8 @@ selftest-tile-100-link            tile 100  bounded, depth 10             24 s  
 selftest-tile-100-outputs         tile 100  selections on the tile        2 s       cone check fails
 tile-100                          tile 100  ``pdr``, 1,401 flops          1,800 s   undecided
 selftest-tile-100                 tile 100  ``active_q & restart``        1 s       different, frame 54
+tile-6                            top 6     ``pdr``, 3,099 flops          600 s     undecided
+selftest-tile-6                   top 6     ``tile_phase`` 1              600 s     undecided
 ================================  ========  ============================  ========  ===============================
 
 What the proofs leave out
@@ -301,6 +372,14 @@ What the proofs leave out
 * The claim that the top can't show survivor 8 rests on reading the RTL and
   the specification. No proof was run on it, and no top simulation of the
   mutant was run apart from sign-off's own draw.
+* For survivor 6, the step from the stream to the top's ports (the
+  correlator and the sync arbiter load their reset values through the first
+  reset, and the top's logic forgets what the arbiter passed on before it)
+  rests on reading the RTL. The whole-tile proof was undecided and no proof
+  was run on the top with the mutated tile.
+* ``top-6`` compares the stream's outputs from its seventh edge on. It says
+  nothing about the outputs before that edge, which the argument above
+  places inside the first reset.
 * ``top-8`` runs the tile bench in the simulator only. The Verilator runs of
   ``sim.mk`` and the tile's ``signoff run --only bench`` gave the same five
   failures once, and are not repeated by ``make mutant-proofs``.

@@ -5,8 +5,9 @@ Power, cells, clock latency and hold paths of each level
 The tile and the top are broken down here by where their power goes, what kinds of
 cells the layout holds, how late each clock tree arrives and what the worst hold paths
 of the top are made of. The 1.1 figures come from the build and the sign-off outputs of
-release run S3. The 1.2 column is left empty and is filled from the next release build
-with the same command.
+release run S3, and the 1.2 figures from the layouts of run P27, which the release run
+S5 builds again from the release commit, with the sign-off outputs of a whole tile run
+and the top's power run that wrote ``runs/signoff.csv``.
 
 How the figures are made
 ========================
@@ -38,24 +39,24 @@ Power
 =====================  ==============  ============  ==============  ============
 Part (mW, TT)          rdc_tile 1.1    rdc_tile 1.2  rdc_top 1.1     rdc_top 1.2
 =====================  ==============  ============  ==============  ============
-Clock network          2.088                         5.291
-Registers              6.120                         12.448
-Combinational          4.304                         6.459
-Leakage                0.063                         0.142
-Tiles (12 of them)     .                             150.903
-Total                  12.575                        175.243
+Clock network          2.088           1.635         5.291           5.493
+Registers              6.120           5.248         12.448          12.062
+Combinational          4.304           4.080         6.459           7.218
+Leakage                0.063           0.062         0.142           0.148
+Tiles (12 of them)     .               .             150.903         132.302
+Total                  12.575          11.025        175.243         157.223
 =====================  ==============  ============  ==============  ============
 
 Both totals match sign-off's ``power_mw`` to better than 0.0001%.
 
-=======  =====================  ============  ======================  ===========
-Flavour  rdc_tile 1.1           rdc_tile 1.2  rdc_top 1.1             rdc_top 1.2
-         (cells, mW)                          (cells, mW)
-=======  =====================  ============  ======================  ===========
-SLVT     3,896 (24.5%), 3.410                 5,319 (17.2%), 3.926
-LVT      12,001 (75.5%), 9.166                25,516 (82.8%), 20.414
-RVT      0                                    0
-=======  =====================  ============  ======================  ===========
+=======  =====================  =====================  ======================  ======================
+Flavour  rdc_tile 1.1           rdc_tile 1.2           rdc_top 1.1             rdc_top 1.2
+         (cells, mW)            (cells, mW)            (cells, mW)             (cells, mW)
+=======  =====================  =====================  ======================  ======================
+SLVT     3,896 (24.5%), 3.410   3,541 (23.3%), 2.708   5,319 (17.2%), 3.926    6,238 (21.3%), 3.786
+LVT      12,001 (75.5%), 9.166  11,685 (76.7%), 8.317  25,516 (82.8%), 20.414  23,001 (78.7%), 21.135
+RVT      0                      0                      0                       0
+=======  =====================  =====================  ======================  ======================
 
 Registers take almost half of the tile's power, and the twelve tiles take 86% of the
 block's. The top's own cells spend half of their power in registers too. Leakage is
@@ -73,23 +74,24 @@ repair rebuilds), ``load_slew`` (slew and capacitance repair), ``max_length`` (l
 repair) and ``input`` and ``output`` (port buffers). Tie cells are named after the tile
 or cell that they feed. The ECO stage runs the same repair and adds no prefix of its own.
 
-================================  =================  ============  =====================  ===========
-Kind                              rdc_tile 1.1       rdc_tile 1.2  rdc_top 1.1            rdc_top 1.2
-================================  =================  ============  =====================  ===========
-Logic from synthesis              12,089                           14,775
-Registers from synthesis          2,442                            4,948
-Hold repair buffers               619                              6,702
-Setup repair, rebuffering         420                              500
-Setup repair, logic rebuilt       25                               1,308
-Slew and capacitance buffers      0                                1,688
-Long wire buffers                 0                                130
-Port buffers (input, output)      89, 84                           157, 234
-Tree builder buffers              127                              279
-Own clock buffers, delay buffers  0, 0                             23, 63
-Clock gates                       1                                4
-Tie cells                         1                                24
-Decap, filler, tap cells          6,600, 8,251, 746                31,011, 10,559, 2,926
-================================  =================  ============  =====================  ===========
+================================  =================  =================  =====================  =====================
+Kind                              rdc_tile 1.1       rdc_tile 1.2       rdc_top 1.1            rdc_top 1.2
+================================  =================  =================  =====================  =====================
+Logic from synthesis              12,089             11,711             14,775                 14,706
+Registers from synthesis          2,442              2,442              4,948                  4,948
+Hold repair buffers               619                344                6,702                  2,911
+Setup repair, rebuffering         420                386                500                    2,676
+Setup repair, logic rebuilt       25                 16                 1,308                  1,320
+Slew and capacitance buffers      0                  0                  1,688                  1,721
+Long wire buffers                 0                  0                  130                    143
+Port buffers (input, output)      89, 84             89, 84             157, 234               157, 234
+Tree builder buffers              127                133                279                    293
+Own clock buffers, delay buffers  0, 0               0, 0               23, 63                 24, 71
+Clock gates                       1                  10                 4                      5
+Lock-up latches                   0                  10                 0                      6
+Tie cells                         1                  1                  24                     24
+Decap, filler, tap cells          6,600, 8,251, 746  6,800, 8,117, 746  31,011, 10,559, 2,926  31,665, 10,631, 2,926
+================================  =================  =================  =====================  =====================
 
 A hold buffer's cause is found by following its net forward and back through buffers and
 logic to the register pins, tile pins and ports that it connects, and by tracing each
@@ -99,11 +101,11 @@ register's clock pin back to its tree root: a clock gate, ``clk_register_root_bu
 =====================================================  ============  ============  ===========  ===========
 Hold buffers by cause                                  rdc_tile 1.1  rdc_tile 1.2  rdc_top 1.1  rdc_top 1.2
 =====================================================  ============  ============  ===========  ===========
-Scan (end only at SI or scan_in, or start at scan_in)  446                         3,530
-Between two clock trees                                0                           2,367
-Within one clock tree                                  0                           134
-Data port at one end                                   173                         671
-Unclassified                                           0                           0
+Scan (end only at SI or scan_in, or start at scan_in)  446           163           3,530        274
+Between two clock trees                                0             0             2,367        1,873
+Within one clock tree                                  0             2             134          10
+Data port at one end                                   173           179           671          754
+Unclassified                                           0             0             0            0
 =====================================================  ============  ============  ===========  ===========
 
 Of the top's scan buffers, 3,060 join a reader gate tree and the free-running register
@@ -114,20 +116,36 @@ register tree and the request register. In the tile every hold buffer is either 
 scan link (317 of them between the gate tree and the registers on the port's own tree)
 or behind an input port, whose hold budget is 0 ps.
 
+In release 1.2 the chains are ordered by clock tree with a lock-up latch between
+trees, and the top's scan buffers fall to 274, all inside one tree. The largest
+group left is the 635 buffers from the ``axi_clk`` flops into the request
+register, whose tree still leads the others by 35 ps at SS, and the buffers of
+cones that mix the register tree, the request register and the reader gate
+trees. The top's setup repair grew (2,676 buffers against 500), because the
+update's paths into the master copies start in the reader gate trees and the
+repair at global route had 3.4 ps in hand. In the tile the scan buffers fall
+from 446 to 163.
+
 Clock latency
 =============
 
-=============================  ========================  ============  ========================  ============
-Tree (min / mean / max, ps)    SS 1.1                    SS 1.2        FF 1.1                    FF 1.2
-=============================  ========================  ============  ========================  ============
-Top register root (2,320)      333.2 / 344.8 / 352.0                   192.6 / 201.1 / 210.1
-Top request root (96)          289.0 / 289.9 / 291.3                   174.6 / 175.7 / 176.9
-Top reader gates (4 x 598)     326.8 / 342.3 / 362.3                   192.7 / 202.1 / 222.9
-Top axi_clk port (140)         343.3 / 344.8 / 346.1                   193.4 / 195.4 / 196.9
-Tile flops through the taps    327.9 / 343.3 / 358.5                   191.7 / 206.7 / 219.1
-Tile gate tree (2,117)         164.8 / 166.7 / 169.4                   96.8 / 99.2 / 101.7
-Tile port tree (325)           170.5 / 172.3 / 174.5                   102.3 / 103.7 / 105.0
-=============================  ========================  ============  ========================  ============
+=============================  ========================  ========================  ========================  ========================
+Tree (min / mean / max, ps)    SS 1.1                    SS 1.2                    FF 1.1                    FF 1.2
+=============================  ========================  ========================  ========================  ========================
+Top register root (2,320)      333.2 / 344.8 / 352.0     322.7 / 340.6 / 351.5     192.6 / 201.1 / 210.1     194.9 / 198.5 / 203.6
+Top request root (96)          289.0 / 289.9 / 291.3     301.3 / 305.5 / 306.2     174.6 / 175.7 / 176.9     183.0 / 186.3 / 187.0
+Top reader gates (4 x 598)     326.8 / 342.3 / 362.3     340.0 / 357.5 / 379.8     192.7 / 202.1 / 222.9     200.3 / 211.9 / 235.6
+Top register file read gate    .                         343.1 / 343.9 / 349.1     .                         202.6 / 203.5 / 206.5
+Top axi_clk port (140)         343.3 / 344.8 / 346.1     350.6 / 351.8 / 352.7     193.4 / 195.4 / 196.9     196.0 / 197.6 / 198.3
+Tile flops through the taps    327.9 / 343.3 / 358.5     339.0 / 364.3 / 381.0     191.7 / 206.7 / 219.1     198.4 / 216.9 / 232.8
+Tile gate tree                 164.8 / 166.7 / 169.4     181.1 / 187.2 / 190.2     96.8 / 99.2 / 101.7       104.0 / 107.5 / 110.2
+Tile register gates (9)        .                         182.1 / 191.7 / 195.1     .                         106.7 / 113.8 / 116.8
+Tile port tree                 170.5 / 172.3 / 174.5     177.6 / 191.1 / 192.9     102.3 / 103.7 / 105.0     105.6 / 112.9 / 113.9
+=============================  ========================  ========================  ========================  ========================
+
+In release 1.2 the tile's gate tree holds 1,852 flops, its nine register gates 487 and
+the port's own tree 71 flops and the nine gates. The mean of the nine register gates'
+rows is their average.
 
 The reader gate row spans the four gates (means 329.5, 352.5, 348.6 and 338.6 ps at SS),
 so reader r0 arrives 23 ps before r1. The tiles' rows span the twelve taps, with means
@@ -143,15 +161,19 @@ inside a reader gate tree, 32 inside the register tree, 8 inside the request reg
 tree and 3 inside the ``axi_clk`` tree). The other ten start at AXI4-Lite input ports and
 end at D pins of ``axi_clk`` flops.
 
-=======================================  ================  ============
+=======================================  ================  ================
 Figure (100 worst, FF, func)             1.1               1.2
-=======================================  ================  ============
-Worst hold slack (ps)                    8.0
-Median hold slack (ps)                   11.4
-Paths parting at a leaf buffer           22
-Paths parting one level or more higher   68
-Derate pessimism left, min / mean / max  0.2 / 6.9 / 17.3
-=======================================  ================  ============
+=======================================  ================  ================
+Worst hold slack (ps)                    8.0               8.0
+Median hold slack (ps)                   11.4              12.1
+Paths parting at a leaf buffer           22                15
+Paths parting one level or more higher   68                81
+Derate pessimism left, min / mean / max  0.2 / 6.9 / 17.3  0.2 / 8.8 / 15.8
+=======================================  ================  ================
+
+In release 1.2, 54 of the 100 paths lie inside a reader gate tree, 27 inside the
+register tree, 11 inside the request register's, 4 inside the ``axi_clk`` tree and 4
+start at input ports; they are still mostly shift paths inside one tree.
 
 The last common pin is found from the launch and capture clock paths that OpenSTA
 gives for each path. The reconvergence credit is the late minus early arrival there

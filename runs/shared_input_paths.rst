@@ -143,14 +143,29 @@ remaining gates keep 18.79 ps of setup and 37.44 ps of hold jointly::
 Release 1.2
 ===========
 
+The trial above cost the tile 17 um2 over the cell area of release 1.1 and
+its setup margin, and on the RTL of release 1.2 the merge took the tile from
++7.4 to -0.4 ps of setup in the flow and 38 um2 more cell area (runs T11 and
+T12). Every merged gate of this kit is wider than the gate it replaces
+(AO22x1 is 0.486 um against AO32x1's 0.432 um), so release 1.2's tile merges
+only where the merged gate is no wider, which is none, and keeps every gate
+with a shared input. The top merges as before. The paths through the gates
+that keep a shared input were timed both ways on the layout of run P27, which
+the release run S4 builds again (``make shared-input-paths``, flow's
+extraction):
+
 =====  =====  ==============  =========  ==================  ==========
 level  check  input by input  jointly    gates               verdict
 =====  =====  ==============  =========  ==================  ==========
-tile   setup
-tile   hold
-top    setup
-top    hold
+tile   setup  +9.51 ps        +9.29 ps   1,608               met
+tile   hold   +35.33 ps       +24.75 ps  1,608               met
+top    setup  +20.68 ps       +20.43 ps  1,047               met
+top    hold   +27.69 ps       +24.53 ps  1,047               met
 =====  =====  ==============  =========  ==================  ==========
+
+Both ways meet the margin of +5 ps at both levels. The tile's worst setup
+path through such a gate has 9.3 ps when its inputs are timed together, so
+sign-off's optimism on those gates does not reach the tile's margin.
 
 What was not checked
 ====================
