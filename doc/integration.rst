@@ -147,14 +147,14 @@ from the final database with the flow's extraction, one corner at a time, with
 the BUFx4 driver that the constraints put on each clock pin (an ideal edge at
 the pin gives 3 to 8 ps less at the top). The tiles' flops are balanced to the
 same arrival: each tile pin gets the clock early by the tile's own insertion
-delay (165 ps at SS in the tile's sign-off).
+delay (186 ps at SS in the tile's sign-off).
 
 ======  ==================  ==================
 corner  ``clk`` insertion   ``axi_clk`` insertion
 ======  ==================  ==================
-SS      342.5 ps            344.8 ps
-TT      252.4 ps            250.5 ps
-FF      201.1 ps            195.4 ps
+SS      348.4 ps            351.8 ps
+TT      257.1 ps            254.6 ps
+FF      205.1 ps            197.6 ps
 ======  ==================  ==================
 
 The SoC may deliver ``axi_clk`` up to 20 ps before or after ``clk`` at the
@@ -171,15 +171,14 @@ database):
 corner  axi_clk to clk          clk to axi_clk          window for d
         setup / hold            setup / hold
 ======  ======================  ======================  ====================
-SS      285.06 / 184.22 ps      39.40 / 63.40 ps        -39.4 to +63.4 ps
-TT      406.56 / 119.21 ps      120.64 / 45.09 ps       -119.2 to +45.1 ps
-FF      472.11 / 83.94 ps       161.15 / 36.51 ps       -83.9 to +36.5 ps
+SS      264.06 / 209.43 ps      66.74 / 73.49 ps        -66.7 to +73.5 ps
+TT      395.26 / 137.25 ps      136.24 / 53.30 ps       -136.2 to +53.3 ps
+FF      465.98 / 90.50 ps       170.36 / 42.05 ps       -90.5 to +42.1 ps
 ======  ======================  ======================  ====================
 
-Over the three corners ``axi_clk`` may arrive from 39.4 ps before to 36.5 ps
-after ``clk``. On sign-off's own extraction of the release run S3
-(``make clock-alignment-signoff``) the window is 35.4 ps early to 38.5 ps
-late.
+Over the three corners ``axi_clk`` may arrive from 66.7 ps before to 42.1 ps
+after ``clk`` (release 1.2). On sign-off's own extraction of the release run
+S5 (``make clock-alignment-signoff``) the window is measured by the project checks after S5's sign-off runs, which had not ended when this was written.
 How the window was opened from release 1.0's 51 ps early to 4 ps late is
 recorded in ``runs/top_clock_alignment.rst``.
 

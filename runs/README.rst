@@ -25,7 +25,23 @@ T4     placed            +30.1     0             +0.1       -         -      2,1
 T6     placed            +31.0     0             +0.1       -         -      2,153            13,803  70%    `first_synthesis`_
 T7     routed            +8.2      0             +9.1       0         0      2,476            -       72%    `tile_routed`_
 T8     routed            +6.1      0             +8.6       0         0      2,449            15,897  70%    `tile_routed`_
+T9     routed            -152.8    -             +9.3       -         -      2,453            -       -      `power_and_cells`_
+T10    routed            -0.6      -0.9          +6.4       -         -      2,450            15,372  70%    `power_and_cells`_
+T11    routed            -0.4      -0.6          +8.0       -         -      2,454            15,311  70%    `power_and_cells`_
+T12    routed            +7.4      0             +8.1       -         -      2,416            15,268  69%    `power_and_cells`_
+T13    routed            +7.4      0             +7.3       -         -      2,396            15,226  68%    `power_and_cells`_
 =====  ================  ========  ============  =========  ========  =====  ===============  ======  =====  ======================
+
+T9 to T13 are release 1.2's tiles, all with the scan chains ordered by clock
+tree. T9 put a lock-up latch open while the clock is high at the head of
+every run, the chain's first included, and the input port's half-period path
+to it missed setup. T10 added the register clock gates, the removals and the
+merged shared-input gates, and T11 the latches open while the clock is low,
+with 8 ps of hold margin in place of 10. T12 merges no shared-input gate,
+since every merged gate of the kit is wider than the one it replaces (AO22x1
+is 0.486 um against AO32x1's 0.432 um), which cost 38 um2 and the setup of
+the ``phase_mu`` input paths. T13 keeps the outline of release 1.1, which
+the smaller tile of T12 had given up (see P23).
 
 Top
 ===
@@ -53,6 +69,15 @@ P16    detailed route              -7.8        -             +2.9       1 edge  
 P17    final, ECO, GDS, views      +1.0        0             +3.6       -          0      -                -       `top_notch_clearance`_
 P18    final, ECO, GDS, views      +10.4       0             +8.3       -          0      -                -       `top_clock_alignment`_
 P19    final, ECO, GDS, views      +10.2       0             +8.0       1 edge     0      4,577            30,835  `liberty_shared_input`_
+P20    final, ECO                  -24.8       -69.8         +6.9       -          0      4,283            27,422  `power_and_cells`_
+P21    clock tree                  0.0         -             +3.4       -          -      -                -       `power_and_cells`_
+P22    global route                -59.6       -1,471        -11.5      3 edges    -      4,786            31,853  `power_and_cells`_
+P23    detailed route              +0.7        0             +1.9       2 edges    30     4,628            30,500  `top_placement_overflow`_
+P24    final, ECO                  -16.5       -             +7.6       1 edge     0      -                -       `power_and_cells`_
+P25    global route                -12.8       -134.3        +4.8       2 edges    -      4,453            28,892  `power_and_cells`_
+P26    final, ECO                  -4.0        -4.0          +7.3       4 edges    0      4,414            28,517  `power_and_cells`_
+P27    final, ECO, GDS, views      +12.7       0             +8.0       1 edge     0      4,464            29,239  `power_and_cells`_
+P28    final, ECO                  +12.2       0             +8.5       -          0      4,662            33,455  `power_and_cells`_
 =====  ==========================  ==========  ============  =========  =========  =====  ===============  ======  ======================
 
 The overflow column gives global placement's final overflow until a level is
@@ -75,7 +100,30 @@ detailed route did not end clean. The TNS of P16 and the cell area and count
 of P15 to P18 and the overflow of P17 and P18 were not recorded. Global placement of P19 ended at an overflow
 of 0.386 against 0.096 in P12, with the regions as full as before (the AXI
 column at 28.5% against 24.6%); legalization placed every cell and routing
-ended clean, so the cause was not looked for.
+ended clean, so the cause was not looked for. It is now found and recorded in
+`top_placement_overflow`_ (0.382 in P27).
+
+P20 to P27 are release 1.2's layouts. P20 put the 1.1 RTL through the scan
+chains ordered by clock tree, with a latch open while the clock is high at the
+head of every run: the top's hold buffers fell from 6,702 to 3,168, but the
+latch at a tile chain's input missed the functional budget of the scan input
+ports. P21 brought the register clock gates and the removals and was stopped
+after the clock tree, because every latch input borrowed time and left the
+worst slack at zero. P22 used latches open while the clock is low, with the
+register file's settings behind one gate, whose tree clocked some of them
+120 ps late. P23 left the settings on the free clock, and its tile, shrunk
+with its cells, moved the notch's west edge onto a supply strap, which left 30
+router violations at the notch pins. P24 kept the tile outline of 1.1. P24 to
+P26 put the master copies behind 56 gates, with their roots beside the
+register tree's, aimed 20 ps late, and on each reader's gate tap; the update's
+paths into them missed setup in each. P27 keeps the master copies on the
+free-running tree and is the layout of release run S5, whose top failed the
+port registers' distance from their mean (39.6 ps against 34). P28 aimed the
+reader gate trees 10 ps early against that, and its top grew to 4,662 um2 of
+cells, over the area target, so it was not taken. The slack of P21 is the
+clock tree's (latch borrowing), that of P22, P23 and P25 is taken at global
+route, and P24 to P26 give the final database after the ECO. The TNS of P24
+and its cell area and count were not recorded.
 
 Sign-off runs
 =============
@@ -92,6 +140,10 @@ S2     2da0200   PASS, both levels  +6.113         +2.592         +7.304        
                  with --release
 S3     e151d4c   PASS, both levels  +6.113         +17.625        +7.899         `signoff_clean`_
                  with --release
+S4     a0d18ef   stopped: tile      +7.839         -              -              `signoff_clean`_
+                 FAIL on record
+S5     277e42d   FAIL at the top        +7.839         +19.298        +4.453         `signoff_clean`_
+                 with --release
 =====  ========  =================  =============  =============  =============  ==========================
 
 .. _signoff_clean: signoff_clean.rst
@@ -105,3 +157,5 @@ S3     e151d4c   PASS, both levels  +6.113         +17.625        +7.899        
 .. _top_clock_alignment: top_clock_alignment.rst
 .. _top_notch_clearance: top_notch_clearance.rst
 .. _liberty_shared_input: liberty_shared_input/README.rst
+.. _power_and_cells: power_and_cells.rst
+.. _top_placement_overflow: top_placement_overflow.rst

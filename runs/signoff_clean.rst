@@ -152,6 +152,73 @@ tile with the 12.66 mW of the tile's release 1.0 sign-off report, which was
 still in that build folder, where S3 counts the 12.58 mW of its own tile run:
 12 x 0.088 mW is the whole difference.
 
+S4 and S5: the release runs of 1.2
+==================================
+
+S4 was one ``make signoff`` from a fresh clone of ``a0d18ef``. It was stopped
+once the tile's sign-off had ended on ``record`` alone (cell area, power and
+synthesized cells against release 1.1's figures in ``runs/signoff.csv``), and
+the top had not finished. The record was renewed by ``--only`` runs with
+``--record`` on the layouts of P27; the top's power counts each tile only from
+a passing run of the tile, so a whole sign-off of the tile came first.
+
+S5 is one ``make signoff`` from a fresh clone of ``277e42d``, with an empty
+build folder, the layout at 4 threads and both sign-off runs at 8 with
+``--release``, and a copy of the locked limits beside the clone so that
+``lock`` ran. Its DEFs equal those of T13 and P27 byte for byte. The project
+checks after the two sign-off runs had not ended when this was written; the
+same checks passed on P27's build beforehand (flat timing +7.27 ps, the
+clock-pin window -66.7 to +42.1 ps on the flow's extraction, scan shift,
+floorplan, Vt mix, loop latency, four-state, equivalence and mutant
+proofs)::
+
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  clocks       10 of 10 items passed, 306 s
+   PASS  record       14 of 14 items passed, 0 s
+   SIGNOFF PASS rdc_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   PASS  rebuilt      4 of 4 items passed, 3 s
+   PASS  lock         3 of 3 items passed, 3 s
+   FAIL  clocks       13 of 16 items passed, 1170 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL rdc_top (not signed off): 30 passed; failed: clocks; not applicable: frozen, antenna, faults
+
+The tile passed every check. The top failed ``clocks`` only, on the distance
+of its port registers from their mean arrival: 39.6 ps at SS, 38.6 ps at TT
+and 37.6 ps at FF against 34 ps, with 33 of the 250 port registers over, all
+of them latest at ``u_reader_r2.u_gain_loop.vga_code[7]``. The record runs had
+not included that group. In release 1.1 the figure was 23.5 ps.
+
+==============================  ==================  ==================
+figure                          S3 (release 1.1)    S5 (release 1.2)
+==============================  ==================  ==================
+tile setup at SS                +6.113 ps           +7.839 ps
+tile hold at FF                 +8.578 ps           +7.240 ps
+top setup at SS                 +17.625 ps          +19.298 ps
+top hold at FF                  +7.899 ps           +4.453 ps (shift
+                                                    mode, ``scan_en``)
+port registers from their mean  23.5 ps             39.6 ps (limit 34)
+IR drop, tile / top             0.44% / 1.00%       0.37% / 1.19%
+power, top with its tiles       175.2 mW            157.2 mW
+power, one tile                 12.58 mW            11.03 mW
+top cell area                   4,576.7 um2         4,464.1 um2
+tile cell area                  2,449.3 um2         2,395.9 um2
+synthesized cells, tile / top   14,630 / 20,532     14,240 / 20,550
+mutants caught, top             28 of 30, 19 of 20  28 of 30, 20 of 20
+mutants caught, tile            30 of 30, 19 of 20  30 of 30, 19 of 20
+coverage, lines and branches    100% / 100%         tile 99.7% / 97.4%,
+                                                    top 99.9% / 98.7%
+==============================  ==================  ==================
+
+Coverage falls short of 100% in release 1.2 because a gate makes the hold arm
+of its registers' load condition unreachable (the arm is kept, so each
+register is correct without its gate), and the exclusions for the removed
+saturation are gone with it. The top's mutant check lists survivors 6 and 18
+of its new draw; 18 is release 1.0's 17, proved as before, and 6 is proved by
+``top-6`` and ``top-6-link`` of ``make mutant-proofs``
+(``runs/mutant_survivors.rst``). The tile's check lists survivor 100, proved
+in four parts as in release 1.1.
+
 What the runs did not check
 ===========================
 
