@@ -18,9 +18,26 @@ proc extract_and_time {spef} {
     read_spef -corner $corner $spef
   }
   read_flow_constraints $::env(SDC)
+  shift_enable_hold
   keep_clock_window
   set_propagated_clock [all_clocks]
   list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]
+}
+
+# Scan enable
+# The flow leaves scan_en free but gives it no budget, so no stage before this one times
+# its paths, and sign-off's shift mode read them at +4.5 ps of hold in run S5. Here it
+# gets the shift mode's earliest arrival, less 5 ps, so that the rounds hold those paths
+# to 10 ps on the flow's wires: sign-off's extraction read the worst of them 4.5 ps below
+# the flow's extraction on S5's layout (reader r2's timing loop, +4.5 against +9.0 ps at
+# FF). Its latest arrival is not set: the shift mode gives it 1000 ps at 5 ns, which the
+# functional clocks can't judge. Its paths to the axi_clk registers would take on the
+# 20 ps of pin skew that the repair keeps between the two clocks, which the shift mode,
+# with both clocks from the tester, doesn't have. They are left to sign-off; on S5's
+# layout the flow read them 33 ps over their hold at FF.
+proc shift_enable_hold {} {
+  set_input_delay {*}[at_mean_arrival clk] -min -5 [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en] -to [get_clocks axi_clk]
 }
 
 # One round
@@ -38,6 +55,8 @@ proc eco_round {round} {
 
   remove_fillers
   global_route -start_incremental
+  set trimmed [apply_trims $::trims]
+  set ::trims {}
   repair_timing -setup -skip_pin_swap -setup_margin 10
   repair_timing -hold -hold_margin 5
   foreach inst [$block getInsts] {
@@ -58,7 +77,7 @@ proc eco_round {round} {
   global_connect
   check_placement -verbose
 
-  set touched [dict create]
+  set touched $trimmed
   set added 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -93,6 +112,172 @@ proc eco_round {round} {
     -output_drc $::reports/5_2_eco_drc.rpt -verbose 1
 }
 
+# Port registers against the tree's mean
+# Sign-off holds each register at a port within 34 ps of the clock tree's mean arrival,
+# the reference of the port budgets. The tree stage balances each reader's gated branch on
+# the mean of all its registers, in steps of one delay buffer, on estimated wires, and the
+# branch then moves with legalization and the routed wires: in run S5 reader r2's port
+# registers came out 40 ps after the mean at SS. So with the extracted wires, a gated
+# branch whose port registers lie more than port_skew_aim after the mean, at SS or FF,
+# loses the last delay buffer in front of its tap, if its earliest port register then
+# stays as far inside the bound. The aim keeps 12 ps of the 34 for sign-off's own
+# extraction, which read reader r2's latest port register 7 ps later than the flow did at
+# FF after this trim (run P29), and for the round's rerouting. A branch that is early is
+# reported, not changed.
+set port_skew_aim 22.0
+
+# Registers clocked through a net, through buffers and clock gates
+proc clock_sinks {net} {
+  set sinks {}
+  set front [list $net]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match ICG* [$master getName]]} {
+        lappend front [[$inst findITerm GCLK] getNet]
+      } elseif {[$master isSequential]} {
+        lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
+      } elseif {[string match BUF* [$master getName]]} {
+        lappend front [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $sinks
+}
+
+# Registers of the top that a data port reaches or that reach one; the clocks and the
+# scan enable, which reaches every register, don't count
+proc port_registers {} {
+  set ports [delete_from_list [all_inputs] [get_ports {clk axi_clk scan_en}]]
+  set pins [concat [get_fanout -from $ports -endpoints_only -flat] \
+    [get_fanin -to [all_outputs] -startpoints_only -flat]]
+  set registers [dict create]
+  set block [ord::get_db_block]
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    if {[string first / $name] < 0} {
+      continue
+    }
+    set inst [$block findInst [file dirname $name]]
+    if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
+      dict set registers [$inst getName] 1
+    }
+  }
+  return $registers
+}
+
+# For each reader's gate: its port registers' latest and earliest arrival after the
+# mean of the clk tree, in ps, as {corner {latest earliest}}
+proc gate_port_skew {} {
+  set block [ord::get_db_block]
+  set tree [clock_sinks [[$block findBTerm clk] getNet]]
+  set registers [port_registers]
+  set skew [dict create]
+  foreach corner $::corners {
+    set sum 0.0
+    foreach pin $tree {
+      set sum [expr {$sum + [arrival $pin $corner]}]
+    }
+    set mean [expr {$sum / [llength $tree]}]
+    foreach gate [lsort [lmap inst [$block getInsts] {
+      expr {[string match u_reader_r?.u_clock_gate.* [$inst getName]] ? $inst : [continue]}
+    }]] {
+      set arrivals {}
+      foreach pin [clock_sinks [[$gate findITerm GCLK] getNet]] {
+        if {[dict exists $registers [file dirname $pin]]} {
+          lappend arrivals [expr {[arrival $pin $corner] - $mean}]
+        }
+      }
+      if {![llength $arrivals]} {
+        error "eco: [$gate getName] clocks no port register"
+      }
+      dict set skew [$gate getName] $corner [list [tcl::mathfunc::max {*}$arrivals] \
+        [tcl::mathfunc::min {*}$arrivals]]
+    }
+  }
+  return $skew
+}
+
+proc report_port_skew {skew heading} {
+  dict for {gate corners} $skew {
+    set text {}
+    dict for {corner range} $corners {
+      lappend text [format "%s %+.1f to %+.1f ps" $corner [lindex $range 1] [lindex $range 0]]
+    }
+    puts "eco: $heading, [regsub {\.u_clock_gate.*} $gate {}] port registers [join $text {, }]"
+  }
+}
+
+# The delay buffers to take out: {buffer ...}
+proc plan_trims {skew} {
+  set block [ord::get_db_block]
+  set trims {}
+  dict for {name corners} $skew {
+    set gate [$block findInst $name]
+    set late 0.0
+    set tap [[[$gate findITerm CLK] getNet] getFirstOutput]
+    set tap_inst [$tap getInst]
+    set driver [[[$tap_inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match *_delay* [[$driver getInst] getName]]} {
+      continue
+    }
+    set buffer [[$driver getInst] getName]
+    set fits 1
+    dict for {corner range} $corners {
+      lassign $range latest earliest
+      set late [expr {max($late, $latest)}]
+      set delay [expr {[arrival $buffer/Y $corner] - [arrival $buffer/A $corner]}]
+      if {$earliest - $delay < -$::port_skew_aim} {
+        set fits 0
+      }
+    }
+    if {$late > $::port_skew_aim && $fits} {
+      puts [format "eco: %s port registers up to %+.1f ps, %s comes out" \
+        [regsub {\.u_clock_gate.*} [$gate getName] {}] $late $buffer]
+      lappend trims $buffer
+    } elseif {$late > $::port_skew_aim} {
+      puts [format "eco: %s port registers up to %+.1f ps, but without %s the earliest would leave the bound" \
+        [regsub {\.u_clock_gate.*} [$gate getName] {}] $late $buffer]
+    }
+  }
+  return $trims
+}
+
+# Takes each buffer out, its loads moving to its input net; returns the nets whose wires
+# must go, as a dict of name and net
+proc apply_trims {buffers} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach name $buffers {
+    set buffer [$block findInst $name]
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    set loads [lmap iterm [$output getITerms] {
+      expr {[$iterm getInst] eq $buffer ? [continue] : $iterm}
+    }]
+    # The tree's buffers are kept from repair; each is released only for its edit
+    $buffer setDoNotTouch 0
+    foreach iterm $loads {
+      set load [$iterm getInst]
+      set kept [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $input
+      $load setDoNotTouch $kept
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    dict set nets [$input getName] $input
+  }
+  return $nets
+}
+
 # Rounds
 # Three at most: each reroutes its nets from the start of the router's passes, which
 # costs a few minutes however small the change. A round runs until 5 ps of setup and hold
@@ -102,12 +287,16 @@ set aim 5.0
 set round 0
 lassign [extract_and_time $build/5_route.spef] setup hold
 puts [format "eco: routed database, setup %.1f ps, hold %.1f ps" $setup $hold]
-while {($setup < $aim || $hold < $aim) && $round < 3} {
+set skew [gate_port_skew]
+report_port_skew $skew "routed database"
+set trims [plan_trims $skew]
+while {($setup < $aim || $hold < $aim || [llength $trims]) && $round < 3} {
   incr round
   eco_round $round
   lassign [extract_and_time $build/5_2_eco.spef] setup hold
   puts [format "eco round %d: setup %.1f ps, hold %.1f ps" $round $setup $hold]
 }
+report_port_skew [gate_port_skew] "after the rounds"
 
 # Results
 write_db $build/5_2_eco.odb
