@@ -287,9 +287,9 @@ netlist with scan               the final database                      the RTL 
 (``rdc_top.v``)                                                         (``make equiv-top``), and the scan shift
                                                                         (``check-scan-top``)
 SPEF (``rdc_top.spef``)         the flow's extraction                   read by every timing session above
-SDC, one a mode                 from the final database, with the       slack with the project's SDC, every port
-(``rdc_top_func.sdc``,          register that the budgets count from    at every corner (``handoff-check-sdc``)
-``rdc_top_shift.sdc``)          named in the file
+SDC, one a mode and corner      from the final database, with the       slack with the project's SDC, every port
+(``rdc_top_func_SS.sdc`` and    register that the budgets count from    at the file's corner
+so on)                          at that corner named in the file        (``handoff-check-sdc``)
 scan chains                     traced from the final netlist           ``check-scan-top``
 (``rdc_top_chains.txt``)
 ==============================  ======================================  ==========================================
@@ -310,4 +310,9 @@ repaired against the pessimistic side (``runs/liberty_shared_input``).
 
 The stand-alone SDC names a register pin inside the block, so it serves the
 block's own netlist and SPEF. The SoC's own timing of the macro uses the
-Liberty views.
+Liberty views. There is one SDC for each mode and corner (``rdc_top_func_SS.sdc``
+to ``rdc_top_shift_FF.sdc``): the budgets count from the mean clock arrival
+at the block's registers, and the register nearest that mean is not the same
+at SS, TT and FF. Behind the tile's clock gates no one register, nor a buffer
+of the tree, follows the mean within 0.5 ps at all three corners, so each
+corner's file names its own register and its budgets equal the project's.

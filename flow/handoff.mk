@@ -30,7 +30,7 @@ HANDOFF_VIEWS_SDC_rdc_top = $(TOP_VIEWS_DIR)/rdc_top_views.sdc
 
 # Collected files
 # Each level's folder holds its GDS, LEF, Liberty at each corner, final netlist with scan,
-# SPEF, and one stand-alone SDC a mode.
+# SPEF, and one stand-alone SDC a mode and corner.
 define handoff_copy
 $(HANDOFF)/$(1)/$(2): $(3)
 	@mkdir -p $$(@D)
@@ -52,21 +52,22 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach pair,$(HANDOFF_FROM_$(level)),$(eval
 
 # Stand-alone SDC
 # The project's SDC takes its port budgets from the sign-off helper, which picks the register
-# nearest the mean clock arrival at the corner loaded. The stand-alone SDC names one register
-# for all corners instead, with a fixed correction on each side, chosen against the helper's
-# registers that the project's own timing sessions report. A -reference_pin follows each
-# corner's clock tree, where a plain number would hold at one corner only, and no single
-# register stays within 0.5 ps of the helper's at every corner without the correction.
-HANDOFF_REFERENCES = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CHECKS)/$(1)/$(2)_$(corner).project.txt)
-
+# nearest the mean clock arrival at the corner loaded. Each stand-alone SDC serves one mode at
+# one corner and names the helper's register at that corner, which the project's own timing
+# session at the corner reports, so its budgets are the project's. One file for all corners
+# would name one register with a fixed correction, and behind the tile's clock gates no
+# register follows the helper's at SS, TT and FF within 0.5 ps (0.79 ps on release 1.2's
+# first layout), nor does a buffer of the tree; a pin for the -max budgets and another for
+# the -min ones doesn't serve either, since OpenSTA keeps one reference pin a port.
 define handoff_sdc
-$(HANDOFF)/$(1)/$(1)_$(2).sdc: constraints/$(1)_$(2).sdc $(call HANDOFF_REFERENCES,$(1),$(2)) $$(HANDOFF_INPUTS_$(1)) \
-  $(HANDOFF_SCRIPTS)/sdc.tcl
-	$$(call handoff_openroad,$(HANDOFF_SCRIPTS)/sdc.tcl,$(HANDOFF_CHECKS)/logs/$(1)_$(2).sdc.log,$$(HANDOFF_SESSION_$(1)) \
-	  SDC=$$< OUT=$$@ REFERENCES="$(call HANDOFF_REFERENCES,$(1),$(2))")
+$(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc: constraints/$(1)_$(2).sdc $(HANDOFF_CHECKS)/$(1)/$(2)_$(3).project.txt \
+  $$(HANDOFF_INPUTS_$(1)) $(HANDOFF_SCRIPTS)/sdc.tcl
+	$$(call handoff_openroad,$(HANDOFF_SCRIPTS)/sdc.tcl,$(HANDOFF_CHECKS)/logs/$(1)_$(2)_$(3).sdc.log,$$(HANDOFF_SESSION_$(1)) \
+	  SDC=$$< OUT=$$@ CORNER=$(3) REFERENCES="$(HANDOFF_CHECKS)/$(1)/$(2)_$(3).project.txt")
 endef
 
-$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc,$(level),$(mode)))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval \
+  $(call handoff_sdc,$(level),$(mode),$(corner))))))
 
 # Scan chains of the final netlists, for the test integration
 $(HANDOFF)/rdc_tile/rdc_tile_chains.txt: $(HANDOFF)/rdc_tile/rdc_tile.v tests/scan/scan_chains.py
@@ -79,7 +80,8 @@ $(HANDOFF)/rdc_top/rdc_top_chains.txt: $(HANDOFF)/rdc_top/rdc_top.v $(HANDOFF)/r
 
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS), \
   $(foreach pair,$(HANDOFF_FROM_$(level)),$(HANDOFF)/$(level)/$(call handoff_name,$(pair))) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/$(level)_$(mode).sdc) $(HANDOFF)/$(level)/$(level)_chains.txt)
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc)) \
+  $(HANDOFF)/$(level)/$(level)_chains.txt)
 
 .PHONY: handoff
 handoff: $(HANDOFF_FILES)
@@ -92,7 +94,7 @@ $(HANDOFF_CHECKS)/$(1)/$(2)_$(3).project.txt: constraints/$(1)_$(2).sdc $$(HANDO
 	$$(call handoff_openroad,$(HANDOFF_SCRIPTS)/timing.tcl,$$(@:.txt=.log),$$(HANDOFF_SESSION_$(1)) \
 	  CORNER=$(3) SDC=$$< OUT=$$@)
 
-$(HANDOFF_CHECKS)/$(1)/$(2)_$(3).handoff.txt: $(HANDOFF)/$(1)/$(1)_$(2).sdc $$(HANDOFF_INPUTS_$(1)) $(HANDOFF_SCRIPTS)/timing.tcl
+$(HANDOFF_CHECKS)/$(1)/$(2)_$(3).handoff.txt: $(HANDOFF)/$(1)/$(1)_$(2)_$(3).sdc $$(HANDOFF_INPUTS_$(1)) $(HANDOFF_SCRIPTS)/timing.tcl
 	$$(call handoff_openroad,$(HANDOFF_SCRIPTS)/timing.tcl,$$(@:.txt=.log),$$(HANDOFF_SESSION_$(1)) \
 	  CORNER=$(3) SDC=$$< OUT=$$@)
 endef
@@ -106,7 +108,8 @@ HANDOFF_TIMING := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MOD
 .PHONY: handoff-check-sdc
 handoff-check-sdc: $(HANDOFF_TIMING)
 	python3 checks/handoff_sdc.py $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES), \
-	  --sdc $(level) $(mode) $(HANDOFF)/$(level)/$(level)_$(mode).sdc $(foreach corner,$(HANDOFF_CORNERS), \
+	  $(foreach corner,$(HANDOFF_CORNERS), \
+	    --sdc $(level) $(mode)_$(corner) $(HANDOFF)/$(level)/$(level)_$(mode)_$(corner).sdc \
 	    --pair $(level) $(mode) $(corner) $(HANDOFF_CHECKS)/$(level)/$(mode)_$(corner).project.txt \
 	    $(HANDOFF_CHECKS)/$(level)/$(mode)_$(corner).handoff.txt)))
 
@@ -156,12 +159,12 @@ handoff-check:
 # view
 HANDOFF_DAMAGED := $(HANDOFF_CHECKS)/damaged
 
-$(HANDOFF_DAMAGED)/rdc_tile_func.sdc: $(HANDOFF)/rdc_tile/rdc_tile_func.sdc
+$(HANDOFF_DAMAGED)/rdc_tile_func_SS.sdc: $(HANDOFF)/rdc_tile/rdc_tile_func_SS.sdc
 	@mkdir -p $(@D)
 	sed '0,/0\.60 \* \$$period/s//0.55 * $$period/' $< > $@
 	@! cmp -s $< $@ || { echo "FAIL  self-test: the damage does not apply to $<"; exit 1; }
 
-$(HANDOFF_DAMAGED)/func_SS.handoff.txt: $(HANDOFF_DAMAGED)/rdc_tile_func.sdc $(HANDOFF_INPUTS_rdc_tile) $(HANDOFF_SCRIPTS)/timing.tcl
+$(HANDOFF_DAMAGED)/func_SS.handoff.txt: $(HANDOFF_DAMAGED)/rdc_tile_func_SS.sdc $(HANDOFF_INPUTS_rdc_tile) $(HANDOFF_SCRIPTS)/timing.tcl
 	$(call handoff_openroad,$(HANDOFF_SCRIPTS)/timing.tcl,$(@:.txt=.log),$(HANDOFF_SESSION_rdc_tile) \
 	  CORNER=SS SDC=$< OUT=$@)
 
@@ -174,7 +177,7 @@ handoff-selftest: $(HANDOFF_DAMAGED)/func_SS.handoff.txt $(HANDOFF_CHECKS)/rdc_t
 	$(HANDOFF_PYTHON) checks/lef_views.py --damage notch $(HANDOFF)/rdc_top/rdc_top.lef $(HANDOFF_DAMAGED)/rdc_top.lef
 	$(HANDOFF_PYTHON) checks/lef_views.py --damage access $(HANDOFF)/rdc_tile/rdc_tile.lef $(HANDOFF_DAMAGED)/rdc_tile_access.lef
 	@passed=0; failed=0; \
-	$(call expect_failure,SDC budget changed,python3 checks/handoff_sdc.py --sdc rdc_tile func $(HANDOFF_DAMAGED)/rdc_tile_func.sdc \
+	$(call expect_failure,SDC budget changed,python3 checks/handoff_sdc.py --sdc rdc_tile func_SS $(HANDOFF_DAMAGED)/rdc_tile_func_SS.sdc \
 	  --pair rdc_tile func SS $(HANDOFF_CHECKS)/rdc_tile/func_SS.project.txt $(HANDOFF_DAMAGED)/func_SS.handoff.txt,$(HANDOFF_DAMAGED)/sdc.log,rdc_tile func SS budgets); \
 	$(call expect_failure,Liberty arc moved,python3 checks/liberty_arcs.py --view rdc_tile SS $(HANDOFF_DAMAGED)/rdc_tile_SS.lib \
 	  $(HANDOFF_CHECKS)/rdc_tile/arcs_SS.txt,$(HANDOFF_DAMAGED)/liberty.log,rdc_tile SS setup); \

@@ -1,74 +1,46 @@
-# Stand-alone SDC of one mode: the project's SDC with each budget's reference register named
+# Stand-alone SDC of one mode at one corner: the project's SDC with each budget's reference
+# register named
 
 source [file join [file dirname [info script]] session.tcl]
 
-# All three corners are loaded, so that one register and a fixed correction can stand for the
-# register that the helper picks at each corner.
-set corners {SS TT FF}
+# The corner of this file alone, loaded as the project's own timing session loads it
+set corner $::env(CORNER)
+set corners [list $corner]
 handoff_session $corners
 read_sdc $::env(SDC)
 
-# The helper's register at each corner, from the project's own timing sessions
+# The helper's register at the corner, from the project's own timing session, with its
+# early and late arrival
 set targets {}
 foreach report $::env(REFERENCES) {
   set file [open $report]
-  set corner ""
+  set corner_read ""
   foreach line [split [read $file] \n] {
-    if {[regexp {^corner (\S+)$} $line -> corner]} {
+    if {[regexp {^corner (\S+)$} $line -> corner_read]} {
       continue
     }
-    if {[regexp {^reference (\S+) (\S+) (\S+) (\S+)$} $line -> clock pin early late]} {
-      dict set targets $clock $corner [list $early $late]
+    if {[regexp {^reference (\S+) (\S+) (\S+) (\S+)$} $line -> clock pin early late] && $corner_read eq $corner} {
+      dict set targets $clock [list $pin $early $late]
     }
   }
   close $file
 }
 
-# Half the spread of the gaps over the corners, and their middle
-proc centre {gaps} {
-  set low [tcl::mathfunc::min {*}$gaps]
-  set high [tcl::mathfunc::max {*}$gaps]
-  list [expr {($high - $low) / 2}] [expr {($high + $low) / 2}]
-}
-
-# The register whose early and late arrivals follow the targets most closely over the corners,
-# once each side is moved by a fixed amount
+# The register that the helper takes at this corner, and the amounts that move its early and
+# late arrival here onto the project session's (none where both sessions agree)
 proc reference {clock} {
-  global corners targets
-  if {![dict exists $targets $clock] || [llength [dict keys [dict get $targets $clock]]] != [llength $corners]} {
-    error "handoff: the project's timing gives no register for $clock at every corner"
+  global corner targets
+  if {![dict exists $targets $clock]} {
+    error "handoff: the project's timing gives no register for $clock at $corner"
   }
-  set best {}
-  foreach pin [lsort [lmap pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] { get_full_name $pin }]] {
-    if {[get_property [get_cells -of_objects [get_pins $pin]] is_macro]} {
-      continue
-    }
-    set early_gaps {}
-    set late_gaps {}
-    foreach corner $corners {
-      set arrival [handoff_arrival $pin $clock $corner]
-      if {![llength $arrival]} {
-        break
-      }
-      lassign $arrival early late
-      lassign [dict get $targets $clock $corner] target_early target_late
-      lappend early_gaps [expr {$target_early - $early}]
-      lappend late_gaps [expr {$target_late - $late}]
-    }
-    if {[llength $early_gaps] < [llength $corners]} {
-      continue
-    }
-    lassign [centre $early_gaps] early_spread early_shift
-    lassign [centre $late_gaps] late_spread late_shift
-    set residual [expr {max($early_spread, $late_spread)}]
-    if {![llength $best] || $residual < [lindex $best 0]} {
-      set best [list $residual $pin $early_shift $late_shift]
-    }
+  lassign [dict get $targets $clock] pin target_early target_late
+  set arrival [handoff_arrival $pin $clock $corner]
+  if {![llength $arrival]} {
+    error "handoff: no rising $clock edge at $pin"
   }
-  if {![llength $best]} {
-    error "handoff: $clock clocks no register"
-  }
-  return $best
+  lassign $arrival early late
+  list $pin [expr {round(($target_early - $early) * 1000) / 1000.0}] \
+    [expr {round(($target_late - $late) * 1000) / 1000.0}]
 }
 
 set file [open $::env(SDC)]
@@ -86,11 +58,11 @@ foreach line [lrange $lines 1 end] {
     continue
   }
   if {[regexp {^(\s*)set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $line -> indent name clock]} {
-    lassign [reference $clock] residual pin early late
+    lassign [reference $clock] pin early late
     lappend body "${indent}set $name \[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"
     lappend body [format "%sset %s_early %.3f" $indent $name $early]
     lappend body [format "%sset %s_late %.3f" $indent $name $late]
-    lappend notes [format "%s: %s, within %.3f ps" $clock $pin $residual]
+    lappend notes [format "%s: %s, early %+.3f ps, late %+.3f ps" $clock $pin $early $late]
     lappend names $name
     continue
   }
@@ -118,9 +90,9 @@ if {![llength $names]} {
 set out [open $::env(OUT) w]
 puts $out [lindex $lines 0]
 puts $out "# Written by flow/handoff/sdc.tcl from the final DEF and SPEF, so that no helper is sourced."
-puts $out "# Each budget counts from the clock at a named register, and the _early and _late amounts"
-puts $out "# move it to the register nearest the mean arrival that the project's SDC takes at SS, TT"
-puts $out "# and FF in turn:"
+puts $out "# It serves the corner $corner alone: each budget counts from the clock at the register"
+puts $out "# that the project's SDC takes as the mean arrival at that corner, moved by the _early and"
+puts $out "# _late amounts where this session reads that register otherwise:"
 foreach note $notes {
   puts $out "#   $note"
 }
