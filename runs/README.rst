@@ -78,6 +78,8 @@ P25    global route                -12.8       -134.3        +4.8       2 edges 
 P26    final, ECO                  -4.0        -4.0          +7.3       4 edges    0      4,414            28,517  `power_and_cells`_
 P27    final, ECO, GDS, views      +12.7       0             +8.0       1 edge     0      4,464            29,239  `power_and_cells`_
 P28    final, ECO                  +12.2       0             +8.5       -          0      4,662            33,455  `power_and_cells`_
+P29    final, ECO                  +12.7       0             +8.0       1 edge     0      -                -       `top_port_skew`_
+P30    final, ECO, GDS, views      +12.7       0             +8.0       1 edge     0      4,462            29,214  `top_port_skew`_
 =====  ==========================  ==========  ============  =========  =========  =====  ===============  ======  ======================
 
 The overflow column gives global placement's final overflow until a level is
@@ -120,7 +122,12 @@ paths into them missed setup in each. P27 keeps the master copies on the
 free-running tree and is the layout of release run S5, whose top failed the
 port registers' distance from their mean (39.6 ps against 34). P28 aimed the
 reader gate trees 10 ps early against that, and its top grew to 4,662 um2 of
-cells, over the area target, so it was not taken. The slack of P21 is the
+cells, over the area target, so it was not taken. P29 and P30 redo only the
+top's ECO on P27's routed database: P29 takes the last delay buffer out of a
+reader gate branch whose port registers lie more than 22 ps after the tree's
+mean (reader r2), and P30 also repairs the hold of the paths from ``scan_en``,
+which no earlier stage timed; P30 is the layout of release 1.2. The cell area
+and count of P29 were not recorded. The slack of P21 is the
 clock tree's (latch borrowing), that of P22, P23 and P25 is taken at global
 route, and P24 to P26 give the final database after the ECO. The TNS of P24
 and its cell area and count were not recorded.
@@ -158,4 +165,5 @@ S5     277e42d   FAIL at the top        +7.839         +19.298        +4.453    
 .. _top_notch_clearance: top_notch_clearance.rst
 .. _liberty_shared_input: liberty_shared_input/README.rst
 .. _power_and_cells: power_and_cells.rst
+.. _top_port_skew: top_port_skew.rst
 .. _top_placement_overflow: top_placement_overflow.rst

@@ -13,15 +13,15 @@ rdc_tile,timed_endpoints,9974
 rdc_tile,wire_length_um,67780.5
 rdc_top,bench_loop_latency_cycles,15
 rdc_top,bench_samples_per_cycle,12
-rdc_top,cell_area_um2,4464.08
+rdc_top,cell_area_um2,4462.28
 rdc_top,core_area_um2,77176.1
 rdc_top,die_area_um2,78453.5
 rdc_top,excepted_endpoints,0
 rdc_top,exceptions,1
-rdc_top,hold_slack_ns,0.004453
+rdc_top,hold_slack_ns,0.007672
 rdc_top,period_ns,0.68
-rdc_top,power_mw,157.223
-rdc_top,setup_slack_ns,0.019298
+rdc_top,power_mw,157.22
+rdc_top,setup_slack_ns,0.020149
 rdc_top,synth_cells,20550
 rdc_top,timed_endpoints,27335
-rdc_top,wire_length_um,337215
+rdc_top,wire_length_um,337230
