@@ -9,8 +9,8 @@ readers, feeds it the ADC words, the core clock and the AXI4-Lite bus, and
 takes the equalized samples to the detector. The function and the cycle
 relations are given in *Birchwood-RDC specification* and *Birchwood-RDC ports
 and registers*. This note covers what the SoC's floorplan, clocks, power grid
-and sign-off must provide. Figures come from the release sign-off run S3 on
-commit e151d4c, or from timing sessions on its final databases.
+and sign-off must provide. Figures come from the release sign-off run S6 on
+commit be5395b, or from timing sessions on its final databases.
 
 Outline
 =======
@@ -152,9 +152,9 @@ delay (186 ps at SS in the tile's sign-off).
 ======  ==================  ==================
 corner  ``clk`` insertion   ``axi_clk`` insertion
 ======  ==================  ==================
-SS      348.4 ps            351.8 ps
-TT      257.1 ps            254.6 ps
-FF      205.1 ps            197.6 ps
+SS      346.2 ps            351.8 ps
+TT      255.5 ps            254.7 ps
+FF      203.8 ps            197.6 ps
 ======  ==================  ==================
 
 The SoC may deliver ``axi_clk`` up to 20 ps before or after ``clk`` at the
@@ -171,14 +171,15 @@ database):
 corner  axi_clk to clk          clk to axi_clk          window for d
         setup / hold            setup / hold
 ======  ======================  ======================  ====================
-SS      264.06 / 209.43 ps      66.74 / 73.49 ps        -66.7 to +73.5 ps
-TT      395.26 / 137.25 ps      136.24 / 53.30 ps       -136.2 to +53.3 ps
-FF      465.98 / 90.50 ps       170.36 / 42.05 ps       -90.5 to +42.1 ps
+SS      264.06 / 209.79 ps      67.79 / 73.39 ps        -67.8 to +73.4 ps
+TT      394.95 / 137.28 ps      138.06 / 53.22 ps       -137.3 to +53.2 ps
+FF      465.94 / 90.52 ps       171.60 / 42.01 ps       -90.5 to +42.0 ps
 ======  ======================  ======================  ====================
 
-Over the three corners ``axi_clk`` may arrive from 66.7 ps before to 42.1 ps
+Over the three corners ``axi_clk`` may arrive from 67.8 ps before to 42.0 ps
 after ``clk`` (release 1.2). On sign-off's own extraction of the release run
-S5 (``make clock-alignment-signoff``) the window is measured by the project checks after S5's sign-off runs, which had not ended when this was written.
+S6 (``make clock-alignment-signoff``) the window is -66.2 to +48.2 ps (SS
+-66.2 to +78.6, TT -131.8 to +59.3, FF -85.8 to +48.2 ps).
 How the window was opened from release 1.0's 51 ps early to 4 ps late is
 recorded in ``runs/top_clock_alignment.rst``.
 
@@ -246,19 +247,19 @@ top's rows and to the tiles' M6 supply pins (15 on each net in every tile).
 ==============================  ===========  ==============  ==================
 figure                          limit        measured        run
 ==============================  ===========  ==============  ==================
-static drop in the tile         0.8%         0.44% (3.1 mV)  S3, tile sign-off
-static drop in the top          1.2%         1.00% (7.0 mV)  S3, top sign-off
-sum of the two                  2%           1.44%           S3
-power at the workload, TT       not limited  175.2 mW        S3, top sign-off
+static drop in the tile         0.8%         0.37% (2.6 mV)  S6, tile sign-off
+static drop in the top          1.2%         1.19% (8.3 mV)  S6, top sign-off
+sum of the two                  2%           1.56%           S6
+power at the workload, TT       not limited  157.2 mW        S6, top sign-off
 ==============================  ===========  ==============  ==================
 
 The specification's 2% limit is shared between the levels because their drops
 add. The figures rest on the ideal feed above. Fed from bumps, the top's own
 drop will be higher by the resistance from each bump to the M9 straps, which
 depends on the SoC's bump plan and is not known here, so the SoC's power
-analysis must take the block's current (175.2 mW at 0.7 V typical, about 0.25
+analysis must take the block's current (157.2 mW at 0.7 V typical, about 0.22
 A) at its own bump positions. The power figure counts each of the twelve tiles
-with the 12.58 mW of its own sign-off run, with activity from the sustained
+with the 11.03 mW of its own sign-off run, with activity from the sustained
 workload run without cell delays, so glitches are not counted.
 
 Hand-off views
@@ -272,7 +273,7 @@ the top's set. The tile's set is what the top was built and timed with.
 ==============================  ======================================  ==========================================
 view                            written by                              checked against
 ==============================  ======================================  ==========================================
-GDS (``rdc_top.gds``)           the GDS merge of the final DEF with     sign-off's DRC and LVS (run S3)
+GDS (``rdc_top.gds``)           the GDS merge of the final DEF with     sign-off's DRC and LVS (run S6)
                                 the kit's and the tile's GDS
 LEF (``rdc_top.lef``)           the router's abstract, its              the final DEF and the GDS: pins, outline,
                                 obstructions cut to the L less the      obstructions, notch and its clearance,
@@ -294,12 +295,13 @@ scan chains                     traced from the final netlist           ``check-
 (``rdc_top_chains.txt``)
 ==============================  ======================================  ==========================================
 
-The results are recorded in ``runs/handoff_views.rst``. The LEF and the
-stand-alone SDCs pass at both levels, and so do the tile's Liberty views. Of
-the top's Liberty views, every arc agrees with the routed timing within 1% or
-0.5 ps but one: the setup of ``s_axi_araddr[3]`` falling at SS, where the view
-asks 27.42 ps and the routed timing 26.88 ps. That is 0.55 ps on the safe
-side.
+The results are recorded in ``runs/handoff_views.rst``. On the build of the
+release run S6 the LEF and the stand-alone SDCs pass at both levels, and so do
+the tile's Liberty views. Of the top's Liberty views, every arc agrees with
+the routed timing within 1% or 0.5 ps but five setup arcs at SS, all from
+``s_axi_araddr`` inputs to ``axi_clk``, where the view asks 0.60 to 0.77 ps
+more than the routed timing (``s_axi_araddr[5]`` falling: 49.92 ps against
+49.15 ps). That is on the safe side.
 
 The top's views time a gate with one net on two inputs input by input, as
 sign-off does. On such a gate both inputs switch together, and at SS that is

@@ -149,7 +149,9 @@ S3     e151d4c   PASS, both levels  +6.113         +17.625        +7.899        
                  with --release
 S4     a0d18ef   stopped: tile      +7.839         -              -              `signoff_clean`_
                  FAIL on record
-S5     277e42d   FAIL at the top        +7.839         +19.298        +4.453         `signoff_clean`_
+S5     277e42d   FAIL at the top    +7.839         +19.298        +4.453         `signoff_clean`_
+                 with --release
+S6     be5395b   PASS, both levels  +7.839         +20.149        +7.672         `signoff_clean`_
                  with --release
 =====  ========  =================  =============  =============  =============  ==========================
 

@@ -279,3 +279,63 @@ Its cause is not in the two timers: the router's own timer, with the views'
 settings and the check's session, gives 26.82 ps for that arc. The path
 passes an OA332x1 with one net on A1 and B1, which the cleanup cannot shorten.
 The arc stays open with that figure.
+
+Release 1.2 (run S6)
+====================
+
+``make handoff``, ``make handoff-check`` and ``make handoff-selftest`` ran on
+the build of the release run S6 (commit ``be5395b``). Release 1.2 writes one
+stand-alone SDC a mode and corner, each naming the register that the
+project's SDC takes as the mean clock arrival at its corner. With one SDC for
+all three corners, as before, no register of the tile followed the mean
+within 0.5 ps behind the tile's ten clock gates (0.79 ps on the first layout of
+1.2, run P27); a clock buffer of the tree as the reference did no better, and a
+register for the ``-max`` budgets with another for the ``-min`` ones failed
+because OpenSTA keeps one reference pin a port (both tried on P30's build).
+
+========================  ==============================================  ==============================================
+check                     release 1.1 (S3's build)                        release 1.2 (S6's build)
+========================  ==============================================  ==============================================
+stand-alone SDC           28 passed, worst port 0.337 ps (tile),          36 passed, every port slack equal (+0.000 ps)
+                          0.322 ps (top)                                  at both levels, modes and corners
+Liberty, tile             every arc within the limit                      every arc within the limit
+Liberty, top              1 setup arc outside at SS (+0.55 ps against     5 setup arcs outside at SS (+0.60 to +0.77 ps
+                          0.50 ps), none at TT and FF                     against 0.50 ps), none at TT and FF
+LEF, tile                 4 passed                                        6 passed, a slot at each of 175 signal pins
+LEF, top                  9 passed, including the clearance of every      11 passed, the notch's clearance and a slot at
+                          layer from the notch's edges                    each of 403 signal pins
+self-tests                5 passed, the closed notch caught               6 passed, the closed pin slot caught
+========================  ==============================================  ==============================================
+
+Worst difference of the top's views, view minus routed, in ps, with the arcs
+outside the limit in brackets:
+
+========  ======  ==============  ==============  =========  =========  =====
+level     corner  setup           hold            late out   early out  tree
+========  ======  ==============  ==============  =========  =========  =====
+top       SS      +0.77 (5)       +0.16           -3.05      -3.88      +0.13
+top       TT      +0.40           +0.17           -2.32      -2.77      +0.06
+top       FF      +0.34           +0.11           -1.48      -2.12      +0.04
+========  ======  ==============  ==============  =========  =========  =====
+
+The five arcs::
+
+   FAIL  rdc_top SS setup: s_axi_araddr[10] fall setup to axi_clk view 29.52 ps, routed 28.82 ps, +0.70 ps beyond 0.50
+   FAIL  rdc_top SS setup: s_axi_araddr[10] rise setup to axi_clk view 23.98 ps, routed 23.38 ps, +0.60 ps beyond 0.50
+   FAIL  rdc_top SS setup: s_axi_araddr[3] fall setup to axi_clk view -11.47 ps, routed -12.19 ps, +0.71 ps beyond 0.50
+   FAIL  rdc_top SS setup: s_axi_araddr[4] fall setup to axi_clk view 27.41 ps, routed 26.69 ps, +0.72 ps beyond 0.50
+   FAIL  rdc_top SS setup: s_axi_araddr[5] fall setup to axi_clk view 49.92 ps, routed 49.15 ps, +0.77 ps beyond 0.50
+
+They are still not explained by the two timers. On S5's database, the path of
+``s_axi_araddr[5]`` falling into ``u_axi_slave.coef_select[12]`` is timed by
+the router's timer with the views' settings and by OpenROAD within 0.06 ps of
+each other at every stage; it passes an ``AO332x1`` (``u_axi_slave._0744_``)
+with one net on A2 and A3 and another on A1 and B1, which the merge cannot
+shorten. Writing the SS view of P30 with the shared inputs timed together moved
+these arcs by 4.3 ps each (54.22 against 49.92 ps for ``s_axi_araddr[5]``), so the
+writer does follow the views' settings, and the 0.7 ps arise elsewhere in it.
+OpenROAD's own ``write_timing_model``, written from P30's database with one
+corner loaded and the views' SDC, missed every arc class at SS (setup by up to
+46.6 ps, the clock tree by 207.8 ps), so it does not stand in. The five arcs
+stay open with these figures; the views ask more setup than the routed timing,
+which is the safe side.

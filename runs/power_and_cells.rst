@@ -5,9 +5,10 @@ Power, cells, clock latency and hold paths of each level
 The tile and the top are broken down here by where their power goes, what kinds of
 cells the layout holds, how late each clock tree arrives and what the worst hold paths
 of the top are made of. The 1.1 figures come from the build and the sign-off outputs of
-release run S3, and the 1.2 figures from the layouts of run P27, which the release run
-S5 builds again from the release commit, with the sign-off outputs of a whole tile run
-and the top's power run that wrote ``runs/signoff.csv``.
+release run S3, and the 1.2 figures from the build and the sign-off outputs of release
+run S6 (commit ``be5395b``). S6's tile equals that of run P27, which these tables first
+gave, and its top differs from P27's only by the ECO's trim of reader r2's gate branch
+and its hold repair of the paths from ``scan_en`` (``runs/top_port_skew.rst``).
 
 How the figures are made
 ========================
@@ -39,12 +40,12 @@ Power
 =====================  ==============  ============  ==============  ============
 Part (mW, TT)          rdc_tile 1.1    rdc_tile 1.2  rdc_top 1.1     rdc_top 1.2
 =====================  ==============  ============  ==============  ============
-Clock network          2.088           1.635         5.291           5.493
+Clock network          2.088           1.635         5.291           5.490
 Registers              6.120           5.248         12.448          12.062
 Combinational          4.304           4.080         6.459           7.218
 Leakage                0.063           0.062         0.142           0.148
 Tiles (12 of them)     .               .             150.903         132.302
-Total                  12.575          11.025        175.243         157.223
+Total                  12.575          11.025        175.243         157.220
 =====================  ==============  ============  ==============  ============
 
 Both totals match sign-off's ``power_mw`` to better than 0.0001%.
@@ -53,8 +54,8 @@ Both totals match sign-off's ``power_mw`` to better than 0.0001%.
 Flavour  rdc_tile 1.1           rdc_tile 1.2           rdc_top 1.1             rdc_top 1.2
          (cells, mW)            (cells, mW)            (cells, mW)             (cells, mW)
 =======  =====================  =====================  ======================  ======================
-SLVT     3,896 (24.5%), 3.410   3,541 (23.3%), 2.708   5,319 (17.2%), 3.926    6,238 (21.3%), 3.786
-LVT      12,001 (75.5%), 9.166  11,685 (76.7%), 8.317  25,516 (82.8%), 20.414  23,001 (78.7%), 21.135
+SLVT     3,896 (24.5%), 3.410   3,541 (23.3%), 2.708   5,319 (17.2%), 3.926    6,238 (21.4%), 3.786
+LVT      12,001 (75.5%), 9.166  11,685 (76.7%), 8.317  25,516 (82.8%), 20.414  22,976 (78.6%), 21.132
 RVT      0                      0                      0                       0
 =======  =====================  =====================  ======================  ======================
 
@@ -79,18 +80,18 @@ Kind                              rdc_tile 1.1       rdc_tile 1.2       rdc_top 
 ================================  =================  =================  =====================  =====================
 Logic from synthesis              12,089             11,711             14,775                 14,706
 Registers from synthesis          2,442              2,442              4,948                  4,948
-Hold repair buffers               619                344                6,702                  2,911
+Hold repair buffers               619                344                6,702                  2,887
 Setup repair, rebuffering         420                386                500                    2,676
 Setup repair, logic rebuilt       25                 16                 1,308                  1,320
 Slew and capacitance buffers      0                  0                  1,688                  1,721
 Long wire buffers                 0                  0                  130                    143
 Port buffers (input, output)      89, 84             89, 84             157, 234               157, 234
 Tree builder buffers              127                133                279                    293
-Own clock buffers, delay buffers  0, 0               0, 0               23, 63                 24, 71
+Own clock buffers, delay buffers  0, 0               0, 0               23, 63                 24, 70
 Clock gates                       1                  10                 4                      5
 Lock-up latches                   0                  10                 0                      6
 Tie cells                         1                  1                  24                     24
-Decap, filler, tap cells          6,600, 8,251, 746  6,800, 8,117, 746  31,011, 10,559, 2,926  31,665, 10,631, 2,926
+Decap, filler, tap cells          6,600, 8,251, 746  6,800, 8,117, 746  31,011, 10,559, 2,926  31,666, 10,601, 2,926
 ================================  =================  =================  =====================  =====================
 
 A hold buffer's cause is found by following its net forward and back through buffers and
@@ -102,9 +103,9 @@ register's clock pin back to its tree root: a clock gate, ``clk_register_root_bu
 Hold buffers by cause                                  rdc_tile 1.1  rdc_tile 1.2  rdc_top 1.1  rdc_top 1.2
 =====================================================  ============  ============  ===========  ===========
 Scan (end only at SI or scan_in, or start at scan_in)  446           163           3,530        274
-Between two clock trees                                0             0             2,367        1,873
+Between two clock trees                                0             0             2,367        1,836
 Within one clock tree                                  0             2             134          10
-Data port at one end                                   173           179           671          754
+Data port at one end                                   173           179           671          767
 Unclassified                                           0             0             0            0
 =====================================================  ============  ============  ===========  ===========
 
@@ -132,11 +133,11 @@ Clock latency
 =============================  ========================  ========================  ========================  ========================
 Tree (min / mean / max, ps)    SS 1.1                    SS 1.2                    FF 1.1                    FF 1.2
 =============================  ========================  ========================  ========================  ========================
-Top register root (2,320)      333.2 / 344.8 / 352.0     322.7 / 340.6 / 351.5     192.6 / 201.1 / 210.1     194.9 / 198.5 / 203.6
-Top request root (96)          289.0 / 289.9 / 291.3     301.3 / 305.5 / 306.2     174.6 / 175.7 / 176.9     183.0 / 186.3 / 187.0
-Top reader gates (4 x 598)     326.8 / 342.3 / 362.3     340.0 / 357.5 / 379.8     192.7 / 202.1 / 222.9     200.3 / 211.9 / 235.6
+Top register root (2,320)      333.2 / 344.8 / 352.0     322.8 / 340.6 / 351.5     192.6 / 201.1 / 210.1     194.9 / 198.5 / 203.6
+Top request root (96)          289.0 / 289.9 / 291.3     301.3 / 305.4 / 306.2     174.6 / 175.7 / 176.9     183.0 / 186.3 / 187.0
+Top reader gates (4 x 598)     326.8 / 342.3 / 362.3     339.9 / 353.1 / 368.2     192.7 / 202.1 / 222.9     200.3 / 209.5 / 225.8
 Top register file read gate    .                         343.1 / 343.9 / 349.1     .                         202.6 / 203.5 / 206.5
-Top axi_clk port (140)         343.3 / 344.8 / 346.1     350.6 / 351.8 / 352.7     193.4 / 195.4 / 196.9     196.0 / 197.6 / 198.3
+Top axi_clk port (140)         343.3 / 344.8 / 346.1     350.6 / 351.9 / 352.8     193.4 / 195.4 / 196.9     196.1 / 197.6 / 198.3
 Tile flops through the taps    327.9 / 343.3 / 358.5     339.0 / 364.3 / 381.0     191.7 / 206.7 / 219.1     198.4 / 216.9 / 232.8
 Tile gate tree                 164.8 / 166.7 / 169.4     181.1 / 187.2 / 190.2     96.8 / 99.2 / 101.7       104.0 / 107.5 / 110.2
 Tile register gates (9)        .                         182.1 / 191.7 / 195.1     .                         106.7 / 113.8 / 116.8
@@ -147,8 +148,8 @@ In release 1.2 the tile's gate tree holds 1,852 flops, its nine register gates 4
 the port's own tree 71 flops and the nine gates. The mean of the nine register gates'
 rows is their average.
 
-The reader gate row spans the four gates (means 329.5, 352.5, 348.6 and 338.6 ps at SS),
-so reader r0 arrives 23 ps before r1. The tiles' rows span the twelve taps, with means
+The reader gate row spans the four gates (means 329.5, 352.5, 348.6 and 338.6 ps at SS
+in 1.1, so reader r0 arrived 23 ps before r1; 344.5, 354.3, 352.1 and 361.6 ps in 1.2). The tiles' rows span the twelve taps, with means
 from 330.5 to 351.5 ps at SS. The request register leads the register tree by 55 ps at SS
 but only 25 ps at FF, because the balance was aimed at SS alone.
 

@@ -219,17 +219,76 @@ of its new draw; 18 is release 1.0's 17, proved as before, and 6 is proved by
 (``runs/mutant_survivors.rst``). The tile's check lists survivor 100, proved
 in four parts as in release 1.1.
 
+S6: the release run of 1.2
+==========================
+
+S6 is one ``make signoff`` from a fresh clone of ``be5395b``, with an empty
+build folder, the layout at 4 threads and both sign-off runs at 8 with
+``--release``, and a copy of the locked limits beside the clone so that
+``lock`` ran. It took 79 minutes. Its tile's DEF equals S5's byte for byte;
+its top is S5's with the ECO's trim of reader r2's gate branch and the ECO's
+hold repair of the paths from ``scan_en`` (layout P30,
+``runs/top_port_skew.rst``). The record check compared each level's figures
+with ``runs/signoff.csv``, whose top rows came from ``--only --record`` runs
+on P30::
+
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  clocks       10 of 10 items passed, 271 s
+   PASS  record       14 of 14 items passed, 0 s
+   SIGNOFF PASS rdc_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   PASS  rebuilt      4 of 4 items passed, 4 s
+   PASS  lock         3 of 3 items passed, 4 s
+   PASS  clocks       16 of 16 items passed, 908 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rdc_top: 31 passed; not applicable: frozen, antenna, faults
+
+Every project check of the run passed: ``flat-top``, ``check-vt``,
+``check-latency``, ``check-four-state``, ``check-scan-tile``,
+``check-scan-top``, ``check-floorplan``, ``equiv-tile``, ``equiv-top``,
+``mutant-proofs``, ``clock-alignment`` and ``clock-alignment-signoff``.
+
+==============================  ==================  ==================
+figure                          S3 (release 1.1)    S6 (release 1.2)
+==============================  ==================  ==================
+tile setup at SS                +6.113 ps           +7.839 ps
+tile hold at FF                 +8.578 ps           +7.240 ps
+top setup at SS                 +17.625 ps          +20.149 ps
+top hold at FF                  +7.899 ps           +7.672 ps (both
+                                                    modes)
+port registers from their mean  23.5 ps             24.3 / 27.5 / 29.0
+                                                    ps at SS / TT / FF
+                                                    (limit 34)
+flat timing, setup / hold       +10.15 / +7.99 ps   +7.27 / +7.27 ps
+clock-pin window, sign-off's    -35.4 to +38.5 ps   -66.2 to +48.2 ps
+extraction
+IR drop, tile / top             0.44% / 1.00%       0.37% / 1.19%
+power, top with its tiles       175.2 mW            157.2 mW
+power, one tile                 12.58 mW            11.03 mW
+top cell area                   4,576.7 um2         4,462.3 um2
+tile cell area                  2,449.3 um2         2,395.9 um2
+synthesized cells, tile / top   14,630 / 20,532     14,240 / 20,550
+mutants caught, top             28 of 30, 19 of 20  28 of 30, 20 of 20
+mutants caught, tile            30 of 30, 19 of 20  30 of 30, 19 of 20
+coverage, lines and branches    100% / 100%         tile 99.7% / 97.4%,
+                                                    top 99.9% / 98.7%
+==============================  ==================  ==================
+
+The mutant, coverage and tile figures of S6 equal S5's, since the RTL and the
+tile are the same.
+
 What the runs did not check
 ===========================
 
 DRC ran on 160 of the top's 800 windows and on 36 of the tile's 45, as the
 command draws them, and 131,024 markers in 14 rules that stock blocks break
-too were not judged at the top. LVS traced metal and vias to the cells' pins,
+too were not judged at the top (130,319 in 15 rules in S6, and 13,818 in 11
+rules at the tile). LVS traced metal and vias to the cells' pins,
 because the kit has no LVS deck, and did not look inside the tiles at the
 top. IR drop was computed with the supplies fed over every M9 pin shape, not
 over real bumps. Power takes its activity from a run without cell delays.
 The tile's ``rtl`` check notes that 17 of its 7,406 compare points (Farrow
-registers) rest on 20,000 random cycles, not on a proof; the project's own
+registers) rest on 20,000 random cycles, not on a proof (16 of 7,415 in S6); the project's own
 equivalence of the tile's final netlist (``make equiv-tile``) proved the
 whole netlist in the same run.
 

@@ -175,3 +175,26 @@ the slave at FF. ``make clock-alignment`` fails unless both sides hold 20 ps
 at every corner, and failed as it should on the release 1.0 database
 (``FAIL  alignment at SS: the window -114.16 to 4.07 ps does not hold -20 to
 +20 ps``).
+
+Release 1.2
+===========
+
+Release 1.2 changed the top's clock structure (the reader gates, the register
+file's read gate with a root of its own, and the ECO's trim of reader r2's
+gate branch, ``runs/top_port_skew.rst``) but not the request register's lead.
+On the release run S6 (commit ``be5395b``) the window is, in ps:
+
+======  ======================  ======================  ===================  ===================
+corner  axi_clk to clk          clk to axi_clk          window, flow         window, sign-off's
+        setup / hold            setup / hold            extraction           extraction
+======  ======================  ======================  ===================  ===================
+SS      264.06 / 209.79         67.79 / 73.39           -67.79 to +73.39     -66.22 to +78.55
+TT      394.95 / 137.28         138.06 / 53.22          -137.28 to +53.22    -131.80 to +59.32
+FF      465.94 / 90.52          171.60 / 42.01          -90.52 to +42.01     -85.77 to +48.22
+======  ======================  ======================  ===================  ===================
+
+The setup and hold columns are the flow's extraction. Over the three corners
+``axi_clk`` may arrive from 67.8 ps before to 42.0 ps after ``clk`` on the
+flow's extraction, and from 66.2 ps before to 48.2 ps after on sign-off's, so
+both sides hold more than the 20 ps that ``make clock-alignment`` asks for at
+every corner.
