@@ -334,6 +334,12 @@ with one net on A2 and A3 and another on A1 and B1, which the merge cannot
 shorten. Writing the SS view of P30 with the shared inputs timed together moved
 these arcs by 4.3 ps each (54.22 against 49.92 ps for ``s_axi_araddr[5]``), so the
 writer does follow the views' settings, and the 0.7 ps arise elsewhere in it.
+Nor do they come from that gate: on a copy of P30's database with a buffer put
+between A2's net and A3 (the new net without parasitics, for both timers
+alike), the arcs grew by about 20 ps and the difference grew with them, to
+0.66 to 0.96 ps on nine arcs. That the difference grew with the data path
+(about 350 ps on these arcs) points at the writer's own delay calculation
+rather than at one cell; this was not followed further.
 OpenROAD's own ``write_timing_model``, written from P30's database with one
 corner loaded and the views' SDC, missed every arc class at SS (setup by up to
 46.6 ps, the clock tree by 207.8 ps), so it does not stand in. The five arcs
