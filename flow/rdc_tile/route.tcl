@@ -16,6 +16,10 @@ set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5-M6 0.15
+
+# The router writes its congestion report only when it finds congestion, so an old
+# report would otherwise stand for this run.
+file delete $reports/5_route_congestion.rpt
 global_route -verbose -congestion_report_file $reports/5_route_congestion.rpt
 
 # Repair on global routes

@@ -528,6 +528,84 @@ dict for {region count} $members {
 }
 puts "cells joined by their neighbours: [join_regions]"
 
+# Cells that neither claims nor votes place
+# These are the tie cells of the tiles' phase straps, the buffers that hold the unused scan
+# outputs low until the chains are stitched, and drivers of nets too wide to vote. Without
+# a region of their own they would form a group with hardly any rows near their nets. That
+# group never reaches the target density and keeps the placer from its first timing
+# reweight, so global placement stalls. Each cell takes the region that most of its loads
+# are in, however wide the net, or else the region nearest the middle of its pins.
+proc box_distance {box x y} {
+  set dx [expr {max(0, max([$box xMin] - $x, $x - [$box xMax]))}]
+  set dy [expr {max(0, max([$box yMin] - $y, $y - [$box yMax]))}]
+  expr {hypot($dx, $dy)}
+}
+
+set homeless {}
+foreach inst [$block getInsts] {
+  if {[$inst getRegion] eq "NULL" && ![$inst isFixed] && [[$inst getMaster] isCore]} {
+    lappend homeless $inst
+  }
+}
+foreach inst $homeless {
+  set votes [dict create]
+  set sum_x 0.0
+  set sum_y 0.0
+  set pins 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst} {
+        continue
+      }
+      if {[$other_inst getRegion] ne "NULL"} {
+        dict incr votes [[$other_inst getRegion] getName]
+      }
+      if {[$other_inst isPlaced]} {
+        lassign [$other getAvgXY] found x y
+        if {$found} {
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          incr pins
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      if {$found} {
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr pins
+      }
+    }
+  }
+  if {[dict size $votes]} {
+    set home [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+  } elseif {$pins} {
+    set x [expr {$sum_x / $pins}]
+    set y [expr {$sum_y / $pins}]
+    set home ""
+    set nearest inf
+    foreach region [$block getRegions] {
+      foreach box [$region getBoundaries] {
+        set distance [box_distance $box $x $y]
+        if {$distance < $nearest} {
+          set nearest $distance
+          set home [$region getName]
+        }
+      }
+    }
+  } else {
+    error "regions: [$inst getName] has no pin to place it by"
+  }
+  [$block findRegion $home] addInst $inst
+  puts "region $home takes [$inst getName] ([[$inst getMaster] getName])"
+}
+
 # Results
 report_stage 2_floorplan $reports
 write_db $build/2_floorplan.odb

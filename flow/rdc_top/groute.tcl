@@ -10,6 +10,9 @@ set_propagated_clock [all_clocks]
 routing_settings
 
 # Global route
+# The router writes its congestion report only when it finds congestion, so an old
+# report would otherwise stand for this run.
+file delete $reports/5_1_grt_congestion.rpt
 global_route -verbose -congestion_report_file $reports/5_1_grt_congestion.rpt
 
 # Repair on global routes
