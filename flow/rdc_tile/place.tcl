@@ -23,6 +23,23 @@ foreach port [get_ports scan_in*] {
 }
 puts "scan chains: [scan_stitch [lsort -index 1 $chains]]"
 
+# Spare cells
+# Groups on a grid of at most 20 um over the core, placed once the chains are stitched, so
+# the spares stay out of them.
+source $::env(FLOW_LIB)/spares.tcl
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set spare_cells 0
+set spare_groups 0
+foreach centre [spare_grid [expr {double([$core xMin]) / $unit}] [expr {double([$core yMin]) / $unit}] \
+    [expr {double([$core xMax]) / $unit}] [expr {double([$core yMax]) / $unit}] 20.0] {
+  lassign $centre x y
+  incr spare_cells [spare_group spare_$spare_groups $x $y ""]
+  incr spare_groups
+}
+puts "spare cells: $spare_groups groups, $spare_cells cells"
+
 # Port buffers and electrical repair
 # scan_en reaches every flop, so repair_design builds its buffer tree here.
 estimate_parasitics -placement

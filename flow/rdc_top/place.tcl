@@ -6,6 +6,7 @@ read_db $build/2_floorplan.odb
 read_flow_constraints $::env(SDC)
 keep_clock_window
 set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
 
 # Global placement
 # The density is that of the top's own rows, which the tiles and the notch do not count.
@@ -59,6 +60,24 @@ foreach inst [$block getInsts] {
 # load gets its own beside it.
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+
+# Spare cells
+# Groups on a grid of at most 36 um in every region, placed once the chains are stitched
+# and the dead cells removed, so the spares stay out of both.
+source $::env(FLOW_LIB)/spares.tcl
+set spare_cells 0
+set spare_groups 0
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    foreach centre [spare_grid [expr {double([$box xMin]) / $unit}] [expr {double([$box yMin]) / $unit}] \
+        [expr {double([$box xMax]) / $unit}] [expr {double([$box yMax]) / $unit}] 36.0] {
+      lassign $centre x y
+      incr spare_cells [spare_group spare_[$region getName]_$spare_groups $x $y [$region getName]]
+      incr spare_groups
+    }
+  }
+}
+puts "spare cells: $spare_groups groups, $spare_cells cells"
 
 # Port buffers and electrical repair
 # scan_en reaches every flop, so repair_design builds its buffer tree here.
