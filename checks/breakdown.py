@@ -2,12 +2,17 @@
 """Power, cell, clock latency and hold path breakdown of the tile and the top."""
 
 import argparse
+import glob
 import json
+import math
+import os
 import re
 import statistics
 import sys
 from collections import Counter, defaultdict
 from pathlib import Path
+
+from floorplan_check import KIT_LEF_DIR, read_lef_sizes
 
 LEVELS = ("rdc_tile", "rdc_top")
 MACRO = "rdc_tile"
@@ -23,6 +28,8 @@ GATE = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|INV|HB)")
 TIE = re.compile(r"^TIE")
 CLOCK_ROOT = re.compile(r"^(clk_\w+_root_buf|clk_tap_\w+)$")
+SPARE = re.compile(r"^(spare_(?:.*_)?\d+)_(?:tie|[a-z]+\d*_\d+)$")
+SPARE_SAMPLE_UM = 1.0
 
 # Names that the layout gives to the cells it adds, first match wins
 LAYOUT_NAMES = (
@@ -192,7 +199,7 @@ class Clocks:
         for name, cell in netlist.cells.items():
             kind = kind_of(cell, macros)
             pin = {"register": "CLK", "gate": "CLK", "macro": "clk"}.get(kind)
-            if pin and netlist.net(name, pin):
+            if pin and netlist.net(name, pin) and not SPARE.match(name):
                 self.sinks.append((name, pin))
         for name, pin in self.sinks:
             self.root[name] = self.walk(netlist.net(name, pin), macros)
@@ -401,10 +408,11 @@ def read_power_setup(folder):
             "activity": activity.group(1), "figures": report.get("figures", {})}
 
 
-def read_def_components(path):
+def read_def_components(path, locations=None):
     cells = {}
     inside = False
     pattern = re.compile(r"^\s*-\s+(\S+)\s+(\S+)")
+    placed = re.compile(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
     with open(path) as file:
         for line in file:
             if line.startswith("COMPONENTS"):
@@ -414,8 +422,107 @@ def read_def_components(path):
             elif inside:
                 match = pattern.match(line)
                 if match:
-                    cells[clean(match.group(1).replace("\\", ""))] = match.group(2)
+                    name = clean(match.group(1).replace("\\", ""))
+                    cells[name] = match.group(2)
+                    where = placed.search(line)
+                    if locations is not None and where:
+                        locations[name] = (int(where.group(1)), int(where.group(2)))
     fail(f"{path}: no COMPONENTS section")
+
+
+def read_def_rows(path):
+    rows = []
+    units = None
+    pattern = re.compile(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0 ;")
+    with open(path) as file:
+        for line in file:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            elif line.startswith("ROW "):
+                match = pattern.match(line)
+                if not match:
+                    fail(f"{path}: unparsed row: {line.strip()[:80]}")
+                rows.append(tuple(int(value) for value in match.groups()))
+            elif line.startswith("COMPONENTS"):
+                break
+    if not rows or not units:
+        fail(f"{path}: no rows or no units")
+    return units, rows
+
+
+_LEF_SIZES = {}
+
+
+def read_lef_sizes_cached():
+    if not _LEF_SIZES:
+        _LEF_SIZES.update(read_lef_sizes(glob.glob(os.path.join(KIT_LEF_DIR, "asap7sc7p5t_28_*_1x_*.lef"))))
+        if not _LEF_SIZES:
+            fail(f"no kit LEF in {KIT_LEF_DIR}")
+    return _LEF_SIZES
+
+
+def spare_report(report, level, build, components, locations, rows_by_name):
+    """Spare groups: cells by master, area, power at the workload and the farthest row site."""
+    sizes = read_lef_sizes_cached()
+    groups = defaultdict(list)
+    for name, cell in components.items():
+        match = SPARE.match(name)
+        if match:
+            groups[match.group(1)].append(name)
+        elif name.startswith("spare_"):
+            fail(f"{level}: spare cell {name} has no group in its name")
+    report.title(f"{level}: spare cells")
+    if not groups:
+        report.text("no spare cells in this layout")
+        return {"cells": 0, "area": 0.0}
+    units, rows = read_def_rows(build / level / "6_final.def")
+    masters = Counter()
+    area = 0.0
+    power = [0.0, 0.0, 0.0]
+    centres = []
+    for group, names in sorted(groups.items()):
+        xs, ys = [], []
+        for name in names:
+            cell = components[name]
+            if cell not in sizes:
+                fail(f"{level}: no LEF size for {cell}")
+            if name not in locations:
+                fail(f"{level}: spare cell {name} is not placed")
+            if name not in rows_by_name:
+                fail(f"{level}: spare cell {name} has no row in the power table")
+            width, height = sizes[cell]
+            masters[cell] += 1
+            area += width * height
+            power = [total + part for total, part in zip(power, rows_by_name[name])]
+            x, y = locations[name]
+            xs.append(x / units + width / 2)
+            ys.append(y / units + height / 2)
+        centres.append((statistics.mean(xs), statistics.mean(ys)))
+    cells = sum(masters.values())
+    sizes_in = {per: count for per, count in Counter(len(names) for names in groups.values()).items()}
+    report.text(f"{len(groups)} groups, {cells} cells, "
+                + ", ".join(f"{count} of {per} cells" for per, count in sorted(sizes_in.items())))
+    report.table(["master", "cells"], sorted(masters.items(), key=lambda item: (-item[1], item[0])))
+    report.text(f"area {area:.1f} um2; power at the workload {mw(sum(power))} mW, of which leakage "
+                f"{power[2] * 1e6:.2f} uW, internal {power[0] * 1e6:.2f} uW, switching {power[1] * 1e6:.2f} uW")
+
+    # Farthest row site from its nearest group
+    distances = []
+    for x, y, count, step in rows:
+        y_um = y / units + 0.135
+        length = count * step / units
+        samples = max(1, int(length / SPARE_SAMPLE_UM))
+        for index in range(samples + 1):
+            x_um = x / units + length * index / samples
+            distances.append((min(math.hypot(x_um - cx, y_um - cy) for cx, cy in centres), x_um, y_um))
+    distances.sort()
+    farthest = distances[-1]
+    share = lambda limit: 100.0 * sum(1 for d, *_ in distances if d <= limit) / len(distances)
+    report.text(f"row sites to the nearest group centre, every {SPARE_SAMPLE_UM:.0f} um along {len(rows)} rows: "
+                f"median {distances[len(distances) // 2][0]:.1f} um, 95% within {distances[int(0.95 * (len(distances) - 1))][0]:.1f} um, "
+                f"farthest {farthest[0]:.1f} um at ({farthest[1]:.1f}, {farthest[2]:.1f}); "
+                f"{share(20.0):.1f}% within 20 um")
+    return {"cells": cells, "area": area}
 
 
 def read_timing(path):
@@ -472,7 +579,8 @@ def level_report(report, level, build, signoff, timing, tile_insertion, hold_pat
         macro_ports[MACRO] = Netlist(build / MACRO / "6_final.v").ports
     netlist = Netlist(build / level / "6_final.v", macro_ports)
     clocks = Clocks(netlist, macros)
-    components = read_def_components(build / level / "6_final.def")
+    locations = {}
+    components = read_def_components(build / level / "6_final.def", locations)
     setup = read_power_setup(signoff / level)
     figures = setup["figures"]
     rows = read_power_table(signoff / level / "power" / "instances.tsv")
@@ -492,20 +600,25 @@ def level_report(report, level, build, signoff, timing, tile_insertion, hold_pat
     parts = Counter()
     vt_power = Counter()
     vt_count = Counter()
+    rows_by_name = {}
     for name, cell, internal, switching, leakage in rows:
         kind = kind_of(cell, macros)
+        rows_by_name[name] = (internal, switching, leakage)
         if kind == "macro":
             if internal or switching or leakage:
                 fail(f"{level}: macro {name} has power of its own in the table")
             continue
-        if name in clocks.network or kind == "gate":
-            part = "clock network"
-        elif kind == "register":
-            part = "registers"
+        if SPARE.match(name):
+            parts["spare cells"] += internal + switching + leakage
         else:
-            part = "combinational"
-        parts[part] += internal + switching
-        parts["leakage"] += leakage
+            if name in clocks.network or kind == "gate":
+                part = "clock network"
+            elif kind == "register":
+                part = "registers"
+            else:
+                part = "combinational"
+            parts[part] += internal + switching
+            parts["leakage"] += leakage
         if kind != "physical":
             suffix = CELL_SUFFIX.search(cell)
             if not suffix:
@@ -520,7 +633,7 @@ def level_report(report, level, build, signoff, timing, tile_insertion, hold_pat
              f"sign-off gives power_mw {mw(total)}")
     report.table(["part", "mW", "share"],
                  [[part, mw(parts[part]), f"{100 * parts[part] / total:.1f}%"]
-                  for part in ("clock network", "registers", "combinational", "leakage")]
+                  for part in ("clock network", "registers", "combinational", "leakage", "spare cells")]
                  + ([["tiles (macro_power_mw)", mw(macro_power), f"{100 * macro_power / total:.1f}%"]] if macros else [])
                  + [["total", mw(own + macro_power), "100.0%"]])
     report.text(f"sign-off power_mw {float(figures['power_mw']):.3f}, difference "
@@ -543,7 +656,9 @@ def level_report(report, level, build, signoff, timing, tile_insertion, hold_pat
         kind = kind_of(cell, macros)
         if kind == "physical":
             continue
-        if kind == "macro":
+        if SPARE.match(name):
+            kinds["spare cell (spare_*)"] += 1
+        elif kind == "macro":
             kinds["tile"] += 1
         elif kind == "gate":
             kinds["clock gate"] += 1
@@ -567,6 +682,12 @@ def level_report(report, level, build, signoff, timing, tile_insertion, hold_pat
     if unknown:
         report.text("names of the layout that no rule above covers: "
                     + ", ".join(f"{prefix}* {count}" for prefix, count in unknown.most_common(8)))
+    spares = spare_report(report, level, build, components, locations, rows_by_name)
+    logic_area = sum(width * height for width, height in
+                     (read_lef_sizes_cached().get(cell, (0.0, 0.0)) for name, cell in components.items()
+                      if not PHYSICAL.match(cell) and cell not in macros))
+    report.text(f"placed cell area without physical cells {logic_area:.1f} um2, of which spares "
+                f"{spares['area']:.1f} um2, without spares {logic_area - spares['area']:.1f} um2")
 
     causes, pairs, scan_pairs, ends_seen, unclassified = classify_hold(netlist, clocks, macros, synthesized)
     report.text()
