@@ -522,6 +522,23 @@ def spare_report(report, level, build, components, locations, rows_by_name):
                 f"median {distances[len(distances) // 2][0]:.1f} um, 95% within {distances[int(0.95 * (len(distances) - 1))][0]:.1f} um, "
                 f"farthest {farthest[0]:.1f} um at ({farthest[1]:.1f}, {farthest[2]:.1f}); "
                 f"{share(20.0):.1f}% within 20 um")
+
+    # Farthest logic cell from its nearest group
+    reach = []
+    for name, cell in components.items():
+        if SPARE.match(name) or PHYSICAL.match(cell) or cell not in sizes or name not in locations:
+            continue
+        width, height = sizes[cell]
+        x, y = locations[name]
+        x_um, y_um = x / units + width / 2, y / units + height / 2
+        reach.append((min(math.hypot(x_um - cx, y_um - cy) for cx, cy in centres), name, x_um, y_um))
+    if not reach:
+        fail(f"{level}: no placed logic cell to measure the spares' reach from")
+    reach.sort()
+    last = reach[-1]
+    report.text(f"logic cells ({len(reach)}) to the nearest group centre: median {reach[len(reach) // 2][0]:.1f} um, "
+                f"95% within {reach[int(0.95 * (len(reach) - 1))][0]:.1f} um, farthest {last[0]:.1f} um "
+                f"({last[1]} at ({last[2]:.1f}, {last[3]:.1f}))")
     return {"cells": cells, "area": area}
 
 
