@@ -314,15 +314,17 @@ module rdc_top (
   );
 
   // Request invariants. They wait until both resets have been applied, so a
-  // random start state is not judged.
+  // random start state is not judged. The disable condition reads the resets'
+  // values after the edge, so the resets that the register file saw at an edge
+  // are also read in each property, as sampled values.
   default disable iff (rst_n !== 1'b1 || reset_active !== 1'b0 || s_axi_aresetn !== 1'b1 || axi_reset !== 1'b0);
 
   assert property (@(posedge clk)
-    !(write_request != write_ack && read_request != read_ack));
+    !(write_request != write_ack && read_request != read_ack) || axi_reset || reset_active);
   assert property (@(posedge clk)
-    write_ack != $past(write_ack) |-> $past(write_request != write_ack));
+    write_ack != $past(write_ack) |-> $past(write_request != write_ack || axi_reset || reset_active));
   assert property (@(posedge clk)
-    read_ack != $past(read_ack) |-> $past(read_request != read_ack));
+    read_ack != $past(read_ack) |-> $past(read_request != read_ack || axi_reset || reset_active));
   assert property (@(posedge clk)
     $onehot0(cfg_req));
   assert property (@(posedge clk)
