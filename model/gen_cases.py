@@ -1410,6 +1410,192 @@ def run_port_collisions(taps):
     return sc, result
 
 
+def run_refill_batch(taps):
+    """A 32-sample batch left by a stop ends inside the refill that follows
+    the restart. None of its taps may leave a tile or reach the update."""
+    sc = Scenario("g13_refill_batch", 920, taps, seed=13)
+    standard_channels(sc, ppm=-200.0)
+    sc.configure_all(at=24)
+
+    # Stop plans (actuator, line, samples left in the batch by the last
+    # active edge). A batch holding 31 ends on the first active edge f + 3,
+    # and the next one, counted from refill samples alone, on f + 35, the
+    # edge at which the tiles take lms_restart. With 11 and 3 the batch ends
+    # on f + 23 and f + 31, so its send is still running on f + 34 and f + 35,
+    # the two edges whose words would reach the update after the refill.
+    stops = [(0, 400, 31), (0, 560, 11), (1, 720, 3)]
+    restarts = []
+    coef_reads = []
+
+    # The write is performed four edges after the line it is issued on, and
+    # the last active edge comes two edges later
+    def batch_holds(actuator, samples):
+        def condition(model, cycle):
+            tile = model.tiles[2 * actuator][0]
+            return tile.batch_active and (tile.batch_count + 6) % 32 == samples
+        return condition
+
+    for actuator, line, samples in stops:
+        sc.write(ACT_ENABLE, 0b11 & ~(1 << actuator), at=line,
+                 when=batch_holds(actuator, samples), tag="stop")
+        sc.write(ACT_ENABLE, 0b11, at=line, tag="restart")
+        coef_reads.append([sc.read(0, at=1 << 30, tag="coef") for _ in range(4)])
+
+    # Coefficient reads after each refill, of the taps that would be sent on
+    # f + 34 and f + 35, where a taken tap changes the value read
+    def late_taps(f, samples):
+        end = f + 34 - samples
+        taps_sent = [edge - end - 3 for edge in (f + 34, f + 35) if 0 <= edge - end - 3 < taps]
+        return taps_sent or [0, 1]
+
+    def aim_reads(scenario, model, cycle, out):
+        for index, f in enumerate(restarts):
+            actuator, _, samples = stops[index]
+            for slot, item in enumerate(coef_reads[index]):
+                if item["at"] == 1 << 30:
+                    item["addr"] = coef_addr(2 * actuator + slot // 2,
+                                             late_taps(f, samples)[slot % 2])
+                    item["at"] = f + 40
+
+    edges = {}
+
+    def follow(scenario, model, cycle):
+        edge = cycle + 1
+        if model.regfile.act == 3 and edges.get(edge - 1, {}).get("act", 3) != 3:
+            restarts.append(edge)
+        edges[edge] = {
+            "act": model.regfile.act,
+            "refill": list(model.refill),
+            "send": [[(t.batch_count, t.send_seq, t.lms_valid) for t in model.tiles[r]]
+                     for r in range(4)],
+            "taken": [reader.in_valid for reader in model.readers],
+            "master": [list(reader.master) for reader in model.readers],
+            "hold": [list(model.tiles[r][0].hold) for r in range(4)],
+            "dprev": [list(reader.dprev) for reader in model.readers],
+        }
+
+    sc.hooks.append(aim_reads)
+    sc.post_hooks.append(follow)
+    result = simulate(sc)
+    assert len(restarts) == len(stops), restarts
+
+    report = []
+    for (actuator, _, samples), f in zip(stops, restarts):
+        assert edges[f + 33]["refill"][actuator] == 1 and edges[f + 34]["refill"][actuator] == 0
+        for r in (2 * actuator, 2 * actuator + 1):
+            ends = [edge for edge in range(f + 3, f + 37)
+                    if edges[edge]["send"][r][0][1] == 0 and edges[edge - 1]["send"][r][0][1] != 0]
+            assert ends == list(range(f + 34 - samples, f + 36, 32)), (r, f, ends)
+            assert all(edges[f + 36]["send"][r][p][0] == 1 for p in range(3)), (r, f)
+
+            # Nothing leaves a tile from the first active edge to the restart of
+            # the count, and the update takes nothing and changes no coefficient
+            # until batch 0 is sent
+            sent = [(edge, p) for edge in range(f + 3, f + 37) for p in range(3)
+                    if edges[edge]["send"][r][p][2]]
+            taken = [edge for edge in range(f + 3, f + 60) if edges[edge]["taken"][r]]
+            assert not sent and not taken, (r, f, sent, taken)
+            assert edges[f]["master"][r] == edges[f + 60]["master"][r], (r, f)
+
+            # A word taken on f + 34 or f + 35 from the phase 0 tile alone
+            # would change one of the two coefficients read back
+            fields = result["model"].regfile.fields[r]
+            deltas = []
+            if samples < 31:
+                for tap in late_taps(f, samples):
+                    word = sat(edges[ends[0]]["hold"][r][tap] >> 8, 16)
+                    previous = edges[f + 34]["dprev"][r][tap]
+                    deltas.append(sat((word >> fields["step_shift"])
+                                      - (previous >> fields["comp_shift"]), 19))
+                assert any(deltas), (r, f, deltas)
+            report.append((r, f, [edge - f for edge in ends], deltas))
+    print("g13_refill_batch: restarts on edges %s; (reader, edge f, batch ends after f,"
+          " update of the taps on f + 34 and f + 35 from the phase 0 tile) %s" % (
+              restarts, report))
+    print("g13_refill_batch: COEF reads after the refill %s" % (
+        [(hex(item["addr"]), item["result"][2]) for group in coef_reads for item in group],))
+    assert all(item["result"][0] == "r" and item["result"][1] == 0
+               for group in coef_reads for item in group)
+    return sc, result
+
+
+def run_axi_reset_mask(taps):
+    """One-cycle AXI resets that meet a tile-setting write still waiting for
+    its cfg port, with the request toggle at 1. The port is busy on the edge
+    after the slave sees the reset and free on the two edges after that, so
+    the write is dropped only if the register file sees the reset on exactly
+    those two edges."""
+    sc = Scenario("axi_reset_mask", 720, taps, seed=15)
+
+    # An odd reset length moves the LMS bursts by one edge against the
+    # axi_clk edges, which lets a burst end on the edge after the slave sees
+    # the reset
+    sc.core_reset = [(0, 21)]
+    standard_channels(sc, ppm=-200.0)
+    sc.configure_all(at=24)
+    state = {"performed": [], "busy": {}}
+    cases = []
+    for reader, word, value, line in ((1, SLICER, 26 | LEVEL << 8, 400),
+                                      (2, SYNC_PATTERN, 0x1234, 560)):
+        def burst(model, cycle, reader=reader):
+            return model.readers[reader].in_valid and model.readers[reader].in_tap <= 1
+
+        cases.append({
+            "reader": reader, "word": word, "value": value,
+            "write": sc.write(reader_base(reader) + word, value, at=line, when=burst, tag="waiting"),
+            "read": sc.read(reader_base(reader) + word, at=1 << 30, tag="after"),
+        })
+
+    # The burst's last LMS write is on edge E + 19, with E the edge that ends
+    # the tiles' batch, so the reset goes on lines E + 16 and E + 17
+    def start_reset(scenario, model, cycle, out):
+        for r in range(4):
+            state["busy"][cycle + 1, r] = model.readers[r].lms_write(
+                model.run_top[r // 2], model.refill[r // 2] != 0)
+        if cycle % 2:
+            return
+        for case in cases:
+            write = case["write"]
+            if "line" in case or write.get("start") is None or "result" in write:
+                continue
+            send = model.tiles[case["reader"]][0].send_seq
+            line = cycle - send + 16
+            if send >= 0 and line % 2 == 0 and line >= cycle + 2:
+                case["line"] = line
+                scenario.axi_reset.append((line, line + 2))
+                case["read"]["at"] = line + 4
+            return
+
+    def watch(scenario, model, cycle):
+        for case in cases:
+            if cycle == case.get("line"):
+                case["toggles"] = (model.axi.wr_req, model.regfile.wr_ack)
+        plan = model.write_done
+        if plan is not None:
+            state["performed"].append((cycle + 1, plan["reader"], plan["index"]))
+
+    sc.hooks.append(start_reset)
+    sc.post_hooks.append(watch)
+    result = simulate(sc)
+    for case in cases:
+        line, reader = case["line"], case["reader"]
+        busy = [state["busy"][line + k, reader] for k in (3, 4, 5)]
+        landed = [edge - line for edge, r, index in state["performed"]
+                  if line <= edge < line + 20 and r == reader and index == case["word"] >> 2]
+        print("axi_reset_mask: reader %d, reset on lines %d and %d with toggles (wr_req,"
+              " wr_ack) %s; cfg port busy on edges R + 3, 4 and 5 %s; waiting write %s,"
+              " performed on R + %s; first read after %s" % (
+                  reader, line, line + 1, case["toggles"], busy, case["write"]["result"],
+                  landed, case["read"]["result"]))
+        assert case["toggles"] == (1, 0), case["toggles"]
+        assert busy == [True, False, False], busy
+        assert case["write"]["result"] == ("dropped", line), case["write"]["result"]
+        assert not landed, landed
+        assert case["read"]["result"][3:5] == (line + 4, line + 6), case["read"]["result"]
+        assert case["read"]["result"][2] != case["value"]
+    return sc, result
+
+
 def run_tile_settings(taps):
     sc = Scenario("tile_settings_top", 1600, taps, seed=12)
     sc.trace(2, 1, "tile_settings", idle_noise=True)
@@ -1450,6 +1636,8 @@ RUNS = {
     "core_reset": run_core_reset,
     "axi_reset": run_axi_reset,
     "port_collisions": run_port_collisions,
+    "g13_refill_batch": run_refill_batch,
+    "axi_reset_mask": run_axi_reset_mask,
     "tile_settings": run_tile_settings,
 }
 
