@@ -59,6 +59,15 @@ sdc = ["constraints/rdc_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/rdc_top_shift.sdc"]
 
+# Runs past the bench's limit of twelve, from the same testbench: a batch that ends inside the
+# refill (review row G13) and one-cycle AXI resets against a waiting tile setting. The bench
+# check runs only the runs of design.json, so these count for coverage and mutants alone.
+[[extra_bench]]
+top = "rdc_top_tb"
+files = ["tb/rdc_top_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=g13_refill_batch", "+test=axi_reset_mask"]
+
 # Twelve placed copies of the hardened tile
 [[macro]]
 name = "rdc_tile"
