@@ -22,6 +22,7 @@ POPPY = os.environ.get("POPPY", "poppy")
 TILE_FILES = json.loads((ROOT / "designs/rdc_tile.json").read_text())["files"]
 TOP_FILES = json.loads((ROOT / "design.json").read_text())["files"]
 TILE_DESIGN = json.loads((ROOT / "designs/rdc_tile.json").read_text())
+TOP_DESIGN = json.loads((ROOT / "design.json").read_text())
 
 # Each proof names the level, the edits that make the mutant (file, line, text, replacement),
 # the reset and the expected verdict. A proof with "cuts" lets the flops that drive those
@@ -305,6 +306,32 @@ PROOFS["top-8"] = {
 # tile_workload has no stop, so the mutant must pass it
 SELF_TESTS["selftest-top-8"] = dict(PROOFS["top-8"], runs=["tile_workload"],
                                     mutant="survivor 8 in a run without a stop", expect="missed")
+
+# The same mutation in the phase 0 tile of reader 1 alone, run on the top. That tile gives the
+# update its valid flag and tap, so a word it sends on the two edges after the refill reaches
+# the coefficients. g13_refill_batch stops actuator 0 so that a batch ends 23 edges after the
+# restart, and r7_batches restarts it while a 1024-sample batch of reader 1 is being sent.
+PROOFS["top-8-phase0"] = {
+    "mutant": "rtl/rdc_tile.sv:182 in u_tile_r1_p0 alone: clk_en_q stuck at 1 in '!clk_en_q' "
+              "(lms_armed_q), top bench runs",
+    "top": "rdc_top",
+    "files": TOP_FILES + ["rdc_tile_mutant.sv"],
+    "edits": [
+        ("rtl/rdc_tile.sv>rdc_tile_mutant.sv", 6, "module rdc_tile", "module rdc_tile_mutant"),
+        ("rtl/rdc_tile.sv>rdc_tile_mutant.sv", *SURVIVOR_8[1:]),
+        ("rtl/rdc_top.sv", 546, "rdc_tile u_tile_r1_p0 (", "rdc_tile_mutant u_tile_r1_p0 ("),
+    ],
+    "checker": "bench",
+    "design": TOP_DESIGN,
+    "runs": ["g13_refill_batch", "r7_batches"],
+    "expect": "caught",
+}
+
+# In the phase 1 tile, where the drawn mutant sits, the update never reads the flag
+SELF_TESTS["selftest-top-8-phase0"] = dict(PROOFS["top-8-phase0"], edits=[
+    *PROOFS["top-8-phase0"]["edits"][:2],
+    ("rtl/rdc_top.sv", 576, "rdc_tile u_tile_r1_p1 (", "rdc_tile_mutant u_tile_r1_p1 ("),
+], runs=["g13_refill_batch"], mutant="survivor 8 in u_tile_r1_p1, as drawn", expect="missed")
 
 # Survivor 6 of the top: bit 4 of u_tile_r0_p2.u_eq_stream.a_last_q reads 1. a_last_q is read
 # only through the multiplexer below, while phase_two_q is low, and phase_two_q loads
@@ -784,14 +811,16 @@ def check_structure(proof, work, notes):
 
 
 def run_bench(proof, work, notes):
-    """The tile bench on the original and the mutated copy. The mutant is caught when every
-    named run passes on the original and ends on the mutant with output mismatches."""
-    bench = TILE_DESIGN["bench"]
-    period = TILE_DESIGN["clocks"][0]["period_ns"]
+    """The tile or top bench on the original and the mutated copy. The mutant is caught when
+    every named run passes on the original and ends on the mutant with output mismatches."""
+    design = proof.get("design", TILE_DESIGN)
+    bench = design["bench"]
+    period = design["clocks"][0]["period_ns"]
+    created = {target.partition(">")[2] for target, *_ in proof["edits"]} - {""}
     passed = {}
     for side in ("original", "mutant"):
         folder = work / side
-        files = [str(folder / name) for name in proof["files"]]
+        files = [str(folder / name) for name in proof["files"] if side == "mutant" or name not in created]
         files += [str(ROOT / ICG_MODEL)] + [str(ROOT / name) for name in bench["files"]]
         for test in proof["runs"]:
             log = folder / f"{test}.log"
