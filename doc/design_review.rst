@@ -227,8 +227,8 @@ architecture's port list.
      - A core reset completes every held or running transfer with SLVERR. An
        AXI reset cancels the request in the register file and clears both
        sides' handshake state.
-     - ``core_reset``, ``axi_reset``
-     - passes in both runs
+     - ``core_reset``, ``axi_reset``, ``axi_reset_mask``
+     - passes in the three runs
    * - S6
      - medium
      - The first LMS batch after a restart used gradient sums from before the
@@ -455,6 +455,28 @@ toggle reaches it. The margin is zero, so a change to either path must keep
 them equal, and a register file without the mask fails the run. The review
 ran no tool.
 
+``axi_reset`` does not hold both ends of that window, since a register file
+that sees the reset one edge late still passes it. The run
+``axi_reset_mask`` does. With the reset on lines R and R + 1 the slave sees it
+on edge R + 2 and the register file on R + 4 and R + 5, and on both of these
+the request toggle that the register file sees still differs from its
+acknowledge. In the run that toggle belongs to a tile-setting write whose cfg
+port is busy on R + 3 and free on R + 4 and R + 5, so the specification drops
+it, and a register file whose window is one edge off performs it. On mutated copies of the RTL
+the run fails both ways (the register file one edge late, and one edge
+early), each at cycle 434 on ``s_axi_rdata`` (0x401A read where 0x4020 was
+expected), while ``axi_reset`` passes the late one. The margin stays zero
+edges at both ends, and the run now shows it instead of resting on it.
+
+In the four-state simulator both runs also trip the top's own request
+invariants (``rtl/rdc_top.sv``, lines 320 to 324) on the edge R + 5 of
+a one-cycle reset, where both stale toggles still differ from the cleared
+acknowledges. The register file takes nothing on that edge, because its mask
+is still high there. The invariants' ``disable iff`` reads the request
+register's ``axi_reset`` as it stands after that edge, which is already low.
+Verilator, which sign-off's bench uses, does not evaluate them, and both runs
+pass there.
+
 Review of the register clock gates and the clock structure
 ==========================================================
 
@@ -548,7 +570,11 @@ release run S5 unless a row names another run.
        to a stopped reader could not clear it.
      - ``dprev[k]`` stays with the master copies on the free-running clock, as
        in release 1.1, since their gates were removed (G1).
-     - the RTL of ``rdc_lms_update``, unchanged from release 1.1
+     - no run. ``r6_coef_writes`` writes tap 5 of reader 2 while actuator 1
+       is stopped, but the history it clears there is 1, which the
+       compensation shift of 2 turns into 0, so no output would show a gated
+       ``dprev``. The row rests on the RTL of ``rdc_lms_update``, unchanged
+       from release 1.1.
      - met
    * - G8
      - medium
@@ -596,10 +622,16 @@ release run S5 unless a row names another run.
      - It is not stated whether the batch counter runs during the refill, so a
        batch could end inside the refill and its result be taken after the
        restart.
-     - This behaviour predates the change and is unchanged in release 1.2.
-       The bench is locked for this release, and no new run was added for it.
-     - none
-     - open
+     - The counter does run during the refill, and the RTL is unchanged. With
+       32-sample batches every restart leaves a batch that ends between f + 3
+       and f + 35, the edge at which the tiles take ``lms_restart``. No tap of
+       it is sent, because the tile's ``lms_armed_q`` is cleared by the stop
+       and set again only by that restart, which also ends any send in
+       progress. Words sent on f + 6 to f + 33 would also be dropped by the
+       refill, but those on f + 34 and f + 35 would reach the update.
+     - ``g13_refill_batch`` (extra bench of the top)
+     - passes: batches end on f + 3 and f + 35, on f + 23 and on f + 31, and
+       no tile sends and no update takes a word of them
 
 Notes on the covering runs
 ==========================
@@ -615,3 +647,24 @@ measures is that of the pipeline, 15 edges, which is what the bound is about.
 
 The top's R10 figure is taken before routing, with the reader regions that
 the clock tree step then drops.
+
+The top bench takes at most twelve runs, and ``design.json`` lists twelve.
+``g13_refill_batch`` and ``axi_reset_mask`` therefore stand in the top's
+sign-off configuration as an extra bench of the same testbench, which
+sign-off's coverage and mutant checks run and its bench check does not. With
+them the top's coverage is unchanged at 99.9% of lines and 98.7% of branches.
+
+``g13_refill_batch`` (G13) stops actuator 0 with 31 samples in its batch, so
+one batch ends on the first active edge after the restart and the next, made
+of refill samples alone, on the edge at which the tiles take
+``lms_restart``. Two more stops end the batch 23 and 31 edges after the
+restart, which leaves its send running on the two edges whose words would
+reach the update once the refill is over. We checked that the run fails if a
+tap is taken, on three mutated copies of the RTL. With the restart no longer
+ending a send, the batch that ends on f + 35 is sent and taken, and the run
+fails at cycle 464 (``det_data`` of reader 1). With the armed flag kept
+through a stop in every tile and the update taking results during the
+refill, the batch that ends on f + 3 is taken, and the run fails at cycle
+433. With the flag kept only in ``u_tile_r1_p0`` (survivor 8 of the top's
+draw, moved to the phase 0 tile), taps 8 and 9 of reader 1 are taken on
+f + 34 and f + 35, and the run fails at cycle 640.
