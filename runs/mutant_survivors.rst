@@ -155,6 +155,42 @@ the original and both end with an output mismatch on the mutant. Its
 self-test runs ``tile_workload``, which has no stop, and must find the mutant
 missed.
 
+For release 1.3 we simulated the top with the mutation in one tile. We
+applied it to ``u_tile_r1_p0`` alone, through a copy of the module used for
+that instance only, because a mutant of the draw lives in one instance and
+the phase 0 tile of reader 1 is the one whose flag the update reads in the
+reader of the drawn mutant. The runs were made in the simulator on the
+original and the mutated copy, the twelve runs of the top bench and the two
+of its extra bench. The same change in every phase 0 tile was caught by the
+same three runs (cycles 306, 640 and 772) and by ``r6_coef_writes`` (cycle
+576).
+
+=======================  ============  ============================================
+run                      first fault   first mismatch
+=======================  ============  ============================================
+r7_batches               cycle 306     ``det_data`` of reader 1
+g13_refill_batch         cycle 640     ``det_data`` of reader 1
+r5_restart               cycle 775     ``det_data`` of reader 1
+=======================  ============  ============================================
+
+The other eleven runs pass on the mutant, and every run passes on the
+original. In ``g13_refill_batch`` the stop at line 560 leaves a batch that
+ends on f + 23. The mutated tile goes on sending it after the restart, and
+its words for taps 8 and 9, loaded on f + 34 and f + 35 with the refill
+already over, are taken by the update and written to the coefficients, where
+the original sends nothing. ``r7_batches`` and ``r5_restart`` also stop and
+restart actuator 0, and we did not trace their cases further. So the
+reasoning of release 1.1 holds, and a survivor 8 in a phase 0 tile would be
+caught at the top by three runs, the new one among them.
+
+With the mutation in ``u_tile_r1_p1``, where the draw puts it, all fourteen
+runs pass, as the reasoning above says. ``python3 tools/mutant_proofs.py
+top-8-phase0`` repeats the phase 0 case with ``g13_refill_batch`` and
+``r7_batches`` on the top bench, and passes only when both pass on the
+original and both end with an output mismatch on the mutant. Its self-test
+puts the mutation in ``u_tile_r1_p1`` and must find it missed by
+``g13_refill_batch``.
+
 Survivor 18
 ===========
 
@@ -317,6 +353,10 @@ release 1.2 RTL took 6 min 35 s and ended with ``18 passed, 0 failed``
 holds ``tile_phase`` at 1, and that of ``top-6-link`` straps
 ``u_tile_r0_p2`` to phase 1 in ``rdc_top``.
 
+The two ``top-8-phase0`` entries were added in release 1.3 and were run by
+name, with 2 jobs, in 10 s together. ``make mutant-proofs`` was not run again
+as a whole.
+
 ================================  ========  ============================  ========  ===============================
 proof                             survivor  engine or change              time      verdict
 ================================  ========  ============================  ========  ===============================
@@ -333,6 +373,8 @@ tile-100-after-restart            tile 100  1-step induction              40 s  
 tile-100-link                     tile 100  1-step induction              24 s      proved
 tile-100-outputs                  tile 100  selections on the tile        1 s       proved
 selftest-top-8                    top 8     ``tile_workload``, no stop    2 s       missed
+top-8-phase0                      top 8     top bench, 2 runs             10 s      caught
+selftest-top-8-phase0             top 8     mutation in ``u_tile_r1_p1``  10 s      missed
 selftest-top-17                   top 18    bit 4 lost instead of bit 5   1 s       different
 selftest-top-6                    top 6     ``tile_phase`` 1, depth 10    2 s       counterexample, step 7
 selftest-top-6-link               top 6     r0_p2 strapped to phase 1     under 1s  different, frame 0
@@ -369,9 +411,12 @@ What the proofs leave out
   above. No single proof was run on the whole tile.
 * The claims at the top rest on the module and tile proofs together with the
   proved reset link. No proof was run on the whole top.
-* The claim that the top can't show survivor 8 rests on reading the RTL and
-  the specification. No proof was run on it, and no top simulation of the
-  mutant was run apart from sign-off's own draw.
+* The claim that the top can't show survivor 8 in ``u_tile_r1_p1`` rests on
+  reading the RTL and the specification, and on the fourteen top runs that
+  pass with it in the simulator. No proof was run on it.
+* The phase 0 case was simulated with the mutation in ``u_tile_r1_p0`` alone,
+  and once in every phase 0 tile. The tiles of other readers one at a time,
+  and the whole draw with the extra bench, were not run.
 * For survivor 6, the step from the stream to the top's ports (the
   correlator and the sync arbiter load their reset values through the first
   reset, and the top's logic forgets what the arbiter passed on before it)
@@ -386,3 +431,6 @@ What the proofs leave out
 * ``top-8`` rests on the committed vectors of ``tile_datapath`` and
   ``tile_settings``. If the vectors are written again and a stop no longer
   meets a send, the mutant passes those runs and the entry fails.
+* ``top-8-phase0`` rests the same way on the vectors of ``g13_refill_batch``
+  and ``r7_batches``. The generator checks that the stops of
+  ``g13_refill_batch`` still leave a batch ending on f + 23 and f + 31.
