@@ -462,10 +462,10 @@ on edge R + 2 and the register file on R + 4 and R + 5, and on both of these
 the request toggle that the register file sees still differs from its
 acknowledge. In the run that toggle belongs to a tile-setting write whose cfg
 port is busy on R + 3 and free on R + 4 and R + 5, so the specification drops
-it, and a register file whose window is one edge off performs it. On mutated copies of the RTL
-the run fails both ways (the register file one edge late, and one edge
-early), each at cycle 434 on ``s_axi_rdata`` (0x401A read where 0x4020 was
-expected), while ``axi_reset`` passes the late one. The margin stays zero
+it, and a register file whose window is one edge off performs it. On mutated
+copies of the RTL the run fails both ways (the register file one edge late,
+and one edge early), each at cycle 434 on ``s_axi_rdata`` (0x401A read where
+0x4020 was expected), while ``axi_reset`` passes the late one. The margin stays zero
 edges at both ends, and the run now shows it instead of resting on it.
 
 In the four-state simulator both runs also trip the top's own request
@@ -627,7 +627,7 @@ release run S5 unless a row names another run.
        and f + 35, the edge at which the tiles take ``lms_restart``. No tap of
        it is sent, because the tile's ``lms_armed_q`` is cleared by the stop
        and set again only by that restart, which also ends any send in
-       progress. Words sent on f + 6 to f + 33 would also be dropped by the
+       progress. Words sent on f + 3 to f + 33 would also be dropped by the
        refill, but those on f + 34 and f + 35 would reach the update.
      - ``g13_refill_batch`` (extra bench of the top)
      - passes: batches end on f + 3 and f + 35, on f + 23 and on f + 31, and
