@@ -21,6 +21,12 @@ Sign-off's mutant run on the release 1.2 RTL of the top leaves two
 survivors. Survivor 18 is the one above, unchanged. Survivor 6 is new and is
 proved equivalent under the same reset rule (see Survivor 6 below).
 
+With the extra bench of release 1.3 (``g13_refill_batch`` and
+``axi_reset_mask``) on the same RTL, sign-off's mutant check of the top
+caught 28 of 30 and 20 of 20 again and left survivors 6 and 18 (18 min with
+3 jobs). Neither survivor lies where the new runs act, and the draw does not
+hold a survivor 8 in this release.
+
 =====  ======  ============================  ===========================================  =====================
 level  number  place                         mutant                                       answer
 =====  ======  ============================  ===========================================  =====================
