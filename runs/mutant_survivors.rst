@@ -24,8 +24,8 @@ proved equivalent under the same reset rule (see Survivor 6 below).
 With the extra bench of release 1.3 (``g13_refill_batch`` and
 ``axi_reset_mask``) on the same RTL, sign-off's mutant check of the top
 caught 28 of 30 and 20 of 20 again and left survivors 6 and 18 (18 min with
-3 jobs). Neither survivor lies where the new runs act, and the draw does not
-hold a survivor 8 in this release.
+3 jobs). In this draw sign-off's own proof finds mutant 8 (the flag of
+``u_tile_r1_p1``) equivalent, which agrees with the phase 1 runs below.
 
 =====  ======  ============================  ===========================================  =====================
 level  number  place                         mutant                                       answer
