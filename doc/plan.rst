@@ -1106,6 +1106,75 @@ block is fed from its M9 straps. The drops of the two levels add, so the 2%
 limit is shared as 0.8% in the tile (5.0 mV at 0.63 V) and 1.2% in the top
 (7.6 mV).
 
+Spare cells
+-----------
+
+Both levels carry groups of unused cells, so that a late logic fix can be made
+in the metal layers alone. Each group is placed where logic is dense, its
+inputs are tied low through its own tie cell, and its outputs are left open.
+An ECO takes the cells that it needs off their tie and wires them in, by
+changes to the metal and via layers alone.
+
+The kinds follow this netlist and the fixes most likely in it. A control term
+in a loop or in the actuator control needs a NAND, NOR, AOI or OAI, and often
+a flop to delay it by a cycle. A register-file bit needs a flop and an AO22 as
+its write mux. A datapath stage of the tile is built mostly from full adders,
+XORs and XNORs (1,667, 1,077 and 472 of the 15,226 cells of release 1.2's
+tile). Inverters and buffers fix a polarity or a drive. The flop is the scan
+flop of the rest of the design (``SDFHx1``), so a used spare can join a chain
+like any other. Every cell is LVT, the base flavour.
+
+==========  =====  ====================================================
+cell        count  typical use
+==========  =====  ====================================================
+SDFHx1      2      a delayed control term or a register-file bit
+NAND2x1     2      control terms
+NOR2x1      2      control terms
+AOI21x1     1      a term with a qualifier
+OAI21x1     1      a term with a qualifier
+AOI22x1     1      a select between two terms
+OAI22x1     1      a select between two terms
+AO22x1      1      a register-file write mux
+XOR2x2      1      a datapath sum or a sign
+XNOR2x2     1      a datapath sum or a compare
+FAx1        1      an adder bit
+INVx1       2      polarity
+BUFx2       1      drive or a hold delay
+BUFx4       1      drive
+TIELOx1     1      the group's tie
+==========  =====  ====================================================
+
+A group is 19 cells and 2.57 um2, 9.5 um of row, and is placed as three short
+rows of at most 3.3 um, so it takes little from any one row. The groups are
+placed right after global placement, on a grid laid over the area that each
+level fills with logic, one group in the middle of each grid cell:
+
+* In the tile the grid covers the core with cells of at most 20 um, which
+  gives 3 by 5 cells of 14.7 by 16.1 um and 15 groups (285 cells, 38.5 um2,
+  1.8% of the tile's cells and 1.6% of its cell area). No row site is more
+  than 11.3 um from the centre of its nearest group.
+* In the top each region gets a grid of at most 36 um: two groups in each of
+  the twelve reader boxes, six in the west column, two in each detector band
+  and three in column c. That makes 41 groups (779 cells, 105.2 um2, about
+  2.8% of the top's cells and 2.4% of its cell area). Half the top's logic
+  cells are within 8.4 um of a group, 95% within 14.2 um, and the farthest,
+  a buffer in the north band between two detector bands, is 28.9 um away.
+
+The tile's grid is finer because the tile has the smaller setup margin, so a
+patch there must be shorter.
+
+The gates and the tie cells are ``dont_touch``, so repair neither sizes nor
+removes them. The flops are left free, because a ``dont_touch`` flop stops the
+tree builder, and no later step touches a flop that drives nothing. The flops'
+clock, scan enable and scan input are tied low with the other inputs. A used
+spare flop is joined to the clock net of its own domain (``clk``, one of the
+reader gates or ``axi_clk``) by the ECO itself, and a clock pin held low costs
+no clock power until then. The spares are placed after the scan chains are
+stitched, so they are in no chain, and using one leaves every chain and its
+length unchanged. Their cells are named ``spare_<group>_<kind>_<n>``, which is
+how ``make breakdown`` counts them, with their area and power, apart from the
+rest.
+
 Cells and size
 ==============
 
