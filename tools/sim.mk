@@ -19,6 +19,11 @@ SIM_TOP_RTL := $(call sim_json,$(SIM_TOP_JSON),d["files"])
 SIM_TOP_TB := $(call sim_json,$(SIM_TOP_JSON),d["bench"]["files"])
 SIM_TOP_TESTS := $(patsubst +test=%,%,$(call sim_json,$(SIM_TOP_JSON),d["bench"]["plusargs"]))
 
+# The top's runs beyond the bench's twelve, as the extra bench of its sign-off configuration lists them
+SIM_TOP_EXTRA := $(patsubst +test=%,%,$(shell python3 -c 'import sys, tomllib; \
+  print(" ".join(p for b in tomllib.load(open(sys.argv[1], "rb")).get("extra_bench", []) for p in b["plusargs"]))' \
+  signoff/rdc_top.toml 2>/dev/null))
+
 SIM_TILE_JSON := designs/rdc_tile.json
 SIM_TILE_BENCH := rdc_tile_tb
 SIM_TILE_RTL := $(call sim_json,$(SIM_TILE_JSON),d["files"])
@@ -46,7 +51,7 @@ define sim_summary
 echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 endef
 
-.PHONY: sim sim-top sim-tile sim-verilator sim-verilator-top sim-verilator-tile
+.PHONY: sim sim-top sim-extra sim-tile sim-verilator sim-verilator-top sim-verilator-tile
 
 # Poppy, four-state, with the cell model of the clock gate
 POPPY_SIM = $(POPPY) sim --threads $(THREADS) --timescale 1ns/1ps --seed $(SIM_SEED) --cache $(SIM_BUILD)/poppy/cache
@@ -61,13 +66,19 @@ $(SIM_BUILD)/poppy/rdc_tile.f: FORCE
 
 sim: $(SIM_BUILD)/poppy/rdc_top.f $(SIM_BUILD)/poppy/rdc_tile.f
 	@passed=0; failed=0; \
-	$(call sim_runs,rdc_top,$(SIM_TOP_TESTS),$(POPPY_SIM) -f $(SIM_BUILD)/poppy/rdc_top.f --top $(SIM_TOP_BENCH),$(SIM_BUILD)/poppy); \
+	$(call sim_runs,rdc_top,$(SIM_TOP_TESTS) $(SIM_TOP_EXTRA),$(POPPY_SIM) -f $(SIM_BUILD)/poppy/rdc_top.f --top $(SIM_TOP_BENCH),$(SIM_BUILD)/poppy); \
 	$(call sim_runs,rdc_tile,$(SIM_TILE_TESTS),$(POPPY_SIM) -f $(SIM_BUILD)/poppy/rdc_tile.f --top $(SIM_TILE_BENCH),$(SIM_BUILD)/poppy); \
 	$(sim_summary)
 
 sim-top: $(SIM_BUILD)/poppy/rdc_top.f
 	@passed=0; failed=0; \
-	$(call sim_runs,rdc_top,$(SIM_TOP_TESTS),$(POPPY_SIM) -f $< --top $(SIM_TOP_BENCH),$(SIM_BUILD)/poppy); \
+	$(call sim_runs,rdc_top,$(SIM_TOP_TESTS) $(SIM_TOP_EXTRA),$(POPPY_SIM) -f $< --top $(SIM_TOP_BENCH),$(SIM_BUILD)/poppy); \
+	$(sim_summary)
+
+# The extra runs alone, which sign-off's bench check does not run
+sim-extra: $(SIM_BUILD)/poppy/rdc_top.f
+	@passed=0; failed=0; \
+	$(call sim_runs,rdc_top,$(SIM_TOP_EXTRA),$(POPPY_SIM) -f $< --top $(SIM_TOP_BENCH),$(SIM_BUILD)/poppy); \
 	$(sim_summary)
 
 sim-tile: $(SIM_BUILD)/poppy/rdc_tile.f
