@@ -195,7 +195,7 @@ check-floorplan: $(TILE_FINAL) $(TOP_FINAL) $(TILE_VIEWS_KEY)
 SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_FLAGS ?= --record
 SIGNOFF_CHECKS := flat-top check-vt check-latency check-four-state check-scan-tile check-scan-top \
-  check-floorplan equiv-tile equiv-top mutant-proofs clock-alignment clock-alignment-signoff
+  check-floorplan equiv-tile equiv-top mutant-proofs clock-alignment clock-alignment-signoff sim-extra
 
 .PHONY: signoff
 signoff:
