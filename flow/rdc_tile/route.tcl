@@ -36,6 +36,7 @@ check_placement -verbose
 filler_placement $::kit_fillers
 global_connect
 check_placement -verbose
+file delete $reports/5_route_congestion.rpt
 global_route -verbose -congestion_report_file $reports/5_route_congestion.rpt
 estimate_parasitics -global_routing
 report_stage 5_1_grt $reports

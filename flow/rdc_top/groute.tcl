@@ -31,6 +31,7 @@ check_placement -verbose
 filler_placement $::kit_fillers
 global_connect
 check_placement -verbose
+file delete $reports/5_1_grt_congestion.rpt
 global_route -verbose -congestion_report_file $reports/5_1_grt_congestion.rpt
 
 # Results
