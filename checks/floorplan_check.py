@@ -273,6 +273,7 @@ SELF_TEST_CASES = [
     ("utilization", "DO 140 BY 1", "DO 200 BY 1"),
     ("supply pins", "LAYER M6 ( -5000 -144 ) ( 5000 144 ) + FIXED ( 5000 8000 )",
      "LAYER M5 ( -5000 -144 ) ( 5000 144 ) + FIXED ( 5000 8000 )"),
+    ("spares", "flop_3", "spare_0_sdfh_0", "every"),
 ]
 
 
@@ -288,13 +289,13 @@ def self_test(root):
     if clean.returncode != 0:
         print("FAIL  self-test: the undamaged layout fails\n" + clean.stdout)
         failures += 1
-    for check, old, new in SELF_TEST_CASES:
+    for check, old, new, *every in SELF_TEST_CASES:
         if old not in text:
             print("FAIL  self-test %s: the damage does not apply" % check)
             failures += 1
             continue
         with tempfile.NamedTemporaryFile("w", suffix=".def", delete=False) as handle:
-            handle.write(text.replace(old, new, 1))
+            handle.write(text.replace(old, new) if every else text.replace(old, new, 1))
         run = subprocess.run(command + [handle.name, "--root", root] + small, capture_output=True, text=True)
         os.unlink(handle.name)
         caught = run.returncode != 0 and ("FAIL  %s:" % check) in run.stdout
@@ -430,7 +431,10 @@ def main():
     # Scan chains
     chains = trace_chains(design, sizes)
     result.check(len(chains) == target["chains"], "chain count", "%d scan inputs, target %d" % (len(chains), target["chains"]))
+    # Spare flops stand outside the chains, so that using one leaves every chain as it was
     flops = {name for name, value in components.items() if re.match(r"SDF[HL]", value[0])}
+    spares = {name for name in flops if name.startswith("spare_")}
+    flops -= spares
     on_chain = {}
     broken = []
     for index, (members, end) in sorted(chains.items()):
@@ -447,6 +451,9 @@ def main():
     result.check(not broken, "chain ends", ", ".join(broken) or "every chain runs from scan_in[i] to scan_out[i]")
     missing = sorted(flops - set(on_chain))
     twice = sorted(name for name, indexes in on_chain.items() if len(indexes) > 1 and name in flops)
+    spares_on_chain = sorted(spares & set(on_chain))
+    result.check(not spares_on_chain, "spares", "%d spare flops, %d on a chain%s" % (
+        len(spares), len(spares_on_chain), (": " + ", ".join(spares_on_chain[:3])) if spares_on_chain else ""))
     result.check(flops and not missing and not twice, "chain members",
                  "%d scan flops, %d on no chain, %d on two; lengths %s" % (
                      len(flops), len(missing), len(twice),
