@@ -153,6 +153,62 @@ the flow. The placer's default ``-keep_resize_below_overflow`` also converged,
 but it is not a fix. It lets the placer add buffers that belong to no region,
 and the flow sets 0 to avoid that.
 
+The fix through the flow (release 1.3)
+======================================
+
+The floorplan now gives each cell that neither a claim nor the neighbours'
+vote places a region: the region that most of its loads are in, counted over
+nets of any width, or else the region nearest the middle of its pins. In the
+1.2 netlist that is the phase straps' two tie cells and the five scan-output
+buffers (all to reader_r1, nearest the middle of the tiles and the scan
+ports) and one inverter on a wide register-file net (the AXI column). The
+floorplan log names each cell and its region. P31 is release 1.2's netlist
+with only this change, built from S6's build folder so that its tile is
+S6's. P32 adds the spare cells of both levels on top of it.
+
+========================================  ===========  ===========  ===========
+figure (flow, unless sign-off is named)   P30 (S6)     P31          P32
+========================================  ===========  ===========  ===========
+global placement, final overflow          0.382        0.095        0.095
+setup repair buffers, placement           16           804          13
+setup repair buffers, clock tree          464          110          399
+setup repair buffers, global route        2,387        0            0
+rebuffer cells in the routed netlist      2,676        540          377
+global route overflow, final              1 edge       0            0
+congestion spots in the last report       1            0            0
+total wire length, global route (um)      416,499      431,289      430,312
+sign-off setup, SS                        +20.1 ps     +14.5 ps     +21.0 ps
+sign-off hold, FF                         +7.7 ps      +7.0 ps      +7.4 ps
+routed cells (spares included)            29,214       27,320       27,892
+cell area, um2 (spares included)          4,462.3      4,264.5      4,375.9
+SLVT share                                21.4%        15.2%        17.7%
+hold buffers                              2,887        2,834        2,957
+block power at the workload               157.22 mW    156.26 mW    156.96 mW
+========================================  ===========  ===========  ===========
+
+With placement converged, the clumps are gone, and it is repair that
+changes most. Release 1.2's repair at global route put 2,387 buffers on the
+wires that the clumps had stretched. In P31 and P32 it adds none, and the
+routed top has about 1,900 fewer cells and 200 um2 less cell area (without
+the spares, P32's top has 4,270.7 um2). The one congestion spot of S6's last
+global route (vertical, in the AXI column at x = 7.4 um, y = 110.0 um) is gone. The
+wires are 3.5% longer, because the converged cells spread over their
+regions instead of sitting in clumps. In P31 the repair at placement had
+more to do. It starts from a worst slack of -204 ps, against -284 ps in P30,
+but with the cells spread out it resized more gates and inserted 804 buffers
+where P30 had inserted 16. The sign-off setup of P31
+(+14.5 ps, an ``rst_n`` path into the reset pipeline) is lower than P30's. P32,
+placed again with the spares, gives +21.0 ps. The port registers of reader
+r2 still came out late in P31 (up to +25.6 ps on the flow's extraction at
+FF), and the ECO's trim took a buffer out of that branch. In P32 it took
+none. That is covered in ``top_port_skew.rst``.
+
+The figures come from the logs and reports of the flow (``3_place.log``,
+``4_cts.log``, ``5_1_grt.log``, ``5_1_grt_congestion.rpt``, ``6_final.figures``),
+the names in the routed netlists and sign-off's ``slack``, ``clocks``,
+``ir`` and ``power`` checks run alone on each layout. Release 1.3's own
+figures are those of its release run, in the README.
+
 Not checked
 ===========
 
@@ -162,7 +218,9 @@ Not checked
 * The placer's own bin grid and how it combines groups. Our overflow figures
   are an estimate from the written positions.
 * Repair, legalization, timing, routing and congestion after a converged
-  global placement. We therefore don't know whether the stall costs slack or
-  tracks.
+  global placement were not looked at for release 1.2. P31 and P32 above
+  now show them, each from one run at fixed threads and seed. P31 and P32
+  were not taken through DRC or LVS, which the release run does on its own
+  layout.
 * Which of the two netlist changes of 1.1 tips the placer. More seeds would
   also firm up the counts above.
