@@ -219,8 +219,8 @@ Not checked
   are an estimate from the written positions.
 * Repair, legalization, timing, routing and congestion after a converged
   global placement were not looked at for release 1.2. P31 and P32 above
-  now show them, each from one run at fixed threads and seed. P31 and P32
-  were not taken through DRC or LVS, which the release run does on its own
-  layout.
+  now show them, each from one run at fixed threads and seed. Neither was
+  taken through sign-off's DRC, and only P32 through its LVS (passed). The
+  release run checks its own layout in full.
 * Which of the two netlist changes of 1.1 tips the placer. More seeds would
   also firm up the counts above.
