@@ -550,6 +550,8 @@ def read_timing(path):
     for line in lines[:-1]:
         fields = line.split("\t") if line.startswith("hold\t") else line.split(" ")
         if fields[0] == "sink" and len(fields) == 4:
+            if SPARE.match(fields[1].rsplit("/", 1)[0]):
+                continue
             if fields[2] == "none":
                 fail(f"{path}: no clock arrives at {fields[1]}")
             sinks[fields[1]] = (float(fields[2]) + float(fields[3])) / 2
