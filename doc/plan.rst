@@ -1049,7 +1049,11 @@ tile (T8, mean register arrival). The aim is the latest of the register trees'
 mean arrivals and of the tile pins' arrivals plus 167.4 ps, and every other
 branch is padded up to it with delay buffers (BUFx2) at its own root. The
 farthest tiles set the aim (336 ps) and get no delay buffers. The
-free-running tree takes 6 and ``axi_clk`` 15. We balance against the mean
+free-running tree takes 6 and ``axi_clk`` 15. The wires are estimated from the
+extraction rules on legalized positions, and every branch is measured again
+once all are done, with a buffer added or taken out where one has moved,
+because the buffers of one branch move the estimate of the trunk nets that
+the others hang on. We balance against the mean
 register arrival and not against the tile Liberty's clock tree paths, because
 the view carries only the shortest and longest path, whose midpoint (158 ps)
 is 9 ps under the mean. ``axi_clk`` is balanced to the core clock as well,

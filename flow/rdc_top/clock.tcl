@@ -242,23 +242,60 @@ proc mean_arrival {pins corner} {
 }
 
 # Delay by buffers
-# Small buffers go in front of a pin one at a time until what the pin drives arrives
-# within half a buffer of the aim. Returns the count.
-proc delay_pin {pin measure delay corner} {
-  set aim [expr {[mean_arrival $measure $corner] + $delay}]
+# Small buffers go in front of a pin one at a time while what the pin drives arrives before
+# the aim, as long as each brings it nearer. A branch that lies later than the aim loses
+# its last delay buffer if that brings it nearer. Each change is legalized before the next
+# measurement, because a shift of half a micron of one load moved the estimate of a long
+# trunk net by 5 ps. Returns the buffers added, or -1 for one taken out.
+proc balance_pin {pin measure offset aim corner} {
+  set block [ord::get_db_block]
   set name [string map {/ _ . _ [ _ ] _ \\ {}} $pin]
-  set count 0
-  while {[mean_arrival $measure $corner] < $aim - 7.0} {
-    if {$count == 24} {
-      error "clock: $pin is still [expr {$aim - [mean_arrival $measure $corner]}] ps early after $count buffers"
+  set now [expr {[mean_arrival $measure $corner] + $offset}]
+  set added 0
+  while {$now < $aim} {
+    if {$added == 24} {
+      error "clock: $pin is still [expr {$aim - $now}] ps early after $added buffers"
     }
-    lassign [pin_centre [[ord::get_db_block] findITerm $pin]] x y
+    lassign [pin_centre [$block findITerm $pin]] x y
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin] -location [list $x $y] \
       -buffer_name ${name}_delay -net_name ${name}_delay
+    detailed_placement
     estimate_parasitics -placement
-    incr count
+    set later [expr {[mean_arrival $measure $corner] + $offset}]
+    if {$later - $aim > $aim - $now} {
+      remove_delay $pin
+      return $added
+    }
+    set now $later
+    incr added
   }
-  return $count
+  set driver [[[$block findITerm $pin] getNet] getFirstOutput]
+  if {$added == 0 && $driver ne "NULL" && [string match *_delay* [[$driver getInst] getName]]} {
+    set buffer [[$driver getInst] getName]
+    set delay [expr {[arrival $buffer/Y $corner] - [arrival $buffer/A $corner]}]
+    if {$now - $aim > $delay / 2} {
+      remove_delay $pin
+      return -1
+    }
+  }
+  return $added
+}
+
+# Takes out the delay buffer that drives a pin, its loads moving to its input net
+proc remove_delay {pin} {
+  set block [ord::get_db_block]
+  set output [[$block findITerm $pin] getNet]
+  set buffer [[$output getFirstOutput] getInst]
+  set input [[$buffer findITerm A] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  estimate_parasitics -placement
 }
 
 # Balance
@@ -269,6 +306,15 @@ proc delay_pin {pin measure delay corner} {
 # together.
 set corner SS
 set tile_insertion [tile_insertion $::env(TILE_CLOCK) $corner]
+
+# Wires for the balance
+# The tree is legalized, and from here on the wires are estimated from the extraction rules
+# rather than from the kit's per-length values, for the balance and the repairs after it.
+# Against the routed extraction, the per-length values put the branches of release 1.2
+# up to 11 ps off (reader r3), and the rules put those of this flow 5 ps off at most.
+detailed_placement
+set_extraction_rules_file $::kit_dir/rcx_patterns.rules
+estimate_parasitics -placement
 
 # Each branch: the pin in front of which it is delayed, the pins whose mean arrival
 # counts, and what comes on top of that arrival
@@ -303,8 +349,8 @@ lappend branches [list clk_request_root_buf/A [tree_sinks $request_net] $request
 
 # Register gates
 # A root is delayed until its latest gate's registers meet the aim, and each earlier gate
-# then in front of its own clock pin. A gate whose registers come later than the aim is
-# left as it is.
+# then in front of its own clock pin. A gate whose registers come later than the aim gets
+# no buffer of its own.
 dict for {group root} $gate_roots {
   set gated {}
   foreach gate [dict get $group_gates $group] {
@@ -319,12 +365,27 @@ dict for {group root} $gate_roots {
   }
 }
 
-foreach branch $branches {
-  lassign $branch pin measure offset
-  set now [expr {[mean_arrival $measure $corner] + $offset}]
-  set count [delay_pin $pin $measure [expr {$aim - $now}] $corner]
-  puts [format "clock balance: %-28s %6.1f ps, %2d buffers, then %6.1f ps" $pin $now $count \
-    [expr {[mean_arrival $measure $corner] + $offset}]]
+# Passes
+# Every branch is measured again once all have been balanced, because the buffers of later
+# branches and their legalization move the estimate of the trunk nets that earlier ones
+# hang on. Up to four passes, until no branch changes.
+set pass 0
+set changed 1
+while {$changed && $pass < 4} {
+  incr pass
+  set changed 0
+  foreach branch $branches {
+    lassign $branch pin measure offset
+    set now [expr {[mean_arrival $measure $corner] + $offset}]
+    set count [balance_pin $pin $measure $offset $aim $corner]
+    if {$count != 0 || $pass == 1} {
+      puts [format "clock balance %d: %-28s %6.1f ps, %+2d buffers, then %6.1f ps" $pass $pin $now $count \
+        [expr {[mean_arrival $measure $corner] + $offset}]]
+    }
+    if {$count != 0} {
+      set changed 1
+    }
+  }
 }
 set_dont_touch [get_cells {clk_root_buf clk_register_root_buf clk_request_root_buf clk_*_gate_root_buf \
   clk_trunk_* clk_tap_* *_delay*}]
