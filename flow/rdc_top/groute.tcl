@@ -9,6 +9,13 @@ keep_clock_window
 set_propagated_clock [all_clocks]
 routing_settings
 
+# Estimates from the extraction rules, as in the clock stage, so that repair sees the tree
+# as it was balanced. On the per-length values the global routes put the register gate's
+# registers 38 ps after the tree's mean and some tiles 31 ps before it, where the routed
+# wires have 13 and 7 ps, and hold repair had put in 3,422 buffers by the end of this
+# stage, against 1,579 on the rules.
+set_extraction_rules_file $::kit_dir/rcx_patterns.rules
+
 # Global route
 # The router writes its congestion report only when it finds congestion, so an old
 # report would otherwise stand for this run.
