@@ -55,8 +55,6 @@ proc eco_round {round} {
 
   remove_fillers
   global_route -start_incremental
-  set trimmed [apply_trims $::trims]
-  set ::trims {}
   repair_timing -setup -skip_pin_swap -setup_margin 10
   repair_timing -hold -hold_margin 5
   foreach inst [$block getInsts] {
@@ -77,7 +75,7 @@ proc eco_round {round} {
   global_connect
   check_placement -verbose
 
-  set touched $trimmed
+  set touched [dict create]
   set added 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -114,17 +112,13 @@ proc eco_round {round} {
 
 # Port registers against the tree's mean
 # Sign-off holds each register at a port within 34 ps of the clock tree's mean arrival,
-# the reference of the port budgets. The tree stage balances each reader's gated branch on
-# the mean of all its registers, in steps of one delay buffer, on estimated wires, and the
-# branch then moves with legalization and the routed wires: in run S5 reader r2's port
-# registers came out 40 ps after the mean at SS. So with the extracted wires, a gated
-# branch whose port registers lie more than port_skew_aim after the mean, at SS or FF,
-# loses the last delay buffer in front of its tap, if its earliest port register then
-# stays as far inside the bound. The aim keeps 12 ps of the 34 for sign-off's own
-# extraction, which read reader r2's latest port register 7 ps later than the flow did at
-# FF after this trim (run P29), and for the round's rerouting. A branch that is early is
-# reported, not changed.
-set port_skew_aim 22.0
+# the reference of the port budgets. The tree stage balances the branches on wires
+# estimated from the extraction rules, and this stage only reports how far each reader
+# gate's port registers lie from the mean on the extracted wires, with a warning beyond
+# port_skew_bound. The bound is 10 ps inside the limit, less the 7 to 8 ps by which
+# sign-off's extraction read reader r2's latest port register later than the flow's in
+# run P30.
+set port_skew_bound 16.0
 
 # Registers clocked through a net, through buffers and clock gates
 proc clock_sinks {net} {
@@ -214,68 +208,16 @@ proc report_port_skew {skew heading} {
   }
 }
 
-# The delay buffers to take out: {buffer ...}
-proc plan_trims {skew} {
-  set block [ord::get_db_block]
-  set trims {}
-  dict for {name corners} $skew {
-    set gate [$block findInst $name]
-    set late 0.0
-    set tap [[[$gate findITerm CLK] getNet] getFirstOutput]
-    set tap_inst [$tap getInst]
-    set driver [[[$tap_inst findITerm A] getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match *_delay* [[$driver getInst] getName]]} {
-      continue
-    }
-    set buffer [[$driver getInst] getName]
-    set fits 1
+proc warn_port_skew {skew} {
+  dict for {gate corners} $skew {
     dict for {corner range} $corners {
       lassign $range latest earliest
-      set late [expr {max($late, $latest)}]
-      set delay [expr {[arrival $buffer/Y $corner] - [arrival $buffer/A $corner]}]
-      if {$earliest - $delay < -$::port_skew_aim} {
-        set fits 0
+      if {max($latest, -$earliest) > $::port_skew_bound} {
+        puts [format "eco: warning, %s port registers reach %+.1f to %+.1f ps at %s, beyond %.0f ps" \
+          [regsub {\.u_clock_gate.*} $gate {}] $earliest $latest $corner $::port_skew_bound]
       }
     }
-    if {$late > $::port_skew_aim && $fits} {
-      puts [format "eco: %s port registers up to %+.1f ps, %s comes out" \
-        [regsub {\.u_clock_gate.*} [$gate getName] {}] $late $buffer]
-      lappend trims $buffer
-    } elseif {$late > $::port_skew_aim} {
-      puts [format "eco: %s port registers up to %+.1f ps, but without %s the earliest would leave the bound" \
-        [regsub {\.u_clock_gate.*} [$gate getName] {}] $late $buffer]
-    }
   }
-  return $trims
-}
-
-# Takes each buffer out, its loads moving to its input net; returns the nets whose wires
-# must go, as a dict of name and net
-proc apply_trims {buffers} {
-  set block [ord::get_db_block]
-  set nets [dict create]
-  foreach name $buffers {
-    set buffer [$block findInst $name]
-    set input [[$buffer findITerm A] getNet]
-    set output [[$buffer findITerm Y] getNet]
-    set loads [lmap iterm [$output getITerms] {
-      expr {[$iterm getInst] eq $buffer ? [continue] : $iterm}
-    }]
-    # The tree's buffers are kept from repair; each is released only for its edit
-    $buffer setDoNotTouch 0
-    foreach iterm $loads {
-      set load [$iterm getInst]
-      set kept [$load isDoNotTouch]
-      $load setDoNotTouch 0
-      $iterm disconnect
-      $iterm connect $input
-      $load setDoNotTouch $kept
-    }
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-    dict set nets [$input getName] $input
-  }
-  return $nets
 }
 
 # Rounds
@@ -287,16 +229,16 @@ set aim 5.0
 set round 0
 lassign [extract_and_time $build/5_route.spef] setup hold
 puts [format "eco: routed database, setup %.1f ps, hold %.1f ps" $setup $hold]
-set skew [gate_port_skew]
-report_port_skew $skew "routed database"
-set trims [plan_trims $skew]
-while {($setup < $aim || $hold < $aim || [llength $trims]) && $round < 3} {
+report_port_skew [gate_port_skew] "routed database"
+while {($setup < $aim || $hold < $aim) && $round < 3} {
   incr round
   eco_round $round
   lassign [extract_and_time $build/5_2_eco.spef] setup hold
   puts [format "eco round %d: setup %.1f ps, hold %.1f ps" $round $setup $hold]
 }
-report_port_skew [gate_port_skew] "after the rounds"
+set skew [gate_port_skew]
+report_port_skew $skew "after the rounds"
+warn_port_skew $skew
 
 # Results
 write_db $build/5_2_eco.odb
