@@ -121,3 +121,183 @@ P29 and P30 were built from S5's build folder by ``make`` with only the ECO
 changed, so their tiles, synthesis, placement, tree and routing are S5's. The
 port skew, slack and cell figures of the release are in ``runs/signoff.csv``
 and the README, from the release run.
+
+Release 1.3: the balance corrected at its cause
+===============================================
+
+The trim of release 1.2 kept reader r2's port registers inside the limit, but
+only by a step of one delay buffer on the routed database, and sign-off still
+read them up to 29.0 ps from the mean at FF. For release 1.3 we looked for the
+wire that moves and corrected the tree stage instead. The figures of this
+section come from timing the ``clk`` tree pin by pin on each database of a
+run: the tree stage's own estimate, the flow's extraction of the routed
+database before the ECO and of the final one, and sign-off's SPEF of the final
+database read into the same session.
+
+Where the branch moved
+----------------------
+
+Reader r2's gate hangs on ``clk_trunk_west_1``, and the wire that feeds that
+trunk buffer from ``clk_trunk_west_0`` is where its path changed most between
+the balance and sign-off. It is one net of eight loads spread over 143 um of
+the western spine, routed mostly on M6. In P30 (SS):
+
+==============================================  ===============  ================
+wires                                           trunk wire       r2 gate's clock
+==============================================  ===============  ================
+tree stage estimate, at r2's balance            15.2 ps          209.3 ps
+same estimate, after the stage's legalization   22.1 ps          219.6 ps
+flow extraction, routed database                18.6 ps          222.3 ps
+sign-off extraction, final database             23.3 ps          212.6 ps
+==============================================  ===============  ================
+
+(The final database has one delay buffer fewer on r2, from the trim.) Three
+things added up:
+
+* The balance measured each branch once, before legalization and before the
+  buffers of the branches after it went onto the same trunk nets. Moving one
+  load of the trunk net (the first delay buffer of tile r1_p0's tap) back by
+  0.4 um, where it stood before legalization, takes 5.3 ps off the
+  estimate at ``clk_trunk_west_1``. Within the tree stage itself reader r2
+  went from 357.4 to 367.7 ps at that legalization, where no other branch
+  moved by more than 3.3 ps.
+* The estimate used the kit's per-length values. Against the routed
+  extraction it put the branches' means up to 10.9 ps off (reader r3 +10.9,
+  r1 +5.9, r2 +5.4, the free-running tree -4.5).
+* Sign-off's extraction reads that trunk wire 4.7 ps slower than the flow's,
+  and the latest of reader r2's port registers about 3 ps more. Nothing in
+  the flow sees this.
+
+So the branch was not late because of its own tap, which is 3 ps of wire at
+the gate, but because of a shared trunk net whose estimate the balance read at
+the wrong moment and on the wrong values.
+
+The fix
+-------
+
+The tree stage (``flow/rdc_top/clock.tcl``) now legalizes the tree before the
+balance and each delay buffer as it goes in, and estimates the wires from the
+extraction rules (``set_extraction_rules_file``) instead of the per-length
+values. A branch gets buffers while each brings it nearer its aim, so it ends
+within half a buffer either way instead of up to 7 ps early or 11 ps late.
+Once every branch is done, all are measured again, and a branch that moved
+gets a buffer more or loses its last one, until a pass changes nothing. In
+P34 reader r2 was balanced at 354.2 ps, read 363.8 ps once the other branches
+were done, and lost one of its three buffers in the second pass.
+
+The same rules must serve the repairs. With the rules in the balance only
+(P32), repair saw a tree that the per-length values put up to 12 ps out of
+balance, and setup ended at -4.6 ps after the ECO. With them in the whole tree
+stage (P33), the port registers met the target at sign-off, but the global
+route stage, still on the per-length values, put the register gate's branch
+38 ps late and tiles up to 31 ps early, where the routed wires have 13 and
+7 ps, and its hold repair took the top to 3,735 hold buffers. The global route
+stage (``flow/rdc_top/groute.tcl``) therefore reads the rules too (P34).
+
+The ECO's trim is gone. It now reports each reader gate's port registers
+against the mean, as before, and prints a warning where they lie more than
+16 ps from it on the flow's extraction, which is the 24 ps target less the
+7 to 8 ps by which sign-off read reader r2 later than the flow in P30. It
+changes nothing: a step of one buffer (18 ps at SS) on the routed database
+hides a miss of the tree stage rather than correcting it, and sign-off's
+``clocks`` check stays the judge. In P34 it stays silent, with reader r2 at
+-4.6 to +13.8 ps.
+
+Two more tries balanced the later passes on global routes made in the tree
+stage with the rules, which read the trunk wire and the register gate's long
+wire within about 2 ps of the routed extraction. In the first the aim stayed
+where the placement estimate had put it, which the global routes read 6 ps
+later, so branches up to 8 ps late were left as they were. The second moved
+the aim with the registers' mean and still left reader r2's port registers up
+to 23.4 ps after the mean at FF on the routed database (21.6 ps in the first,
+11.5 ps in P34), which we did not explain. Both were dropped.
+
+Per branch, before and after
+----------------------------
+
+Mean arrival of each branch's registers after the mean of all 4,814
+registers on ``clk``, at SS, in ps:
+
+======================  ===========  ==========  ===========  ===========  ==========  ==========
+branch                  P30 tree     P30 routed  P30          P34 tree     P34 routed  P34
+                        stage        (flow)      sign-off     stage        (flow)      sign-off
+======================  ===========  ==========  ===========  ===========  ==========  ==========
+free-running tree       -3.2         -7.7        -5.6         +0.1         +2.4        +2.7
+register gate           +0.5         -4.5        +3.0         +6.2         +15.3       +14.8
+reader r0 gate          +0.4         -3.9        -3.2         +7.8         +6.0        +3.7
+reader r1 gate          +0.1         +6.0        +6.0         +1.4         -2.6        -4.5
+reader r2 gate          +16.0        +21.4       +11.0        -2.1         -9.0        -4.7
+reader r3 gate          +2.4         +13.3       +13.9        +1.3         +3.0        +2.1
+======================  ===========  ==========  ===========  ===========  ==========  ==========
+
+The tree stage columns are its estimate at the end of the stage (per-length
+values in P30, rules in P34). P30's sign-off column is after the trim, which
+took 17.6 ps off reader r2.
+
+Results
+-------
+
+Sign-off's ``clocks`` and ``slack`` checks alone (``signoff run
+signoff/rdc_top.toml --only clocks,slack``):
+
+=====  ==================  ==========  ===============  ==============  ============  ===============
+run    port skew SS/TT/FF  setup SS    hold FF, func    hold FF, shift  hold buffers  cell area um2
+=====  ==================  ==========  ===============  ==============  ============  ===============
+P30    24.3/27.5/29.0 ps   +20.1 ps    +7.7 ps          +7.7 ps         2,887         4,462.3
+P33    16.2/15.3/19.1 ps   +6.6 ps     +8.8 ps          +8.8 ps         3,735         4,241.7
+P34    15.0/13.6/17.0 ps   +19.0 ps    +9.2 ps          +9.2 ps         2,038         3,854.4
+=====  ==================  ==========  ===============  ==============  ============  ===============
+
+In P34 the latest port register at SS and TT is the register gate's, and at
+FF one of reader r2's::
+
+   port_skew/func/SS/clk 0.014953 ns (at most 0.034), u_regfile.read_local[31]$_DFFE_PP_/CLK at 0.3716, mean 0.3567; 0 of 250 port registers over
+   port_skew/func/FF/clk 0.016964 ns (at most 0.034), u_reader_r2.u_gain_loop.vga_code[6]$_DFF_P_/CLK at 0.2274, mean 0.2105; 0 of 250 port registers over
+
+Reader r2's port registers lie from -4.2 to +5.7 ps at SS and from +4.3 to
++16.9 ps at FF, so 17 ps of the 34 stay in hand at the worst corner, and the
+ECO's trim took nothing out. The cell areas of P33 and P34 are the flow's
+figure of the final database, and P30's is sign-off's. Most of the 608 um2
+and 849 hold buffers that P34 saves came out of the global route stage's
+repair, which no longer works on skew that the routed wires don't have.
+
+On P34's build, flat timing passes in both modes, with setup at +5.61 ps
+(from tile r0_p2's gain error detector into reader r0's gain loop) and hold at
++7.27 ps, against +7.27 ps both ways in P30. The clock-pin window is -31.6 to
++47.8 ps on the flow's extraction and -35.1 to +50.6 ps on sign-off's, against
+20 ps each side (P30: -67.8 to +42.0 and -66.2 to +48.2 ps).
+
+The other runs, with the flow's figures of the final database: P31 (rules and
+legalization, no second pass) left reader r2 up to 23.4 ps after the mean at
+FF on the routed database, so the trim still fired. It ended at +8.9 ps of
+setup, +7.8 ps of hold and 4,345.4 um2. P32 ended at -4.6 ps of setup
+(4,239.8 um2). P31 to P34 were built by ``make`` from P30's build folder, so
+their tiles, synthesis and placement are P30's. The hold buffers are the
+top's ``hold`` cells in the final netlist.
+
+Not checked
+-----------
+
+Only the ``clocks`` and ``slack`` checks of sign-off ran on P33 and P34.
+Power, IR drop, routing, DRC, LVS and the other checks did not, and the top's
+views were not written again, so sign-off's ``rebuilt`` check will fail until
+they are. The placement of release 1.3 (spare cells and the regions of the
+eight loose cells) was not tried with this tree stage. These weaknesses stay:
+
+* Sign-off's extraction still reads the western trunk wire slower than the
+  flow's (by 4.7 ps in P30 and 2.7 ps in P34), so reader r2 and the four
+  tiles behind ``clk_trunk_west_1`` come out later at sign-off than the flow
+  expects. The rules estimate happens to read that wire about as slowly as
+  sign-off does (22.2 ps in P34 against 20.7 ps), while the flow's extraction
+  reads it faster (18.0 ps).
+* The register gate's branch is fed by a 137 um wire from its root at the
+  port to its first tree buffer, which the placement estimate reads at
+  17.8 ps against 25.0 ps routed, so the branch lies 15 ps late on the routed
+  wires of P34. It clocks one port register.
+* The balance is made at SS only. Reader r2, with fewer buffers and more wire
+  than the other branches, lies about 10 ps later against the mean at FF than
+  at SS (-6.7 and +3.0 ps on the flow's extraction of P34).
+* The tiles now sit -6 to +11 ps from the registers' mean on the routed wires
+  of P34, against +1 to +26 ps in P30, since the tile taps are balanced on the
+  same estimate. The paths between the tiles and the top moved with them, and
+  flat setup fell from +7.27 to +5.61 ps.
