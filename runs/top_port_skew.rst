@@ -256,10 +256,22 @@ FF one of reader r2's::
 
 Reader r2's port registers lie from -4.2 to +5.7 ps at SS and from +4.3 to
 +16.9 ps at FF, so 17 ps of the 34 stay in hand at the worst corner, and the
-ECO's trim took nothing out. The cell areas of P33 and P34 are the flow's
-figure of the final database, and P30's is sign-off's. Most of the 608 um2
+ECO's trim took nothing out. The cell area of P33 is the flow's figure of the
+final database, and those of P30 and P34 are sign-off's. Most of the 608 um2
 and 849 hold buffers that P34 saves came out of the global route stage's
-repair, which no longer works on skew that the routed wires don't have.
+repair, which no longer works on skew that the routed wires don't have. The
+ECO's warning, tried on the figures it logged on P30's routed database before
+the trim, names reader r2 at SS and FF, and it stays silent on P34.
+
+A second sign-off run on P34 (``--only size,placement,routing,electrical,power,ir``)
+passed every check it ran. The block's power at the workload is 154.44 mW
+against 157.22 mW in P30 (the top's own logic 22.14 mW against 24.92 mW), and
+the top's static drop is 1.13% on VDD and 1.11% on VSS against 1.19% and the
+limit of 1.2%. The last netlist of P34 is proved equal to the RTL
+(``make equiv-top``), the scan shift passes through all 21 chains of the top
+(``make check-scan-top``), ``check-floorplan`` and ``check-vt`` pass (the
+top's SLVT share is 14.9% against 21.4%), and the top's Liberty views, written
+again from P34 and committed, pass sign-off's ``rebuilt`` check.
 
 On P34's build, flat timing passes in both modes, with setup at +5.61 ps
 (from tile r0_p2's gain error detector into reader r0's gain loop) and hold at
@@ -278,11 +290,12 @@ top's ``hold`` cells in the final netlist.
 Not checked
 -----------
 
-Only the ``clocks`` and ``slack`` checks of sign-off ran on P33 and P34.
-Power, IR drop, routing, DRC, LVS and the other checks did not, and the top's
-views were not written again, so sign-off's ``rebuilt`` check will fail until
-they are. The placement of release 1.3 (spare cells and the regions of the
-eight loose cells) was not tried with this tree stage. These weaknesses stay:
+Only ``clocks`` and ``slack`` of sign-off ran on P33. On P34 sign-off's DRC,
+LVS, antenna, bench, coverage, mutant, equivalence and constraint checks did
+not run, nor did the hand-off checks of the views and SDCs or the tile's
+sign-off (the tile is unchanged). The placement of release 1.3 (spare cells
+and the regions of the eight loose cells) was not tried with this tree stage.
+These weaknesses stay:
 
 * Sign-off's extraction still reads the western trunk wire slower than the
   flow's (by 4.7 ps in P30 and 2.7 ps in P34), so reader r2 and the four
