@@ -182,17 +182,17 @@ values. A branch gets buffers while each brings it nearer its aim, so it ends
 within half a buffer either way instead of up to 7 ps early or 11 ps late.
 Once every branch is done, all are measured again, and a branch that moved
 gets a buffer more or loses its last one, until a pass changes nothing. In
-P34 reader r2 was balanced at 354.2 ps, read 363.8 ps once the other branches
+P36 reader r2 was balanced at 354.2 ps, read 363.8 ps once the other branches
 were done, and lost one of its three buffers in the second pass.
 
 The same rules must serve the repairs. With the rules in the balance only
-(P32), repair saw a tree that the per-length values put up to 12 ps out of
+(P34), repair saw a tree that the per-length values put up to 12 ps out of
 balance, and setup ended at -4.6 ps after the ECO. With them in the whole tree
-stage (P33), the port registers met the target at sign-off, but the global
+stage (P35), the port registers met the target at sign-off, but the global
 route stage, still on the per-length values, put the register gate's branch
 38 ps late and tiles up to 31 ps early, where the routed wires have 13 and
 7 ps, and its hold repair took the top to 3,735 hold buffers. The global route
-stage (``flow/rdc_top/groute.tcl``) therefore reads the rules too (P34).
+stage (``flow/rdc_top/groute.tcl``) therefore reads the rules too (P36).
 
 The ECO's trim is gone. It now reports each reader gate's port registers
 against the mean, as before, and prints a warning where they lie more than
@@ -200,7 +200,7 @@ against the mean, as before, and prints a warning where they lie more than
 7 to 8 ps by which sign-off read reader r2 later than the flow in P30. It
 changes nothing: a step of one buffer (18 ps at SS) on the routed database
 hides a miss of the tree stage rather than correcting it, and sign-off's
-``clocks`` check stays the judge. In P34 it stays silent, with reader r2 at
+``clocks`` check stays the judge. In P36 it stays silent, with reader r2 at
 -4.6 to +13.8 ps.
 
 Two more tries balanced the later passes on global routes made in the tree
@@ -210,7 +210,7 @@ where the placement estimate had put it, which the global routes read 6 ps
 later, so branches up to 8 ps late were left as they were. The second moved
 the aim with the registers' mean and still left reader r2's port registers up
 to 23.4 ps after the mean at FF on the routed database (21.6 ps in the first,
-11.5 ps in P34), which we did not explain. Both were dropped.
+11.5 ps in P36), which we did not explain. Both were dropped.
 
 Per branch, before and after
 ----------------------------
@@ -219,7 +219,7 @@ Mean arrival of each branch's registers after the mean of all 4,814
 registers on ``clk``, at SS, in ps:
 
 ======================  ===========  ==========  ===========  ===========  ==========  ==========
-branch                  P30 tree     P30 routed  P30          P34 tree     P34 routed  P34
+branch                  P30 tree     P30 routed  P30          P36 tree     P36 routed  P36
                         stage        (flow)      sign-off     stage        (flow)      sign-off
 ======================  ===========  ==========  ===========  ===========  ==========  ==========
 free-running tree       -3.2         -7.7        -5.6         +0.1         +2.4        +2.7
@@ -231,7 +231,7 @@ reader r3 gate          +2.4         +13.3       +13.9        +1.3         +3.0 
 ======================  ===========  ==========  ===========  ===========  ==========  ==========
 
 The tree stage columns are its estimate at the end of the stage (per-length
-values in P30, rules in P34). P30's sign-off column is after the trim, which
+values in P30, rules in P36). P30's sign-off column is after the trim, which
 took 17.6 ps off reader r2.
 
 Results
@@ -244,11 +244,11 @@ signoff/rdc_top.toml --only clocks,slack``):
 run    port skew SS/TT/FF  setup SS    hold FF, func    hold FF, shift  hold buffers  cell area um2
 =====  ==================  ==========  ===============  ==============  ============  ===============
 P30    24.3/27.5/29.0 ps   +20.1 ps    +7.7 ps          +7.7 ps         2,887         4,462.3
-P33    16.2/15.3/19.1 ps   +6.6 ps     +8.8 ps          +8.8 ps         3,735         4,241.7
-P34    15.0/13.6/17.0 ps   +19.0 ps    +9.2 ps          +9.2 ps         2,038         3,854.4
+P35    16.2/15.3/19.1 ps   +6.6 ps     +8.8 ps          +8.8 ps         3,735         4,241.7
+P36    15.0/13.6/17.0 ps   +19.0 ps    +9.2 ps          +9.2 ps         2,038         3,854.4
 =====  ==================  ==========  ===============  ==============  ============  ===============
 
-In P34 the latest port register at SS and TT is the register gate's, and at
+In P36 the latest port register at SS and TT is the register gate's, and at
 FF one of reader r2's::
 
    port_skew/func/SS/clk 0.014953 ns (at most 0.034), u_regfile.read_local[31]$_DFFE_PP_/CLK at 0.3716, mean 0.3567; 0 of 250 port registers over
@@ -256,41 +256,41 @@ FF one of reader r2's::
 
 Reader r2's port registers lie from -4.2 to +5.7 ps at SS and from +4.3 to
 +16.9 ps at FF, so 17 ps of the 34 stay in hand at the worst corner, and the
-ECO's trim took nothing out. The cell area of P33 is the flow's figure of the
-final database, and those of P30 and P34 are sign-off's. Most of the 608 um2
-and 849 hold buffers that P34 saves came out of the global route stage's
+ECO's trim took nothing out. The cell area of P35 is the flow's figure of the
+final database, and those of P30 and P36 are sign-off's. Most of the 608 um2
+and 849 hold buffers that P36 saves came out of the global route stage's
 repair, which no longer works on skew that the routed wires don't have. The
 ECO's warning, tried on the figures it logged on P30's routed database before
-the trim, names reader r2 at SS and FF, and it stays silent on P34.
+the trim, names reader r2 at SS and FF, and it stays silent on P36.
 
-A second sign-off run on P34 (``--only size,placement,routing,electrical,power,ir``)
+A second sign-off run on P36 (``--only size,placement,routing,electrical,power,ir``)
 passed every check it ran. The block's power at the workload is 154.44 mW
 against 157.22 mW in P30 (the top's own logic 22.14 mW against 24.92 mW), and
 the top's static drop is 1.13% on VDD and 1.11% on VSS against 1.19% and the
-limit of 1.2%. The last netlist of P34 is proved equal to the RTL
+limit of 1.2%. The last netlist of P36 is proved equal to the RTL
 (``make equiv-top``), the scan shift passes through all 21 chains of the top
 (``make check-scan-top``), ``check-floorplan`` and ``check-vt`` pass (the
 top's SLVT share is 14.9% against 21.4%), and the top's Liberty views, written
-again from P34 and committed, pass sign-off's ``rebuilt`` check.
+again from P36 and committed, pass sign-off's ``rebuilt`` check.
 
-On P34's build, flat timing passes in both modes, with setup at +5.61 ps
+On P36's build, flat timing passes in both modes, with setup at +5.61 ps
 (from tile r0_p2's gain error detector into reader r0's gain loop) and hold at
 +7.27 ps, against +7.27 ps both ways in P30. The clock-pin window is -31.6 to
 +47.8 ps on the flow's extraction and -35.1 to +50.6 ps on sign-off's, against
 20 ps each side (P30: -67.8 to +42.0 and -66.2 to +48.2 ps).
 
-The other runs, with the flow's figures of the final database: P31 (rules and
+The other runs, with the flow's figures of the final database: P33 (rules and
 legalization, no second pass) left reader r2 up to 23.4 ps after the mean at
 FF on the routed database, so the trim still fired. It ended at +8.9 ps of
-setup, +7.8 ps of hold and 4,345.4 um2. P32 ended at -4.6 ps of setup
-(4,239.8 um2). P31 to P34 were built by ``make`` from P30's build folder, so
+setup, +7.8 ps of hold and 4,345.4 um2. P34 ended at -4.6 ps of setup
+(4,239.8 um2). P33 to P36 were built by ``make`` from P30's build folder, so
 their tiles, synthesis and placement are P30's. The hold buffers are the
 top's ``hold`` cells in the final netlist.
 
 Not checked
 -----------
 
-Only ``clocks`` and ``slack`` of sign-off ran on P33. On P34 sign-off's DRC,
+Only ``clocks`` and ``slack`` of sign-off ran on P35. On P36 sign-off's DRC,
 LVS, antenna, bench, coverage, mutant, equivalence and constraint checks did
 not run, nor did the hand-off checks of the views and SDCs or the tile's
 sign-off (the tile is unchanged). The placement of release 1.3 (spare cells
@@ -298,19 +298,19 @@ and the regions of the eight loose cells) was not tried with this tree stage.
 These weaknesses stay:
 
 * Sign-off's extraction still reads the western trunk wire slower than the
-  flow's (by 4.7 ps in P30 and 2.7 ps in P34), so reader r2 and the four
+  flow's (by 4.7 ps in P30 and 2.7 ps in P36), so reader r2 and the four
   tiles behind ``clk_trunk_west_1`` come out later at sign-off than the flow
   expects. The rules estimate happens to read that wire about as slowly as
-  sign-off does (22.2 ps in P34 against 20.7 ps), while the flow's extraction
+  sign-off does (22.2 ps in P36 against 20.7 ps), while the flow's extraction
   reads it faster (18.0 ps).
 * The register gate's branch is fed by a 137 um wire from its root at the
   port to its first tree buffer, which the placement estimate reads at
   17.8 ps against 25.0 ps routed, so the branch lies 15 ps late on the routed
-  wires of P34. It clocks one port register.
+  wires of P36. It clocks one port register.
 * The balance is made at SS only. Reader r2, with fewer buffers and more wire
   than the other branches, lies about 10 ps later against the mean at FF than
-  at SS (-6.7 and +3.0 ps on the flow's extraction of P34).
+  at SS (-6.7 and +3.0 ps on the flow's extraction of P36).
 * The tiles now sit -6 to +11 ps from the registers' mean on the routed wires
-  of P34, against +1 to +26 ps in P30, since the tile taps are balanced on the
+  of P36, against +1 to +26 ps in P30, since the tile taps are balanced on the
   same estimate. The paths between the tiles and the top moved with them, and
   flat setup fell from +7.27 to +5.61 ps.
