@@ -30,6 +30,7 @@ T10    routed            -0.6      -0.9          +6.4       -         -      2,4
 T11    routed            -0.4      -0.6          +8.0       -         -      2,454            15,311  70%    `power_and_cells`_
 T12    routed            +7.4      0             +8.1       -         -      2,416            15,268  69%    `power_and_cells`_
 T13    routed            +7.4      0             +7.3       -         -      2,396            15,226  68%    `power_and_cells`_
+T14    routed            +9.8      0             +6.6       0.099     0      2,437            15,471  69%    `spare_cells`_
 =====  ================  ========  ============  =========  ========  =====  ===============  ======  =====  ======================
 
 T9 to T13 are release 1.2's tiles, all with the scan chains ordered by clock
@@ -41,7 +42,9 @@ with 8 ps of hold margin in place of 10. T12 merges no shared-input gate,
 since every merged gate of the kit is wider than the one it replaces (AO22x1
 is 0.486 um against AO32x1's 0.432 um), which cost 38 um2 and the setup of
 the ``phase_mu`` input paths. T13 keeps the outline of release 1.1, which
-the smaller tile of T12 had given up (see P23).
+the smaller tile of T12 had given up (see P23). T14 is release 1.3's tile,
+T13's netlist with 15 spare cell groups (285 cells and 38.5 um2 of its
+area, which the table includes). Its overflow is global placement's.
 
 Top
 ===
@@ -80,6 +83,14 @@ P27    final, ECO, GDS, views      +12.7       0             +8.0       1 edge  
 P28    final, ECO                  +12.2       0             +8.5       -          0      4,662            33,455  `power_and_cells`_
 P29    final, ECO                  +12.7       0             +8.0       1 edge     0      -                -       `top_port_skew`_
 P30    final, ECO, GDS, views      +12.7       0             +8.0       1 edge     0      4,462            29,214  `top_port_skew`_
+P31    final, ECO, GDS, views      +9.4        0             +5.8       0.095      0      4,265            27,320  `top_placement_overflow`_
+P32    final, ECO, GDS, views      +14.7       0             +7.4       0.095      0      4,376            27,892  `spare_cells`_
+P33    final, ECO                  +8.9        0             +7.8       -          -      4,345            28,502  `top_port_skew`_
+P34    final, ECO                  -4.6        -16.1         +9.9       -          -      4,240            27,392  `top_port_skew`_
+P35    final, ECO                  +9.9        0             +8.9       -          -      4,242            27,449  `top_port_skew`_
+P36    final, ECO, GDS, views      +12.0       0             +9.6       2 edges    0      3,854            25,285  `top_port_skew`_
+P37    final, ECO, GDS, views      +10.0       0             +9.3       1 edge     0      4,245            27,226  `top_ir_drop`_
+P38    final, ECO, GDS, views      +12.0       0             +9.4       0.095      0      3,961            26,198  `spare_cells`_
 =====  ==========================  ==========  ============  =========  =========  =====  ===============  ======  ======================
 
 The overflow column gives global placement's final overflow until a level is
@@ -132,6 +143,21 @@ clock tree's (latch borrowing), that of P22, P23 and P25 is taken at global
 route, and P24 to P26 give the final database after the ECO. The TNS of P24
 and its cell area and count were not recorded.
 
+P31 to P38 are release 1.3's layouts, each a final database after the ECO.
+P31 is release 1.2's netlist with the floorplan's fix for the cells that no
+region took, and its global placement converges (overflow 0.095 against
+0.382). P32 adds the spare cells of both levels (779 in the top, 105.2 um2,
+included in the table). P33 to P36 change only the clock stage of P30's
+build: the balance on legalized positions and the extraction rules' wire
+estimates (P33, without a second pass, whose ECO still trimmed reader r2),
+the rules for the balance alone (P34, whose repairs saw a tree out of
+balance), the second pass (P35, which needed 3,735 hold buffers) and the
+rules in the global route stage as well (P36). P37 changes only the top's
+grid of P30's build. P38 is all of them together, the layout of release
+1.3. P31, P32 and P38 give global placement's overflow, which converged in
+each, and P36 and P37 give global route's. P33 to P36 keep P30's placement,
+and P37's global placement ended at P30's 0.382.
+
 Sign-off runs
 =============
 
@@ -169,3 +195,5 @@ S6     be5395b   PASS, both levels  +7.839         +20.149        +7.672        
 .. _power_and_cells: power_and_cells.rst
 .. _top_port_skew: top_port_skew.rst
 .. _top_placement_overflow: top_placement_overflow.rst
+.. _spare_cells: spare_cells.rst
+.. _top_ir_drop: top_ir_drop.rst
