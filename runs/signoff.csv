@@ -1,27 +1,27 @@
 name,figure,value
-rdc_tile,cell_area_um2,2395.87
+rdc_tile,cell_area_um2,2436.61
 rdc_tile,core_area_um2,3541.04
 rdc_tile,die_area_um2,3814.57
 rdc_tile,excepted_endpoints,0
 rdc_tile,exceptions,2
-rdc_tile,hold_slack_ns,0.00724
+rdc_tile,hold_slack_ns,0.006603
 rdc_tile,period_ns,0.68
-rdc_tile,power_mw,11.0252
-rdc_tile,setup_slack_ns,0.007839
+rdc_tile,power_mw,11.0662
+rdc_tile,setup_slack_ns,0.011763
 rdc_tile,synth_cells,14240
 rdc_tile,timed_endpoints,9974
-rdc_tile,wire_length_um,67780.5
+rdc_tile,wire_length_um,68030.1
 rdc_top,bench_loop_latency_cycles,15
 rdc_top,bench_samples_per_cycle,12
-rdc_top,cell_area_um2,4462.28
+rdc_top,cell_area_um2,3961.36
 rdc_top,core_area_um2,77176.1
 rdc_top,die_area_um2,78453.5
 rdc_top,excepted_endpoints,0
 rdc_top,exceptions,1
-rdc_top,hold_slack_ns,0.007672
+rdc_top,hold_slack_ns,0.008857
 rdc_top,period_ns,0.68
-rdc_top,power_mw,157.22
-rdc_top,setup_slack_ns,0.020149
-rdc_top,synth_cells,20550
+rdc_top,power_mw,155.084
+rdc_top,setup_slack_ns,0.00907
+rdc_top,synth_cells,20547
 rdc_top,timed_endpoints,27335
-rdc_top,wire_length_um,337230
+rdc_top,wire_length_um,346694
