@@ -1156,13 +1156,16 @@ level fills with logic, one group in the middle of each grid cell:
 * In the tile the grid covers the core with cells of at most 20 um, which
   gives 3 by 5 cells of 14.7 by 16.1 um and 15 groups (285 cells, 38.5 um2,
   1.8% of the tile's cells and 1.6% of its cell area). No row site is more
-  than 11.3 um from the centre of its nearest group.
+  than 11.3 um from the centre of its nearest group, and no logic cell more
+  than 11.1 um.
 * In the top each region gets a grid of at most 36 um: two groups in each of
   the twelve reader boxes, six in the west column, two in each detector band
-  and three in column c. That makes 41 groups (779 cells, 105.2 um2, about
-  2.8% of the top's cells and 2.4% of its cell area). Half the top's logic
-  cells are within 8.4 um of a group, 95% within 14.2 um, and the farthest,
-  a buffer in the north band between two detector bands, is 28.9 um away.
+  and three in column c. That makes 41 groups (779 cells, 105.2 um2, 3.0% of
+  the top's cells and 2.7% of its cell area in release 1.3). Half the top's
+  logic cells are within 8.4 um of a group, 95% within 14.1 um, and the
+  farthest, an input buffer on the notch's north edge, is 18.0 um away. The
+  top's rows outside its regions (the halo rows and the north band between
+  the detector bands) hold no logic and are up to 55 um from a group.
 
 The tile's grid is finer because the tile has the smaller setup margin, so a
 patch there must be shorter.
