@@ -468,14 +468,16 @@ and one edge early), each at cycle 434 on ``s_axi_rdata`` (0x401A read where
 0x4020 was expected), while ``axi_reset`` passes the late one. The margin stays zero
 edges at both ends, and the run now shows it instead of resting on it.
 
-In the four-state simulator both runs also trip the top's own request
-invariants (``rtl/rdc_top.sv``, lines 320 to 324) on the edge R + 5 of
-a one-cycle reset, where both stale toggles still differ from the cleared
-acknowledges. The register file takes nothing on that edge, because its mask
-is still high there. The invariants' ``disable iff`` reads the request
-register's ``axi_reset`` as it stands after that edge, which is already low.
-Verilator, which sign-off's bench uses, does not evaluate them, and both runs
-pass there.
+In the four-state simulator both runs also tripped the top's own request
+invariants in release 1.2, on the edge R + 5 of a one-cycle reset, where both
+stale toggles still differ from the cleared acknowledges. The register file
+takes nothing on that edge, because its mask is still high there, but the
+invariants' ``disable iff`` read the request register's ``axi_reset`` as it
+stands after that edge, which is already low. Verilator, which sign-off's
+bench uses, does not evaluate them, so both runs passed there. In release
+1.3 each invariant also reads the resets as sampled values, and both runs
+pass in the four-state simulator as well. A register file whose write
+acknowledge toggles on a read still trips them.
 
 Review of the register clock gates and the clock structure
 ==========================================================
