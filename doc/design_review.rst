@@ -58,7 +58,7 @@ top and tile testbenches, and layout runs are those of runs/.
        divided by 0.70. The first estimate is 4,900 um2 (about 52 by 95 um),
        which gives a die of about 455 by 220 um. Trial synthesis and the
        first placed run replace these figures.
-     - placed tile utilization in the floorplan check, figure pending
+     - tile utilization in the floorplan check
      - met: routed tile at 69.8% (run T8)
    * - R4
      - medium
@@ -112,7 +112,7 @@ top and tile testbenches, and layout runs are those of runs/.
      - The products stay in carry-save form across FIR stages 1 and 2, and
        stage 3 does the one carry-propagate add with the rounding folded in.
      - runs/ record of the first placed tile (worst FIR path at SS with scan,
-       OCV and uncertainty), figure pending
+       OCV and uncertainty)
      - met: routed tile +6.1 ps at SS (run T8)
    * - R9
      - medium
@@ -120,7 +120,7 @@ top and tile testbenches, and layout runs are those of runs/.
        at 17% (35.0% overall), but each level signs off on its own share.
      - Each level holds 35% SLVT by itself, and the tile is planned at about
        30%.
-     - the Vt-mix check per level, figure pending
+     - the Vt-mix check per level
      - met: tile 24.5% (run T8), top 19.3% (run P12), Vt-mix check
    * - R10
      - medium
@@ -131,7 +131,7 @@ top and tile testbenches, and layout runs are those of runs/.
        edge. Where two readers share a stretch of spine, their regions split
        it by height.
      - top placement density map and the per-region utilization in the runs/
-       record, figure pending
+       record
      - met at placement: reader regions 27 to 56% (run P3)
    * - R11
      - medium
