@@ -489,7 +489,8 @@ error saturation and the sample stream's history reset. A reviewer who had no
 part in the change got the statement of work and the changed specification,
 worked the enables, resets, scan, timing and the removals through them by hand,
 and reported thirteen findings (G1 to G13). The covering figures come from the
-release run S5 unless a row names another run.
+release run S5 unless a row names another run. Rows G3 and G12 give the
+figures of release 1.3's release run S7.
 
 .. list-table::
    :header-rows: 1
@@ -534,7 +535,9 @@ release run S5 unless a row names another run.
        reports each tree's arrivals at SS and FF, and hold at FF is met in
        sign-off.
      - ``make breakdown``, sign-off ``slack`` at FF
-     - met: hold +7.2 ps in the tile, +11.4 ps in the top in function and +4.5 ps in shift (see G12)
+     - met: hold +6.6 ps in the tile and +8.9 ps in the top in function and
+       in shift (release run S7 of release 1.3; S5 had +4.5 ps in shift, see
+       G12)
    * - G4
      - medium
      - The tile's tree with nine more gates is not described, and the gated
@@ -618,7 +621,10 @@ release run S5 unless a row names another run.
      - Sign-off times the shift mode with every port at a budget of 1 ns, and
        the shift simulation passes a pattern through every chain.
      - sign-off ``slack`` in shift mode, ``make check-scan-top``
-     - met; the shift mode's worst hold, from ``scan_en`` to a flop's SE, is +4.5 ps
+     - met: the shift mode's worst hold at FF is +8.9 ps, on a functional
+       path, and no path from ``scan_en`` is among its ten worst, the tenth
+       at +9.8 ps (release run S7; in S5 a path from ``scan_en`` to a flop's
+       SE held +4.5 ps, which release 1.2's ECO repaired)
    * - G13
      - medium
      - It is not stated whether the batch counter runs during the refill, so a

@@ -24,17 +24,21 @@ figure                                     tile            top
 groups                                     15              41
 cells (of them flops)                      285 (30)        779 (82)
 cell area                                  38.5 um2        105.2 um2
-share of the level's cells                 1.8%            2.8%
-share of the level's cell area             1.6%            2.4%
+share of the level's cells                 1.8%            3.0%
+share of the level's cell area             1.6%            2.7%
 leakage at TT (the power run's corner)     0.35 uW         0.94 uW
 power at the workload, all parts           0.35 uW         0.94 uW
 logic cells to the nearest group, median   6.0 um          8.4 um
-logic cells to the nearest group, 95%      9.2 um          14.2 um
-farthest logic cell                        11.1 um         28.9 um
+logic cells to the nearest group, 95%      9.2 um          14.1 um
+farthest logic cell                        11.1 um         18.0 um
 =========================================  ==============  ==============
 
-The figures are those of ``make breakdown`` on layouts T14 and P32. The
-spares draw no power but leakage, because every input is tied and no clock
+The figures are those of ``make breakdown`` on layouts T14 and P38, the
+tile and top of release run S7. The top's shares are of P38's 26,198 cells
+and 3,961.4 um2, which the converged placement and the new clock stage made
+smaller than P32's (27,892 cells, 2.8% and 2.4%). In P32 a buffer in the
+north band between two detector bands was 28.9 um from its nearest group,
+and in P38 no logic stands there. The spares draw no power but leakage, because every input is tied and no clock
 reaches the flops. Over the block (twelve tiles and the top) that is 5.1 uW,
 against 157 mW.
 

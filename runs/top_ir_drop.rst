@@ -135,6 +135,15 @@ same in both. On the flow's extraction the ECO took the routed database from
 reader's gate branch this time, since no branch's port registers lay more than
 22 ps late. The slack stays above the +5 ps that the release asks for.
 
+In the release layout
+=====================
+
+In P38, the layout of release 1.3 with this grid, the spare cells, the
+converged placement and the new clock stage, release run S7 reads the top's
+drop at 0.61% on VDD (4.28 mV, at a reader r1 gate tree buffer at (210.5,
+107.7) um) and 0.59% on VSS, and the tile's at 0.36% and 0.37%. Column c is no
+longer where the worst drop sits.
+
 Not checked
 ===========
 

@@ -287,6 +287,24 @@ setup, +7.8 ps of hold and 4,345.4 um2. P34 ended at -4.6 ps of setup
 their tiles, synthesis and placement are P30's. The hold buffers are the
 top's ``hold`` cells in the final netlist.
 
+In the release layout
+---------------------
+
+P38 is the layout of release 1.3, with the spare cells and the floorplan's
+regions for the loose cells beside this tree stage, and release run S7 built
+it again from a clean clone. Sign-off's ``clocks`` check there reads the port
+registers at 14.3, 18.0 and 19.8 ps from the mean at SS, TT and FF, all of
+them within the 24 ps asked. The ECO took no buffer out. On the flow's
+extraction it read reader r2's port registers at +8.1 to +11.3 ps at SS and
++14.0 to +16.2 ps at FF, and warned about FF::
+
+   eco: warning, u_reader_r2 port registers reach +14.0 to +16.2 ps at FF, beyond 16 ps
+
+Reader r2 still comes out late at FF, as the list below expects. Sign-off
+read it 3.6 ps later than the flow (19.8 against 16.2 ps), inside the 8 ps
+that the warning's threshold allows for. Top setup in S7
+is +9.1 ps and hold +8.9 ps, and flat timing +9.83 ps setup and +7.74 ps hold.
+
 Not checked
 -----------
 
