@@ -319,7 +319,7 @@ PROOFS["top-8-phase0"] = {
     "edits": [
         ("rtl/rdc_tile.sv>rdc_tile_mutant.sv", 6, "module rdc_tile", "module rdc_tile_mutant"),
         ("rtl/rdc_tile.sv>rdc_tile_mutant.sv", *SURVIVOR_8[1:]),
-        ("rtl/rdc_top.sv", 546, "rdc_tile u_tile_r1_p0 (", "rdc_tile_mutant u_tile_r1_p0 ("),
+        ("rtl/rdc_top.sv", 548, "rdc_tile u_tile_r1_p0 (", "rdc_tile_mutant u_tile_r1_p0 ("),
     ],
     "checker": "bench",
     "design": TOP_DESIGN,
@@ -330,7 +330,7 @@ PROOFS["top-8-phase0"] = {
 # In the phase 1 tile, where the drawn mutant sits, the update never reads the flag
 SELF_TESTS["selftest-top-8-phase0"] = dict(PROOFS["top-8-phase0"], edits=[
     *PROOFS["top-8-phase0"]["edits"][:2],
-    ("rtl/rdc_top.sv", 576, "rdc_tile u_tile_r1_p1 (", "rdc_tile_mutant u_tile_r1_p1 ("),
+    ("rtl/rdc_top.sv", 578, "rdc_tile u_tile_r1_p1 (", "rdc_tile_mutant u_tile_r1_p1 ("),
 ], runs=["g13_refill_batch"], mutant="survivor 8 in u_tile_r1_p1, as drawn", expect="missed")
 
 # Survivor 6 of the top: bit 4 of u_tile_r0_p2.u_eq_stream.a_last_q reads 1. a_last_q is read
@@ -402,7 +402,7 @@ SELF_TESTS["selftest-top-6"] = dict(
 SELF_TESTS["selftest-top-6-link"] = dict(
     PROOFS["top-6-link"], edits=[
         *PROOFS["top-6-link"]["edits"],
-        ("rtl/rdc_top.sv", 467, ".tile_phase      (2'd2),", ".tile_phase      (2'd1),")],
+        ("rtl/rdc_top.sv", 469, ".tile_phase      (2'd2),", ".tile_phase      (2'd1),")],
     mutant="rdc_top with u_tile_r0_p2 strapped to phase 1", expect="different")
 
 # The first attempt at survivor 100, on the whole tile: pdr ran 30 minutes without an answer,
