@@ -345,3 +345,44 @@ corner loaded and the views' SDC, missed every arc class at SS (setup by up to
 46.6 ps, the clock tree by 207.8 ps), so it does not stand in. The five arcs
 stay open with these figures; the views ask more setup than the routed timing,
 which is the safe side.
+
+Release 1.3 (run S7)
+====================
+
+``make handoff`` and ``make handoff-check`` were run on the build of release
+run S7. The stand-alone SDCs pass at both levels (36 passed, every port's
+slack equal to the project's, +0.000 ps), and so does the LEF check (tile 6
+and top 11 passed). The Liberty check fails on the top: the tile's views pass
+every arc class at every corner, and the top's fail on two groups of arcs.
+
+========  ======  ==============  ==============  ===============  ===============  =====
+level     corner  setup           hold            late out         early out        tree
+========  ======  ==============  ==============  ===============  ===============  =====
+tile      SS      -0.38           -0.07           -0.30            -0.62            -0.02
+tile      FF      +0.47           -0.04           +0.11            -0.26            +0.03
+top       SS      +0.74 (4)       -0.25           -12.43 (6)       -13.33 (6)       -0.09
+top       TT      +0.56           +0.13           -8.74 (6)        -9.01 (6)        +0.06
+top       FF      +0.52           -0.12           -6.30 (6)        -6.71 (6)        +0.04
+========  ======  ==============  ==============  ===============  ===============  =====
+
+The worst difference, view minus routed, in ps, with the arcs outside the
+limit (1% of the arc or 0.5 ps, whichever is larger) in brackets.
+
+The four setup arcs are the AXI address inputs of release 1.2's five
+(``s_axi_araddr[4]``, ``[5]``, ``[6]`` and ``[10]`` falling, +0.59 to +0.74 ps),
+with the cause still unexplained (above), and no new cause was found.
+
+The clock-to-output arcs of ``pi_coarse[11]``, ``[12]`` and ``[13]`` (reader
+r1's coarse code) are new in this release. The views give them 4 to 13 ps
+less delay than the routed timing, at every corner, late and early, which is
+the unsafe side for the SoC. In S6 the path of ``pi_coarse[11]`` ran from its
+port register through an inverter, an output buffer and a hold buffer, with
+slews under 40 ps, and arrived at 538.5 ps at SS. In S7 its port register
+stands far from the pin, the inverter drives 7.7 fF with a 98 ps slew, a slew
+repair buffer drives a net with 14.6 ps of wire delay, and the path arrives at
+645.5 ps. The router's timer with the views' settings and OpenROAD time this
+path within 0.01 ps of each other, so the difference arises in the view
+writer's model of these outputs, and it follows the long, slow nets at the
+end of the path. That was not confirmed further, and no fix was made in this
+release, because any fix moves the layout and needs a new release run. The
+arcs are listed open in the README with these figures.
