@@ -9,8 +9,8 @@ readers, feeds it the ADC words, the core clock and the AXI4-Lite bus, and
 takes the equalized samples to the detector. The function and the cycle
 relations are given in *Birchwood-RDC specification* and *Birchwood-RDC ports
 and registers*. This note covers what the SoC's floorplan, clocks, power grid
-and sign-off must provide. Figures come from the release sign-off run S6 on
-commit be5395b, or from timing sessions on its final databases.
+and sign-off must provide. Figures come from the sign-off run S7 of release
+1.3 on commit 31126ff, or from timing sessions on its final databases.
 
 Outline
 =======
@@ -147,14 +147,14 @@ from the final database with the flow's extraction, one corner at a time, with
 the BUFx4 driver that the constraints put on each clock pin (an ideal edge at
 the pin gives 3 to 8 ps less at the top). The tiles' flops are balanced to the
 same arrival: each tile pin gets the clock early by the tile's own insertion
-delay (186 ps at SS in the tile's sign-off).
+delay (179.5 ps at SS in the tile's final database).
 
 ======  ==================  ==================
 corner  ``clk`` insertion   ``axi_clk`` insertion
 ======  ==================  ==================
-SS      346.2 ps            351.8 ps
-TT      255.5 ps            254.7 ps
-FF      203.8 ps            197.6 ps
+SS      349.6 ps            342.9 ps
+TT      256.3 ps            248.3 ps
+FF      202.9 ps            192.9 ps
 ======  ==================  ==================
 
 The SoC may deliver ``axi_clk`` up to 20 ps before or after ``clk`` at the
@@ -171,15 +171,18 @@ database):
 corner  axi_clk to clk          clk to axi_clk          window for d
         setup / hold            setup / hold
 ======  ======================  ======================  ====================
-SS      264.06 / 209.79 ps      67.79 / 73.39 ps        -67.8 to +73.4 ps
-TT      394.95 / 137.28 ps      138.06 / 53.22 ps       -137.3 to +53.2 ps
-FF      465.94 / 90.52 ps       171.60 / 42.01 ps       -90.5 to +42.0 ps
+SS      333.99 / 134.96 ps      41.78 / 70.01 ps        -41.8 to +70.0 ps
+TT      437.34 / 85.69 ps       122.83 / 50.92 ps       -85.7 to +50.9 ps
+FF      498.20 / 56.32 ps       162.70 / 43.02 ps       -56.3 to +43.0 ps
 ======  ======================  ======================  ====================
 
-Over the three corners ``axi_clk`` may arrive from 67.8 ps before to 42.0 ps
-after ``clk`` (release 1.2). On sign-off's own extraction of the release run
-S6 (``make clock-alignment-signoff``) the window is -66.2 to +48.2 ps (SS
--66.2 to +78.6, TT -131.8 to +59.3, FF -85.8 to +48.2 ps).
+Over the three corners ``axi_clk`` may arrive from 41.8 ps before to 43.0 ps
+after ``clk`` (release 1.3). On sign-off's own extraction of run S7
+(``make clock-alignment-signoff``) the window is -38.4 to +48.1 ps (SS
+-38.4 to +75.7, TT -78.8 to +56.3, FF -51.2 to +48.1 ps). Release 1.2 had
+-67.8 to +42.0 ps. The early side is set by the setup of the paths from
+``clk`` to ``axi_clk`` at SS, which narrowed with release 1.3's placement and
+clock stage; which of the two moved it was not traced.
 How the window was opened from release 1.0's 51 ps early to 4 ps late is
 recorded in ``runs/top_clock_alignment.rst``.
 
@@ -247,19 +250,19 @@ top's rows and to the tiles' M6 supply pins (15 on each net in every tile).
 ==============================  ===========  ==============  ==================
 figure                          limit        measured        run
 ==============================  ===========  ==============  ==================
-static drop in the tile         0.8%         0.37% (2.6 mV)  S6, tile sign-off
-static drop in the top          1.2%         1.19% (8.3 mV)  S6, top sign-off
-sum of the two                  2%           1.56%           S6
-power at the workload, TT       not limited  157.2 mW        S6, top sign-off
+static drop in the tile         0.8%         0.37% (2.6 mV)  S7, tile sign-off
+static drop in the top          1.2%         0.61% (4.3 mV)  S7, top sign-off
+sum of the two                  2%           0.98%           S7
+power at the workload, TT       not limited  155.1 mW        S7, top sign-off
 ==============================  ===========  ==============  ==================
 
 The specification's 2% limit is shared between the levels because their drops
 add. The figures rest on the ideal feed above. Fed from bumps, the top's own
 drop will be higher by the resistance from each bump to the M9 straps, which
 depends on the SoC's bump plan and is not known here, so the SoC's power
-analysis must take the block's current (157.2 mW at 0.7 V typical, about 0.22
+analysis must take the block's current (155.1 mW at 0.7 V typical, about 0.22
 A) at its own bump positions. The power figure counts each of the twelve tiles
-with the 11.03 mW of its own sign-off run, with activity from the sustained
+with the 11.07 mW of its own sign-off run, with activity from the sustained
 workload run without cell delays, so glitches are not counted.
 
 Hand-off views
@@ -273,7 +276,7 @@ the top's set. The tile's set is what the top was built and timed with.
 ==============================  ======================================  ==========================================
 view                            written by                              checked against
 ==============================  ======================================  ==========================================
-GDS (``rdc_top.gds``)           the GDS merge of the final DEF with     sign-off's DRC and LVS (run S6)
+GDS (``rdc_top.gds``)           the GDS merge of the final DEF with     sign-off's DRC and LVS (run S7)
                                 the kit's and the tile's GDS
 LEF (``rdc_top.lef``)           the router's abstract, its              the final DEF and the GDS: pins, outline,
                                 obstructions cut to the L less the      obstructions, notch and its clearance,
@@ -295,13 +298,21 @@ scan chains                     traced from the final netlist           ``check-
 (``rdc_top_chains.txt``)
 ==============================  ======================================  ==========================================
 
-The results are recorded in ``runs/handoff_views.rst``. On the build of the
-release run S6 the LEF and the stand-alone SDCs pass at both levels, and so do
-the tile's Liberty views. Of the top's Liberty views, every arc agrees with
-the routed timing within 1% or 0.5 ps but five setup arcs at SS, all from
-``s_axi_araddr`` inputs to ``axi_clk``, where the view asks 0.60 to 0.77 ps
-more than the routed timing (``s_axi_araddr[5]`` falling: 49.92 ps against
-49.15 ps). That is on the safe side.
+The results are recorded in ``runs/handoff_views.rst``. On the build of
+release 1.3's layout (P38, whose DEFs equal those of run S7) the LEF and the
+stand-alone SDCs pass at both levels, and so do the tile's Liberty views. Of
+the top's Liberty views, every arc agrees with the routed timing within 1% or
+0.5 ps but two groups:
+
+* four setup arcs at SS from ``s_axi_araddr`` inputs to ``axi_clk``, where
+  the view asks 0.59 to 0.74 ps more than the routed timing, which is on the
+  safe side;
+* the clock-to-output arcs of ``pi_coarse[11]``, ``pi_coarse[12]`` and
+  ``pi_coarse[13]``, late and early, where the view gives up to 13.3 ps less
+  delay than the routed timing at SS, 9.0 ps at TT and 6.7 ps at FF. That is
+  the unsafe side: the SoC must add 14 ps at SS, 10 ps at TT and 7 ps at FF
+  to those three outputs' delays from ``clk`` when it times them with the
+  views.
 
 The top's views time a gate with one net on two inputs input by input, as
 sign-off does. On such a gate both inputs switch together, and at SS that is

@@ -179,6 +179,10 @@ S5     277e42d   FAIL at the top    +7.839         +19.298        +4.453        
                  with --release
 S6     be5395b   PASS, both levels  +7.839         +20.149        +7.672         `signoff_clean`_
                  with --release
+S7     31126ff   PASS, both levels  +11.763        +9.070         +8.857         `signoff_clean`_
+                 with --release;
+                 mutant-proofs
+                 FAIL
 =====  ========  =================  =============  =============  =============  ==========================
 
 .. _signoff_clean: signoff_clean.rst

@@ -293,3 +293,72 @@ equivalence of the tile's final netlist (``make equiv-tile``) proved the
 whole netlist in the same run.
 
 .. _mutant survivors: mutant_survivors.rst
+
+S7: the first release run of 1.3
+================================
+
+S7 is one ``make signoff`` from a fresh clone of ``31126ff``, with an empty
+build folder, the layout at 4 threads and both sign-off runs at 8 with
+``--release``, and a copy of the locked limits beside the clone. It took 99
+minutes, with other runs on the machine. Its DEFs equal those of P38 (tile
+T14) byte for byte, and ``runs/signoff.csv`` had been renewed from
+``--record`` runs on that build::
+
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  record       14 of 14 items passed, 0 s
+   SIGNOFF PASS rdc_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  lock         3 of 3 items passed, 3 s
+   PASS  clocks       16 of 16 items passed, 1047 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rdc_top: 31 passed; not applicable: frozen, antenna, faults
+
+Twelve of the thirteen project checks passed: ``flat-top``, ``check-vt``,
+``check-latency``, ``check-four-state``, ``check-scan-tile``,
+``check-scan-top``, ``check-floorplan``, ``equiv-tile``, ``equiv-top``,
+``clock-alignment``, ``clock-alignment-signoff`` and the new ``sim-extra``.
+``mutant-proofs`` failed on three of its 20 entries::
+
+   FAIL  top-8-phase0: error: rtl/rdc_top.sv:546 no longer holds 'rdc_tile u_tile_r1_p0 (', expected caught
+   FAIL  selftest-top-8-phase0: error: rtl/rdc_top.sv:576 no longer holds 'rdc_tile u_tile_r1_p1 (', expected missed
+   FAIL  selftest-top-6-link: error: rtl/rdc_top.sv:467 no longer holds '.tile_phase      (2'd2),', expected different
+   17 passed, 3 failed
+
+Each entry edits the RTL at a line number and first checks that the line
+still holds the text it expects. The comment added to the top's request
+invariants in this release moved those lines down by two, and the entries
+were not run again after that change. ``cb4cc3e`` corrects the three numbers,
+and ``make mutant-proofs`` then passes all 20 entries on the same RTL. So
+``make signoff`` of S7 ended with an error, and release 1.3 needs a second
+release run of ``cb4cc3e``.
+
+==============================  ====================  ====================
+figure                          S6 (release 1.2)      S7 (release 1.3)
+==============================  ====================  ====================
+tile setup at SS                +7.839 ps             +11.763 ps
+tile hold at FF                 +7.240 ps             +6.603 ps
+top setup at SS                 +20.149 ps            +9.070 ps
+top hold at FF                  +7.672 ps (both       +8.857 ps (both
+                                modes)                modes)
+port registers from their mean  24.3 / 27.5 / 29.0    14.3 / 18.0 / 19.8
+                                ps at SS / TT / FF    ps at SS / TT / FF
+flat timing, setup / hold       +7.27 / +7.27 ps      +9.83 / +7.74 ps
+clock-pin window, flow's        -67.8 to +42.0 ps     -41.8 to +43.0 ps
+extraction
+clock-pin window, sign-off's    -66.2 to +48.2 ps     -38.4 to +48.1 ps
+extraction
+IR drop, tile / top             0.37% / 1.19%         0.37% / 0.61%
+power, top with its tiles       157.2 mW              155.1 mW
+power, one tile                 11.03 mW              11.07 mW
+top cell area (with spares)     4,462.3 um2           3,961.4 um2
+tile cell area (with spares)    2,395.9 um2           2,436.6 um2
+synthesized cells, tile / top   14,240 / 20,550       14,240 / 20,547
+mutants caught, top             28 of 30, 20 of 20    28 of 30, 20 of 20
+mutants caught, tile            30 of 30, 19 of 20    30 of 30, 19 of 20
+coverage, lines and branches    tile 99.7% / 97.4%,   tile 99.7% / 97.4%,
+                                top 99.9% / 98.7%     top 99.9% / 98.7%
+==============================  ====================  ====================
+
+S7's spares take 38.5 um2 in each tile and 105.2 um2 in the top, so without
+them the cell areas are 2,398.1 and 3,856.2 um2.
