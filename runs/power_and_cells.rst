@@ -184,6 +184,49 @@ remove. With symmetric 5% derates the check itself loses half of that against a 
 without derates. Where both flops sit on one leaf buffer, at most 1.3 ps is left. The 68
 paths that part higher up keep 3.9 to 17.3 ps (median 8.7).
 
+Release 1.3
+===========
+
+The 1.3 figures come from ``make breakdown`` on the build of layout P38, whose
+DEFs equal those of release run S7 byte for byte, with the sign-off outputs of
+that build's own ``--record`` runs (the tile's a whole run). Spare cells are a
+part and a kind of their own.
+
+=====================  ============  ============  ============  ============
+Part (mW, TT)          rdc_tile 1.2  rdc_tile 1.3  rdc_top 1.2   rdc_top 1.3
+=====================  ============  ============  ============  ============
+Clock network          1.635         1.673         5.490         5.418
+Registers              5.248         5.253         12.062        11.623
+Combinational          4.080         4.076         7.218         5.165
+Leakage                0.062         0.064         0.148         0.083
+Spare cells            .             0.000         .             0.001
+Tiles (12 of them)     .             .             132.302       132.794
+Total                  11.025        11.066        157.220       155.084
+=====================  ============  ============  ============  ============
+
+The top's own logic falls from 24.92 to 22.29 mW, mostly combinational power,
+with the 2,387 repair buffers of release 1.2's global route gone. The tile
+rises by 0.04 mW with its new placement; its spares draw 0.35 uW of leakage
+and the top's 0.94 uW. SLVT is 24.4% of the tile's cells (3,777) and 14.4% of
+the top's (3,783), against 23.3% and 21.4%.
+
+=================================================  ==========  ==========
+top, routed cells by kind                          1.2         1.3
+=================================================  ==========  ==========
+logic from synthesis                               14,706      14,997
+registers from synthesis                           4,948       4,948
+hold repair buffer                                 2,887       2,029
+design repair, slew and capacitance buffer         1,721       1,588
+spare cell (``spare_*``)                           .           779
+setup repair, logic rebuilt                        1,320       712
+setup repair, rebuffering                          2,676       155
+clock tree buffer (tree builder)                   293         389
+clock balance delay buffer                         70          73
+=================================================  ==========  ==========
+
+The whole breakdown is not committed; ``make breakdown`` writes it again from
+a build.
+
 What was not checked
 ====================
 
