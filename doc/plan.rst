@@ -1173,7 +1173,10 @@ patch there must be shorter.
 The gates and the tie cells are ``dont_touch``, so repair neither sizes nor
 removes them. The flops are left free, because a ``dont_touch`` flop stops the
 tree builder, and no later step touches a flop that drives nothing. The flops'
-clock, scan enable and scan input are tied low with the other inputs. A used
+clock, scan enable and scan input are tied low with the other inputs. The
+kit's scan flop has no reset pin, as with the design's own flops, so a used
+spare flop that needs a synchronous reset takes it through a spare gate in
+front of its data input. A used
 spare flop is joined to the clock net of its own domain (``clk``, one of the
 reader gates or ``axi_clk``) by the ECO itself, and a clock pin held low costs
 no clock power until then. The spares are placed after the scan chains are
