@@ -200,17 +200,20 @@ def liberty_arcs(path):
             if kind in ("setup_rising", "hold_rising"):
                 check = kind.split("_")[0]
                 for edge in ("rise", "fall"):
-                    arcs[("check", name, related, check, edge)] = (tables["%s_constraint" % edge], "constraint")
+                    arcs[("check", name, related, check, edge)] = (tables["%s_constraint" % edge], "constraint", 0.0)
             elif kind == "rising_edge":
                 edges.setdefault(related, []).append((timing, tables))
             elif kind in ("min_clock_tree_path", "max_clock_tree_path"):
                 side = kind.split("_")[0]
                 for edge in ("rise", "fall"):
-                    arcs[("tree", name, name, side, edge)] = (tables["cell_%s" % edge], "tree")
+                    arcs[("tree", name, name, side, edge)] = (tables["cell_%s" % edge], "tree", 0.0)
             elif kind in ("min_pulse_width", "minimum_period"):
                 ignored[kind] = ignored.get(kind, 0) + 1
             else:
                 raise ValueError("pin %s has an arc of type %s, which this check does not read" % (name, kind))
+        # An output's own capacitance is the wire inside the block, which the delay tables
+        # count in their load and OpenSTA adds to the net's load, driver pin included
+        own = float(pin.attributes.get("capacitance", "0").strip('"'))
         for related, groups in edges.items():
             early = [tables for timing, tables in groups if "sdf_cond" in timing.attributes]
             late = [tables for timing, tables in groups if "sdf_cond" not in timing.attributes]
@@ -220,7 +223,7 @@ def liberty_arcs(path):
                 raise ValueError("pin %s has %d clock-to-output groups for %s" % (name, len(groups), related))
             for side, tables in (("max", late[0]), ("min", early[0])):
                 for edge in ("rise", "fall"):
-                    arcs[("delay", name, related, side, edge)] = (tables["cell_%s" % edge], "delay")
+                    arcs[("delay", name, related, side, edge)] = (tables["cell_%s" % edge], "delay", own)
     return arcs, ignored
 
 
@@ -272,7 +275,7 @@ def routed_arcs(timing):
     return arcs
 
 
-def conditions(key, timing, use):
+def conditions(key, timing, use, own=0.0):
     kind, port, related, side, edge = key
     clock_slew = timing["slews"].get(related)
     if clock_slew is None:
@@ -286,7 +289,8 @@ def conditions(key, timing, use):
     if use == "delay":
         if port not in timing["loads"]:
             raise ValueError("no load at %s" % port)
-        return {"input_net_transition": clock_slew[0], "total_output_net_capacitance": timing["loads"][port]}
+        return {"input_net_transition": clock_slew[0],
+                "total_output_net_capacitance": timing["loads"][port] + own}
     return {"input_net_transition": clock_slew[0 if edge == "rise" else 1]}
 
 
@@ -347,9 +351,9 @@ def check_view(result, level, corner, liberty_path, timing_path):
     # Values
     groups = {}
     for key in sorted(set(liberty) & set(routed)):
-        table, use = liberty[key]
+        table, use, own = liberty[key]
         try:
-            value = table.at(conditions(key, timing, use))
+            value = table.at(conditions(key, timing, use, own))
         except ValueError as error:
             result.check(False, name, "arc %s: %s" % (describe(key), error))
             continue
