@@ -302,17 +302,15 @@ The results are recorded in ``runs/handoff_views.rst``. On the build of
 release 1.3's layout (P38, whose DEFs equal those of run S7) the LEF and the
 stand-alone SDCs pass at both levels, and so do the tile's Liberty views. Of
 the top's Liberty views, every arc agrees with the routed timing within 1% or
-0.5 ps but two groups:
+0.5 ps but four setup arcs at SS from ``s_axi_araddr`` inputs to ``axi_clk``,
+where the view asks 0.59 to 0.74 ps more than the routed timing, which is on
+the safe side.
 
-* four setup arcs at SS from ``s_axi_araddr`` inputs to ``axi_clk``, where
-  the view asks 0.59 to 0.74 ps more than the routed timing, which is on the
-  safe side;
-* the clock-to-output arcs of ``pi_coarse[11]``, ``pi_coarse[12]`` and
-  ``pi_coarse[13]``, late and early, where the view gives up to 13.3 ps less
-  delay than the routed timing at SS, 9.0 ps at TT and 6.7 ps at FF. That is
-  the unsafe side: the SoC must add 14 ps at SS, 10 ps at TT and 7 ps at FF
-  to those three outputs' delays from ``clk`` when it times them with the
-  views.
+Each output pin of the views carries the wire inside the block as its
+capacitance (up to 4.6 fF, on ``pi_coarse[11]``), and its delay tables count
+that capacitance in their load. A timer must therefore add the pin's own
+capacitance to the net's load, as OpenSTA does, or it reads those outputs
+early by up to 13 ps at SS.
 
 The top's views time a gate with one net on two inputs input by input, as
 sign-off does. On such a gate both inputs switch together, and at SS that is

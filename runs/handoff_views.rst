@@ -346,43 +346,52 @@ corner loaded and the views' SDC, missed every arc class at SS (setup by up to
 stay open with these figures; the views ask more setup than the routed timing,
 which is the safe side.
 
-Release 1.3 (run S7)
-====================
+Release 1.3
+===========
 
-``make handoff`` and ``make handoff-check`` were run on the build of release
-run S7. The stand-alone SDCs pass at both levels (36 passed, every port's
-slack equal to the project's, +0.000 ps), and so does the LEF check (tile 6
-and top 11 passed). The Liberty check fails on the top: the tile's views pass
-every arc class at every corner, and the top's fail on two groups of arcs.
+``make handoff`` and ``make handoff-check`` were first run on the build of
+layout P38, whose DEFs equal those of release run S7. The stand-alone SDCs
+passed at both levels (36 passed, every port's slack equal to the project's,
++0.000 ps), and so did the LEF check (tile 6 and top 11 passed). The Liberty
+check failed on the top, on four setup arcs and on the clock-to-output arcs
+of three outputs.
+
+The four setup arcs are among the AXI address inputs of release 1.2's five
+(``s_axi_araddr[4]``, ``[5]``, ``[6]`` and ``[10]`` falling, +0.59 to +0.74
+ps), with the cause still unexplained (above), and no new cause was found.
+
+The clock-to-output arcs of ``pi_coarse[11]``, ``[12]`` and ``[13]``, late and
+early at every corner, came out 4 to 13 ps below the routed timing::
+
+   FAIL  rdc_top SS clock to output, late: pi_coarse[11] rise max from clk view 602.35 ps, routed 614.79 ps, -12.43 ps beyond 6.15
+
+The router's timer with the views' settings and OpenROAD time the path
+within 0.01 ps of each other. In this layout the path ends in an inverter
+that drives 7.7 fF with a 98 ps slew and a slew repair buffer on a net with
+14.6 ps of wire delay, where S6 had a hold buffer beside the pin. The view
+gives each output the wire capacitance of its port net as its pin
+capacitance (4.59 fF on ``pi_coarse[11]``), and the first index of its load
+axis is that same value, so the tables count it in the load. The check read
+them at the external load alone (5 fF). Read at the external load plus the
+pin's own capacitance, every one of the 36 failing arcs agrees within 0.5 ps
+(``pi_coarse[11]`` late rise: 615.19 against 614.79 ps). OpenSTA, reading
+the SS view in a wrapper with 5 fF on ``pi_coarse[11]``, puts 9.59 fF on
+that net, the driver pin's 4.59 fF included. So the views were right and the
+check was wrong, which the slow driver on these three long nets showed for
+the first time. The check now adds the pin's own capacitance to the load of
+every clock-to-output arc.
 
 ========  ======  ==============  ==============  ===============  ===============  =====
 level     corner  setup           hold            late out         early out        tree
 ========  ======  ==============  ==============  ===============  ===============  =====
-tile      SS      -0.38           -0.07           -0.30            -0.62            -0.02
-tile      FF      +0.47           -0.04           +0.11            -0.26            +0.03
-top       SS      +0.74 (4)       -0.25           -12.43 (6)       -13.33 (6)       -0.09
-top       TT      +0.56           +0.13           -8.74 (6)        -9.01 (6)        +0.06
-top       FF      +0.52           -0.12           -6.30 (6)        -6.71 (6)        +0.04
+tile      SS      -0.38           -0.07           +0.39            -0.24            -0.02
+tile      FF      +0.47           -0.04           +0.24            -0.15            +0.03
+top       SS      +0.74 (4)       -0.25           +1.06            -0.74            -0.09
+top       TT      +0.56           +0.13           +0.62            -0.44            +0.06
+top       FF      +0.52           -0.12           +0.66            -0.33            +0.04
 ========  ======  ==============  ==============  ===============  ===============  =====
 
-The worst difference, view minus routed, in ps, with the arcs outside the
-limit (1% of the arc or 0.5 ps, whichever is larger) in brackets.
-
-The four setup arcs are the AXI address inputs of release 1.2's five
-(``s_axi_araddr[4]``, ``[5]``, ``[6]`` and ``[10]`` falling, +0.59 to +0.74 ps),
-with the cause still unexplained (above), and no new cause was found.
-
-The clock-to-output arcs of ``pi_coarse[11]``, ``[12]`` and ``[13]`` (reader
-r1's coarse code) are new in this release. The views give them 4 to 13 ps
-less delay than the routed timing, at every corner, late and early, which is
-the unsafe side for the SoC. In S6 the path of ``pi_coarse[11]`` ran from its
-port register through an inverter, an output buffer and a hold buffer, with
-slews under 40 ps, and arrived at 538.5 ps at SS. In S7 its port register
-stands far from the pin, the inverter drives 7.7 fF with a 98 ps slew, a slew
-repair buffer drives a net with 14.6 ps of wire delay, and the path arrives at
-645.5 ps. The router's timer with the views' settings and OpenROAD time this
-path within 0.01 ps of each other, so the difference arises in the view
-writer's model of these outputs, and it follows the long, slow nets at the
-end of the path. That was not confirmed further, and no fix was made in this
-release, because any fix moves the layout and needs a new release run. The
-arcs are listed open in the README with these figures.
+The worst difference, view minus routed, in ps, with the corrected check on
+P38's build, and the arcs outside the limit (1% of the arc or 0.5 ps,
+whichever is larger) in brackets. ``make handoff-selftest`` passes all six
+cases with the corrected check.

@@ -331,7 +331,7 @@ invariants in this release moved those lines down by two, and the entries
 were not run again after that change. ``cb4cc3e`` corrects the three numbers,
 and ``make mutant-proofs`` then passes all 20 entries on the same RTL. So
 ``make signoff`` of S7 ended with an error, and release 1.3 needs a second
-release run of ``cb4cc3e``.
+release run, of ``263f477``, which also corrects the hand-off's Liberty check.
 
 ==============================  ====================  ====================
 figure                          S6 (release 1.2)      S7 (release 1.3)
