@@ -490,7 +490,7 @@ part in the change got the statement of work and the changed specification,
 worked the enables, resets, scan, timing and the removals through them by hand,
 and reported thirteen findings (G1 to G13). The covering figures come from the
 release run S5 unless a row names another run. Rows G3 and G12 give the
-figures of release 1.3's release run S7.
+figures of release 1.3's release run S8.
 
 .. list-table::
    :header-rows: 1
@@ -536,7 +536,7 @@ figures of release 1.3's release run S7.
        sign-off.
      - ``make breakdown``, sign-off ``slack`` at FF
      - met: hold +6.6 ps in the tile and +8.9 ps in the top in function and
-       in shift (release run S7 of release 1.3; S5 had +4.5 ps in shift, see
+       in shift (release run S8 of release 1.3; S5 had +4.5 ps in shift, see
        G12)
    * - G4
      - medium
@@ -623,7 +623,7 @@ figures of release 1.3's release run S7.
      - sign-off ``slack`` in shift mode, ``make check-scan-top``
      - met: the shift mode's worst hold at FF is +8.9 ps, on a functional
        path, and no path from ``scan_en`` is among its ten worst, the tenth
-       at +9.8 ps (release run S7; in S5 a path from ``scan_en`` to a flop's
+       at +9.8 ps (release run S8; in S5 a path from ``scan_en`` to a flop's
        SE held +4.5 ps, which release 1.2's ECO repaired)
    * - G13
      - medium

@@ -9,8 +9,8 @@ readers, feeds it the ADC words, the core clock and the AXI4-Lite bus, and
 takes the equalized samples to the detector. The function and the cycle
 relations are given in *Birchwood-RDC specification* and *Birchwood-RDC ports
 and registers*. This note covers what the SoC's floorplan, clocks, power grid
-and sign-off must provide. Figures come from the sign-off run S7 of release
-1.3 on commit 31126ff, or from timing sessions on its final databases.
+and sign-off must provide. Figures come from the release run S8 of release
+1.3 on commit 263f477, or from timing sessions on its final databases.
 
 Outline
 =======
@@ -177,7 +177,7 @@ FF      498.20 / 56.32 ps       162.70 / 43.02 ps       -56.3 to +43.0 ps
 ======  ======================  ======================  ====================
 
 Over the three corners ``axi_clk`` may arrive from 41.8 ps before to 43.0 ps
-after ``clk`` (release 1.3). On sign-off's own extraction of run S7
+after ``clk`` (release 1.3). On sign-off's own extraction of run S8
 (``make clock-alignment-signoff``) the window is -38.4 to +48.1 ps (SS
 -38.4 to +75.7, TT -78.8 to +56.3, FF -51.2 to +48.1 ps). Release 1.2 had
 -67.8 to +42.0 ps. The early side is set by the setup of the paths from
@@ -250,10 +250,10 @@ top's rows and to the tiles' M6 supply pins (15 on each net in every tile).
 ==============================  ===========  ==============  ==================
 figure                          limit        measured        run
 ==============================  ===========  ==============  ==================
-static drop in the tile         0.8%         0.37% (2.6 mV)  S7, tile sign-off
-static drop in the top          1.2%         0.61% (4.3 mV)  S7, top sign-off
-sum of the two                  2%           0.98%           S7
-power at the workload, TT       not limited  155.1 mW        S7, top sign-off
+static drop in the tile         0.8%         0.37% (2.6 mV)  S8, tile sign-off
+static drop in the top          1.2%         0.61% (4.3 mV)  S8, top sign-off
+sum of the two                  2%           0.98%           S8
+power at the workload, TT       not limited  155.1 mW        S8, top sign-off
 ==============================  ===========  ==============  ==================
 
 The specification's 2% limit is shared between the levels because their drops
@@ -276,7 +276,7 @@ the top's set. The tile's set is what the top was built and timed with.
 ==============================  ======================================  ==========================================
 view                            written by                              checked against
 ==============================  ======================================  ==========================================
-GDS (``rdc_top.gds``)           the GDS merge of the final DEF with     sign-off's DRC and LVS (run S7)
+GDS (``rdc_top.gds``)           the GDS merge of the final DEF with     sign-off's DRC and LVS (run S8)
                                 the kit's and the tile's GDS
 LEF (``rdc_top.lef``)           the router's abstract, its              the final DEF and the GDS: pins, outline,
                                 obstructions cut to the L less the      obstructions, notch and its clearance,
@@ -299,7 +299,7 @@ scan chains                     traced from the final netlist           ``check-
 ==============================  ======================================  ==========================================
 
 The results are recorded in ``runs/handoff_views.rst``. On the build of
-release 1.3's layout (P38, whose DEFs equal those of run S7) the LEF and the
+release run S8 the LEF and the
 stand-alone SDCs pass at both levels, and so do the tile's Liberty views. Of
 the top's Liberty views, every arc agrees with the routed timing within 1% or
 0.5 ps but four setup arcs at SS from ``s_axi_araddr`` inputs to ``axi_clk``,

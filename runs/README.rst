@@ -183,6 +183,8 @@ S7     31126ff   PASS, both levels  +11.763        +9.070         +8.857        
                  with --release;
                  mutant-proofs
                  FAIL
+S8     263f477   PASS, both levels  +11.763        +9.070         +8.857         `signoff_clean`_
+                 with --release
 =====  ========  =================  =============  =============  =============  ==========================
 
 .. _signoff_clean: signoff_clean.rst

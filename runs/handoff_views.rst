@@ -391,7 +391,14 @@ top       TT      +0.56           +0.13           +0.62            -0.44        
 top       FF      +0.52           -0.12           +0.66            -0.33            +0.04
 ========  ======  ==============  ==============  ===============  ===============  =====
 
-The worst difference, view minus routed, in ps, with the corrected check on
-P38's build, and the arcs outside the limit (1% of the arc or 0.5 ps,
-whichever is larger) in brackets. ``make handoff-selftest`` passes all six
-cases with the corrected check.
+The worst difference, view minus routed, in ps, with the corrected check, and
+the arcs outside the limit (1% of the arc or 0.5 ps, whichever is larger) in
+brackets. These are the figures of P38's build and, unchanged, of the
+release run S8's build, where ``make handoff`` ended with exit 0 and ``make
+handoff-check`` gave::
+
+   PASS  make handoff-check-sdc            36 passed, 0 failed
+   FAIL  make handoff-check-liberty        43 passed, 1 failed (the four setup arcs)
+   PASS  make handoff-check-lef            tile 6 passed, top 11 passed
+
+``make handoff-selftest`` passed all six cases on S8's build.

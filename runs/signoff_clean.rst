@@ -362,3 +362,31 @@ coverage, lines and branches    tile 99.7% / 97.4%,   tile 99.7% / 97.4%,
 
 S7's spares take 38.5 um2 in each tile and 105.2 um2 in the top, so without
 them the cell areas are 2,398.1 and 3,856.2 um2.
+
+S8: the release run of 1.3
+==========================
+
+S8 is one ``make signoff`` from a fresh clone of ``263f477``, with an empty
+build folder, the layout at 4 threads and both sign-off runs at 8 with
+``--release``, and a copy of the locked limits beside the clone. It took 88
+minutes. ``263f477`` differs from S7's commit only in records, the
+specification's text, the mutant proofs' line numbers and the hand-off's
+Liberty check, so its layouts are S7's and every sign-off figure equals S7's
+(the table above)::
+
+   PASS  rebuilt      4 of 4 items passed, 2 s
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  record       14 of 14 items passed, 0 s
+   SIGNOFF PASS rdc_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   PASS  rebuilt      4 of 4 items passed, 3 s
+   PASS  lock         3 of 3 items passed, 3 s
+   PASS  clocks       16 of 16 items passed, 1132 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS rdc_top: 31 passed; not applicable: frozen, antenna, faults
+
+Every one of the thirteen project checks passed: ``flat-top``, ``check-vt``,
+``check-latency``, ``check-four-state``, ``check-scan-tile``,
+``check-scan-top``, ``check-floorplan``, ``equiv-tile``, ``equiv-top``,
+``mutant-proofs`` (20 passed), ``clock-alignment``,
+``clock-alignment-signoff`` and ``sim-extra``. ``make signoff`` ended with
+exit 0.
