@@ -199,7 +199,7 @@ which at every ``axi_clk`` edge matches the core's own reset in the cycle
 before that edge. Both are ``axi_clk`` registers, so the READY outputs change
 only on ``axi_clk`` edges. AW and W may come in either order
 or together. The write is issued at the ``axi_clk`` edge of the later of the
-two handshakes.
+two handshakes, or after a read in progress, as described below.
 
 The register file takes every request from the slave through a request
 register on ``clk`` beside the slave (the address selects, data, strobes, the
@@ -237,12 +237,49 @@ edge  event
 ====  ===========================================================================
 
 With BREADY and RREADY held high the slave completes at most one write every
-four ``axi_clk`` cycles, and likewise one read. A read is issued at its handshake only if no
-write is held, in progress or being issued on the same edge. Otherwise it is
-issued at the edge at which that write's BVALID rises, so a read never passes
-a write. Note that this includes a write of which only AW or only W has
-arrived, so a master must not hold back the other half of a write while it
-waits for a read.
+four ``axi_clk`` cycles, and likewise one read.
+
+Reads and writes are never in flight together, which keeps them apart in the
+register file and on the readers' coefficient read port. A read is issued at
+its handshake (or at once, if it is held) unless a write is in progress or is
+being issued on the same edge. Otherwise it is issued at the edge at which that
+write's BVALID rises, so it returns the written value. A write of which only AW
+or only W has arrived does not hold a read back: the read passes it and returns
+the value from before that write. A write whose AW and W have both arrived is
+issued at once unless a read is in progress. Otherwise it is issued at the edge
+at which that read's RVALID rises. When a read and a write become ready on the
+same edge, the write goes first.
+
+So RVALID depends only on ARVALID and ARREADY, never on WVALID or BREADY, and
+BVALID depends only on the write's own handshakes and on a read already issued,
+never on RREADY. A master may hold back W (or AW) until it has the data of a
+read. Release 1.3 made a read wait for a write of which only one half had
+arrived, so such a master deadlocked, and it could issue a write while a read
+was in flight.
+
+Write, with AW at edge 10 and W held back until RVALID of a read whose AR
+handshake is at edge 12:
+
+====  ===========================================================================
+edge  event
+====  ===========================================================================
+10    AW handshake. AWREADY falls.
+12    AR handshake. The read is issued past the lone AW.
+16    RVALID rises with the value from before the write.
+18    W handshake. The write is issued.
+22    BVALID rises.
+====  ===========================================================================
+
+Read, with the AR handshake at edge 10, and AW and W both at edge 12:
+
+====  ===========================================================================
+edge  event
+====  ===========================================================================
+10    AR handshake. The read is issued.
+12    AW and W handshakes. The write waits for the read.
+14    RVALID rises, and the write is issued on the same edge.
+18    BVALID rises.
+====  ===========================================================================
 
 A register written at core edge p is used by the core from the cycle after p.
 A tile setting goes to the ``cfg_`` port register at p, and the tiles' FIR,
@@ -251,13 +288,21 @@ slicer or correlator use it from the cycle after edge p+2.
 Resets in the middle of a transfer
 ----------------------------------
 
-A core reset cuts each transfer that has not yet received its response. At
-each ``axi_clk`` edge at which ``core_ok`` is low, a write that is held or in
-progress is answered with SLVERR (BVALID rises), even if only its address or
-only its data has arrived, and a read is answered with SLVERR and RDATA 0. A response already raised before the reset keeps its
-value. The core reset also returns the registers to their reset values, so
-SLVERR tells the master that the write may not have taken effect. No new
-transfer is accepted while the core reset lasts.
+A core reset cuts each transfer that has both its halves and has not yet
+received its response. At the first ``axi_clk`` edge at which ``core_ok`` is
+low, a write that is in progress, or whose AW and W have both arrived, is
+answered with SLVERR (BVALID rises), and a read that is held or in progress is
+answered with SLVERR and RDATA 0. A response already raised before the reset
+keeps its value. The core reset also returns the registers to their reset
+values, so SLVERR tells the master that the write may not have taken effect.
+No new transfer is accepted while the core reset lasts.
+
+A write of which only AW or only W has arrived is not cut, because AXI lets
+BVALID rise only after both handshakes. Its half stays held through the
+reset. The other half is accepted after the reset, and the write is then
+performed on the registers' reset values and answered as usual. Release 1.3
+answered such a write with SLVERR at the reset, and its late W was then paired
+with the next AW.
 
 An AXI reset returns the slave to idle. The slave registers
 ``s_axi_aresetn``, so the READY outputs fall after the first edge that sees it
@@ -275,7 +320,9 @@ and are 0 (OKAY) after an AXI reset.
 
 An AW, W or AR presented in the first ``axi_clk`` cycle after either reset
 ends is accepted on the edge that ends that cycle, provided no earlier response
-is still waiting for its READY.
+is still waiting for its READY and, after a core reset, no half of a write of
+the same channel is held through it (a held AW keeps AWREADY low until its
+write completes, and a held W likewise WREADY).
 
 Requests that meet
 ==================
@@ -301,6 +348,22 @@ Requests that meet
        because of its ``batch_code`` field.
    * - read and write of one register, held together
      - The write goes first and the read returns the new value.
+   * - read, with AW (or W) of a write held and its other half held back
+       by the master until RVALID
+     - The read is issued past the half write and returns the value from
+       before it. The write completes once its other half arrives. Release
+       1.3 waited for the write, and the transfer never completed.
+   * - read in flight, and AW and W of a write to the same ``COEF`` k (partial
+       strobes) on the next ``axi_clk`` edge
+     - The read returns the value from before the write. The write is issued
+       at the edge at which RVALID rises, and performed with its strobes on
+       the master copy and the tiles. Release 1.3 issued the write while the
+       read was in flight.
+   * - core reset while only AW or only W of a write has arrived
+     - The half is held through the reset. The write completes with its
+       other half on the reset register values and is answered as usual, and
+       the next write goes to its own address. Release 1.3 answered with SLVERR at the
+       reset and wrote the late W's data to the next write's address.
    * - AXI write to ``FREQ`` and the integrator update on the same edge
      - The AXI value wins. On that edge the phase accumulator still adds
        the old ``FREQ``.
@@ -314,7 +377,10 @@ Requests that meet
      - The request is cancelled. A write not yet performed changes no
        register, and no response is given.
    * - access in the first cycle after a core or AXI reset ends
-     - Accepted.
+     - Accepted, as described above. After a core reset, a half write held
+       through the reset completes when its other half arrives. A read in
+       that first cycle passes it, unless the other half arrives on the same
+       edge, when the write goes first.
    * - write to a stopped reader
      - Kept. Coefficients and tile settings are performed at once, since a
        stopped reader makes no LMS writes, and reach the master copy and
