@@ -167,6 +167,7 @@ ALL_RESULTS += $(TILE_FINAL) $(TILE_GDS) $(TILE_VIEWS_KEY) $(TILE_PICTURE)
 # Simulation and the top
 include tools/sim.mk
 -include flow/rdc_top/rules.mk
+include flow/rdc_top/metal_eco.mk
 include tools/checks.mk
 
 .PHONY: all
