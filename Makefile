@@ -173,6 +173,7 @@ include tools/checks.mk
 .PHONY: all
 all: $(ALL_RESULTS)
 include tools/equivalence.mk
+include tools/eco_diff.mk
 include tools/shared_input.mk
 include flow/handoff.mk
 include flow/report/breakdown.mk
