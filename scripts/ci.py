@@ -11,10 +11,11 @@ import sys
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-LEVELS = ["rdc_tile", "rdc_top"]
+LEVELS = ["rdc_tile", "rdc_top", "rdc_top_eco"]
 
-# Flow targets: both levels through detailed routing and the ECO
-FLOW_TARGETS = ["views-tile", "final-top"]
+# Flow targets: both levels through detailed routing and the ECO, then release 1.4's metal
+# change on the routed top
+FLOW_TARGETS = ["views-tile", "final-top", "final-eco"]
 
 # The stage whose database the early sign-off judges before routing, and the routed one that
 # the floorplan and scan targets are held to, as make signoff holds them. The tile's
@@ -87,8 +88,10 @@ def router_checks(keys):
     """Violations left by the last detailed routing of each level that has routed."""
     results = []
     for level in LEVELS:
-        # The ECO's incremental routing comes after the main detailed routing
-        logs = [os.path.join(ROOT, "build", level, "logs", name) for name in ("5_route.log", "5_2_eco.log")]
+        # The ECO's incremental routing comes after the main detailed routing, and the metal
+        # change's routing of its own nets after both
+        logs = [os.path.join(ROOT, "build", level, "logs", name)
+                for name in ("5_route.log", "5_2_eco.log", "7_2_route.log")]
         logs = [log for log in logs if os.path.isfile(log)]
         if not logs:
             continue
@@ -122,6 +125,9 @@ def main():
         "signoff rdc_top function": (["signoff", "run", "signoff/rdc_top.toml", "-j", threads,
                                       "--only", "lock,design,bench,coverage,mutants",
                                       "--out", "build/signoff/rdc_top.function"], 3600),
+        "signoff rdc_top_eco function": (["bash", "-c", "make eco-src && signoff run signoff/rdc_top_eco.toml -j "
+                                          + threads + " --only lock,design,bench"
+                                          + " --out build/signoff/rdc_top_eco.function"], 3600),
         "model checks": (["python3", "model/check_model.py"], 1200),
         "model self-test": (["python3", "model/check_model.py", "--self-test"], 1200),
         "vectors regenerate": (["python3", "model/gen_cases.py", "--verify"], 1200),
@@ -130,7 +136,7 @@ def main():
     }
     # Judged once the flow has ended
     second = {}
-    for level in LEVELS:
+    for level in ["rdc_tile", "rdc_top"]:
         def_file = PLACED_DEF[level]
         second["signoff %s early" % level] = (["signoff", "run", "signoff/%s.toml" % level, "-j", threads,
                                                 "--early", def_file, "--out", "build/signoff/%s.early" % level], 3600)
@@ -140,7 +146,7 @@ def main():
     # One make at a time on the build folder, since the stage keys are rewritten in place
     second["netlist checks"] = (["make", "THREADS=" + threads, "equiv-tile", "equiv-top", "equiv-selftest",
                                  "check-vt", "check-scan-tile", "check-scan-top", "check-latency",
-                                 "check-selftest", "flat-top", "flat-top-selftest"], 3600)
+                                 "check-selftest", "flat-top", "flat-top-selftest", "eco-diff"], 3600)
 
     def submit(pool, name, command, timeout):
         return pool.submit(run, name, command, os.path.join(logs, name.replace(" ", "_") + ".log"), timeout)
