@@ -641,6 +641,107 @@ figures of release 1.3's release run S8.
      - passes: batches end on f + 3 and f + 35, on f + 23 and on f + 31, and
        no tile sends and no update takes a word of them
 
+Review of the AXI ordering change
+=================================
+
+Release 1.4 changes the order in which the AXI4-Lite slave issues reads and
+writes, and what a core reset does to a write of which only one half has
+arrived. Rows E1 to E3 were found by reading the interface description and the
+slave's RTL, and by one review of the planned change, each traced signal by
+signal. The change is made as a metal-only ECO on 1.3's routed top, so the
+runs below are in the ECO's patched bench (``eco/axi_ordering.patch``). Each
+was also run on 1.3's RTL with the same vectors, where it fails, which is the
+evidence that the fault was there.
+
+A second reviewer who had no part in the patch read it against the AXI
+dependency rules and the interface description, traced every arrival order
+of AW, W and AR over two and three edges, both resets at each point of a
+transfer, a tile-setting write waiting for the ``cfg_`` port, ``COEF`` k
+reads against held and issued partial writes, the coefficient select and the
+slave's assertions, and found no fault in the RTL. The three faults it found
+in the interface description (F1 to F3) are corrected there. It did not read
+the timing of the changed paths, the netlist, the layout, the bench or the
+model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 17 6
+
+   * - id
+     - severity
+     - failing case
+     - answer
+     - covered by
+     - status
+   * - E1
+     - high
+     - AW at ``axi_clk`` edge e, AR at e+2, and W held back by the master
+       until it has RDATA, which AXI allows. 1.3 counted the lone AW as an
+       open write, so the read waited for the write, the write for W, and W
+       for the read: RVALID never rose.
+     - A read waits only for a write that is issued or being issued on the
+       same edge. It passes a half write and returns the value from before
+       it.
+     - ``e1_half_write`` (AW first, and W first). On 1.3's RTL RVALID is
+       missing at cycle 108.
+     - met
+   * - E2
+     - medium
+     - AR issued at e, AW and W at e+2. 1.3 issued the write at once, so
+       both busy flags were high together and the slave's assertion failed
+       at e+4.
+     - A write with both halves waits for a read in flight and is issued at
+       the edge at which that read is done. BVALID never waits on RREADY.
+     - ``e2_coef_read_write`` (a ``COEF`` k read and a one-byte write to it on
+       each reader, two with RREADY held low). On 1.3's RTL the assertion
+       fails at edge 86 and BVALID comes early at cycle 88.
+     - met
+   * - E3
+     - high
+     - AW to ``COEF`` 3 at e, then a core reset. 1.3 answered the write with
+       SLVERR though W was never taken. The late W was then taken with no
+       address and written to the next AW's register, and every later write
+       stayed one W behind until an AXI reset.
+     - A core reset cuts a write only if it is issued or has both halves. A
+       lone AW or W stays held through the reset, and the write completes
+       with its other half on the reset register values.
+     - ``e3_reset_half_write`` (a lone AW and a lone W across core resets,
+       each followed by its other half and a second write, all 96 registers
+       read back) and ``reset_first_access``. On 1.3's RTL BVALID with SLVERR
+       comes at cycle 208 (108 in the second run).
+     - met
+   * - F1
+     - low
+     - A half write held through a core reset, and W and AR both in the first
+       cycle after it: the write goes first, as for any write and read ready
+       on one edge, but the requests-that-meet row said the read passes.
+     - The row now says that the read passes a half write unless the other
+       half arrives on the same edge.
+     - ``reset_first_access`` (AW and AR together after a lone W was held)
+     - met
+   * - F2
+     - low
+     - A lone AW1 held through a core reset, and AW2 in the first cycle after
+       it: AWREADY stays low until AW1's write completes, but the text said
+       every first-cycle access is accepted.
+     - The text now names the held half as an exception. There is no
+       deadlock, because W may not wait for AWREADY.
+     - none; the text alone changed
+     - met
+   * - F3
+     - low
+     - A lone AW to an unmapped address held through a core reset: the write
+       completes with SLVERR, but the row said OKAY.
+     - The row now says the write is answered as usual.
+     - none; the text alone changed
+     - met
+
+The runs of the change are an extra bench of the ECO's sign-off
+configuration, like 1.3's two extra runs, and ``make sim-extra-eco`` runs
+them. The one locked run whose expected order changed is ``port_collisions``:
+a ``SCRATCH`` read that arrives with a lone AW now passes it and returns the
+old value eight edges sooner.
+
 Notes on the covering runs
 ==========================
 
