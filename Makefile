@@ -189,22 +189,26 @@ check-floorplan: $(TILE_FINAL) $(TOP_FINAL) $(TILE_VIEWS_KEY)
 	python3 checks/floorplan_check.py rdc_tile $(TILE_FINAL_DEF)
 	python3 checks/floorplan_check.py rdc_top $(TOP_FINAL_DEF) --macro-lef $(TILE_LEF)
 
-# Whole sign-off of both levels from a clean build, the tile first since the top's
-# check of its levels reads the tile's run, then every project check on the same build.
-# SIGNOFF_THREADS sets the cores of the two sign-off runs alone, so that the layout keeps
-# the thread count that it was built with. SIGNOFF_FLAGS ?= --record writes the figures to
-# runs/signoff.csv; a release run adds --release.
+# Whole sign-off from a clean build: the tile first, since the tops' check of their levels
+# reads the tile's run, then 1.3's top, then release 1.4's ECO'd top, and every project
+# check on the ECO'd top on the same build. SIGNOFF_THREADS sets the cores of the sign-off
+# runs alone, so that the layout keeps the thread count that it was built with.
+# SIGNOFF_FLAGS ?= --record writes the figures to runs/signoff.csv; a release run adds
+# --release. 1.3's own project checks are make SIGNOFF_CHECKS="$(SIGNOFF_CHECKS_BASE)".
 SIGNOFF_THREADS ?= $(THREADS)
 SIGNOFF_FLAGS ?= --record
-SIGNOFF_CHECKS := flat-top check-vt check-latency check-four-state check-scan-tile check-scan-top \
+SIGNOFF_CHECKS_BASE := flat-top check-vt check-latency check-four-state check-scan-tile check-scan-top \
   check-floorplan equiv-tile equiv-top mutant-proofs clock-alignment clock-alignment-signoff sim-extra
+SIGNOFF_CHECKS = $(ECO_SIGNOFF_CHECKS) eco-diff eco-diff-selftest
 
 .PHONY: signoff
 signoff:
 	$(MAKE) THREADS=$(THREADS) gds-tile views-tile picture-tile gds-top views-top picture-top
+	$(MAKE) THREADS=$(THREADS) eco-src synth-eco gds-eco views-eco picture-eco
 	status=0; \
 	signoff run signoff/rdc_tile.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/rdc_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/rdc_top_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  if $(MAKE) THREADS=$(THREADS) $$check; then echo "PASS  make $$check"; \
 	  else echo "FAIL  make $$check"; status=1; fi; \

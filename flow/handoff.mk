@@ -18,15 +18,37 @@ $(3) FLOW_LIB=$(FLOW_LIB) openroad -no_init -no_splash -exit -threads 1 $(1) > $
   || { grep -E "ERROR|Error" $(2) | head -20; tail -20 $(2); exit 1; }
 endef
 
+# The top's hand-off is release 1.3's top, or with HANDOFF_TOP=eco the ECO'd top of release
+# 1.4 in folders of its own. The ECO keeps 1.3's LEF and SDCs.
+HANDOFF_TOP ?= base
+ifeq ($(HANDOFF_TOP),eco)
+HANDOFF := $(BUILD)/handoff_eco
+HANDOFF_CHECKS := $(BUILD)/checks/handoff_eco
+HANDOFF_TOP_DEF := $(ECO_FINAL_DEF)
+HANDOFF_TOP_SPEF := $(ECO_SPEF)
+HANDOFF_TOP_GDS := $(ECO_GDS)
+HANDOFF_TOP_NETLIST := $(ECO_FINAL_NETLIST)
+HANDOFF_TOP_VIEWS_DIR := $(ECO_VIEWS_DIR)
+HANDOFF_TOP_BUILD := $(ECO_BUILD)
+else
+HANDOFF_TOP_DEF := $(TOP_FINAL_DEF)
+HANDOFF_TOP_SPEF := $(TOP_SPEF)
+HANDOFF_TOP_GDS := $(TOP_GDS)
+HANDOFF_TOP_NETLIST := $(TOP_FINAL_NETLIST)
+HANDOFF_TOP_VIEWS_DIR := $(TOP_VIEWS_DIR)
+HANDOFF_TOP_BUILD := $(TOP_BUILD)
+endif
+HANDOFF_TOP_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_VIEWS_DIR)/rdc_top_$(corner).lib)
+
 HANDOFF_SESSION_rdc_tile = DEF=$(TILE_FINAL_DEF) SPEF=$(TILE_SPEF)
-HANDOFF_SESSION_rdc_top = DEF=$(TOP_FINAL_DEF) SPEF=$(TOP_SPEF) TILE_LEF=$(TILE_LEF) \
+HANDOFF_SESSION_rdc_top = DEF=$(HANDOFF_TOP_DEF) SPEF=$(HANDOFF_TOP_SPEF) TILE_LEF=$(TILE_LEF) \
   TILE_LIB_SS=$(TILE_LIB_SLOW) TILE_LIB_TT=$(TILE_LIB_TYPICAL) TILE_LIB_FF=$(TILE_LIB_FAST)
 HANDOFF_INPUTS_rdc_tile = $(TILE_FINAL_DEF) $(TILE_SPEF) $(HANDOFF_SCRIPTS)/session.tcl
-HANDOFF_INPUTS_rdc_top = $(TOP_FINAL_DEF) $(TOP_SPEF) $(TILE_VIEWS) $(HANDOFF_SCRIPTS)/session.tcl
+HANDOFF_INPUTS_rdc_top = $(HANDOFF_TOP_DEF) $(HANDOFF_TOP_SPEF) $(TILE_VIEWS) $(HANDOFF_SCRIPTS)/session.tcl
 HANDOFF_VIEWS_rdc_tile = $(TILE_VIEWS)
-HANDOFF_VIEWS_rdc_top = $(TOP_LEF) $(TOP_LIBS)
+HANDOFF_VIEWS_rdc_top = $(TOP_LEF) $(HANDOFF_TOP_LIBS)
 HANDOFF_VIEWS_SDC_rdc_tile = $(TILE_BUILD)/views/rdc_tile_views.sdc
-HANDOFF_VIEWS_SDC_rdc_top = $(TOP_VIEWS_DIR)/rdc_top_views.sdc
+HANDOFF_VIEWS_SDC_rdc_top = $(HANDOFF_TOP_VIEWS_DIR)/rdc_top_views.sdc
 
 # Collected files
 # Each level's folder holds its GDS, LEF, Liberty at each corner, final netlist with scan,
@@ -40,9 +62,9 @@ endef
 HANDOFF_FROM_rdc_tile := rdc_tile.gds:$(TILE_GDS) rdc_tile.lef:$(TILE_LEF) rdc_tile_SS.lib:$(TILE_LIB_SLOW) \
   rdc_tile_TT.lib:$(TILE_LIB_TYPICAL) rdc_tile_FF.lib:$(TILE_LIB_FAST) rdc_tile.v:$(TILE_FINAL_NETLIST) \
   rdc_tile.spef:$(TILE_SPEF)
-HANDOFF_FROM_rdc_top := rdc_top.gds:$(TOP_GDS) rdc_top.lef:$(TOP_LEF) \
-  $(foreach corner,$(HANDOFF_CORNERS),rdc_top_$(corner).lib:$(TOP_VIEWS_DIR)/rdc_top_$(corner).lib) \
-  rdc_top.v:$(TOP_FINAL_NETLIST) rdc_top.spef:$(TOP_SPEF)
+HANDOFF_FROM_rdc_top := rdc_top.gds:$(HANDOFF_TOP_GDS) rdc_top.lef:$(TOP_LEF) \
+  $(foreach corner,$(HANDOFF_CORNERS),rdc_top_$(corner).lib:$(HANDOFF_TOP_VIEWS_DIR)/rdc_top_$(corner).lib) \
+  rdc_top.v:$(HANDOFF_TOP_NETLIST) rdc_top.spef:$(HANDOFF_TOP_SPEF)
 
 handoff_name = $(word 1,$(subst :, ,$(1)))
 handoff_source = $(word 2,$(subst :, ,$(1)))
@@ -135,8 +157,10 @@ handoff-check-liberty: $(HANDOFF_ARCS) $(HANDOFF_FILES)
 # LEF against the GDS and the final DEF, with a clear slot at every signal pin. The top's
 # notch is the floorplan's, 186.894 by 83.700 um at the south-east corner.
 HANDOFF_NOTCH_rdc_top := --notch 186.894 83.700
-HANDOFF_LEF_CHECK = $(HANDOFF_PYTHON) checks/lef_views.py --level $(1) --lef $(2) --def $(BUILD)/$(1)/6_final.def \
-  --gds $(HANDOFF)/$(1)/$(1).gds --lyt $(BUILD)/$(1)/objects/klayout.lyt $(HANDOFF_NOTCH_$(1))
+HANDOFF_BUILD_rdc_tile = $(TILE_BUILD)
+HANDOFF_BUILD_rdc_top = $(HANDOFF_TOP_BUILD)
+HANDOFF_LEF_CHECK = $(HANDOFF_PYTHON) checks/lef_views.py --level $(1) --lef $(2) --def $(HANDOFF_BUILD_$(1))/6_final.def \
+  --gds $(HANDOFF)/$(1)/$(1).gds --lyt $(HANDOFF_BUILD_$(1))/objects/klayout.lyt $(HANDOFF_NOTCH_$(1))
 
 .PHONY: handoff-check-lef
 handoff-check-lef: $(HANDOFF_FILES)
