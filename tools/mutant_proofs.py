@@ -13,16 +13,42 @@ import sys
 import time
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
+REPOSITORY = Path(__file__).resolve().parent.parent
 ICG_MODEL = "tb/cells/icg_cell_model.sv"
 GATESYN = os.environ.get("GATESYN", "gatesyn")
 EQCHECK = os.environ.get("EQCHECK", "eqcheck")
 POPPY = os.environ.get("POPPY", "poppy")
 
-TILE_FILES = json.loads((ROOT / "designs/rdc_tile.json").read_text())["files"]
-TOP_FILES = json.loads((ROOT / "design.json").read_text())["files"]
-TILE_DESIGN = json.loads((ROOT / "designs/rdc_tile.json").read_text())
-TOP_DESIGN = json.loads((ROOT / "design.json").read_text())
+
+# Source tree
+# The proofs can run on a patched copy of rtl/, tb/ and tests/ (--root) with a top design file
+# whose paths point into it (--design). Those paths are made relative to the copy, so every
+# edit below names its file as in rtl/. The tile's design file names the same tree as the
+# repository's and is read as it is.
+def source_options():
+    parser = argparse.ArgumentParser(add_help=False)
+    parser.add_argument("--root", default=str(REPOSITORY))
+    parser.add_argument("--design", default=str(REPOSITORY / "design.json"))
+    options, _ = parser.parse_known_args()
+    for path in (options.root, options.design):
+        if not os.path.exists(path):
+            sys.exit(f"FAIL  mutant proofs: {path} does not exist")
+    return Path(os.path.abspath(options.root)), Path(options.design)
+
+
+def relative_design(path, root):
+    design = json.loads(Path(path).read_text())
+    relative = lambda name: os.path.relpath(os.path.abspath(REPOSITORY / name), root)
+    design["files"] = [relative(name) for name in design["files"]]
+    design["bench"]["files"] = [relative(name) for name in design["bench"]["files"]]
+    return design
+
+
+ROOT, TOP_DESIGN_FILE = source_options()
+TILE_DESIGN = json.loads((REPOSITORY / "designs/rdc_tile.json").read_text())
+TOP_DESIGN = relative_design(TOP_DESIGN_FILE, ROOT)
+TILE_FILES = TILE_DESIGN["files"]
+TOP_FILES = TOP_DESIGN["files"]
 
 # Each proof names the level, the edits that make the mutant (file, line, text, replacement),
 # the reset and the expected verdict. A proof with "cuts" lets the flops that drive those
@@ -477,7 +503,7 @@ def write_copies(proof, work):
     if "release" in proof:
         revision, names = proof["release"]
         for name in names:
-            old = subprocess.run(["git", "-C", str(ROOT), "show", f"{revision}:{name}"], check=True,
+            old = subprocess.run(["git", "-C", str(REPOSITORY), "show", f"{revision}:{name}"], check=True,
                                  capture_output=True, text=True).stdout
             (work / sides[0] / name).write_text(old)
     edits = [(side, edit) for side in sides for edit in proof.get("shared_edits", [])]
@@ -936,6 +962,8 @@ def main():
     parser.add_argument("--build", default="build/mutant_proofs")
     parser.add_argument("--time-limit", type=int, default=900, help="seconds for each ABC run")
     parser.add_argument("--jobs", type=int, default=1, help="proofs run side by side")
+    parser.add_argument("--root", help="source tree that holds rtl/, tb/ and tests/, else the repository")
+    parser.add_argument("--design", help="top design file, else design.json")
     args = parser.parse_args()
 
     table = dict(PROOFS, **SELF_TESTS, **OPEN)
