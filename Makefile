@@ -215,3 +215,4 @@ signoff:
 	done; \
 	exit $$status
 include tools/mutant_proofs.mk
+include tools/eco_checks.mk
