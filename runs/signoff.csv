@@ -25,3 +25,17 @@ rdc_top,setup_slack_ns,0.00907
 rdc_top,synth_cells,20547
 rdc_top,timed_endpoints,27335
 rdc_top,wire_length_um,346694
+rdc_top_eco,bench_loop_latency_cycles,15
+rdc_top_eco,bench_samples_per_cycle,12
+rdc_top_eco,cell_area_um2,3961.36
+rdc_top_eco,core_area_um2,77176.1
+rdc_top_eco,die_area_um2,78453.5
+rdc_top_eco,excepted_endpoints,0
+rdc_top_eco,exceptions,1
+rdc_top_eco,hold_slack_ns,0.008857
+rdc_top_eco,period_ns,0.68
+rdc_top_eco,power_mw,155.085
+rdc_top_eco,setup_slack_ns,0.00907
+rdc_top_eco,synth_cells,20496
+rdc_top_eco,timed_endpoints,27335
+rdc_top_eco,wire_length_um,347007
