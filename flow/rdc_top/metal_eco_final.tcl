@@ -24,7 +24,23 @@ read_flow_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 
 # Paths through the change
-# Every pin of the spares now in use, at both corners, with the slew and load limits.
+# Every spare now in use: the worst setup and hold slack of the paths through its output at
+# each corner, and its output slew, the worst of both corners, with the slew and load limits.
+proc corner_slack {pin delay corner} {
+  set worst {}
+  foreach end [find_timing_paths -through $pin -path_delay $delay -scenes $corner \
+                 -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    puts "ECO-ERROR: no $delay path through [get_full_name $pin] at $corner"
+    exit 1
+  }
+  return $worst
+}
 set spares {}
 set in [open $reports/eco_spares.txt]
 foreach line [split [string trim [read $in]] "\n"] {
@@ -37,8 +53,8 @@ set out [open $reports/eco_paths.rpt w]
 foreach corner $corners {
   foreach spare $spares {
     set pin [get_pins $spare/Y]
-    puts $out [format "%s %-34s setup %8.1f ps  hold %8.1f ps  slew %6.1f ps" $corner $spare \
-      [get_property $pin slack_max] [get_property $pin slack_min] [get_property $pin slew_max]]
+    puts $out [format "%s %-34s setup %8.1f ps  hold %8.1f ps  slew (both corners) %6.1f ps" $corner $spare \
+      [corner_slack $pin max $corner] [corner_slack $pin min $corner] [get_property $pin slew_max]]
   }
 }
 close $out
