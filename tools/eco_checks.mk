@@ -14,7 +14,7 @@ ECO_SIGNOFF_CHECKS := flat-top-eco check-vt-eco check-latency-eco check-four-sta
   check-scan-top-eco check-floorplan-eco equiv-tile-eco equiv-top-eco mutant-proofs-eco clock-alignment-eco \
   clock-alignment-signoff-eco sim-extra-eco
 
-.PHONY: eco-checks $(ECO_SIGNOFF_CHECKS)
+.PHONY: eco-checks sim-eco-on-1.3 $(ECO_SIGNOFF_CHECKS)
 
 # Inputs
 # The ECO flow makes the layout, the patched copy and the sign-off parasitics, and the tile's
@@ -181,6 +181,23 @@ sim-extra-eco: $(ECO_CHECKS)/rdc_top.f
 	@passed=0; failed=0; \
 	$(call sim_runs,rdc_top,$(ECO_EXTRA),$(ECO_POPPY) -f $< --top $(SIM_TOP_BENCH) +cases=$(ECO_CASES),$(ECO_CHECKS)/sim); \
 	$(sim_summary)
+
+# The ECO's new runs and the locked run whose vectors it changed, on release 1.3's RTL
+# with the same bench and the patched vectors. Each is the evidence for the change and must
+# fail there; the target fails if any of them passes or if none ran. ECO_BASE_RTL names the
+# RTL under test, so that the target can be seen to fail on the patched RTL.
+ECO_BASE_RUNS := e1_half_write e2_coef_read_write e3_reset_half_write reset_first_access port_collisions
+ECO_BASE_RTL ?= $(SIM_TOP_RTL)
+
+sim-eco-on-1.3:
+	$(call eco_inputs,$(ECO_CASES) $(ECO_BASE_RTL))
+	@mkdir -p $(ECO_CHECKS)/base
+	@printf '%s\n' $(ECO_BASE_RTL) $(SIM_CELL_MODELS) $(SIM_TOP_TB) > $(ECO_CHECKS)/base/rdc_top.f
+	@passed=0; failed=0; \
+	$(call sim_runs,rdc_top,$(ECO_BASE_RUNS),$(ECO_POPPY) -f $(ECO_CHECKS)/base/rdc_top.f --top $(SIM_TOP_BENCH) \
+	  +cases=$(ECO_CASES),$(ECO_CHECKS)/base); \
+	echo "on the RTL under test: $$passed passed, $$failed failed, of $(words $(ECO_BASE_RUNS))"; \
+	[ $$passed -eq 0 ] && [ $$failed -eq $(words $(ECO_BASE_RUNS)) ]
 
 # Every check, each to the end, as make signoff runs them
 eco-checks:
