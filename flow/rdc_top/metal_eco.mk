@@ -116,6 +116,14 @@ $(ECO_PICTURE): $(ECO_FINAL_DEF) $(TOP_SCRIPTS)/picture.tcl
 	  openroad -no_init -no_splash -exit -threads $(THREADS) $(TOP_SCRIPTS)/picture.tcl \
 	  > $(ECO_BUILD)/logs/picture.log 2>&1 || { tail -20 $(ECO_BUILD)/logs/picture.log; exit 1; }
 
+# Close-up of the change: the slave's column with groups 38 and 39, the spares used, the
+# gates whose pins moved and the rerouted nets by layer. It needs Python with KLayout's module.
+PYTHON_KLAYOUT ?= $(or $(PYTHON_EXE),python3)
+ECO_CLOSEUP := $(ECO_BUILD)/rdc_top_eco_closeup.png
+$(ECO_CLOSEUP): $(ECO_FINAL_DEF) $(TOP_SCRIPTS)/eco_picture.py
+	$(PYTHON_KLAYOUT) $(TOP_SCRIPTS)/eco_picture.py $< $(ECO_BUILD)/eco_nets.txt $(ECO_BUILD)/reports/eco_spares.txt \
+	  $@ $(KIT_LEFS) > $(ECO_BUILD)/logs/picture_closeup.log 2>&1 || { tail -5 $(ECO_BUILD)/logs/picture_closeup.log; exit 1; }
+
 .PHONY: eco-src synth-eco connect-eco route-eco final-eco gds-eco views-eco picture-eco
 eco-src: $(ECO_APPLIED)
 synth-eco: $(ECO_NETLIST)
@@ -124,6 +132,6 @@ route-eco: $(ECO_SPLICED)
 final-eco: $(ECO_FINAL)
 gds-eco: $(ECO_GDS)
 views-eco: $(ECO_LIBS)
-picture-eco: $(ECO_PICTURE)
+picture-eco: $(ECO_PICTURE) $(ECO_CLOSEUP)
 
-ALL_RESULTS += $(ECO_NETLIST) $(ECO_FINAL) $(ECO_GDS) $(ECO_LIBS) $(ECO_PICTURE)
+ALL_RESULTS += $(ECO_NETLIST) $(ECO_FINAL) $(ECO_GDS) $(ECO_LIBS) $(ECO_PICTURE) $(ECO_CLOSEUP)
