@@ -768,10 +768,10 @@ one batch ends on the first active edge after the restart and the next, made
 of refill samples alone, on the edge at which the tiles take
 ``lms_restart``. Two more stops end the batch 23 and 31 edges after the
 restart, which leaves its send running on the two edges whose words would
-reach the update once the refill is over. We checked that the run fails if a
-tap is taken, on three mutated copies of the RTL. With the restart no longer
-ending a send, the batch that ends on f + 35 is sent and taken, and the run
-fails at cycle 464 (``det_data`` of reader 1). With the armed flag kept
+reach the update once the refill is over. It was checked on three mutated
+copies of the RTL that the run fails if a tap is taken. With the restart no
+longer ending a send, the batch that ends on f + 35 is sent and taken, and the
+run fails at cycle 464 (``det_data`` of reader 1). With the armed flag kept
 through a stop in every tile and the update taking results during the
 refill, the batch that ends on f + 3 is taken, and the run fails at cycle
 433. With the flag kept only in ``u_tile_r1_p0`` (survivor 8 of the top's

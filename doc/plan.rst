@@ -700,8 +700,8 @@ Sizes
 
 The tile outline is the synthesized cell area times the growth from the scan
 netlist to the routed tile, divided by 0.70 so that the routed tile sits at
-70%. Before any synthesis we took 3,000 um2 of cells and 15% growth, which gave
-about 4,900 um2 (52 by 95 um). The measured figures replace both.
+70%. Before any synthesis, 3,000 um2 of cells and 15% growth were assumed,
+which gave about 4,900 um2 (52 by 95 um). The measured figures replace both.
 
 At 14 taps synthesis gives the tile 14,630 cells and 2,134 um2 (the netlist of
 runs T7 and T8). The floorplan counts every flop as its scan twin, which makes

@@ -42,8 +42,8 @@ Stand-alone SDC
 
 The project's SDCs take every port budget from the sign-off helper, which
 names the register nearest the mean clock arrival at the corner loaded. An
-SDC handed over cannot source it, so it must name the register itself. We
-kept a ``-reference_pin`` rather than a number, since the mean arrival moves
+SDC handed over cannot source it, so it must name the register itself. A
+``-reference_pin`` was kept rather than a number, since the mean arrival moves
 by some 60 ps from SS to FF at the tile and 140 ps at the top, and a number
 holds at one corner only.
 
@@ -134,10 +134,10 @@ hold arcs. The tile has 180 of each, 168 clock-to-output arcs of each kind
 and four clock-tree arcs, and the view and the routed timing list the same
 set at both levels.
 
-Every failing arc is an AXI input. The two paths we traced each run through
-an ``AO32x1`` of the AXI interface whose A2 and A3 share one net, and the
-router's timer, which writes the views, gives that cell a later maximum and
-an earlier minimum than OpenROAD::
+Every failing arc is an AXI input. The two paths that were traced each run
+through an ``AO32x1`` of the AXI interface whose A2 and A3 share one net, and
+the router's timer, which writes the views, gives that cell a later maximum
+and an earlier minimum than OpenROAD::
 
    router's timer   43.27 ps   ^ u_axi_slave._0700_/Y (AO32x1_ASAP7_75t_L)  s_axi_araddr[3] setup
    OpenROAD         35.92 ps   ^ u_axi_slave._0700_/Y (AO32x1_ASAP7_75t_L)
@@ -146,7 +146,7 @@ an earlier minimum than OpenROAD::
 
 Both timers list the same four A2 arcs of the cell with nearly the same
 delays, so they differ in which arc, or which of the two shared inputs, they
-take for the transition. We have not found which. The error is on the safe
+take for the transition. Which one is not known. The error is on the safe
 side for the SoC, because the view asks for more setup and more hold than the
 layout needs, but it is outside the limit and the check fails. The top's
 clock-to-output arcs pass, yet reach 5.7 ps on ``scan_out[19]`` at SS, which

@@ -10,9 +10,9 @@ is the mutant that the release 1.0 draw numbered 17, and survivor 93 kept its
 number. Survivor 8 is new.
 
 Survivor 8 is a mutant inside one tile, and the tile's own bench catches it.
-For each of the other three we first looked for a legal stimulus at that
-level's ports that shows it, and found none, so they are proved equivalent,
-the two at the top under the core reset of the specification
+For each of the other three, a legal stimulus at that level's ports that
+shows it was looked for first, and none was found, so they are proved
+equivalent, the two at the top under the core reset of the specification
 (*Birchwood-RDC specification*, section Resets: ``rst_n`` low for at least 16
 cycles) and the tile's after any reset. The draw and the RTL are unchanged,
 so sign-off will still list all four.
@@ -69,7 +69,7 @@ change only what that first edge stores. The stored bit then shifts through
 agree from the second edge on, as one might expect, but they do agree from
 the seventh.
 
-We proved it in two parts:
+It is proved in two parts:
 
 ``top-6``
    ``rdc_sample_stream`` alone at WIDTH 8 and LENGTH 19 (``SYNC_LEN`` + 3),
@@ -101,8 +101,8 @@ by the reset of the top's logic, as the specification requires of every
 core reset. This last step, and the one through the correlator, were read
 from the RTL and were not proved.
 
-We also tried the mutant on the whole tile from zeros, with every tile output
-compared after 14 cycles of the first reset, where the top starts to
+The mutant was also tried on the whole tile from zeros, with every tile
+output compared after 14 cycles of the first reset, where the top starts to
 compare, since the tile sees ``rst_n`` two edges late (``tile-6``, 3,099
 flops and 59,870 AND gates). ``pdr`` had no answer after 600 s, and its self-test with
 ``tile_phase`` 1 was undecided too. These entries run by name only.
@@ -112,11 +112,11 @@ Survivor 8
 
 The tile clears ``lms_armed_q`` on every edge where ``clk_en_q`` is low, so
 that a batch frozen by a stop is never sent after the clock restarts. The
-mutant removes that clear and keeps the flag set through a stop. We applied
-exactly that change (``!clk_en_q`` made ``!1'b1``, in the condition of
-``lms_armed_q`` only) to a copy of the RTL and ran the tile's bench runs in
-the simulator, in Verilator as ``sim.mk`` builds them, and with
-``signoff run --only bench`` on the tile. All three gave the same result.
+mutant removes that clear and keeps the flag set through a stop. Exactly
+that change (``!clk_en_q`` made ``!1'b1``, in the condition of
+``lms_armed_q`` only) was applied to a copy of the RTL, and the tile's bench
+runs were made in the simulator, in Verilator as ``sim.mk`` builds them, and
+with ``signoff run --only bench`` on the tile. All three gave the same result.
 Five of the nine runs fail, each within ten cycles after the clock restarts.
 
 =======================  =========  ============  ===========================================
@@ -138,7 +138,7 @@ after the restart, and the mutant sends it where the original stays at 0.
 ``tile_workload`` and the three ``tile_farrow`` runs have no stop and pass.
 The unmutated copy passes all nine.
 
-The top's bench can't show this mutant, and we found no stimulus at the top
+The top's bench can't show this mutant, and no stimulus was found at the top
 that could. The flag only changes the tile's ``lms_`` outputs, and the top
 reads them only in its LMS update. There the valid flag and the tap come from
 the reader's phase 0 tile alone, and ``lms_data`` of phases 1 and 2 is used
@@ -151,8 +151,8 @@ ends on the edge that sets the top's ``lms_restart`` register, and the tile's
 ``restart_q`` takes it one edge later, so the words loaded on those two edges
 by a send that is still running reach the update with refill already low. That
 is why the same mutant in a phase 0 tile could probably be seen at the top,
-given a stop that leaves a batch ending about 20 cycles after the restart. We
-did not simulate that case.
+given a stop that leaves a batch ending about 20 cycles after the restart.
+That case was not simulated.
 
 ``python3 tools/mutant_proofs.py top-8`` repeats the answer. It applies the
 mutation to a copy by ``sed``, runs ``tile_datapath`` and ``tile_settings``
@@ -161,8 +161,8 @@ the original and both end with an output mismatch on the mutant. Its
 self-test runs ``tile_workload``, which has no stop, and must find the mutant
 missed.
 
-For release 1.3 we simulated the top with the mutation in one tile. We
-applied it to ``u_tile_r1_p0`` alone, through a copy of the module used for
+For release 1.3 the top was simulated with the mutation in one tile. It was
+applied to ``u_tile_r1_p0`` alone, through a copy of the module used for
 that instance only, because a mutant of the draw lives in one instance and
 the phase 0 tile of reader 1 is the one whose flag the update reads in the
 reader of the drawn mutant. The runs were made in the simulator on the
@@ -185,7 +185,7 @@ ends on f + 23. The mutated tile goes on sending it after the restart, and
 its words for taps 8 and 9, loaded on f + 34 and f + 35 with the refill
 already over, are taken by the update and written to the coefficients, where
 the original sends nothing. ``r7_batches`` and ``r5_restart`` also stop and
-restart actuator 0, and we did not trace their cases further. So the
+restart actuator 0, and their cases were not traced further. So the
 reasoning of release 1.1 holds, and a survivor 8 in a phase 0 tile would be
 caught at the top by three runs, the new one among them.
 
@@ -262,7 +262,7 @@ reset and so is still low on that edge.
 Proof
 -----
 
-We proved it by induction with the invariant written out, in four parts that
+It is proved by induction with the invariant written out, in four parts that
 run on their own. The two gradient parts are miters of the original and the
 mutated ``rdc_lms_gradient`` alone (``EQ_TAPS`` = 14), which start from any
 state. Their product stage is cut, and both copies read the same free
@@ -327,12 +327,12 @@ restart, and in the second it falls one count behind.
 Earlier attempts
 ----------------
 
-Before this, we simulated the original and the mutated tile side by side in
-Verilator, from the flat netlists of the whole-tile miter, for 60,000 cycles
-with random inputs, a first restart 331 to 2,484 cycles after reset, a second
-core reset at cycle 30,000 and two clock stops. Over eight seeds they gave
-2,121 to 10,217 valid ``lms_`` words each and no cycle in which any output
-differed. That bench is not part of the project.
+Before this, the original and the mutated tile were simulated side by side
+in Verilator, from the flat netlists of the whole-tile miter, for 60,000
+cycles with random inputs, a first restart 331 to 2,484 cycles after reset, a
+second core reset at cycle 30,000 and two clock stops. Over eight seeds they
+gave 2,121 to 10,217 valid ``lms_`` words each and no cycle in which any
+output differed. That bench is not part of the project.
 
 The equivalence checker gave no answer in 300 s. ``pdr`` on the whole-tile
 miter (1,401 flops, with the gradient's product stage cut to free values) was

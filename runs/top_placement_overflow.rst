@@ -18,27 +18,28 @@ given one, and then placement converges. Legalization and routing cope with
 the clumps that the stall leaves, so no change went into the flow with this
 record.
 
-How we looked
-=============
+Method
+======
 
-The global placement result is not saved, so we ran the flow's command again
+The global placement result is not saved, so the flow's command was run again
 from the release 1.2 floorplan DEF. That is ``global_placement -timing_driven
 -keep_resize_below_overflow 0 -density 0.55``, with the same constraints and the
 clock-window uncertainty, on 3 threads. The rerun reproduces the flow closely.
 It ends at 0.3827 on 1.2's floorplan and at 0.3802 on 1.1's, and it prints the
-same region areas as the flow's log. We then wrote out every movable cell's
-position and region. From those positions we built a density map. Each 1.54 um
-by 1.54 um bin compares its cell area (cells counted at their centre) with 0.55
-of the row area that the cell's own region offers there. Row area excludes
-taps, placement blockages and the tiles. The same map was made for the
-legalized ``3_place.def``. Our bin figures do not match the placer's own
-overflow exactly, because we don't know its bin grid. For the stalled run they
-give 0.46 as a mean over groups and 0.32 weighted by area, against the 0.383
-that the placer prints.
+same region areas as the flow's log. Every movable cell's position and region
+were then written out. From those positions a density map was built. Each
+1.54 um by 1.54 um bin compares its cell area (cells counted at their centre)
+with 0.55 of the row area that the cell's own region offers there. Row area
+excludes taps, placement blockages and the tiles. The same map was made for
+the legalized ``3_place.def``. The map's bin figures do not match the
+placer's own overflow exactly, because its bin grid is not known. For the
+stalled run they give 0.46 as a mean over groups and 0.32 weighted by area,
+against the 0.383 that the placer prints.
 
-To check release 1.0, we cloned the repository at the 1.0 release commit and
-synthesized and floorplanned its top again with today's tools and today's tile
-views. We did not rebuild 1.0's own tile. Its region boxes match 1.2's exactly.
+To check release 1.0, the repository was cloned at the 1.0 release commit,
+and its top was synthesized and floorplanned again with today's tools and
+today's tile views. Release 1.0's own tile was not rebuilt. Its region boxes
+match 1.2's exactly.
 
 The rerun, the position dumps and the density maps were scratch work and are
 not kept in the repository. The figures below are read from them.
@@ -73,8 +74,8 @@ no region          532       0.5    0.1%   1.00       1.00         1.00
 
 Cell area and utilization are those of release 1.2 at global placement. The
 last three columns give each group's share of its cell area above the target,
-in our 1.54 um bins. In 1.0 the AXI column held 302 um2 (22.6%) and the readers
-held 719 to 733 um2.
+in the map's 1.54 um bins. In 1.0 the AXI column held 302 um2 (22.6%) and
+the readers held 719 to 733 um2.
 
 Why it stalls
 =============
@@ -87,7 +88,7 @@ are either wider than 32 pins or have no member in a region. The group's only
 rows are 532 um2 of halo rows along the spine and of the north band beside the
 detector boxes (GPL-1003, "Available Free Area 531.7050"). Their nets pull
 them into the AXI column and over the tiles, where the group has no rows at
-all. The group's overflow therefore stays at 1.00 in every run we made,
+all. The group's overflow therefore stays at 1.00 in every run made,
 including 1.0's. The tie cells and the buffers are replaced or removed right
 after global placement anyway.
 
@@ -107,7 +108,7 @@ converges:
 
 We read this as the placer waiting for a reweight that the stuck group keeps
 from starting. Whether a run gets past that point depends on its path, and
-1.0's netlist got past it on every seed that we tried.
+1.0's netlist got past it on every seed that was tried.
 
 ========================================  =======  ===========================
 case (flow command unless stated)         seeds    final overflow
@@ -133,8 +134,8 @@ converged on all eight seeds, and 1.1 and 1.2 stall on most. The eight cells
 with no region were already there in 1.0. The region boxes did not change.
 Cutting the notch rows as 1.0 did and dropping the clock-window uncertainty
 each left the stall as it was. The remaining change of 1.1 is the netlist (the
-request register in the AXI column and the merged gates). We did not separate
-those two. A run in which seven unrelated 1.1 cells were moved into regions by
+request register in the AXI column and the merged gates). Those two were not
+separated. A run in which seven unrelated 1.1 cells were moved into regions by
 mistake also converged, which shows how small a change decides the outcome.
 
 Effect and fix
@@ -144,14 +145,15 @@ Legalization places every cell, and routing of 1.1 and 1.2 ends clean. The
 legalized map still shows the clumps packed into solid rows, with 810 bins
 above 0.8. The five vertical-congestion spots of ``5_1_grt_congestion.rpt``
 (x = 148 um to 158 um, y = 100 um to 111 um) lie in reader_r1. The legalized
-density there is 0.64, against 0.49 over that reader's upper band, but we have
-not shown that the stall caused them. We propose giving the eight cells a region in the floorplan, or
-removing the scan-output buffers before global placement and giving the tie
-cells and the inverter their region. This removes a group that can never meet
-the target. It was tested only as a global placement rerun, not taken through
-the flow. The placer's default ``-keep_resize_below_overflow`` also converged,
-but it is not a fix. It lets the placer add buffers that belong to no region,
-and the flow sets 0 to avoid that.
+density there is 0.64, against 0.49 over that reader's upper band, but it has
+not been shown that the stall caused them. We propose giving the eight cells a
+region in the floorplan, or removing the scan-output buffers before global
+placement and giving the tie cells and the inverter their region. This
+removes a group that can never meet the target. It was tested only as a
+global placement rerun, not taken through the flow. The placer's default
+``-keep_resize_below_overflow`` also converged, but it is not a fix. It lets
+the placer add buffers that belong to no region, and the flow sets 0 to avoid
+that.
 
 The fix through the flow (release 1.3)
 ======================================
@@ -215,8 +217,8 @@ Not checked
 * P12 itself, whose build is not at hand. The 1.0 rebuild used today's tile
   views and tools, so its figures stand in for P12's 0.096 and are not a copy
   of it.
-* The placer's own bin grid and how it combines groups. Our overflow figures
-  are an estimate from the written positions.
+* The placer's own bin grid and how it combines groups. The map's overflow
+  figures are an estimate from the written positions.
 * Repair, legalization, timing, routing and congestion after a converged
   global placement were not looked at for release 1.2. P31 and P32 above
   now show them, each from one run at fixed threads and seed. Neither was

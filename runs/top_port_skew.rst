@@ -127,10 +127,10 @@ Release 1.3: the balance corrected at its cause
 
 The trim of release 1.2 kept reader r2's port registers inside the limit, but
 only by a step of one delay buffer on the routed database, and sign-off still
-read them up to 29.0 ps from the mean at FF. For release 1.3 we looked for the
-wire that moves and corrected the tree stage instead. The figures of this
-section come from timing the ``clk`` tree pin by pin on each database of a
-run: the tree stage's own estimate, the flow's extraction of the routed
+read them up to 29.0 ps from the mean at FF. For release 1.3 the wire that
+moves was sought, and the tree stage was corrected instead. The figures of
+this section come from timing the ``clk`` tree pin by pin on each database of
+a run: the tree stage's own estimate, the flow's extraction of the routed
 database before the ECO and of the final one, and sign-off's SPEF of the final
 database read into the same session.
 
@@ -210,7 +210,7 @@ where the placement estimate had put it, which the global routes read 6 ps
 later, so branches up to 8 ps late were left as they were. The second moved
 the aim with the registers' mean and still left reader r2's port registers up
 to 23.4 ps after the mean at FF on the routed database (21.6 ps in the first,
-11.5 ps in P36), which we did not explain. Both were dropped.
+11.5 ps in P36), which was not explained. Both were dropped.
 
 Per branch, before and after
 ----------------------------

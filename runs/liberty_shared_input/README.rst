@@ -117,8 +117,8 @@ top          3,114 of 20,476          3,006 of 32,567
 tile         1,401 of 14,629          1,394 of 15,896
 ===========  =======================  =======================
 
-We found no synthesis setting that avoids them, so the top's floorplan stage
-now swaps each such gate for the kit gate of the merged function
+No synthesis setting was found that avoids them, so the top's floorplan
+stage now swaps each such gate for the kit gate of the merged function
 (``flow/rdc_top/netlist.tcl``), for example AO32x1 with A2 = A3 for AO22x1.
 On the release 1.0 netlist it replaced 2,439 of the 3,114 cells for 54 um2
 more cell area, and the equivalence checker proved the result equal to the
@@ -159,8 +159,8 @@ The router's own timer, with the views setting and the check's session
 (flow/handoff/arcs.tcl), gives 26.82 ps for the same arc, so the 0.6 ps come
 from the way the view writer builds the arc, not from the two timers. The
 path passes ``u_axi_slave._0692_``, an OA332x1 with one net on A1 and B1,
-which the cleanup cannot shorten. We have not found the cause inside the
-view writer.
+which the cleanup cannot shorten. The cause inside the view writer has not
+been found.
 
 A third try wrote the top's views with OpenROAD's own ``write_timing_model``,
 the timer that the check and sign-off use, from the final DEF and SPEF of the
