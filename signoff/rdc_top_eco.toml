@@ -38,10 +38,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# The nets whose pins the change touches (the ECO stage lists them in eco_nets.txt)
+# The nets whose wiring the change touches: the 26 that the ECO stage routes again
+# (eco_nets.txt) and 1.3's read-term net, removed with its wiring when its gate lost its
+# one reader (reports/eco_removed_nets.txt)
 [[goal]]
 figure = "nets_rerouted"
-max = 26
+max = 27
 
 # Drivers and loads of every port. The clocks come from stronger buffers.
 [[timing.port]]

@@ -284,6 +284,7 @@ foreach {iterm target} $moves {
 # Gates of 1.3 whose every reader moved drive nothing now. Their outputs are opened like a
 # spare's, and their nets removed.
 set opened {}
+set removed {}
 foreach net [list $write_open_n] {
   set readers [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
   if {[llength $readers] || [llength [$net getBTerms]]} {
@@ -294,6 +295,7 @@ foreach net [list $write_open_n] {
     $iterm disconnect
   }
   set touched [lsearch -all -inline -not -exact $touched $net]
+  lappend removed [$net getName]
   odb::dbNet_destroy $net
 }
 
@@ -317,7 +319,13 @@ foreach {name kind inputs} $gates {
 }
 puts $out "opened [join $opened { }]"
 close $out
-puts "eco: [expr {[llength $gates] / 3}] spares used, [expr {[llength $moves] / 2}] pins moved, [llength $touched] nets to reroute, outputs opened on [join $opened { }]"
+# Nets removed with their wiring, which count among the nets whose wiring the change touches
+set out [open $reports/eco_removed_nets.txt w]
+foreach name $removed {
+  puts $out $name
+}
+close $out
+puts "eco: [expr {[llength $gates] / 3}] spares used, [expr {[llength $moves] / 2}] pins moved, [llength $touched] nets to reroute, outputs opened on [join $opened { }], nets removed: [join $removed { }]"
 
 write_db $build/7_1_connect.odb
 write_def $build/7_1_connect.def
