@@ -33,10 +33,11 @@ ECO_CASES = $(call sim_json,$(ECO_DESIGN),d["bench"]["data"][:1])
 ECO_TILE_RTL = $(addprefix $(ECO_SRC)/,$(SIM_TILE_RTL))
 ECO_CELL_MODELS = $(addprefix $(ECO_SRC)/,$(SIM_CELL_MODELS))
 
-# The runs beyond the bench's twelve, from the extra bench of the ECO's sign-off configuration
-ECO_EXTRA = $(patsubst +test=%,%,$(shell python3 -c 'import sys, tomllib; \
+# The runs beyond the bench's twelve, from the extra bench of the ECO's sign-off configuration.
+# Its plusargs also name the patched vectors, which the runs below are given anyway.
+ECO_EXTRA = $(patsubst +test=%,%,$(filter +test=%,$(shell python3 -c 'import sys, tomllib; \
   print(" ".join(p for b in tomllib.load(open(sys.argv[1], "rb")).get("extra_bench", []) for p in b["plusargs"]))' \
-  $(ECO_SIGNOFF_CONFIG) 2>/dev/null))
+  $(ECO_SIGNOFF_CONFIG) 2>/dev/null)))
 
 $(ECO_CHECKS)/rdc_top.f: FORCE
 	$(call eco_inputs,$(ECO_DESIGN) $(ECO_SRC))
