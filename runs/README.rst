@@ -91,6 +91,7 @@ P35    final, ECO                  +9.9        0             +8.9       -       
 P36    final, ECO, GDS, views      +12.0       0             +9.6       2 edges    0      3,854            25,285  `top_port_skew`_
 P37    final, ECO, GDS, views      +10.0       0             +9.3       1 edge     0      4,245            27,226  `top_ir_drop`_
 P38    final, ECO, GDS, views      +12.0       0             +9.4       0.095      0      3,961            26,198  `spare_cells`_
+P39    metal ECO, GDS, views       +12.0       0             +9.4       -          0      3,961            26,198  `metal_eco`_
 =====  ==========================  ==========  ============  =========  =========  =====  ===============  ======  ======================
 
 The overflow column gives global placement's final overflow until a level is
@@ -158,12 +159,22 @@ grid of P30's build. P38 is all of them together, the layout of release
 each, and P36 and P37 give global route's. P33 to P36 keep P30's placement,
 and P37's global placement ended at P30's 0.382.
 
+P39 is release 1.4's layout: P38's routed database with the AXI slave's
+ordering change made in metal, in ten spare cells of the west column, with
+the 26 nets whose pins changed routed again on M2 to M4 and every other
+net's wiring held. No cell is added, removed or moved, so its area and cell
+count are P38's, and its flow slack equals P38's (the worst paths lie
+elsewhere). Its DRC column is the ECO routing session's; sign-off's ``drc``
+of the merged GDS is in S9.
+
 Sign-off runs
 =============
 
 Whole runs of ``make signoff``: both levels rebuilt from a clean checkout, the
 sign-off of the tile and then of the top, and every project check on the same
-build. Slack is sign-off's own, at SS for setup and FF for hold.
+build. From S9 on the run also makes the metal ECO and signs off the ECO'd
+top, whose slack the top columns then give (it equals 1.3's top's). Slack is
+sign-off's own, at SS for setup and FF for hold.
 
 =====  ========  =================  =============  =============  =============  ==========================
 run    commit    verdict            tile setup ps  top setup ps   top hold ps    record
@@ -185,6 +196,14 @@ S7     31126ff   PASS, both levels  +11.763        +9.070         +8.857        
                  FAIL
 S8     263f477   PASS, both levels  +11.763        +9.070         +8.857         `signoff_clean`_
                  with --release
+S9     34a08a0   PASS at the tile   +11.763        +9.070         +8.857         `signoff_clean`_
+                 and 1.3's top;
+                 ECO'd top FAIL
+                 on goals
+S10    4d0dea7   PASS, tile, 1.3's  +11.763        +9.070         +8.857         `signoff_clean`_
+                 top and ECO'd
+                 top, with
+                 --release
 =====  ========  =================  =============  =============  =============  ==========================
 
 .. _signoff_clean: signoff_clean.rst
@@ -203,3 +222,4 @@ S8     263f477   PASS, both levels  +11.763        +9.070         +8.857        
 .. _top_placement_overflow: top_placement_overflow.rst
 .. _spare_cells: spare_cells.rst
 .. _top_ir_drop: top_ir_drop.rst
+.. _metal_eco: metal_eco.rst

@@ -402,3 +402,42 @@ handoff-check`` gave::
    PASS  make handoff-check-lef            tile 6 passed, top 11 passed
 
 ``make handoff-selftest`` passed all six cases on S8's build.
+
+Release 1.4: the ECO'd top
+==========================
+
+``make handoff HANDOFF_TOP=eco`` collects the ECO'd top's GDS, netlist,
+SPEF and Liberty views with 1.3's LEF and stand-alone SDCs, under
+``build/handoff_eco/``, and ``make handoff-check HANDOFF_TOP=eco`` holds
+them to the ECO'd database. The tile's set is 1.3's. On the build of release
+run S10, where ``make handoff HANDOFF_TOP=eco`` ended with exit 0, the
+figures are 1.3's but one, the top's setup at FF (+0.51 against +0.52 ps)::
+
+   PASS  make handoff-check-sdc            36 passed, 0 failed
+   FAIL  make handoff-check-liberty        43 passed, 1 failed (the four setup arcs)
+   PASS  make handoff-check-lef            tile 6 passed, top 11 passed
+
+========  ======  ==============  ==============  ===============  ===============  =====
+level     corner  setup           hold            late out         early out        tree
+========  ======  ==============  ==============  ===============  ===============  =====
+tile      SS      -0.38           -0.07           +0.39            -0.24            -0.02
+tile      FF      +0.47           -0.04           +0.24            -0.15            +0.03
+top       SS      +0.74 (4)       -0.25           +1.06            -0.74            -0.09
+top       TT      +0.56           +0.13           +0.62            -0.44            +0.06
+top       FF      +0.51           -0.12           +0.66            -0.33            +0.04
+========  ======  ==============  ==============  ===============  ===============  =====
+
+The four setup arcs outside the limit are 1.3's: ``s_axi_araddr[4]``,
+``[5]``, ``[6]`` and ``[10]`` falling to ``axi_clk`` at SS, +0.60 to +0.74
+ps against 0.5 ps (1.3: +0.59 to +0.74 ps). The view still asks more setup
+than the routed timing, which is the safe side, and no new cause was looked
+for::
+
+   FAIL  rdc_top SS setup: s_axi_araddr[10] fall setup to axi_clk view -6.81 ps, routed -7.55 ps, +0.74 ps beyond 0.50
+   FAIL  rdc_top SS setup: s_axi_araddr[4] fall setup to axi_clk view -5.45 ps, routed -6.05 ps, +0.60 ps beyond 0.50
+   FAIL  rdc_top SS setup: s_axi_araddr[5] fall setup to axi_clk view 23.96 ps, routed 23.29 ps, +0.67 ps beyond 0.50
+   FAIL  rdc_top SS setup: s_axi_araddr[6] fall setup to axi_clk view -40.62 ps, routed -41.22 ps, +0.60 ps beyond 0.50
+
+``make handoff-selftest HANDOFF_TOP=eco`` passed all six cases on S10's
+build. The same checks on the build of S9, whose layouts are S10's, gave the
+same lines.

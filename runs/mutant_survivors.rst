@@ -440,3 +440,20 @@ What the proofs leave out
 * ``top-8-phase0`` rests the same way on the vectors of ``g13_refill_batch``
   and ``r7_batches``. The generator checks that the stops of
   ``g13_refill_batch`` still leave a batch ending on f + 23 and f + 31.
+
+Release 1.4: the ECO'd top
+==========================
+
+The ECO's sign-off configuration draws the same mutants as 1.3's, with the
+patched slave's line numbers. In release run S10 sign-off's mutant check of
+the ECO'd top caught 27 of 30 and 20 of 20 (bars 26 and 14), with survivors
+6, 8 and 18. Survivors 6 and 18 are 1.3's. Survivor 8, the flag of
+``u_tile_r1_p1``, is the mutant that 1.3's configuration proves equivalent
+in the same run, where the sign-off command's proof of it and a stricter
+second proof each end with the property proved in under a second. In the
+ECO configuration the first of those proofs stopped at the command's time
+limit without an answer, the second was not run, and the mutant is listed as
+surviving. The ECO does not touch the tiles, so 1.3's answer holds, and
+``make mutant-proofs-eco``, the same entries run on the patched copy, gave
+``top-8`` and ``top-8-phase0`` as caught and every other entry and
+self-test as in 1.3, 20 passed.

@@ -390,3 +390,63 @@ Every one of the thirteen project checks passed: ``flat-top``, ``check-vt``,
 ``mutant-proofs`` (20 passed), ``clock-alignment``,
 ``clock-alignment-signoff`` and ``sim-extra``. ``make signoff`` ended with
 exit 0.
+
+S9 and S10: the release runs of 1.4
+===================================
+
+Release 1.4 adds the ECO'd top, so ``make signoff`` rebuilds the tile and
+1.3's top, makes the metal ECO on that top, runs the three sign-offs (the
+tile, 1.3's top, the ECO'd top) and then the project checks of the ECO'd
+top. Each run is one ``make signoff`` from a fresh clone with an empty build
+folder, the layout at 4 threads and every sign-off at 8 with ``--release``,
+and a copy of the locked limits beside the clone.
+
+S9 (``34a08a0``) passed the tile and 1.3's top, and failed the ECO'd top on
+one goal::
+
+   SIGNOFF PASS rdc_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   SIGNOFF PASS rdc_top: 31 passed; not applicable: frozen, antenna, faults
+   FAIL  goals        6 of 7 items passed, 0 s
+           fail nets_rerouted: 27 (at most 26)
+   SIGNOFF FAIL rdc_top_eco (not signed off): 31 passed; failed: goals; not applicable: antenna, faults
+
+The goal held the 26 nets that the ECO routes again. Sign-off counts every
+net whose wiring differs from the start database, and the ECO also removes
+one net with its wiring, 1.3's read term ``u_axi_slave._0268_``, whose gate
+lost its only reader. The mapping therefore touches 27 nets; ``269ed9c``
+sets the goal to 27 and has the ECO stage list the removed net. Of the
+project checks, ``make sim-extra-eco`` failed: it took each word of the
+configuration's plusargs as a run name, so the vectors' folder ran as six
+more runs that found no vectors (6 passed, 6 failed). ``4d0dea7`` takes only
+the ``+test=`` words. Every other project check passed.
+
+S10 (``4d0dea7``) ended with::
+
+   SIGNOFF PASS rdc_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   SIGNOFF PASS rdc_top: 31 passed; not applicable: frozen, antenna, faults
+   SIGNOFF PASS rdc_top_eco: 32 passed; not applicable: antenna, faults
+   PASS  make flat-top-eco
+   PASS  make check-vt-eco
+   PASS  make check-latency-eco
+   PASS  make check-four-state-eco
+   PASS  make check-scan-tile-eco
+   PASS  make check-scan-top-eco
+   PASS  make check-floorplan-eco
+   PASS  make equiv-tile-eco
+   PASS  make equiv-top-eco
+   PASS  make mutant-proofs-eco
+   PASS  make clock-alignment-eco
+   PASS  make clock-alignment-signoff-eco
+   PASS  make sim-extra-eco
+   PASS  make eco-diff
+   PASS  make eco-diff-selftest
+   make signoff exit 0
+
+It took 69 minutes. ``make handoff HANDOFF_TOP=eco``, ``make handoff-check
+HANDOFF_TOP=eco`` and ``make handoff-selftest HANDOFF_TOP=eco`` ran on its
+build beside its sign-off (``runs/handoff_views.rst``). S10's layouts equal
+S9's byte for byte (the three DEFs, netlists and SPEFs), since the two
+commits differ only in the goal, the ECO stage's new list and the target.
+The tile's and 1.3's top's sign-off figures equal S8's, but for the top's
+static drop, 0.659% against S8's 0.61%, with the top's wire length, power
+and slacks equal to S8's (``runs/metal_eco.rst``).
