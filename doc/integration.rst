@@ -9,8 +9,10 @@ readers, feeds it the ADC words, the core clock and the AXI4-Lite bus, and
 takes the equalized samples to the detector. The function and the cycle
 relations are given in *Birchwood-RDC specification* and *Birchwood-RDC ports
 and registers*. This note covers what the SoC's floorplan, clocks, power grid
-and sign-off must provide. Figures come from the release run S8 of release
-1.3 on commit 263f477, or from timing sessions on its final databases.
+and sign-off must provide. Figures come from the release run S10 of
+release 1.4 on commit 4d0dea7, whose top is release 1.3's with a metal-only
+change, from release 1.3's run S8 where a section says so, or from timing
+sessions on the final databases.
 
 Outline
 =======
@@ -164,25 +166,29 @@ so the paths between the two clocks are short, and the layout keeps 20 ps
 more setup and hold on them than the constraints ask for. With ``axi_clk``
 arriving d ps after ``clk``, the paths from ``axi_clk`` lose d of setup and
 gain d of hold, and the paths back the other way round, so each corner gives
-a window for d (``make clock-alignment``, flow extraction of the final
-database):
+a window for d (``make clock-alignment-eco``, flow extraction of release
+1.4's ECO'd top):
 
 ======  ======================  ======================  ====================
 corner  axi_clk to clk          clk to axi_clk          window for d
         setup / hold            setup / hold
 ======  ======================  ======================  ====================
-SS      333.99 / 134.96 ps      41.78 / 70.01 ps        -41.8 to +70.0 ps
-TT      437.34 / 85.69 ps       122.83 / 50.92 ps       -85.7 to +50.9 ps
-FF      498.20 / 56.32 ps       162.70 / 43.02 ps       -56.3 to +43.0 ps
+SS      322.18 / 135.40 ps      41.70 / 75.59 ps        -41.7 to +75.6 ps
+TT      429.74 / 86.05 ps       123.40 / 55.02 ps       -86.1 to +55.0 ps
+FF      489.81 / 56.39 ps       163.26 / 46.10 ps       -56.4 to +46.1 ps
 ======  ======================  ======================  ====================
 
-Over the three corners ``axi_clk`` may arrive from 41.8 ps before to 43.0 ps
-after ``clk`` (release 1.3). On sign-off's own extraction of run S8
-(``make clock-alignment-signoff``) the window is -38.4 to +48.1 ps (SS
--38.4 to +75.7, TT -78.8 to +56.3, FF -51.2 to +48.1 ps). Release 1.2 had
--67.8 to +42.0 ps. The early side is set by the setup of the paths from
-``clk`` to ``axi_clk`` at SS, which narrowed with release 1.3's placement and
-clock stage; which of the two moved it was not traced.
+Over the three corners ``axi_clk`` may arrive from 41.7 ps before to 46.1 ps
+after ``clk`` (release 1.4, run S10). On sign-off's own extraction
+(``make clock-alignment-signoff-eco``) the window is -39.5 to +51.0 ps (SS
+-39.5 to +81.1, TT -79.1 to +60.3, FF -51.2 to +51.0 ps). Release 1.3's top
+had -41.8 to +43.0 ps on the flow's extraction and -38.4 to +48.1 ps on
+sign-off's. The late side, the hold of the paths from ``clk`` to
+``axi_clk`` at FF, moved by 3.1 ps with the ECO; which path moved it was not
+traced. Release 1.2 had -67.8 to +42.0 ps.
+The early side is set by the setup of the paths from ``clk`` to ``axi_clk``
+at SS, which narrowed with release 1.3's placement and clock stage; which of
+the two moved it was not traced.
 How the window was opened from release 1.0's 51 ps early to 4 ps late is
 recorded in ``runs/top_clock_alignment.rst``.
 
@@ -250,14 +256,16 @@ top's rows and to the tiles' M6 supply pins (15 on each net in every tile).
 ==============================  ===========  ==============  ==================
 figure                          limit        measured        run
 ==============================  ===========  ==============  ==================
-static drop in the tile         0.8%         0.37% (2.6 mV)  S8, tile sign-off
-static drop in the top          1.2%         0.61% (4.3 mV)  S8, top sign-off
-sum of the two                  2%           0.98%           S8
-power at the workload, TT       not limited  155.1 mW        S8, top sign-off
+static drop in the tile         0.8%         0.37% (2.6 mV)  S10, tile sign-off
+static drop in the top          1.2%         0.66% (4.6 mV)  S10, top sign-off
+sum of the two                  2%           1.03%           S10
+power at the workload, TT       not limited  155.1 mW        S10, top sign-off
 ==============================  ===========  ==============  ==================
 
 The specification's 2% limit is shared between the levels because their drops
-add. The figures rest on the ideal feed above. Fed from bumps, the top's own
+add. S8 read the same top layout at 0.61% (4.3 mV), and S10 puts the worst
+point at a tile instance; the grid and the current are unchanged
+(``runs/metal_eco.rst``). The figures rest on the ideal feed above. Fed from bumps, the top's own
 drop will be higher by the resistance from each bump to the M9 straps, which
 depends on the SoC's bump plan and is not known here, so the SoC's power
 analysis must take the block's current (155.1 mW at 0.7 V typical, about 0.22
@@ -276,7 +284,7 @@ the top's set. The tile's set is what the top was built and timed with.
 ==============================  ======================================  ==========================================
 view                            written by                              checked against
 ==============================  ======================================  ==========================================
-GDS (``rdc_top.gds``)           the GDS merge of the final DEF with     sign-off's DRC and LVS (run S8)
+GDS (``rdc_top.gds``)           the GDS merge of the final DEF with     sign-off's DRC and LVS (runs S8 and S10)
                                 the kit's and the tile's GDS
 LEF (``rdc_top.lef``)           the router's abstract, its              the final DEF and the GDS: pins, outline,
                                 obstructions cut to the L less the      obstructions, notch and its clearance,
@@ -305,6 +313,18 @@ the top's Liberty views, every arc agrees with the routed timing within 1% or
 0.5 ps but four setup arcs at SS from ``s_axi_araddr`` inputs to ``axi_clk``,
 where the view asks 0.59 to 0.74 ps more than the routed timing, which is on
 the safe side.
+
+Release 1.4's top is release 1.3's with the AXI slave's ordering change made
+in metal, so what the SoC sees differs only in the order of AXI4-Lite reads
+and writes (*Birchwood-RDC ports and registers*, section AXI4-Lite
+transfers). Its netlist, SPEF, Liberty views at SS, TT and FF and GDS are in
+``views/rdc_top_eco/``, and its LEF and stand-alone SDCs are 1.3's, because
+the ECO keeps the outline, pins, obstructions, clock tree and M5 to M9.
+``make handoff HANDOFF_TOP=eco`` collects that set under
+``build/handoff_eco/`` and ``make handoff-check HANDOFF_TOP=eco`` holds it to
+the ECO'd database. On the build of release run S10 the results are 1.3's:
+the LEF and SDCs pass, and the Liberty views fail on the same four setup arcs
+at SS (+0.60 to +0.74 ps beyond the limit).
 
 Each output pin of the views carries the wire inside the block as its
 capacitance (up to 4.6 fF, on ``pi_coarse[11]``), and its delay tables count
