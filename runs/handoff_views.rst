@@ -441,3 +441,9 @@ for::
 ``make handoff-selftest HANDOFF_TOP=eco`` passed all six cases on S10's
 build. The same checks on the build of S9, whose layouts are S10's, gave the
 same lines.
+
+The views committed in ``views/rdc_top_eco/`` equal S10's build: the
+netlist, the Liberty views and the compressed SPEF byte for byte (sign-off's
+``rebuilt`` holds the first two to every build), and the GDS shape for shape
+by KLayout's layout comparison, its stream differing only in the time
+stamps of its library and cells.
