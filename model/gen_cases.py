@@ -134,10 +134,10 @@ class AxiManager:
                         "bready": 1, "araddr": 0, "arvalid": 0, "rready": 1}
 
     def add(self, kind, addr, data=0, strobes=0xF, at=0, when=None, together=False,
-            tag=None, bready_delay=0, lag=0):
+            tag=None, bready_delay=0, lag=0, late=None, rready_delay=0):
         item = {"kind": kind, "addr": addr, "data": data, "strobes": strobes, "at": at,
                 "when": when, "together": together, "tag": tag, "bready_delay": bready_delay,
-                "lag": lag}
+                "lag": lag, "late": late, "rready_delay": rready_delay}
         self.queue.append(item)
         return item
 
@@ -171,7 +171,9 @@ class AxiManager:
                     s["awvalid"] = 0
                     s["awaddr"] = 0
                     w["aw_cycle"] = cycle
+                    w["item"]["aw_cycle"] = cycle
                 if s["wvalid"] and previous["wready"]:
+                    w["item"]["w_cycle"] = cycle
                     s["wvalid"] = 0
                     s["wdata"] = 0
                     s["wstrb"] = 0
@@ -192,10 +194,16 @@ class AxiManager:
                     self.log.append(r["item"])
                     self.read = None
 
-        # the late half of a write whose AW and W are apart
+        # The late half of a write whose AW and W are apart. With a late
+        # condition it waits for that instead of a count, as a master that
+        # holds W back until it has read data.
         w = self.write
         if w is not None and w["wait"] > 0:
-            w["wait"] -= 1
+            late = w["item"]["late"]
+            if late is None:
+                w["wait"] -= 1
+            elif late(model, cycle):
+                w["wait"] = 0
             if w["wait"] == 0:
                 item = w["item"]
                 if item["lag"] > 0:
@@ -209,6 +217,11 @@ class AxiManager:
             s["bready"] = 0 if self.write["bready_wait"] > 0 else 1
         else:
             s["bready"] = 1
+        if self.read is not None and self.read["rready_wait"] > 0:
+            self.read["rready_wait"] -= 2
+            s["rready"] = 0 if self.read["rready_wait"] > 0 else 1
+        else:
+            s["rready"] = 1
 
         # start transfers in order
         while self.queue:
@@ -232,8 +245,10 @@ class AxiManager:
             else:
                 if self.read is not None or not (idle or item["together"]):
                     break
-                self.read = {"item": item, "start": cycle}
+                self.read = {"item": item, "start": cycle, "rready_wait": item["rready_delay"]}
                 s.update(araddr=item["addr"], arvalid=1)
+                if item["rready_delay"]:
+                    s["rready"] = 0
             item["start"] = cycle
             self.queue.pop(0)
         return dict(s)
@@ -1317,7 +1332,8 @@ def run_port_collisions(taps):
     sc.read(0x000, at=1300, tag="id")
     sc.read(SCRATCH, at=1300, tag="scratch_unmapped")
 
-    # AW and W in different axi cycles, with a read waiting behind the write
+    # AW and W in different axi cycles. A read that arrives with the first half
+    # passes the write and returns the value from before it.
     sc.write(SCRATCH, 0x0BADF00D, at=1580, lag=2, tag="aw_first")
     sc.read(SCRATCH, at=1580, together=True, tag="aw_first_read")
     sc.write(SCRATCH, 0x600DCAFE, at=1580, lag=-2, tag="w_first")
@@ -1390,8 +1406,8 @@ def run_port_collisions(taps):
                                                    "w_first_read", "aw_first_coef",
                                                    "aw_first_coef_read", "w_first_setting")]
     print("port_collisions: AW and W apart %s" % (split,))
-    assert results(sc, "aw_first_read")[0][2] == 0x0BADF00D
-    assert results(sc, "w_first_read")[0][2] == 0x600DCAFE
+    assert results(sc, "aw_first_read")[0][2] == 0xA5A50F0F
+    assert results(sc, "w_first_read")[0][2] == 0x0BADF00D
     assert results(sc, "aw_first_coef_read")[0][2] == 0x011
     lanes_read = [item[2] for item in results(sc, "lane_read")]
     print("port_collisions: byte-lane writes read back %s" % ([hex(v) for v in lanes_read],))
@@ -1596,6 +1612,287 @@ def run_axi_reset_mask(taps):
     return sc, result
 
 
+# release 1.4 ordering of reads and writes
+
+def after_rvalid(read):
+    """Late-half condition of a master that holds one half of its write back
+    until the given read has its data."""
+    def condition(model, cycle):
+        return "start" in read and model.axi.rvalid
+    return condition
+
+
+def run_half_write(taps):
+    """Writes whose second half the master holds back until a read that
+    arrived after the first half has its data."""
+    sc = Scenario("e1_half_write", 400, taps, seed=16)
+    standard_channels(sc, ppm=-200.0)
+    cases = []
+    for name, addr, old, new, lag, at in (
+            ("aw_first", SCRATCH, 0x0F1E2D3C, 0x13579BDF, 1, 100),
+            ("w_first", reader_base(1) + SYNC_THRESHOLD, 1500, 0x2A7, -1, 160),
+            ("aw_first_coef", coef_addr(2, 4), 0x0E3, 0x31C, 1, 220)):
+        sc.write(addr, old, at=at - 40, tag="setup")
+        write = sc.write(addr, new, at=at, lag=lag, tag=name)
+        read = sc.read(addr, at=at + 2, together=True, tag=name + "_read")
+        write["late"] = after_rvalid(read)
+        after = sc.read(addr, at=at + 2, tag=name + "_after")
+        cases.append((name, old, new, lag, write, read, after))
+    result = simulate(sc)
+    assert not sc.manager.busy(), "a transfer never completed"
+
+    # Edges as in the interface's example: first half at e, AR at e + 2,
+    # RVALID at e + 6, second half at e + 8, BVALID at e + 12. The manager
+    # sees a response one axi_clk cycle after it rises.
+    for name, old, new, lag, write, read, after in cases:
+        first = write["aw_cycle"] if lag > 0 else write["w_cycle"]
+        second = write["w_cycle"] if lag > 0 else write["aw_cycle"]
+        rvalid = read["result"][-1] - 2
+        bvalid = write["result"][-1] - 2
+        print("e1_half_write: %s, first half at %d, AR at %d, RVALID at %d, second half at"
+              " %d, BVALID at %d; read %s, write %s, read after %s" % (
+                  name, first, read["result"][4], rvalid, second, bvalid, read["result"],
+                  write["result"], after["result"]))
+        assert (read["result"][4] - first, rvalid - first, second - first,
+                bvalid - first) == (2, 6, 8, 12), name
+        assert read["result"][:3] == ("r", 0, old), read["result"]
+        assert write["result"][:2] == ("b", 0), write["result"]
+        assert after["result"][:3] == ("r", 0, new), after["result"]
+    assert all(item["result"][:2] in (("b", 0), ("r", 0)) for item in sc.manager.log)
+    return sc, result
+
+
+def run_coef_read_write(taps):
+    """A COEF k read in flight and a partial-strobe write to the same COEF k
+    whose AW and W arrive on the next axi_clk edge."""
+    sc = Scenario("e2_coef_read_write", 500, taps, seed=17)
+    standard_channels(sc, ppm=-200.0)
+    cases = []
+    plans = ((0, 1, 0x2C5, 0xA5A5A512, 0x1, 0x212, 0),
+             (1, 2, 0x1F0, 0x0000FE00, 0x2, 0x2F0, 0),
+             (2, taps - 1, 0x0C3, 0x5A5A015A, 0x2, 0x1C3, 6),
+             (3, 0, 0x3FF, 0x000000C0, 0x1, 0x3C0, 12))
+    for index, (reader, tap, old, data, strobes, merged, delay) in enumerate(plans):
+        at = 80 + 60 * index
+        addr = coef_addr(reader, tap)
+        sc.write(addr, old, at=at - 40, tag="setup")
+        read = sc.read(addr, at=at, tag="read", rready_delay=delay)
+        write = sc.write(addr, data, strobes=strobes, at=at + 2, together=True, tag="write")
+        after = sc.read(addr, at=at + 2, tag="after")
+        cases.append((reader, tap, old, merged, delay, read, write, after))
+
+    busy = []
+    state = {"rvalid": 0}
+
+    def watch(scenario, model, cycle):
+        if model.axi.wr_busy and model.axi.rd_busy:
+            busy.append(cycle)
+
+    tiles = {}
+    rises = []
+
+    def follow_tiles(scenario, model, cycle, out):
+        for reader, tap, _, _, _, _, _, _ in cases:
+            tiles[reader, tap] = [t.coef[tap] & 0x3FF for t in model.tiles[reader]]
+        if out["rvalid"] and not state["rvalid"]:
+            rises.append(cycle)
+        state["rvalid"] = out["rvalid"]
+
+    def rvalid_rise(read):
+        return next(cycle for cycle in rises if cycle > read["result"][4])
+
+    sc.post_hooks.append(watch)
+    sc.hooks.append(follow_tiles)
+    result = simulate(sc)
+    assert not sc.manager.busy(), "a transfer never completed"
+
+    # The read is issued at e, the write waits and is issued at e + 4 with
+    # RVALID, whatever RREADY does, so BVALID rises at e + 8.
+    for reader, tap, old, merged, delay, read, write, after in cases:
+        issued = read["result"][4]
+        print("e2_coef_read_write: reader %d COEF %d, RREADY held low %d lines; AR at %d,"
+              " AW and W at %d and %d, RVALID at %d, BVALID at %d; read %s, read after %s,"
+              " tiles %s" % (reader, tap, delay, issued, write["aw_cycle"], write["w_cycle"],
+                            rvalid_rise(read), write["result"][-1] - 2, hex(read["result"][2]),
+                            hex(after["result"][2]), [hex(v) for v in tiles[reader, tap]]))
+        assert write["aw_cycle"] == write["w_cycle"] == issued + 2
+        assert rvalid_rise(read) == issued + 4
+        assert write["result"][-1] - 2 == issued + 8, write["result"]
+        assert read["result"][:3] == ("r", 0, old), read["result"]
+        assert after["result"][:3] == ("r", 0, merged), after["result"]
+        assert tiles[reader, tap] == [merged] * 3
+        assert write["result"][:2] == ("b", 0)
+    assert not busy, busy
+    return sc, result
+
+
+def reset_values(taps):
+    """Register values after a core reset, from the register table."""
+    values = {0x000: 0x52444301, ACT_ENABLE: 0x3, STATUS: 0, SCRATCH: 0}
+    for r in range(4):
+        base = reader_base(r)
+        values.update({base + TLOOP: 8 << 4 | 2 << 8, base + GLOOP: 2 << 4,
+                       base + LMS: 12 << 4 | 4 << 8, base + SLICER: 16 | 64 << 8,
+                       base + SYNC_PATTERN: 0xE9B3, base + SYNC_THRESHOLD: 1500,
+                       base + PHASE: 0, base + FREQ: 0, base + GAIN: 0x20000})
+        for tap in range(taps):
+            values[coef_addr(r, tap)] = 256 if tap == 0 else 0
+    return values
+
+
+def run_reset_half_write(taps):
+    """A lone AW and a lone W held across a core reset, each completed
+    afterwards by its other half and followed by a write elsewhere."""
+    sc = Scenario("e3_reset_half_write", 1500, taps, seed=18)
+    standard_channels(sc, ppm=-200.0)
+
+    # Lone AW to COEF 3 at e, a read at e + 2 and the reset from line e + 2.
+    # The master sends W once it has the read's response.
+    aw_addr = coef_addr(0, 3)
+    aw_write = sc.write(aw_addr, 0x1A5, at=200, lag=1, tag="aw_lone")
+    aw_read = sc.read(aw_addr, at=202, together=True, tag="aw_read")
+    aw_write["late"] = after_rvalid(aw_read)
+    sc.core_reset.append((204, 224))
+    sc.write(SCRATCH, 0x5EC0D001, at=226, tag="aw_next")
+    sc.read(aw_addr, at=226, tag="aw_check")
+    sc.read(SCRATCH, at=226, tag="aw_check")
+
+    # Lone W to COEF 5 of reader 2, the reset, and AW well after it
+    w_addr = coef_addr(2, 5)
+    sc.write(w_addr, 0x2B3, at=400, lag=-1, late=lambda model, cycle: cycle >= 440,
+             tag="w_lone")
+    sc.core_reset.append((404, 424))
+    slicer = reader_base(3) + SLICER
+    sc.write(slicer, 0x14 | 0x3A << 8, at=440, tag="w_next")
+    sc.read(w_addr, at=440, tag="w_check")
+    sc.read(slicer, at=440, tag="w_check")
+
+    # Every register read back. The second reset has undone the first pair
+    # of writes.
+    expected = reset_values(taps)
+    expected.update({w_addr: 0x2B3, slicer: 0x14 | 0x3A << 8})
+    for addr in expected:
+        sc.read(addr, at=560, tag="all")
+
+    state = {"bvalid": [], "rvalid": []}
+
+    def watch(scenario, model, cycle, out):
+        for channel in ("bvalid", "rvalid"):
+            if out[channel] and not state.get(channel + "_q"):
+                state[channel].append((cycle, out[channel[0] + "resp"]))
+            state[channel + "_q"] = out[channel]
+
+    sc.hooks.append(watch)
+    result = simulate(sc)
+    assert not sc.manager.busy(), "a transfer never completed"
+    writes_done = [item for item in sc.manager.log if item["kind"] == "w"]
+    assert all(item["result"][:2] == ("b", 0) and "w_cycle" in item for item in writes_done), (
+        [item["result"] for item in writes_done])
+    lone = {tag: results(sc, tag) for tag in ("aw_read", "aw_lone", "aw_next", "aw_check",
+                                              "w_lone", "w_next", "w_check")}
+    print("e3_reset_half_write: lone AW at %d, W at %d: read across the reset %s, write %s,"
+          " next write %s, read back %s" % (
+              aw_write["aw_cycle"], aw_write["w_cycle"], lone["aw_read"], lone["aw_lone"],
+              lone["aw_next"], [hex(item[2]) for item in lone["aw_check"]]))
+    print("e3_reset_half_write: lone W: write %s, next write %s, read back %s" % (
+        lone["w_lone"], lone["w_next"], [hex(item[2]) for item in lone["w_check"]]))
+    print("e3_reset_half_write: BVALID rises (line, BRESP) %s; RVALID rises from 200 to 560"
+          " %s" % ([item for item in state["bvalid"] if item[0] > 100],
+                   [item for item in state["rvalid"] if 100 < item[0] < 560]))
+
+    # The read across the first reset is cut, the held halves are not, and
+    # no BVALID rises before both halves of a write are in.
+    assert lone["aw_read"][0][:3] == ("r", 2, 0), lone["aw_read"]
+    assert aw_write["w_cycle"] > 226
+    assert [item[:2] for item in lone["aw_lone"] + lone["aw_next"] + lone["w_lone"]
+            + lone["w_next"]] == [("b", 0)] * 4
+    assert [item[2] for item in lone["aw_check"]] == [0x1A5, 0x5EC0D001]
+    assert [item[2] for item in lone["w_check"]] == [0x2B3, 0x14 | 0x3A << 8]
+    assert all(resp == 0 for _, resp in state["bvalid"])
+    assert len(state["bvalid"]) == len(writes_done)
+    assert all(item["result"][-1] - 2 > max(item["aw_cycle"], item["w_cycle"])
+               for item in writes_done)
+    readback = [(item["addr"], item["result"]) for item in sc.manager.log
+                if item["tag"] == "all"]
+    wrong = [(hex(addr), hex(res[2]), hex(expected[addr])) for addr, res in readback
+             if res[:3] != ("r", 0, expected[addr])]
+    print("e3_reset_half_write: %d registers read back, differing from the table %s" % (
+        len(readback), wrong))
+    assert len(readback) == len(expected) and not wrong
+    return sc, result
+
+
+def run_reset_first_access(taps):
+    """Accesses in the first axi_clk cycle after a core and an AXI reset,
+    with half a write held before it."""
+    sc = Scenario("reset_first_access", 440, taps, seed=19)
+    standard_channels(sc, ppm=-200.0)
+    sc.write(SCRATCH, 0x11111111, at=60, tag="setup")
+
+    # Lone AW held through a core reset, and a read in the first cycle after
+    # it, which passes the write. W follows the read's data.
+    core_first = 126
+    write = sc.write(SCRATCH, 0x22222222, at=100, lag=1, tag="core_aw")
+    read = sc.read(SCRATCH, at=core_first, together=True, tag="core_aw_read")
+    write["late"] = after_rvalid(read)
+    sc.core_reset.append((104, 124))
+    sc.read(SCRATCH, at=core_first, tag="core_aw_after")
+
+    # Lone W held through a core reset, then AW and AR together in the first
+    # cycle after it. The write goes first.
+    core_second = 226
+    sc.write(SCRATCH, 0x33333333, at=200, lag=-1, late=lambda model, cycle: cycle >= core_second,
+             tag="core_w")
+    sc.read(SCRATCH, at=core_second, together=True, tag="core_w_read")
+    sc.core_reset.append((204, 224))
+
+    # Lone AW when the AXI reset comes, which drops it, then AW and AR in the
+    # first cycle after that reset, with W after the read's data
+    axi_first = 312
+    sc.write(SCRATCH, 0x44444444, at=300, lag=1, late=lambda model, cycle: False,
+             tag="axi_dropped")
+    sc.axi_reset.append((304, 310))
+    write = sc.write(SCRATCH, 0x55555555, at=axi_first, lag=1, tag="axi_aw")
+    read = sc.read(SCRATCH, at=axi_first, together=True, tag="axi_aw_read")
+    write["late"] = after_rvalid(read)
+    sc.read(SCRATCH, at=axi_first, tag="axi_aw_after")
+
+    ready = {}
+
+    def watch(scenario, model, cycle, out):
+        ready[cycle] = (out["awready"], out["wready"], out["arready"])
+
+    sc.hooks.append(watch)
+    result = simulate(sc)
+    assert not sc.manager.busy(), "a transfer never completed"
+    tags = ("core_aw", "core_aw_read", "core_aw_after", "core_w", "core_w_read",
+            "axi_dropped", "axi_aw", "axi_aw_read", "axi_aw_after")
+    log = {item["tag"]: item for item in sc.manager.log}
+    for tag in tags:
+        item = log[tag]
+        print("reset_first_access: %s %s, AW at %s, W at %s" % (
+            tag, item["result"], item.get("aw_cycle"), item.get("w_cycle")))
+
+    # READY is low in the cycle before the first one and the access that
+    # waits for it is accepted on the edge that ends that first cycle
+    for first in (core_first, core_second, axi_first):
+        print("reset_first_access: READY (AW, W, AR) on lines %d to %d: %s" % (
+            first - 2, first + 1, [ready[first + k] for k in range(-2, 2)]))
+        assert ready[first - 1] == (0, 0, 0) and ready[first][2] == 1, first
+    assert log["core_aw_read"]["result"][:5] == ("r", 0, 0, core_first, core_first + 2)
+    assert log["core_aw"]["aw_cycle"] == 102 and log["core_aw"]["result"][:2] == ("b", 0)
+    assert log["core_aw_after"]["result"][:3] == ("r", 0, 0x22222222)
+    assert log["core_w"]["w_cycle"] == 202 and log["core_w"]["aw_cycle"] == core_second + 2
+    assert log["core_w"]["result"][:2] == ("b", 0)
+    assert log["core_w_read"]["result"][:5] == ("r", 0, 0x33333333, core_second,
+                                                core_second + 2)
+    assert log["axi_dropped"]["result"] == ("dropped", 304)
+    assert log["axi_aw"]["aw_cycle"] == axi_first + 2
+    assert log["axi_aw_read"]["result"][:5] == ("r", 0, 0x33333333, axi_first, axi_first + 2)
+    assert log["axi_aw_after"]["result"][:3] == ("r", 0, 0x55555555)
+    return sc, result
+
+
 def run_tile_settings(taps):
     sc = Scenario("tile_settings_top", 1600, taps, seed=12)
     sc.trace(2, 1, "tile_settings", idle_noise=True)
@@ -1638,6 +1935,10 @@ RUNS = {
     "port_collisions": run_port_collisions,
     "g13_refill_batch": run_refill_batch,
     "axi_reset_mask": run_axi_reset_mask,
+    "e1_half_write": run_half_write,
+    "e2_coef_read_write": run_coef_read_write,
+    "e3_reset_half_write": run_reset_half_write,
+    "reset_first_access": run_reset_first_access,
     "tile_settings": run_tile_settings,
 }
 

@@ -718,18 +718,26 @@ class AxiSlave:
         aw_hs = stim["awvalid"] and self.awready()
         w_hs = stim["wvalid"] and self.wready()
         ar_hs = stim["arvalid"] and self.arready()
-        write_issue = (not self.wr_busy and (self.aw_held or aw_hs)
-                       and (self.w_held or w_hs))
         write_done = not core_rst and self.wr_busy and self.wr_req == wr_ack
-        write_abort = core_rst and (self.aw_held or self.w_held or self.wr_busy)
-        write_open = self.aw_held or self.w_held or self.wr_busy or aw_hs or w_hs
-        read_issue = (((self.ar_held and not self.rd_busy) or ar_hs)
-                      and (not write_open or write_done))
         read_done = not core_rst and self.rd_busy and self.rd_req == rd_ack
+
+        # A write with both halves waits for a read in flight, and a read
+        # waits only for a write issued or being issued, so a lone AW or W
+        # never holds a read back.
+        write_whole = (self.aw_held or aw_hs) and (self.w_held or w_hs)
+        write_issue = (not core_rst and not self.wr_busy and write_whole
+                       and (not self.rd_busy or read_done))
+        read_wanted = (self.ar_held and not self.rd_busy) or ar_hs
+        read_issue = (not core_rst and read_wanted
+                      and (not (self.wr_busy or write_issue) or write_done))
+
+        # A core reset leaves a lone AW or W held, since AXI allows no
+        # response before both handshakes.
+        write_abort = core_rst and (self.wr_busy or (self.aw_held and self.w_held))
         read_abort = core_rst and (self.ar_held or self.rd_busy)
 
         # write channel
-        if core_rst or write_done:
+        if write_abort or write_done:
             aw_held, w_held, wr_busy = 0, 0, 0
         else:
             aw_held = 1 if aw_hs else self.aw_held

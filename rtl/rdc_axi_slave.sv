@@ -2,8 +2,10 @@
 // addresses as they arrive and hands each to the register file on clk by
 // flipping a request toggle, which the register file answers with its own
 // acknowledge toggle. axi_clk is clk divided by two and edge aligned, so the
-// paths between the two domains are plain synchronous paths. A write goes
-// ahead of a read that arrives with it or while it is open.
+// paths between the two domains are plain synchronous paths. A read waits
+// only for a write that is issued or being issued, and a write whose address
+// and data have both arrived waits for a read in flight, so the two are never
+// in flight together and a half-arrived write never holds a read back.
 module rdc_axi_slave (
   input  logic        axi_clk,
   input  logic        s_axi_aresetn,
@@ -75,7 +77,6 @@ module rdc_axi_slave (
   logic write_issue;
   logic write_done;
   logic write_abort;
-  logic write_open;
   logic read_issue;
   logic read_done;
   logic read_abort;
@@ -124,13 +125,16 @@ module rdc_axi_slave (
   assign ar_handshake = s_axi_arvalid && s_axi_arready;
 
   // Write sequence
-  assign write_issue = !write_busy && (aw_held || aw_handshake) && (w_held || w_handshake);
+  // A core reset cuts only a write that is issued or has both halves. A lone
+  // AW or W stays held through the reset, because AXI allows no response
+  // before both handshakes, and its other half then completes the write.
+  assign write_issue = !write_busy && (aw_held || aw_handshake) && (w_held || w_handshake)
+                       && (!read_busy || read_done);
   assign write_done = !core_reset && write_busy && (write_request == write_ack);
-  assign write_abort = core_reset && (aw_held || w_held || write_busy);
-  assign write_open = aw_held || w_held || write_busy || aw_handshake || w_handshake;
+  assign write_abort = core_reset && (write_busy || (aw_held && w_held));
 
   always_ff @(posedge axi_clk) begin
-    if (axi_reset || core_reset || write_done) begin
+    if (axi_reset || write_abort || write_done) begin
       aw_held <= 1'b0;
     end else if (aw_handshake) begin
       aw_held <= 1'b1;
@@ -171,7 +175,7 @@ module rdc_axi_slave (
   end
 
   always_ff @(posedge axi_clk) begin
-    if (axi_reset || core_reset || write_done) begin
+    if (axi_reset || write_abort || write_done) begin
       w_held <= 1'b0;
     end else if (w_handshake) begin
       w_held <= 1'b1;
@@ -225,9 +229,12 @@ module rdc_axi_slave (
     end
   end
 
-  // Read sequence. A read waits for an open write and is issued at the edge
-  // where that write completes, so it returns the written value.
-  assign read_issue = ((ar_held && !read_busy) || ar_handshake) && (!write_open || write_done);
+  // Read sequence. A read waits for a write that is issued or being issued on
+  // the same edge, and is issued at the edge where that write completes, so it
+  // returns the written value. It passes a write of which only one half has
+  // arrived and returns the value from before that write.
+  assign read_issue = ((ar_held && !read_busy) || ar_handshake)
+                      && (!(write_busy || write_issue) || write_done);
   assign read_done = !core_reset && read_busy && (read_request == read_ack);
   assign read_abort = core_reset && (ar_held || read_busy);
 
@@ -280,9 +287,9 @@ module rdc_axi_slave (
   end
 
   // Coefficient select
-  // The readers have one read port on their master copies, which the open
-  // transfer owns from its issue on. A read is never issued while a write is
-  // open, so a write keeps the port until it is performed. The tap goes out
+  // The readers have one read port on their master copies, which the transfer
+  // in flight owns from its issue on. Reads and writes are never in flight
+  // together, so each keeps the port until it is performed. The tap goes out
   // one-hot, so that the readers' multiplexers need no decode after the long
   // wires.
   function automatic logic [rdc_pkg::EQ_TAPS-1:0] tap_select(logic coef, logic [3:0] tap);
@@ -346,5 +353,7 @@ module rdc_axi_slave (
     !(read_busy && s_axi_rvalid));
   assert property (@(posedge axi_clk)
     read_busy |-> !write_busy);
+  assert property (@(posedge axi_clk)
+    $rose(s_axi_bvalid) |-> $past(aw_held && w_held));
 
 endmodule
