@@ -1,7 +1,16 @@
-# rdc_tile, functional mode (ps, fF)
+# rdc_tile, functional mode, standard grade (ps, fF)
+
+# Grade
+# Shares of the period used outside the tile, counted from the mean clock arrival at the
+# tile's registers
+set period 680
+set inputs_outside 0.60
+set phase_outside 0.75
+set outputs_outside 0.60
+set errors_outside 0.75
+set exchange_outside 0.70
 
 # Core clock
-set period 680
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -30,30 +39,30 @@ set outside [at_mean_arrival clk]
 
 # Inputs from the top and the siblings, 60% outside
 set inputs [get_ports {rst_n clk_en tile_phase* adc_word* lms_restart cfg_* xch_*_in_* scan_in*}]
-set_input_delay {*}$outside -max [expr {0.60 * $period}] $inputs
+set_input_delay {*}$outside -max [expr {$inputs_outside * $period}] $inputs
 set_input_delay {*}$outside -min 0 $inputs
 
 # Fractional phase, 75% outside
 # The top computes phase_mu in the same cycle as a subtract and saturate behind the
 # accumulator copy, then drives it along the spine to three tiles.
 set phase [get_ports phase_mu*]
-set_input_delay {*}$outside -max [expr {0.75 * $period}] $phase
+set_input_delay {*}$outside -max [expr {$phase_outside * $period}] $phase
 set_input_delay {*}$outside -min 0 $phase
 
 # Outputs to the top's registers, 60% outside
 set outputs [get_ports {eq_sample* sync_* lms_valid lms_tap* lms_data* scan_out*}]
-set_output_delay {*}$outside -max [expr {0.60 * $period}] $outputs
+set_output_delay {*}$outside -max [expr {$outputs_outside * $period}] $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # Detector errors, 75% outside
 # The top adds the three tiles' errors and shifts the sum before its register.
 set errors [get_ports {ted_error* ged_error*}]
-set_output_delay {*}$outside -max [expr {0.75 * $period}] $errors
+set_output_delay {*}$outside -max [expr {$errors_outside * $period}] $errors
 set_output_delay {*}$outside -min 0 $errors
 
 # Exchange outputs, 70% outside
 # The link between the two outer tiles of a reader runs around the middle tile through
 # the spine.
 set exchange [get_ports {xch_interp_out* xch_eq_out*}]
-set_output_delay {*}$outside -max [expr {0.70 * $period}] $exchange
+set_output_delay {*}$outside -max [expr {$exchange_outside * $period}] $exchange
 set_output_delay {*}$outside -min 0 $exchange

@@ -1,7 +1,15 @@
-# rdc_tile, scan shift (ps, fF)
+# rdc_tile, scan shift, standard grade (ps, fF)
+
+# Grade
+# The same shares as in the functional mode, at the shift period
+set period 5000
+set inputs_outside 0.60
+set phase_outside 0.75
+set outputs_outside 0.60
+set errors_outside 0.75
+set exchange_outside 0.70
 
 # Shift clock, 200 MHz on the core clock port
-set period 5000
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
@@ -22,27 +30,26 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Port budgets
-# The same shares as in the functional mode, at the shift period.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Chain ends and the other inputs, 60% outside
 set inputs [get_ports {scan_in* rst_n clk_en tile_phase* adc_word* lms_restart cfg_* xch_*_in_*}]
-set_input_delay {*}$outside -max [expr {0.60 * $period}] $inputs
+set_input_delay {*}$outside -max [expr {$inputs_outside * $period}] $inputs
 set_input_delay {*}$outside -min 0 $inputs
 
 set phase [get_ports phase_mu*]
-set_input_delay {*}$outside -max [expr {0.75 * $period}] $phase
+set_input_delay {*}$outside -max [expr {$phase_outside * $period}] $phase
 set_input_delay {*}$outside -min 0 $phase
 
 set outputs [get_ports {scan_out* eq_sample* sync_* lms_valid lms_tap* lms_data*}]
-set_output_delay {*}$outside -max [expr {0.60 * $period}] $outputs
+set_output_delay {*}$outside -max [expr {$outputs_outside * $period}] $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 set errors [get_ports {ted_error* ged_error*}]
-set_output_delay {*}$outside -max [expr {0.75 * $period}] $errors
+set_output_delay {*}$outside -max [expr {$errors_outside * $period}] $errors
 set_output_delay {*}$outside -min 0 $errors
 
 set exchange [get_ports {xch_interp_out* xch_eq_out*}]
-set_output_delay {*}$outside -max [expr {0.70 * $period}] $exchange
+set_output_delay {*}$outside -max [expr {$exchange_outside * $period}] $exchange
 set_output_delay {*}$outside -min 0 $exchange

@@ -1,13 +1,22 @@
-# rdc_top, functional mode (ps, fF)
+# rdc_top, functional mode, standard grade (ps, fF)
+
+# Grade
+# The port budgets are the neighbours' delays and stay the same picoseconds in every grade.
+set clk_period 680
+set adc_budget 240
+set analog_budget 270
+set detector_budget 340
+set reset_budget 340
 
 # Core clock
-create_clock -name clk -period 680 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 
 # AXI4-Lite clock
 # axi_clk is clk divided by two in the SoC and rises with every other clk
 # edge. Both clocks are timed together at that phase, so a transfer between
-# the AXI interface and the register file is an ordinary 680 ps path.
-create_clock -name axi_clk -period 1360 -waveform {0 680} [get_ports axi_clk]
+# the AXI interface and the register file is an ordinary one-period path of clk.
+set axi_period [expr {2 * $clk_period}]
+create_clock -name axi_clk -period $axi_period -waveform [list 0 $clk_period] [get_ports axi_clk]
 
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -33,30 +42,30 @@ set core [at_mean_arrival clk]
 set axi [at_mean_arrival axi_clk]
 
 # Core reset
-set_input_delay {*}$core -max 340 [get_ports rst_n]
+set_input_delay {*}$core -max $reset_budget [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # ADC words
 set adc_inputs [get_ports adc_data*]
-set_input_delay {*}$core -max 240 $adc_inputs
+set_input_delay {*}$core -max $adc_budget $adc_inputs
 set_input_delay {*}$core -min 0 $adc_inputs
 
 # VGA and coarse phase codes
 set analog_outputs [get_ports {vga_code* pi_coarse*}]
-set_output_delay {*}$core -max 270 $analog_outputs
+set_output_delay {*}$core -max $analog_budget $analog_outputs
 set_output_delay {*}$core -min 0 $analog_outputs
 
 # Detector bus
 set detector_outputs [get_ports det_*]
-set_output_delay {*}$core -max 340 $detector_outputs
+set_output_delay {*}$core -max $detector_budget $detector_outputs
 set_output_delay {*}$core -min 0 $detector_outputs
 
 # AXI4-Lite slave and its reset, half of axi_clk
 set axi_inputs [get_ports s_axi_* -filter "direction == input"]
 set axi_outputs [get_ports s_axi_* -filter "direction == output"]
-set_input_delay {*}$axi -max 680 $axi_inputs
+set_input_delay {*}$axi -max [expr {$axi_period / 2}] $axi_inputs
 set_input_delay {*}$axi -min 0 $axi_inputs
-set_output_delay {*}$axi -max 680 $axi_outputs
+set_output_delay {*}$axi -max [expr {$axi_period / 2}] $axi_outputs
 set_output_delay {*}$axi -min 0 $axi_outputs
 
 # Scan chains

@@ -1,4 +1,4 @@
-# rdc_top, scan shift mode (ps, fF)
+# rdc_top, scan shift mode, standard grade (ps, fF)
 
 # Clocks
 # The tester drives both clock ports at 200 MHz with their rising edges

@@ -1,8 +1,8 @@
 # Hand-off views of both levels, collected from the final databases, and their checks
 
-HANDOFF := $(BUILD)/handoff
+HANDOFF := $(BUILD)/handoff$(LEVEL_SUFFIX)
 HANDOFF_SCRIPTS := flow/handoff
-HANDOFF_CHECKS := $(BUILD)/checks/handoff
+HANDOFF_CHECKS := $(BUILD)/checks$(LEVEL_SUFFIX)/handoff
 HANDOFF_LEVELS := rdc_tile rdc_top
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
@@ -18,26 +18,12 @@ $(3) FLOW_LIB=$(FLOW_LIB) openroad -no_init -no_splash -exit -threads 1 $(1) > $
   || { grep -E "ERROR|Error" $(2) | head -20; tail -20 $(2); exit 1; }
 endef
 
-# The top's hand-off is release 1.3's top, or with HANDOFF_TOP=eco the ECO'd top of release
-# 1.4 in folders of its own. The ECO keeps 1.3's LEF and SDCs.
-HANDOFF_TOP ?= base
-ifeq ($(HANDOFF_TOP),eco)
-HANDOFF := $(BUILD)/handoff_eco
-HANDOFF_CHECKS := $(BUILD)/checks/handoff_eco
-HANDOFF_TOP_DEF := $(ECO_FINAL_DEF)
-HANDOFF_TOP_SPEF := $(ECO_SPEF)
-HANDOFF_TOP_GDS := $(ECO_GDS)
-HANDOFF_TOP_NETLIST := $(ECO_FINAL_NETLIST)
-HANDOFF_TOP_VIEWS_DIR := $(ECO_VIEWS_DIR)
-HANDOFF_TOP_BUILD := $(ECO_BUILD)
-else
 HANDOFF_TOP_DEF := $(TOP_FINAL_DEF)
 HANDOFF_TOP_SPEF := $(TOP_SPEF)
 HANDOFF_TOP_GDS := $(TOP_GDS)
 HANDOFF_TOP_NETLIST := $(TOP_FINAL_NETLIST)
 HANDOFF_TOP_VIEWS_DIR := $(TOP_VIEWS_DIR)
 HANDOFF_TOP_BUILD := $(TOP_BUILD)
-endif
 HANDOFF_TOP_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP_VIEWS_DIR)/rdc_top_$(corner).lib)
 
 HANDOFF_SESSION_rdc_tile = DEF=$(TILE_FINAL_DEF) SPEF=$(TILE_SPEF)

@@ -11,18 +11,19 @@ import sys
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-LEVELS = ["rdc_tile", "rdc_top", "rdc_top_eco"]
+# Both speed grades: GRADE as make takes it, and the grade's tile and top
+GRADES = {"1470": ("", "rdc_tile", "rdc_top"), "1600": ("1600", "rdc_tile_1600", "rdc_top_1600")}
+LEVELS = [level for _, tile, top in GRADES.values() for level in (tile, top)]
 
-# Flow targets: both levels through detailed routing and the ECO, then release 1.4's metal
-# change on the routed top
-FLOW_TARGETS = ["views-tile", "final-top", "final-eco"]
+# Flow targets: both levels through detailed routing and the routed ECO stage
+FLOW_TARGETS = ["views-tile", "final-top"]
 
 # The stage whose database the early sign-off judges before routing, and the routed one that
 # the floorplan and scan targets are held to, as make signoff holds them. The tile's
 # utilization window is a target of the routed tile, which the placed tile of release 1.2
 # (66.9%) lies under until repair and the clock tree add their cells (67.7%).
-PLACED_DEF = {"rdc_tile": "build/rdc_tile/3_place.def", "rdc_top": "build/rdc_top/3_place.def"}
-FINAL_DEF = {"rdc_tile": "build/rdc_tile/6_final.def", "rdc_top": "build/rdc_top/6_final.def"}
+PLACED_DEF = {level: "build/%s/3_place.def" % level for level in LEVELS}
+FINAL_DEF = {level: "build/%s/6_final.def" % level for level in LEVELS}
 STAGES = ["6_final", "5_route", "4_cts", "3_place"]
 
 
@@ -88,10 +89,8 @@ def router_checks(keys):
     """Violations left by the last detailed routing of each level that has routed."""
     results = []
     for level in LEVELS:
-        # The ECO's incremental routing comes after the main detailed routing, and the metal
-        # change's routing of its own nets after both
-        logs = [os.path.join(ROOT, "build", level, "logs", name)
-                for name in ("5_route.log", "5_2_eco.log", "7_2_route.log")]
+        # The top's ECO routes its nets again after the main detailed routing
+        logs = [os.path.join(ROOT, "build", level, "logs", name) for name in ("5_route.log", "5_2_eco.log")]
         logs = [log for log in logs if os.path.isfile(log)]
         if not logs:
             continue
@@ -117,41 +116,50 @@ def main():
     threads = str(args.jobs)
     results = []
 
-    # Function, model and the flow side by side
+    # Function, model and the flow of each grade side by side
     first = {
-        "signoff rdc_tile function": (["signoff", "run", "signoff/rdc_tile.toml", "-j", threads,
-                                       "--only", "lock,design,bench,coverage,mutants",
-                                       "--out", "build/signoff/rdc_tile.function"], 3600),
-        "signoff rdc_top function": (["signoff", "run", "signoff/rdc_top.toml", "-j", threads,
-                                      "--only", "lock,design,bench,coverage,mutants",
-                                      "--out", "build/signoff/rdc_top.function"], 3600),
-        "signoff rdc_top_eco function": (["bash", "-c", "make eco-src && signoff run signoff/rdc_top_eco.toml -j "
-                                          + threads + " --only lock,design,bench"
-                                          + " --out build/signoff/rdc_top_eco.function"], 3600),
         "model checks": (["python3", "model/check_model.py"], 1200),
         "model self-test": (["python3", "model/check_model.py", "--self-test"], 1200),
         "vectors regenerate": (["python3", "model/gen_cases.py", "--verify"], 1200),
         "four-state": (["make", "THREADS=" + threads, "check-four-state"], 1200),
-        "flow": (["make", "THREADS=" + threads] + FLOW_TARGETS, 7200),
     }
-    # Judged once the flow has ended
+    for grade, tile, top in GRADES.values():
+        # Coverage and mutants read only the RTL and the bench, which both grades share
+        groups = "lock,design,bench" if grade else "lock,design,bench,coverage,mutants"
+        for level in (tile, top):
+            first["signoff %s function" % level] = (["signoff", "run", "signoff/%s.toml" % level, "-j", threads,
+                                                     "--only", groups,
+                                                     "--out", "build/signoff/%s.function" % level], 3600)
+        first["flow %s" % top] = (["make", "GRADE=" + grade, "THREADS=" + threads] + FLOW_TARGETS, 7200)
+
+    # Judged once a grade's flow has ended. One make at a time on a grade's build folders,
+    # since the stage keys are rewritten in place.
     second = {}
-    for level in ["rdc_tile", "rdc_top"]:
-        def_file = PLACED_DEF[level]
-        second["signoff %s early" % level] = (["signoff", "run", "signoff/%s.toml" % level, "-j", threads,
-                                                "--early", def_file, "--out", "build/signoff/%s.early" % level], 3600)
-        macro = ["--macro-lef", "build/rdc_tile/views/rdc_tile.lef"] if level == "rdc_top" else []
-        second["floorplan %s" % level] = (["python3", "checks/floorplan_check.py", level, FINAL_DEF[level]] + macro,
-                                          600)
-    # One make at a time on the build folder, since the stage keys are rewritten in place
-    second["netlist checks"] = (["make", "THREADS=" + threads, "equiv-tile", "equiv-top", "equiv-selftest",
-                                 "check-vt", "check-scan-tile", "check-scan-top", "check-latency",
-                                 "check-selftest", "flat-top", "flat-top-selftest", "eco-diff"], 3600)
+    for grade, tile, top in GRADES.values():
+        checks = []
+        for level in (tile, top):
+            checks.append(("signoff %s early" % level,
+                           (["signoff", "run", "signoff/%s.toml" % level, "-j", threads, "--early",
+                             PLACED_DEF[level], "--out", "build/signoff/%s.early" % level], 3600)))
+            macro = ["--macro-lef", "build/%s/views/rdc_tile.lef" % tile] if level == top else []
+            checks.append(("floorplan %s" % level,
+                           (["python3", "checks/floorplan_check.py", level.replace("_1600", ""),
+                             FINAL_DEF[level]] + macro, 600)))
+        targets = ["equiv-tile", "equiv-top", "check-vt", "check-scan-tile", "check-scan-top", "flat-top"]
+        if grade:
+            targets += ["check-dropin"]
+        else:
+            targets += ["equiv-selftest", "check-selftest", "check-latency", "flat-top-selftest",
+                        "check-dropin-selftest"]
+        checks.append(("netlist checks %s" % top,
+                       (["make", "GRADE=" + grade, "THREADS=" + threads] + targets, 3600)))
+        second["flow %s" % top] = dict(checks)
 
     def submit(pool, name, command, timeout):
         return pool.submit(run, name, command, os.path.join(logs, name.replace(" ", "_") + ".log"), timeout)
 
-    with concurrent.futures.ThreadPoolExecutor(max_workers=len(first) + len(second)) as pool:
+    workers = len(first) + sum(len(checks) for checks in second.values())
+    with concurrent.futures.ThreadPoolExecutor(max_workers=workers) as pool:
         waiting = {submit(pool, name, command, timeout) for name, (command, timeout) in first.items()}
         while waiting:
             done, waiting = concurrent.futures.wait(waiting, return_when=concurrent.futures.FIRST_COMPLETED)
@@ -159,13 +167,13 @@ def main():
                 results.append(future.result())
                 name, ok, detail, seconds = results[-1]
                 print("%s  %s: %s, %.0f s" % ("PASS" if ok else "FAIL", name, detail, seconds), flush=True)
-                if name == "flow":
+                if name in second:
                     if ok:
-                        waiting |= {submit(pool, n, c, t) for n, (c, t) in second.items()}
+                        waiting |= {submit(pool, n, c, t) for n, (c, t) in second[name].items()}
                     else:
-                        for skipped in second:
-                            results.append((skipped, False, "not run, the flow failed", 0))
-                            print("FAIL  %s: not run, the flow failed" % skipped, flush=True)
+                        for skipped in second[name]:
+                            results.append((skipped, False, "not run, its flow failed", 0))
+                            print("FAIL  %s: not run, its flow failed" % skipped, flush=True)
 
     # Slack of the flow's last stage against signoff/pending
     for name, ok, detail, seconds in slack_checks(pending_keys()) + router_checks(pending_keys()):

@@ -63,9 +63,11 @@ report_clock_tree 4_cts_tree $reports clk
 # Hold gets 8 ps in hand, because the tile's hold reads a few ps worse in flat timing at
 # the top than alone. With 10 ps, the hold buffers on the phase_mu inputs left those
 # paths 0.6 ps short of setup.
+set setup_margin [by_grade {1470 10 1600 10}]
+set hold_margin [by_grade {1470 8 1600 8}]
 repair_design
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 8
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -24,9 +24,11 @@ global_route -verbose -congestion_report_file $reports/5_route_congestion.rpt
 
 # Repair on global routes
 estimate_parasitics -global_routing
+set setup_margin [by_grade {1470 5 1600 5}]
+set hold_margin [by_grade {1470 8 1600 8}]
 repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 8
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -47,6 +47,8 @@ proc shift_enable_hold {} {
 # they are locked only then). The nets of new, resized or moved cells lose their wires,
 # and the incremental global route gives them new guides.
 proc eco_round {round} {
+  set setup_margin [by_grade {1470 10 1600 10}]
+  set hold_margin [by_grade {1470 5 1600 5}]
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -55,8 +57,8 @@ proc eco_round {round} {
 
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup -skip_pin_swap -setup_margin 10
-  repair_timing -hold -hold_margin 5
+  repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && ![$inst isFixed]

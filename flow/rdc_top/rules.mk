@@ -1,9 +1,10 @@
 # Top: synthesis with the tile as a hardened block, layout, GDS and hand-off views
 
-TOP_BUILD := $(BUILD)/rdc_top
+TOP_BUILD := $(BUILD)/$(TOP_LEVEL)
 TOP_KEYS := $(TOP_BUILD)/keys
 TOP_SCRIPTS := flow/rdc_top
-TOP_SDC := constraints/rdc_top_func.sdc
+TOP_SDC := constraints/$(TOP_LEVEL)_func.sdc
+TOP_SHIFT_SDC := constraints/$(TOP_LEVEL)_shift.sdc
 TOP_RTL := $(RTL_DIR)/rdc_pkg.sv $(RTL_DIR)/rdc_top.sv
 TOP_NETLIST := $(TOP_BUILD)/1_synth.v
 TOP_FLOORPLAN := $(TOP_BUILD)/2_floorplan.odb
@@ -118,7 +119,7 @@ $(TOP_VIEWS_DIR)/rdc_top_%.lib: $(TOP_FINAL) $(TOP_SPEF) $(TOP_VIEWS_DIR)/rdc_to
 	$(call run_pnr,$(TOP_SCRIPTS)/views.tcl,$(TOP_BUILD)/logs/views_$*.log,$(TOP_LAYOUT) \
 	  SDC=$(TOP_VIEWS_DIR)/rdc_top_views.sdc CORNER=$* TILE_LIB=$(TOP_TILE_LIB_$*) \
 	  VIEWS_SETTINGS=$(TOP_VIEWS_SETTINGS))
-	$(call mark_views,$@ $(if $(filter SS,$*),$(TOP_LEF)),rdc_top,views-top)
+	$(call mark_views,$@ $(if $(filter SS,$*),$(TOP_LEF)),$(TOP_LEVEL),views-top$(if $(GRADE), GRADE=$(GRADE)),$(VIEWS_COMMITTED))
 
 $(TOP_LEF): $(TOP_VIEWS_DIR)/rdc_top_SS.lib
 
@@ -132,7 +133,7 @@ $(TOP_BUILD)/reports/alignment_%.txt: $(TOP_FINAL) $(TOP_SPEF) $(TILE_VIEWS_KEY)
 clock-alignment: $(foreach corner,SS TT FF,$(TOP_BUILD)/reports/alignment_$(corner).txt)
 	@cat $^
 
-SIGNOFF_SPEF_DIR := $(BUILD)/signoff/rdc_top/parasitics
+SIGNOFF_SPEF_DIR := $(BUILD)/signoff/$(TOP_LEVEL)/parasitics
 $(TOP_BUILD)/reports/signoff/alignment_%.txt: $(SIGNOFF_SPEF_DIR)/%.spef $(TOP_FINAL) $(TILE_VIEWS_KEY) \
   $(TOP_SCRIPTS)/alignment.tcl $(TOP_SDC)
 	$(call run_pnr,$(TOP_SCRIPTS)/alignment.tcl,$(TOP_BUILD)/logs/alignment_signoff_$*.log,$(TOP_LAYOUT) \
@@ -162,16 +163,14 @@ $(TOP_BUILD)/reports/flat_func_setup.rpt: $(TOP_FLAT_INPUTS) $(TOP_SDC)
 	$(call run_pnr,$(TOP_SCRIPTS)/flat.tcl,$(TOP_BUILD)/logs/flat_func.log,$(TOP_LAYOUT) \
 	  $(TOP_FLAT_SETTINGS) FLAT_MODE=func)
 
-$(TOP_BUILD)/reports/flat_shift_setup.rpt: $(TOP_FLAT_INPUTS) constraints/rdc_top_shift.sdc
+$(TOP_BUILD)/reports/flat_shift_setup.rpt: $(TOP_FLAT_INPUTS) $(TOP_SHIFT_SDC)
 	$(call run_pnr,$(TOP_SCRIPTS)/flat.tcl,$(TOP_BUILD)/logs/flat_shift.log,$(TOP_LAYOUT) \
-	  $(TOP_FLAT_SETTINGS) SDC=constraints/rdc_top_shift.sdc FLAT_MODE=shift)
+	  $(TOP_FLAT_SETTINGS) SDC=$(TOP_SHIFT_SDC) FLAT_MODE=shift)
 
 .PHONY: flat-top-selftest
 flat-top-selftest: $(TOP_FLAT_INPUTS)
-	sed -e 's/-name clk -period 680 /-name clk -period 612 /' \
-	  -e 's/-name axi_clk -period 1360 -waveform {0 680}/-name axi_clk -period 1224 -waveform {0 612}/' \
-	  $(TOP_SDC) > $(TOP_BUILD)/flat_selftest.sdc
-	grep -q -- '-period 1224 ' $(TOP_BUILD)/flat_selftest.sdc
+	sed -e 's/^set clk_period \([0-9]*\)$$/set clk_period [expr {\1 * 0.9}]/' $(TOP_SDC) > $(TOP_BUILD)/flat_selftest.sdc
+	grep -q -- '^set clk_period \[expr' $(TOP_BUILD)/flat_selftest.sdc
 	$(call run_pnr_failing,$(TOP_SCRIPTS)/flat.tcl,$(TOP_BUILD)/logs/flat_selftest.log,$(TOP_LAYOUT) \
 	  $(TOP_FLAT_SETTINGS) SDC=$(TOP_BUILD)/flat_selftest.sdc FLAT_MODE=selftest) || \
 	  { echo "FAIL  flat timing self-test: a clock cut by a tenth passed"; exit 1; }
@@ -194,6 +193,6 @@ picture-top: $(TOP_PICTURES)
 flat-top: $(TOP_FLAT)
 
 early-top: $(TOP_PLACE)
-	signoff run signoff/rdc_top.toml -j $(THREADS) --early $(TOP_BUILD)/3_place.def --out $(BUILD)/signoff/rdc_top.early
+	signoff run signoff/$(TOP_LEVEL).toml -j $(THREADS) --early $(TOP_BUILD)/3_place.def --out $(BUILD)/signoff/$(TOP_LEVEL).early
 
 ALL_RESULTS += $(TOP_FINAL) $(TOP_GDS) $(TOP_LEF) $(TOP_LIBS) $(TOP_PICTURES)

@@ -1,6 +1,7 @@
 # Top session: kit and tile views, wires and the cells the flow may use
 
 source $::env(FLOW_LIB)/kit.tcl
+source $::env(FLOW_LIB)/grade.tcl
 source $::env(FLOW_LIB)/constraints.tcl
 source $::env(FLOW_LIB)/scan.tcl
 source $::env(FLOW_LIB)/report.tcl
