@@ -9,7 +9,7 @@ SIM_BUILD ?= $(BUILD)/sim
 SIM_CELL_MODELS ?= tb/cells/icg_cell_model.sv
 SIM_PERIOD_NS ?= 0.68
 
-CHECKS_BUILD = $(BUILD)/checks
+CHECKS_BUILD = $(BUILD)/checks$(LEVEL_SUFFIX)
 CHECKS_POPPY = $(POPPY) sim --threads $(THREADS) --timescale 1ns/1ps --seed 1 --cache $(CHECKS_BUILD)/poppy
 
 # A run passes when it exits 0 and its count line reports no failure. The exit status is

@@ -1,6 +1,6 @@
 # Equivalence of each level's last netlist with its RTL
 
-EQUIV_BUILD := $(BUILD)/equivalence
+EQUIV_BUILD := $(BUILD)/equivalence$(LEVEL_SUFFIX)
 EQUIV_BUDGET_S := 1200
 
 # $(call run_equiv,DESIGN,LEVEL_BUILD,RTL_FILES,SETTINGS), the settings as NAME=VALUE words

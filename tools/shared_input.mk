@@ -7,13 +7,13 @@ SHARED_INPUT_PATHS ?= 10
 # on a run that gives no verdict. The target names no flow stage, so that it times what the
 # build holds and never starts a layout run.
 define run_shared_input
-mkdir -p $(BUILD)/$(1)/logs; \
-$(2) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1)/reports MARGIN=$(SHARED_INPUT_MARGIN) PATHS=$(SHARED_INPUT_PATHS) \
+mkdir -p $(BUILD)/$(1)$(LEVEL_SUFFIX)/logs; \
+$(2) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1)$(LEVEL_SUFFIX)/reports MARGIN=$(SHARED_INPUT_MARGIN) PATHS=$(SHARED_INPUT_PATHS) \
   FLOW_LIB=$(FLOW_LIB) THREADS=$(THREADS) $(LAYPNR) -exit -no_splash -threads $(THREADS) \
-  tools/shared_input_paths.tcl > $(BUILD)/$(1)/logs/shared_input_paths.log 2>&1 < /dev/null || status=1; \
-grep -E '^(PASS|FAIL)  shared-input paths' $(BUILD)/$(1)/logs/shared_input_paths.log \
-  || { echo "FAIL  shared-input paths $(1): no verdict, see $(BUILD)/$(1)/logs/shared_input_paths.log"; \
-       grep -E 'ERROR|Error' $(BUILD)/$(1)/logs/shared_input_paths.log | head -5; status=1; }
+  tools/shared_input_paths.tcl > $(BUILD)/$(1)$(LEVEL_SUFFIX)/logs/shared_input_paths.log 2>&1 < /dev/null || status=1; \
+grep -E '^(PASS|FAIL)  shared-input paths' $(BUILD)/$(1)$(LEVEL_SUFFIX)/logs/shared_input_paths.log \
+  || { echo "FAIL  shared-input paths $(1): no verdict, see $(BUILD)/$(1)$(LEVEL_SUFFIX)/logs/shared_input_paths.log"; \
+       grep -E 'ERROR|Error' $(BUILD)/$(1)$(LEVEL_SUFFIX)/logs/shared_input_paths.log | head -5; status=1; }
 endef
 
 .PHONY: shared-input-paths
