@@ -178,6 +178,7 @@ ALL_RESULTS += $(TILE_FINAL) $(TILE_GDS) $(TILE_VIEWS_KEY) $(TILE_PICTURE)
 
 # Simulation and the top
 include tools/sim.mk
+include tools/gain_late.mk
 -include flow/rdc_top/rules.mk
 include tools/checks.mk
 

@@ -2,6 +2,7 @@
 """Writes the bench vectors in tests/cases/ from the reference model."""
 
 import argparse
+import copy
 import filecmp
 import random
 import sys
@@ -12,7 +13,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from front_end import (BoundaryChannel, EdgeChannel, LevelSamples,  # noqa: E402
                        RandomSamples, ReadChannel, SwitchedChannel)
-from rdc_model import RdcTop, Tile, package_taps, sat, SYNC_LEN  # noqa: E402
+from rdc_model import Reader, RdcTop, Tile, package_taps, sat, SYNC_LEN  # noqa: E402
 
 REPO = Path(__file__).resolve().parent.parent
 CASES = REPO / "tests" / "cases"
@@ -362,6 +363,7 @@ def simulate(scenario):
     coarse = [[] for _ in range(4)]
     vga = [[] for _ in range(4)]
     stim_lines = []
+    stimuli = []
     expect_lines = []
     tile_inputs = [[] for _ in scenario.traces]
     tile_outputs = [[] for _ in scenario.traces]
@@ -390,6 +392,7 @@ def simulate(scenario):
         stim["aresetn"] = aresetn
         stim["adc"] = [scenario.adc(r, cycle, coarse, vga) for r in range(4)]
         stim_lines.append(stim_line(stim))
+        stimuli.append(stim)
         expect_lines.append(expect_line(out, scenario.check_bits(cycle)))
         for index, (r, p, _, _) in enumerate(scenario.traces):
             tile_inputs[index].append(model.tile_port_inputs(r, p))
@@ -399,7 +402,7 @@ def simulate(scenario):
         for hook in scenario.post_hooks:
             hook(scenario, model, cycle)
         previous = out
-    return {"model": model, "stim": stim_lines, "expect": expect_lines,
+    return {"model": model, "stim": stim_lines, "stimuli": stimuli, "expect": expect_lines,
             "tile_inputs": tile_inputs, "tile_outputs": tile_outputs,
             "tile_checks": tile_checks, "outputs": outputs}
 
@@ -1893,6 +1896,188 @@ def run_reset_first_access(taps):
     return sc, result
 
 
+# loop gains written in traffic
+
+AXI_PORTS = ("awready", "wready", "bvalid", "bresp", "arready", "rvalid", "rresp", "rdata")
+CODE_PORTS = ("vga_code", "pi_coarse")
+DETECTOR_PORTS = ("det_data", "det_valid", "det_sync", "det_sync_phase")
+
+
+class GainSlipReader(Reader):
+    """Reader whose loop terms take the gains of one TLOOP write an edge early,
+    on the edge that performs it, or an edge late."""
+
+    def __init__(self, taps, top, index, edge, early):
+        super().__init__(taps)
+        self.top = top
+        self.index = index
+        self.edge = edge
+        self.early = early
+        self.gains_before = None
+
+    def step(self, reset, run, refill, refill_last, adc_pins, regs, *rest):
+        edge = self.top.cycle + 1
+        gains = {name: regs[name] for name in ("kp_shift", "ki_shift")}
+        if self.early and edge == self.edge:
+            fields = self.top.regfile.fields[self.index]
+            regs = dict(regs, kp_shift=fields["kp_shift"], ki_shift=fields["ki_shift"])
+        elif not self.early and edge == self.edge + 1:
+            regs = dict(regs, **self.gains_before)
+        self.gains_before = gains
+        super().step(reset, run, refill, refill_last, adc_pins, regs, *rest)
+
+
+def errors_ahead(model, reader, count):
+    """Three-tile error sums that a reader's loop terms take on the next count
+    edges. They are already in the tiles' pipelines, so a copy of the model
+    stepped with idle inputs gives them."""
+    ahead = copy.deepcopy(model)
+    idle = dict(AxiManager().signals, rst_n=1, aresetn=1, adc=[[0, 0, 0]] * 4)
+    sums = []
+    for _ in range(count):
+        sums.append(sum(tile.ted for tile in ahead.tiles[reader]))
+        ahead.step(idle)
+    return sums
+
+
+def ports_differing(out, want, check):
+    names = []
+    if check & 0b1000:
+        names += [name for name in AXI_PORTS if out[name] != want[name]]
+    groups = (CODE_PORTS if check & 0b0100 else ()) + (DETECTOR_PORTS if check & 0b0010 else ())
+    for name in groups:
+        names += ["%s %d" % (name, r) for r in range(4) if out[name][r] != want[name][r]]
+    return names
+
+
+def slip_shows(scenario, result, reader, edge, early, span=300):
+    """First line and ports that change when the gains of the write performed
+    on edge apply one edge early or late, or None within span lines."""
+    model = RdcTop(scenario.taps)
+    model.readers[reader] = GainSlipReader(scenario.taps, model, reader, edge, early)
+    for line in range(min(edge + span, scenario.cycles)):
+        ports = ports_differing(model.outputs(), result["outputs"][line],
+                                scenario.check_bits(line))
+        if ports:
+            return line, ports
+        model.step(result["stimuli"][line])
+    return None
+
+
+def run_gain_write(taps):
+    """TLOOP writes that change kp_shift and ki_shift while the loops of
+    readers 0 and 2 track, each landing where the error sums are not 0."""
+    sc = Scenario("s1_gain_write", 900, taps, seed=20)
+    standard_channels(sc, ppm=-200.0)
+    sc.configure_all(at=24)
+
+    # Reader 2's signal jumps by half a sample. One write waits for an error
+    # sum of 48 or more while that loop pulls in.
+    jump = 640
+    large = 48
+    sc.extra_phase[2] = lambda cycle: 0.5 if cycle >= jump else 0.0
+
+    # The write is performed on the fourth edge after its first line, and its
+    # gains reach the terms on the fifth
+    def errors_ready(reader, minimum):
+        def condition(model, cycle):
+            sums = errors_ahead(model, reader, 5)
+            return sums[3] != 0 and abs(sums[4]) >= minimum
+        return condition
+
+    # Groups of writes (line, reader whose errors start the group, least error
+    # sum, writes of reader, kp_shift, ki_shift and strobes, None keeping a
+    # gain). The writes of a group go back to back, each starting on the line
+    # on which the one before has its response. A write of one lane carries
+    # ki_shift 15 and pi_delay 7, or kp_shift 15 and loop_en 0, in the lane
+    # that it leaves alone.
+    both, kp_lane, ki_lane = 0x3, 0x1, 0x2
+    groups = [
+        (400, 0, 1, [(0, 12, 4, both)]),
+        (440, 0, 1, [(0, 9, None, kp_lane), (0, None, 2, ki_lane)]),
+        (480, 2, 1, [(2, 8, 1, both)]),
+        (520, 2, 1, [(2, 12, None, kp_lane), (2, None, 5, ki_lane)]),
+        (560, 0, 1, [(0, 11, None, kp_lane), (2, 9, None, kp_lane)]),
+        (jump, 2, large, [(2, 13, 3, both)]),
+        (760, 0, 1, [(0, 10, 3, both), (2, 10, 3, both)]),
+    ]
+    gains = {r: (KP_SHIFT, KI_SHIFT) for r in range(4)}
+    planned = []
+    read_back = []
+    for line, first_reader, minimum, writes in groups:
+        for index, (reader, kp, ki, strobes) in enumerate(writes):
+            kp = gains[reader][0] if kp is None else kp
+            ki = gains[reader][1] if ki is None else ki
+            data = tloop_value(kp=kp, ki=ki)
+            if strobes == kp_lane:
+                data |= 0xFF00
+            elif strobes == ki_lane:
+                data = data & 0xFF00 | 0xF0
+            item = sc.write(reader_base(reader) + TLOOP, data, strobes=strobes, at=line,
+                            tag="gain")
+            if index == 0:
+                item["when"] = errors_ready(first_reader, minimum)
+            planned.append((item, index > 0, reader, gains[reader], (kp, ki),
+                            minimum if index == 0 else 1))
+            gains[reader] = (kp, ki)
+        sc.read(reader_base(writes[0][0]) + TLOOP, at=line, tag="gain_read")
+        read_back.append(tloop_value(kp=gains[writes[0][0]][0], ki=gains[writes[0][0]][1]))
+
+    edges = {}
+
+    def follow(scenario, model, cycle, out):
+        refill = [model.refill[a] != 0 for a in range(2)]
+        edges[cycle + 1] = [(model.regfile.fields[r]["loop_en"],
+                             model.regfile.fields[r]["kp_shift"],
+                             model.regfile.fields[r]["ki_shift"], refill[r // 2],
+                             sum(tile.ted for tile in model.tiles[r])) for r in range(4)]
+
+    performed = []
+
+    def watch(scenario, model, cycle):
+        plan = model.write_done
+        if plan is not None and plan["kind"] == "reader" and plan["index"] == TLOOP >> 2:
+            performed.append((cycle + 1, plan["reader"]))
+
+    sc.hooks.append(follow)
+    sc.post_hooks.append(watch)
+    result = simulate(sc)
+    assert not sc.manager.busy(), "a transfer never completed"
+
+    # Every write is performed with the loop running and changes the gains on
+    # its edge. Its old gains meet a nonzero error on that edge and its new
+    # ones on the next, and applying them one edge early or late changes a port.
+    landed = [(edge, reader) for edge, reader in performed if edge > sc.traffic_start]
+    assert len(landed) == len(planned), (landed, len(planned))
+    directions = set()
+    previous = None
+    for (edge, reader), (item, follower, target, before, after, minimum) in zip(landed,
+                                                                                planned):
+        early = slip_shows(sc, result, reader, edge, early=True)
+        late = slip_shows(sc, result, reader, edge, early=False)
+        print("s1_gain_write: reader %d, first line %d, performed on edge %d, (kp_shift,"
+              " ki_shift) %s to %s, error sums %d and %d; one edge early changes %s, one"
+              " edge late %s" % (reader, item["start"], edge, before, after,
+                                 edges[edge][reader][4], edges[edge + 1][reader][4],
+                                 early, late))
+        assert reader == target and item["result"][:2] == ("b", 0)
+        assert edges[edge][reader][:4] == (1,) + before + (False,), edges[edge][reader]
+        assert edges[edge + 1][reader][:4] == (1,) + after + (False,), edges[edge + 1][reader]
+        assert edges[edge][reader][4] != 0 and abs(edges[edge + 1][reader][4]) >= minimum
+        assert early is not None and late is not None
+        if follower:
+            assert item["start"] == previous["result"][-1], (item["start"], previous["result"])
+        previous = item
+        for name, old, new in zip(("kp", "ki"), before, after):
+            if new != old:
+                directions.add((name, new > old))
+    assert directions == {("kp", True), ("kp", False), ("ki", True), ("ki", False)}
+    reads = [item[2] for item in results(sc, "gain_read")]
+    print("s1_gain_write: TLOOP read after each group %s" % ([hex(v) for v in reads],))
+    assert reads == read_back, [hex(v) for v in read_back]
+    return sc, result
+
+
 def run_tile_settings(taps):
     sc = Scenario("tile_settings_top", 1600, taps, seed=12)
     sc.trace(2, 1, "tile_settings", idle_noise=True)
@@ -1939,6 +2124,7 @@ RUNS = {
     "e2_coef_read_write": run_coef_read_write,
     "e3_reset_half_write": run_reset_half_write,
     "reset_first_access": run_reset_first_access,
+    "s1_gain_write": run_gain_write,
     "tile_settings": run_tile_settings,
 }
 
