@@ -1,6 +1,6 @@
-// Timing loop of one reader. The three tiles' timing errors are summed and
-// shifted into the proportional and integral terms, which the frequency
-// integrator and the 24-bit phase accumulator take one edge later. The
+// Timing loop of one reader. The three tiles' timing errors are summed into
+// the terms register, beside the loop gains, and one edge later the shifted
+// terms feed the frequency integrator and the 24-bit phase accumulator. The
 // accumulator is held twice: one copy closes the loop, the other feeds the
 // coarse code port and the fractional phase of the tiles, which is measured
 // from the coarse code that the words now entering the interpolators saw.
@@ -30,8 +30,11 @@ module rdc_timing_loop
   localparam int SumFreq = 1;
 
   logic [11:0] error_sum;
-  logic [23:0] error_wide;
   logic        terms_en;
+  logic [11:0] terms_sum;
+  logic [3:0]  kp_shift_held;
+  logic [3:0]  ki_shift_held;
+  logic [23:0] terms_wide;
   logic [23:0] proportional_term;
   logic [23:0] integral_term;
 
@@ -83,22 +86,38 @@ module rdc_timing_loop
     end
   end
 
-  // Error sum and loop terms
+  // Error sum and loop gains
   assign error_sum = {{2{ted_error[9]}}, ted_error[9:0]}
                    + {{2{ted_error[19]}}, ted_error[19:10]}
                    + {{2{ted_error[29]}}, ted_error[29:20]};
-  assign error_wide = {{12{error_sum[11]}}, error_sum};
   assign terms_en = loop_en & ~refill;
 
   always_ff @(posedge gated_clk) begin
     if (reset || !terms_en) begin
-      proportional_term <= '0;
-      integral_term <= '0;
+      terms_sum <= '0;
     end else begin
-      proportional_term <= error_wide << kp_shift;
-      integral_term <= error_wide << ki_shift;
+      terms_sum <= error_sum;
     end
   end
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      kp_shift_held <= '0;
+      ki_shift_held <= '0;
+    end else begin
+      kp_shift_held <= kp_shift;
+      ki_shift_held <= ki_shift;
+    end
+  end
+
+  // Loop terms
+  // The shifts by the held gains are the only logic that shares the accumulate
+  // cycle with the three-operand add. They are kept out of the error return,
+  // which also crosses the tile boundary and is the top's tightest cycle at
+  // 625 ps with the sum and the shifts in it.
+  assign terms_wide = {{12{terms_sum[11]}}, terms_sum};
+  assign proportional_term = terms_wide << kp_shift_held;
+  assign integral_term = terms_wide << ki_shift_held;
 
   // Phase accumulator pair
   // The three operands are saved into two rows ahead of the carry network.
