@@ -1,14 +1,17 @@
 // LMS coefficient update of one reader and its tile settings port. The three
 // tiles' gradients for one tap are summed and scaled, the scaled previous
 // update of that tap is taken off, and the result is subtracted from the
-// master copy and written to the tiles. Master copies, the update history and
-// the port run on the free-running clock, the update pipeline behind the gate.
+// master copy and written to the tiles. Master copies and the update history
+// sit behind one clock gate per tap on the free-running clock. The settings
+// port runs on that clock itself, and the update pipeline behind the gate of
+// the reader.
 module rdc_lms_update
   import rdc_pkg::*;
 (
   input  logic        clk,
   input  logic        gated_clk,
   input  logic        reset,
+  input  logic        scan_en,
   input  logic        run,
   input  logic        run_next,
   input  logic        refill,
@@ -179,19 +182,38 @@ module rdc_lms_update
   end
 
   // Master copies and update history
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < EQ_TAPS; k++) begin
+  // Each tap's gate opens on exactly the edges that load that tap: reset, a
+  // register file write or an update. The gates hang on the free-running clock
+  // and never on the reader's gate, so a write to a stopped reader still lands.
+  // The registers live in each tap's block, since an array written under 14
+  // clocks is read as a memory by some of the tools.
+  for (genvar k = 0; k < EQ_TAPS; k++) begin : g_master
+    logic        master_clk;
+    logic [9:0]  master_q;
+    logic [18:0] delta_previous_q;
+
+    rdc_clock_gate u_master_gate (
+      .clk         (clk),
+      .enable      (reset | (coef_write & coef_select[k]) | (lms_write & scaled_select[k])),
+      .test_enable (scan_en),
+      .gated_clk   (master_clk)
+    );
+
+    always_ff @(posedge master_clk) begin
       if (reset) begin
-        master[k] <= (k == 0) ? 10'd256 : 10'd0;
-        delta_previous[k] <= '0;
+        master_q <= (k == 0) ? 10'd256 : 10'd0;
+        delta_previous_q <= '0;
       end else if (coef_write && coef_select[k]) begin
-        master[k] <= cfg_write_data[9:0];
-        delta_previous[k] <= '0;
+        master_q <= cfg_write_data[9:0];
+        delta_previous_q <= '0;
       end else if (lms_write && scaled_select[k]) begin
-        master[k] <= coef_new;
-        delta_previous[k] <= delta;
+        master_q <= coef_new;
+        delta_previous_q <= delta;
       end
     end
+
+    assign master[k] = master_q;
+    assign delta_previous[k] = delta_previous_q;
   end
 
   // Master copy read

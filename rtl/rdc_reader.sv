@@ -133,6 +133,7 @@ module rdc_reader (
     .clk            (clk),
     .gated_clk      (gated_clk),
     .reset          (reset),
+    .scan_en        (scan_en),
     .run            (run),
     .run_next       (run_next),
     .refill         (refill),
