@@ -452,6 +452,19 @@ foreach reader {0 1 2 3} {
 }
 
 # Register file slices
+# Read stages
+# Each reader's read-stage register stands in the AXI column beside the slave. The long
+# wire from the reader then lies in the clk to clk cycle into it, where the skew between
+# the two clock pins does not count, and the crossing to the slave's axi_clk flops is short.
+set read_stages 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_reader_r\d\.read_value} [$inst getName]] && [[$inst getMaster] isSequential]} {
+    claim $inst axi_column
+    incr read_stages
+  }
+}
+puts "read-stage registers beside the slave: $read_stages"
+
 # A settings register that feeds one reader stands in that reader's region, with the
 # enable mux in front of it, so the long wires of a setting are its write and its read
 # back, both from the AXI column, and not its path into the reader's datapath. Loads
