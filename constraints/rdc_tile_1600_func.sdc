@@ -10,6 +10,16 @@ set outputs_outside 0.60
 set errors_outside 0.75
 set exchange_outside 0.70
 
+# Earliest arrivals from the top's registers, in ps at FF (review row S3)
+# The phase and the ADC words come from the top's registers through at most one gate, and
+# the flat run of release 1.4's layout read their fastest arrivals at the tile's pins 17.8 ps
+# (phase_mu, from a phase_acc_fanout register through one AOI21 and a buffer) and 15.5 ps
+# (adc_word, from an ADC relay register) after the tile registers' clock. With 0 here, hold
+# repair put two buffers on the phase_mu paths, which are the tile's worst setup paths. The
+# flat timing run holds the boundary in both directions.
+set phase_earliest 15
+set adc_earliest 12
+
 # Core clock
 create_clock -name clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
@@ -38,16 +48,20 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Inputs from the top and the siblings, 60% outside
-set inputs [get_ports {rst_n clk_en tile_phase* adc_word* lms_restart cfg_* xch_*_in_* scan_in*}]
+set inputs [get_ports {rst_n clk_en tile_phase* lms_restart cfg_* xch_*_in_* scan_in*}]
 set_input_delay {*}$outside -max [expr {$inputs_outside * $period}] $inputs
 set_input_delay {*}$outside -min 0 $inputs
+
+set adc [get_ports adc_word*]
+set_input_delay {*}$outside -max [expr {$inputs_outside * $period}] $adc
+set_input_delay {*}$outside -min $adc_earliest $adc
 
 # Fractional phase, 75% outside
 # The top computes phase_mu in the same cycle as a subtract and saturate behind the
 # accumulator copy, then drives it along the spine to three tiles.
 set phase [get_ports phase_mu*]
 set_input_delay {*}$outside -max [expr {$phase_outside * $period}] $phase
-set_input_delay {*}$outside -min 0 $phase
+set_input_delay {*}$outside -min $phase_earliest $phase
 
 # Outputs to the top's registers, 60% outside
 set outputs [get_ports {eq_sample* sync_* lms_valid lms_tap* lms_data* scan_out*}]

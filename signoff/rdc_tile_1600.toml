@@ -15,10 +15,12 @@ sdc = ["constraints/rdc_tile_1600_func.sdc"]
 name = "shift"
 sdc = ["constraints/rdc_tile_1600_shift.sdc"]
 
-# Port budgets, as shares of the period used outside the tile
+# Port budgets, as shares of the period used outside the tile. The earliest input delay
+# may reach 2.4% of the period (15 ps), for the phase and the ADC words, whose fastest
+# arrival from the top's registers the SDC takes (review row S3).
 [[timing.port]]
 name = "*"
-input_pct = [0, 60]
+input_pct = [2.4, 60]
 output_pct = [0, 60]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
@@ -26,7 +28,7 @@ load_ff = 5
 # The top's subtract and saturate, and the spine wire to three tiles
 [[timing.port]]
 name = "phase_mu*"
-input_pct = [0, 75]
+input_pct = [2.4, 75]
 
 # The top's three-tile error sum
 [[timing.port]]
