@@ -135,12 +135,17 @@ proc clock_sinks {net} {
       }
       set inst [$iterm getInst]
       set master [$inst getMaster]
+      set output ""
       if {[string match ICG* [$master getName]]} {
-        lappend front [[$inst findITerm GCLK] getNet]
+        set output GCLK
       } elseif {[$master isSequential]} {
         lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
       } elseif {[string match BUF* [$master getName]]} {
-        lappend front [[$inst findITerm Y] getNet]
+        set output Y
+      }
+      # A buffer or gate on the tree whose output drives nothing has no sinks
+      if {$output ne "" && [[$inst findITerm $output] getNet] ne "NULL"} {
+        lappend front [[$inst findITerm $output] getNet]
       }
     }
   }
@@ -182,7 +187,8 @@ proc gate_port_skew {} {
     }
     set mean [expr {$sum / [llength $tree]}]
     foreach gate [lsort [lmap inst [$block getInsts] {
-      expr {[string match u_reader_r?.u_clock_gate.* [$inst getName]] ? $inst : [continue]}
+      expr {[string match u_reader_r?.u_clock_gate.* [$inst getName]]
+            && [string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
     }]] {
       set arrivals {}
       foreach pin [clock_sinks [[$gate findITerm GCLK] getNet]] {
