@@ -8,7 +8,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 BUILD := build
 FLOW_LIB := flow/lib
-FLOW_LIB_FILES := $(wildcard $(FLOW_LIB)/*.tcl)
+FLOW_LIB_FILES := $(filter-out $(FLOW_LIB)/vt_recover.tcl,$(wildcard $(FLOW_LIB)/*.tcl))
 RTL_DIR := rtl
 ALL_RESULTS :=
 
@@ -50,6 +50,7 @@ TILE_FLOORPLAN := $(TILE_BUILD)/2_floorplan.odb
 TILE_PLACE := $(TILE_BUILD)/3_place.odb
 TILE_CTS := $(TILE_BUILD)/4_cts.odb
 TILE_ROUTE := $(TILE_BUILD)/5_route.odb
+TILE_VT := $(TILE_BUILD)/5_3_vt.odb
 TILE_FINAL := $(TILE_BUILD)/6_final.odb
 TILE_FINAL_DEF := $(TILE_BUILD)/6_final.def
 TILE_FINAL_NETLIST := $(TILE_BUILD)/6_final.v
@@ -101,10 +102,17 @@ $(TILE_KEYS)/5_route.key: $(TILE_KEYS)/4_cts.key FORCE
 $(TILE_ROUTE): $(TILE_KEYS)/5_route.key | $(TILE_CTS)
 	$(call run_pnr,flow/rdc_tile/route.tcl,$(TILE_BUILD)/logs/5_route.log,$(TILE_LAYOUT))
 
-$(TILE_KEYS)/6_final.key: $(TILE_KEYS)/5_route.key FORCE
+# SLVT cells with slack go back to LVT on the routed database, which needs no new routing
+$(TILE_KEYS)/5_3_vt.key: $(TILE_KEYS)/5_route.key FORCE
+	$(call content_key,$< flow/rdc_tile/vt_recover.tcl $(FLOW_LIB)/vt_recover.tcl)
+
+$(TILE_VT): $(TILE_KEYS)/5_3_vt.key | $(TILE_ROUTE)
+	$(call run_pnr,flow/rdc_tile/vt_recover.tcl,$(TILE_BUILD)/logs/5_3_vt.log,$(TILE_LAYOUT))
+
+$(TILE_KEYS)/6_final.key: $(TILE_KEYS)/5_3_vt.key FORCE
 	$(call content_key,$< flow/rdc_tile/final.tcl)
 
-$(TILE_FINAL) $(TILE_FINAL_DEF) $(TILE_FINAL_NETLIST) $(TILE_SPEF) &: $(TILE_KEYS)/6_final.key | $(TILE_ROUTE)
+$(TILE_FINAL) $(TILE_FINAL_DEF) $(TILE_FINAL_NETLIST) $(TILE_SPEF) &: $(TILE_KEYS)/6_final.key | $(TILE_VT)
 	$(call run_pnr,flow/rdc_tile/final.tcl,$(TILE_BUILD)/logs/6_final.log,$(TILE_LAYOUT))
 
 # GDS
@@ -160,12 +168,13 @@ $(TILE_VIEWS) &: $(TILE_KEYS)/views.inputs.key | $(TILE_BUILD)/$(TILE_VIEWS_FROM
 $(TILE_VIEWS_KEY): $(TILE_VIEWS)
 	$(call content_key,$^)
 
-.PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile final-tile gds-tile views-tile picture-tile early-tile
+.PHONY: synth-tile floorplan-tile place-tile cts-tile route-tile vt-tile final-tile gds-tile views-tile picture-tile early-tile
 synth-tile: $(TILE_NETLIST)
 floorplan-tile: $(TILE_FLOORPLAN)
 place-tile: $(TILE_PLACE)
 cts-tile: $(TILE_CTS)
 route-tile: $(TILE_ROUTE)
+vt-tile: $(TILE_VT)
 final-tile: $(TILE_FINAL)
 gds-tile: $(TILE_GDS)
 views-tile: $(TILE_VIEWS_KEY)

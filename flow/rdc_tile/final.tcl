@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-read_db $build/5_route.odb
+read_db $build/5_3_vt.odb
 
 # Final layout
 # Written ahead of the extraction, which drops the patches that the router added.

@@ -18,6 +18,7 @@ TOP_FINAL_NETLIST := $(TOP_BUILD)/6_final.v
 TOP_SPEF := $(TOP_BUILD)/6_final.spef
 TOP_GDS := $(TOP_BUILD)/6_final.gds
 TOP_ECO := $(TOP_BUILD)/5_2_eco.odb
+TOP_VT := $(TOP_BUILD)/5_3_vt.odb
 TOP_VIEWS_DIR := $(TOP_BUILD)/views
 TOP_LEF := $(TOP_VIEWS_DIR)/rdc_top.lef
 TOP_LIBS := $(foreach corner,SS TT FF,$(TOP_VIEWS_DIR)/rdc_top_$(corner).lib)
@@ -85,10 +86,17 @@ $(TOP_KEYS)/5_2_eco.key: $(TOP_KEYS)/5_route.key FORCE
 $(TOP_ECO): $(TOP_KEYS)/5_2_eco.key | $(TOP_ROUTE)
 	$(call run_pnr,$(TOP_SCRIPTS)/eco.tcl,$(TOP_BUILD)/logs/5_2_eco.log,$(TOP_LAYOUT))
 
-$(TOP_KEYS)/6_final.key: $(TOP_KEYS)/5_2_eco.key FORCE
+# SLVT cells with slack go back to LVT. The power before and after reads the tile's typical view.
+$(TOP_KEYS)/5_3_vt.key: $(TOP_KEYS)/5_2_eco.key FORCE
+	$(call content_key,$< $(TOP_SCRIPTS)/vt_recover.tcl $(FLOW_LIB)/vt_recover.tcl)
+
+$(TOP_VT): $(TOP_KEYS)/5_3_vt.key | $(TOP_ECO)
+	$(call run_pnr,$(TOP_SCRIPTS)/vt_recover.tcl,$(TOP_BUILD)/logs/5_3_vt.log,$(TOP_LAYOUT) TILE_LIB_TYPICAL=$(TILE_LIB_TYPICAL))
+
+$(TOP_KEYS)/6_final.key: $(TOP_KEYS)/5_3_vt.key FORCE
 	$(call content_key,$< $(TOP_SCRIPTS)/final.tcl)
 
-$(TOP_FINAL) $(TOP_FINAL_DEF) $(TOP_FINAL_NETLIST) $(TOP_SPEF) &: $(TOP_KEYS)/6_final.key | $(TOP_ECO)
+$(TOP_FINAL) $(TOP_FINAL_DEF) $(TOP_FINAL_NETLIST) $(TOP_SPEF) &: $(TOP_KEYS)/6_final.key | $(TOP_VT)
 	$(call run_pnr,$(TOP_SCRIPTS)/final.tcl,$(TOP_BUILD)/logs/6_final.log,$(TOP_LAYOUT))
 
 # GDS
@@ -177,7 +185,7 @@ flat-top-selftest: $(TOP_FLAT_INPUTS)
 	grep -q "FAIL  flat timing" $(TOP_BUILD)/logs/flat_selftest.log
 	@echo "PASS  flat timing self-test: a clock cut by a tenth fails"
 
-.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top final-top eco-top gds-top \
+.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top final-top eco-top vt-top gds-top \
   views-top picture-top flat-top early-top
 synth-top: $(TOP_NETLIST)
 floorplan-top: $(TOP_FLOORPLAN)
@@ -187,6 +195,7 @@ groute-top: $(TOP_GROUTE)
 route-top: $(TOP_ROUTE)
 final-top: $(TOP_FINAL)
 eco-top: $(TOP_ECO)
+vt-top: $(TOP_VT)
 gds-top: $(TOP_GDS)
 views-top: $(TOP_LEF) $(TOP_LIBS) $(TOP_FINAL_NETLIST) $(TOP_SPEF)
 picture-top: $(TOP_PICTURES)
