@@ -238,16 +238,24 @@ proportional-integral update on a 24-bit phase accumulator. The gains are
 powers of two from the ``TLOOP`` register, so both terms are shifts::
 
    E     = ted_p0 + ted_p1 + ted_p2                  12 bits
-   prop  = en ? sext24(E) << kp_shift : 0            24 bits, wrapping
-   intg  = en ? sext24(E) << ki_shift : 0            24 bits, wrapping
+   sum   <= en ? E : 0                                12 bits, with kp and ki held beside it
+   prop  = sext24(sum) << kp_held                     24 bits, wrapping
+   intg  = sext24(sum) << ki_held                     24 bits, wrapping
 
    freq  <= freq - intg                               mod 2^24
    acc   <= acc + freq - prop                         mod 2^24
 
-``en`` is the loop enable, forced low during refill. The terms are registered
-one edge before the accumulator, so the accumulator is a three-operand add
-with nothing else in its cycle, and ``freq`` and ``acc`` each update in one
-cycle. ``acc`` uses the value of ``freq`` from before the edge. A positive
+``en`` is the loop enable, forced low during refill. The three-tile sum is
+registered one edge before the accumulator (``terms_sum``), and the gains
+``kp_shift`` and ``ki_shift`` are registered on the same edge
+(``kp_shift_held``, ``ki_shift_held``), so a gain write reaches the phase on
+the same edge as when the shifted terms themselves were registered. The
+shifts by the held gains open the accumulate cycle, ahead of the
+three-operand add. That is the one piece of logic the accumulate shares its
+cycle with. It was moved out of the error return, which crosses the tile
+boundary and is the top's tightest cycle at 625 ps. ``freq`` and ``acc`` each
+update in one cycle, and ``acc`` uses the value of ``freq`` from before the
+edge. A positive
 error lowers the accumulator and moves the sampling instant earlier. An AXI
 write to ``FREQ`` wins over the integrator update on the same edge.
 
@@ -390,7 +398,7 @@ c_w+10        tile       FIR stage 3, ``z[3w+P]`` in ``eq_sample`` and ``xch_eq_
 c_w+11        tile       siblings' ``z`` registered
 c_w+12        tile       ``ted_error`` and ``ged_error``
 c_w+13        tile       ``sync_metric`` and ``sync_hit``
-c_w+13        top        error sums with the proportional, integral and gain terms
+c_w+13        top        error sums (the timing loop's with its held gains) and the gain term
 c_w+14        top        both accumulator copies, frequency and gain integrators
 c_w+15        top, tile  ``pi_coarse`` and ``vga_code`` port registers, tiles' phase registers
 c_w+16        top        ``det_data``, ``det_valid``, ``det_sync``, ``det_sync_phase``
@@ -415,7 +423,7 @@ edge       level      stage
 8 to 10    tile       FIR
 11         tile       equalized exchange
 12         tile       timing and gain error registers
-13         top        error sums and loop terms
+13         top        error sums, held loop gains and the gain term
 14         top        phase accumulator and frequency integrator
 15         top, tile  coarse code port register and fractional phase registers
 =========  =========  =======================================================
@@ -460,6 +468,63 @@ ports                          external delay  left inside the block (period les
 
 The AXI delays are half of the ``axi_clk`` period, as the statement of work
 asks.
+
+Fast grade
+==========
+
+The fast grade runs the same RTL at 625 ps (1.6 GHz) for a drive whose ADC
+delivers 4.8 GS/s. It is a second implementation with its own levels
+(``rdc_tile_1600``, ``rdc_top_1600``), SDCs, build folders and views, and the
+same modules, ports, modes and pipeline, so the locked bench holds it cycle
+by cycle as it holds the standard grade. The fast top keeps the standard
+top's outline, notch, pin positions, pin layers and obstructions, so either
+macro fits the same hole in the SoC. ``make GRADE=1600`` builds it.
+
+=============================  ====================  ====================
+item                           standard grade        fast grade
+=============================  ====================  ====================
+``clk`` in func                680 ps                625 ps
+``axi_clk`` in func            1,360 ps              1,250 ps (800 MHz)
+scan shift, both clocks        5 ns                  5 ns
+uncertainty, OCV               20 / 8 ps, 5%         20 / 8 ps, 5%
+logic left in a stage at SS    about 520 ps          about 468 ps
+power at the workload          at most 157.7 mW      at most 171.6 mW
+=============================  ====================  ====================
+
+At 625 ps a stage loses 20 ps to uncertainty, about 31 ps to the 5% derate
+and about 106 ps to the flops, which leaves about 468 ps of logic. The power
+budget is the standard grade's scaled by 1600/1470.
+
+The port budgets are the neighbours' delays, which don't follow our clock, so
+they keep their picoseconds and the block's share shrinks by the 55 ps.
+
+=============================  ==============  ====================================
+ports                          external delay  left inside the fast block
+=============================  ==============  ====================================
+``adc_data``                   240 ps          365 ps to the port register
+``vga_code``, ``pi_coarse``    270 ps          335 ps from the port register
+``det_*``                      340 ps          265 ps from the output register
+``s_axi_*``                    625 ps          605 ps, half of the 1,250 ps period
+=============================  ==============  ====================================
+
+The tile keeps its shares of the period at its pins (60% outside for most
+inputs and outputs, 75% for ``phase_mu``, ``ted_error`` and ``ged_error``,
+70% for the exchange outputs), which at 625 ps gives the top 375, 469 and
+438 ps. The fast tile also takes its earliest input delay on ``phase_mu``
+(15 ps) and ``adc_word`` (12 ps) from the top's fastest arrival at FF, which
+the flat run of release 1.4's layout read at 17.8 and 15.5 ps after the tile
+registers' clock. With an earliest delay of 0, hold repair put two buffers on
+each ``phase_mu`` path, which at 625 ps are the tile's worst setup paths. The
+flat timing run holds the boundary at SS and FF in both grades.
+
+Four changes came out of the fast grade's trial (runs T15 and P40) and serve
+both grades. The error return registers the three-tile sum and the held gains
+and shifts at the start of the accumulate cycle (see `Timing loop`_). Each
+reader's read stage stands beside the AXI slave, so the long wire lies in the
+``clk`` to ``clk`` cycle into it and the ``clk`` to ``axi_clk`` crossing keeps
+the 20 ps clock-pin window. The coefficient master copies are clock gated by
+their own loads (see `Register clock gates`_), and a stage after routing
+returns SLVT cells with slack to LVT.
 
 Clocks and resets
 =================
@@ -567,21 +632,31 @@ in at most a few gates, to meet the enable's setup at the gate.
      - ``reset_active | read_pending``
      - ``read_local``, ``read_remote_q`` and ``read_error`` load only on reset
        or while a read is pending
+   * - master copy and previous update of tap k of a reader
+       (``u_lms_update.g_master[k].u_master_gate``, 14 a reader)
+     - 29
+     - ``reset | coef_write & coef_select[k] | lms_write & scaled_select[k]``
+     - a tap loads only on reset, on a register write to it, or on an LMS
+       update of it. The gate is on the free-running clock and never behind
+       the reader's gate, so a write to a stopped reader lands (review row R6)
 
-This adds nine gates to a tile and one to the top. The other registers change
+This adds nine gates to a tile and 57 to the top. The other registers change
 on most edges in traffic and stay on their clocks. In the tile these are the sample streams and the
 datapath, and the gradient's sums and product registers, which load on every
 edge of a running batch. In the top they are the loops, the detector outputs,
 the sync arbiter and the request register. The register file's settings (312
 flops) stay on the free clock too. They are placed beside the readers that
 use them, all over the die, and behind one gate their tree left some of them
-120 ps late against the others (run P22). So do the master copies of the
-coefficients and their previous updates (406 flops a reader), although they
-load only on a register write or an update of their tap. The update's adder
-paths into them start from the reader's gated tree, and behind gates of their
-own (one a tap, 56 in all) they missed setup after routing by 9 to 17 ps in
-three layouts with three clock structures (runs P24 to P26), where the
-free-running tree of release 1.1 meets it.
+120 ps late against the others (run P22).
+
+The master copies of the coefficients and their previous updates (406 flops
+a reader) load only on a register write or an update of their tap. Release
+1.2 tried gates of their own on them (runs P24 to P26), and the update's
+adder paths, which start from the reader's gated tree, missed setup after
+routing by 4 to 17 ps. They were then left on the free clock until release
+1.5, whose fast grade has too little power budget for 1,624 flops that see
+every edge (review row S4). The gates hang on the register gates' root beside
+the free-running tree and are balanced with it.
 
 Actuator stop, restart and refill
 =================================
