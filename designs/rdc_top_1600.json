@@ -9,6 +9,7 @@
     "rtl/rdc_csa_stage.sv",
     "rtl/rdc_detector.sv",
     "rtl/rdc_detector_out.sv",
+    "rtl/rdc_error_sum.sv",
     "rtl/rdc_farrow.sv",
     "rtl/rdc_fir.sv",
     "rtl/rdc_gain_loop.sv",

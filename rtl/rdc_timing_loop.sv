@@ -87,9 +87,10 @@ module rdc_timing_loop
   end
 
   // Error sum and loop gains
-  assign error_sum = {{2{ted_error[9]}}, ted_error[9:0]}
-                   + {{2{ted_error[19]}}, ted_error[19:10]}
-                   + {{2{ted_error[29]}}, ted_error[29:20]};
+  rdc_error_sum u_error_sum (
+    .errors (ted_error),
+    .sum    (error_sum)
+  );
   assign terms_en = loop_en & ~refill;
 
   always_ff @(posedge gated_clk) begin
