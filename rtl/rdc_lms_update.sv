@@ -199,6 +199,9 @@ module rdc_lms_update
       .gated_clk   (master_clk)
     );
 
+    // The gate passes an edge only on a load of this tap, so the registers
+    // take the update whenever neither a reset nor a write is the load, and
+    // need no enable of their own.
     always_ff @(posedge master_clk) begin
       if (reset) begin
         master_q <= (k == 0) ? 10'd256 : 10'd0;
@@ -206,7 +209,7 @@ module rdc_lms_update
       end else if (coef_write && coef_select[k]) begin
         master_q <= cfg_write_data[9:0];
         delta_previous_q <= '0;
-      end else if (lms_write && scaled_select[k]) begin
+      end else begin
         master_q <= coef_new;
         delta_previous_q <= delta;
       end
