@@ -456,14 +456,31 @@ foreach reader {0 1 2 3} {
 # Each reader's read-stage register stands in the AXI column beside the slave. The long
 # wire from the reader then lies in the clk to clk cycle into it, where the skew between
 # the two clock pins does not count, and the crossing to the slave's axi_clk flops is short.
+# The inverter or buffer that a register's output drives goes with it: the scan flop has
+# only QN, and synthesis puts its inverter in the reader, whose region took the crossing's
+# wire there and back (run P41).
 set read_stages 0
+set read_drivers 0
 foreach inst [$block getInsts] {
-  if {[regexp {^u_reader_r\d\.read_value} [$inst getName]] && [[$inst getMaster] isSequential]} {
-    claim $inst axi_column
-    incr read_stages
+  if {![regexp {^u_reader_r\d\.read_value} [$inst getName]] || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  claim $inst axi_column
+  incr read_stages
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set cell [$load getInst]
+      if {[$load isInputSignal] && [single_input $cell] && ![[$cell getMaster] isSequential]} {
+        claim $cell axi_column
+        incr read_drivers
+      }
+    }
   }
 }
-puts "read-stage registers beside the slave: $read_stages"
+puts "read-stage registers beside the slave: $read_stages, with $read_drivers output inverters and buffers"
 
 # A settings register that feeds one reader stands in that reader's region, with the
 # enable mux in front of it, so the long wires of a setting are its write and its read
