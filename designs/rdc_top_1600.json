@@ -4,12 +4,12 @@
     "rtl/rdc_pkg.sv",
     "rtl/rdc_actuator_ctrl.sv",
     "rtl/rdc_axi_slave.sv",
+    "rtl/rdc_carry_save_add.sv",
     "rtl/rdc_clock_gate.sv",
     "rtl/rdc_correlator.sv",
     "rtl/rdc_csa_stage.sv",
     "rtl/rdc_detector.sv",
     "rtl/rdc_detector_out.sv",
-    "rtl/rdc_error_sum.sv",
     "rtl/rdc_farrow.sv",
     "rtl/rdc_fir.sv",
     "rtl/rdc_gain_loop.sv",

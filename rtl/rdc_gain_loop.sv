@@ -19,9 +19,12 @@ module rdc_gain_loop (
   logic [19:0] gain_diff;
 
   // Error sum and gain term
-  rdc_error_sum u_error_sum (
-    .errors (ged_error),
-    .sum    (error_sum)
+  rdc_carry_save_add #(.WIDTH(12)) u_error_sum (
+    .first    ({{2{ged_error[9]}}, ged_error[9:0]}),
+    .second   ({{2{ged_error[19]}}, ged_error[19:10]}),
+    .third    ({{2{ged_error[29]}}, ged_error[29:20]}),
+    .carry_in (1'b0),
+    .sum      (error_sum)
   );
   assign error_wide = {{7{error_sum[11]}}, error_sum};
   assign term_en = gain_en & ~refill;

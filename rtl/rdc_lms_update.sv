@@ -157,9 +157,14 @@ module rdc_lms_update
   end
 
   assign delta_raw = {{2{gradient_scaled[17]}}, gradient_scaled} - {previous_scaled[18], previous_scaled};
-  assign coef_raw = {{11{master_used[9]}}, master_used}
-                  - {{3{gradient_scaled[17]}}, gradient_scaled}
-                  + {{2{previous_scaled[18]}}, previous_scaled};
+  // The gradient is taken off as its complement with a carry in of 1.
+  rdc_carry_save_add #(.WIDTH(21)) u_coef_add (
+    .first    ({{11{master_used[9]}}, master_used}),
+    .second   (~{{3{gradient_scaled[17]}}, gradient_scaled}),
+    .third    ({{2{previous_scaled[18]}}, previous_scaled}),
+    .carry_in (1'b1),
+    .sum      (coef_raw)
+  );
 
   always_comb begin
     if (delta_raw[19] && !delta_raw[18]) begin

@@ -87,9 +87,12 @@ module rdc_timing_loop
   end
 
   // Error sum and loop gains
-  rdc_error_sum u_error_sum (
-    .errors (ted_error),
-    .sum    (error_sum)
+  rdc_carry_save_add #(.WIDTH(12)) u_error_sum (
+    .first    ({{2{ted_error[9]}}, ted_error[9:0]}),
+    .second   ({{2{ted_error[19]}}, ted_error[19:10]}),
+    .third    ({{2{ted_error[29]}}, ted_error[29:20]}),
+    .carry_in (1'b0),
+    .sum      (error_sum)
   );
   assign terms_en = loop_en & ~refill;
 
