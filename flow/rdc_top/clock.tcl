@@ -318,10 +318,20 @@ estimate_parasitics -placement
 
 # Each branch: the pin in front of which it is delayed, the pins whose mean arrival
 # counts, and what comes on top of that arrival
+# A reader's port registers lie at the far side of its gated branch, about 7 ps after the
+# branch's mean in release 1.2 (runs/top_port_skew.rst), and sign-off holds them, not the
+# branch, to the tree's mean. A reader branch is therefore balanced on its port registers.
+set ports [port_registers]
 set branches [list [list clk_register_root_buf/A [tree_sinks $register_net] 0.0]]
 foreach iterm $gate_pins {
   set gate [$iterm getInst]
-  lappend branches [list [dict get $taps [$gate getName]/CLK]/A [tree_sinks [[$gate findITerm GCLK] getNet]] 0.0]
+  set sinks [tree_sinks [[$gate findITerm GCLK] getNet]]
+  set port_sinks [lmap pin $sinks {expr {[dict exists $ports [file dirname $pin]] ? $pin : [continue]}}]
+  puts "clock balance: [$gate getName] on [llength $port_sinks] port registers of [llength $sinks]"
+  if {![llength $port_sinks]} {
+    set port_sinks $sinks
+  }
+  lappend branches [list [dict get $taps [$gate getName]/CLK]/A $port_sinks 0.0]
 }
 set axi_root [lindex [get_pins -of_objects [get_nets axi_clk] -filter "direction == input"] 0]
 lappend branches [list [get_full_name $axi_root] [tree_sinks [[$block findBTerm axi_clk] getNet]] 0.0]

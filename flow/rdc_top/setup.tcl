@@ -103,6 +103,27 @@ proc routing_settings {} {
   set_global_routing_layer_adjustment M7 0.20
 }
 
+# Registers of the top that a data port reaches or that reach one; the clocks and the
+# scan enable, which reaches every register, don't count
+proc port_registers {} {
+  set ports [delete_from_list [all_inputs] [get_ports {clk axi_clk scan_en}]]
+  set pins [concat [get_fanout -from $ports -endpoints_only -flat] \
+    [get_fanin -to [all_outputs] -startpoints_only -flat]]
+  set registers [dict create]
+  set block [ord::get_db_block]
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    if {[string first / $name] < 0} {
+      continue
+    }
+    set inst [$block findInst [file dirname $name]]
+    if {$inst ne "NULL" && [[$inst getMaster] isSequential]} {
+      dict set registers [$inst getName] 1
+    }
+  }
+  return $registers
+}
+
 # Arrivals
 # A pin's arrival is taken midway between early and late, at the rising edge, as the SDC's
 # helper takes the registers' mean.
