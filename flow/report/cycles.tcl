@@ -16,6 +16,11 @@ read_flow_constraints $::env(SDC)
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
+# The top's stages from the tree on estimate wires from the extraction rules
+if {$level eq "rdc_top" && [scan $stage %d] >= 4} {
+  routing_settings
+  set_extraction_rules_file $::kit_dir/rcx_patterns.rules
+}
 if {![file exists $spef]} {
   if {[scan $stage %d] >= 5} {
     estimate_parasitics -global_routing
