@@ -103,12 +103,18 @@ set spine_middle [expr {($spine_bottom + $spine_top) / 2}]
 set spine_net [clock_buffer clk_root BUFx16f_ASAP7_75t_L $port_x [expr {$spine_bottom + 0.8}] $clock_net]
 set register_net [clock_buffer clk_register_root BUFx12f_ASAP7_75t_L $port_x [expr {$spine_bottom + 2.0}] $spine_net]
 set request_net [clock_buffer clk_request_root BUFx12f_ASAP7_75t_L $port_x [expr {$spine_bottom + 2.6}] $spine_net]
+set read_net [clock_buffer clk_read_root BUFx12f_ASAP7_75t_L $port_x [expr {$spine_bottom + 3.2}] $spine_net]
 # Register gates
-# The register file's read gate, the top's one register gate, gets a root of its own
-# beside the register tree's, and each further gate would share it.
+# The register file's read gate gets a root of its own beside the register tree's. The
+# master copies' gates get roots by reader once the trunk stands (below).
 set gate_roots [dict create]
 set group_gates [dict create]
+set master_gate_pins [dict create]
 foreach iterm $register_gate_pins {
+  if {[regexp {^u_reader_(r\d)\.u_lms_update\.g_master} [[$iterm getInst] getName] -> reader]} {
+    dict lappend master_gate_pins $reader $iterm
+    continue
+  }
   if {![dict exists $gate_roots register]} {
     dict set gate_roots register [clock_buffer clk_register_gate_root BUFx12f_ASAP7_75t_L $port_x \
       [expr {$spine_bottom + 3.8}] $spine_net]
@@ -117,16 +123,20 @@ foreach iterm $register_gate_pins {
   dict lappend group_gates register [$iterm getInst]
 }
 set request_pins 0
+set read_pins 0
 foreach iterm $register_pins {
   if {[string match u_request_register.* [[$iterm getInst] getName]]} {
     $iterm connect $request_net
     incr request_pins
+  } elseif {[string match u_reader_r?.read_value* [[$iterm getInst] getName]]} {
+    $iterm connect $read_net
+    incr read_pins
   } else {
     $iterm connect $register_net
   }
 }
-if {$request_pins == 0} {
-  error "clock: no request register flops on clk"
+if {$request_pins == 0 || $read_pins == 0} {
+  error "clock: $request_pins request register flops and $read_pins read-stage flops on clk"
 }
 
 # Trunk
@@ -187,15 +197,41 @@ foreach iterm $gate_pins {
   $iterm connect $tap
   dict set taps [$gate getName]/CLK [$tap getName]_buf
 }
+
+# Master copy gates
+# A reader's fourteen master copy gates hang on a root of their own, a tap on the trunk
+# buffer nearest to them, as the reader's own gate does. On the register gates' root at
+# the port their branch crossed the die, and the routed wires brought them 33 ps after the
+# aim where the balance had put them on it (P51, at 680 ps).
+dict for {reader pins} $master_gate_pins {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $pins {
+    lassign [pin_centre $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set root_x [expr {$sum_x / [llength $pins]}]
+  set root_y [expr {$sum_y / [llength $pins]}]
+  set nearest [lindex [lsort -real -index 0 [lmap entry $trunk {
+    list [expr {abs([lindex $entry 0] - $root_x)}] [lindex $entry 1]
+  }]] 0 1]
+  set root [clock_buffer clk_master_${reader}_gate_root BUFx4_ASAP7_75t_L $root_x $root_y $nearest]
+  dict set gate_roots master_$reader $root
+  foreach iterm $pins {
+    $iterm connect $root
+    dict lappend group_gates master_$reader [$iterm getInst]
+  }
+}
 detailed_placement
-puts "clock trunk: [llength $trunk] trunk buffers, [dict size $taps] taps"
+puts "clock trunk: [llength $trunk] trunk buffers, [dict size $taps] taps, [dict size $master_gate_pins] master copy roots"
 
 # Register trees
 # Built on the free-running register root, behind each reader's clock gate, and on
 # axi_clk, which enters on the west edge beside the AXI column. Each tree keeps its own
 # skew within 30 ps, or the builder would spend it on data paths. The trees are balanced
 # against each other below.
-set tree_nets [list [$register_net getName] [$request_net getName] \
+set tree_nets [list [$register_net getName] [$request_net getName] [$read_net getName] \
   [[[$block findBTerm axi_clk] getNet] getName]]
 foreach net [dict values $gate_roots] {
   lappend tree_nets [$net getName]
@@ -357,6 +393,15 @@ puts [format "clock balance: aim %.1f ps at %s, tile insertion %.1f ps" $aim $co
 set request_lead 50.0
 lappend branches [list clk_request_root_buf/A [tree_sinks $request_net] $request_lead]
 
+# The read stages lag the aim
+# Their flops stand in the AXI column, and their data comes from the readers across the
+# die in one cycle, with the select from the request register going out first. Their only
+# loads are the slave's axi_clk flops beside them, which the crossing gives a whole core
+# period. Sign-off's extraction read those paths 13.7 to 15.6 ps below the flow's in P48
+# and P50, so the read stages get a tree of their own that arrives 25 ps after the aim.
+set read_lag 25.0
+lappend branches [list clk_read_root_buf/A [tree_sinks $read_net] [expr {-$read_lag}]]
+
 # Register gates
 # A root is delayed until its latest gate's registers meet the aim, and each earlier gate
 # then in front of its own clock pin. A gate whose registers come later than the aim gets
@@ -397,7 +442,7 @@ while {$changed && $pass < 4} {
     }
   }
 }
-set_dont_touch [get_cells {clk_root_buf clk_register_root_buf clk_request_root_buf clk_*_gate_root_buf \
+set_dont_touch [get_cells {clk_root_buf clk_register_root_buf clk_request_root_buf clk_read_root_buf clk_*_gate_root_buf \
   clk_trunk_* clk_tap_* *_delay*}]
 detailed_placement
 global_connect

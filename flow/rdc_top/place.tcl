@@ -18,14 +18,14 @@ global_placement -timing_driven -keep_resize_below_overflow 0 -density $density
 # Scan chains
 # The top's clk flops form chains 16 to 19 and the AXI interface's flops chain 20, so no
 # chain mixes the two clocks. Chains 0 to 15 already run through the tiles in the netlist.
-# The request register gets a clock tree of its own in the clock stage, so its flops form
-# a run of their own.
+# The request register and the readers' read stages get clock trees of their own in the
+# clock stage, so their flops form runs of their own.
 set chains {}
 for {set chain 16} {$chain < 20} {incr chain} {
   lappend chains [list clk "scan_in\[$chain\]" "scan_out\[$chain\]"]
 }
 lappend chains [list axi_clk {scan_in[20]} {scan_out[20]}]
-puts "scan chains: [scan_stitch $chains {{u_request_register.* request}}]"
+puts "scan chains: [scan_stitch $chains {{u_request_register.* request} {u_reader_r?.read_value* read}}]"
 
 # Synthesis held the unused scan outputs low through buffers, which now drive nothing.
 foreach inst [$block getInsts] {
