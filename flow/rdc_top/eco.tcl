@@ -19,25 +19,10 @@ proc extract_and_time {spef} {
   }
   read_flow_constraints $::env(SDC)
   shift_enable_hold
+  tile_chain_ends
   keep_clock_window
   set_propagated_clock [all_clocks]
   list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]
-}
-
-# Scan enable
-# The flow leaves scan_en free but gives it no budget, so no stage before this one times
-# its paths, and sign-off's shift mode read them at +4.5 ps of hold in run S5. Here it
-# gets the shift mode's earliest arrival, less 5 ps, so that the rounds hold those paths
-# to 10 ps on the flow's wires: sign-off's extraction read the worst of them 4.5 ps below
-# the flow's extraction on S5's layout (reader r2's timing loop, +4.5 against +9.0 ps at
-# FF). Its latest arrival is not set: the shift mode gives it 1000 ps at 5 ns, which the
-# functional clocks can't judge. Its paths to the axi_clk registers would take on the
-# 20 ps of pin skew that the repair keeps between the two clocks, which the shift mode,
-# with both clocks from the tester, doesn't have. They are left to sign-off; on S5's
-# layout the flow read them 33 ps over their hold at FF.
-proc shift_enable_hold {} {
-  set_input_delay {*}[at_mean_arrival clk] -min -5 [get_ports scan_en]
-  set_false_path -hold -from [get_ports scan_en] -to [get_clocks axi_clk]
 }
 
 # One round
@@ -47,7 +32,7 @@ proc shift_enable_hold {} {
 # they are locked only then). The nets of new, resized or moved cells lose their wires,
 # and the incremental global route gives them new guides.
 proc eco_round {round} {
-  set setup_margin [by_grade {1470 10 1600 10}]
+  set setup_margin [by_grade {1470 10 1600 15}]
   set hold_margin [by_grade {1470 5 1600 5}]
   set block [ord::get_db_block]
   set before [dict create]
@@ -209,15 +194,19 @@ proc warn_port_skew {skew} {
 
 # Rounds
 # Three at most: each reroutes its nets from the start of the router's passes, which
-# costs a few minutes however small the change. A round runs until 5 ps of setup and hold
+# costs a few minutes however small the change. Rounds run until 5 ps of setup and hold
 # are in hand, not just 0, because sign-off's own extraction read the top's setup 1.5 ps
-# below the flow's in run S1.
-set aim 5.0
+# below the flow's in run S1. The fast grade aims at 8 ps of setup and repairs it with
+# 15 ps in hand, because sign-off read long paths across the die 10 to 16 ps below the flow
+# in P48 and P50 (eight stages of long wire from the request register to a reader's read
+# stage); with 20 ps in hand the first round resized 1,178 cells and rerouted 8,638 nets.
+set setup_aim [by_grade {1470 5.0 1600 8.0}]
+set hold_aim 5.0
 set round 0
 lassign [extract_and_time $build/5_route.spef] setup hold
 puts [format "eco: routed database, setup %.1f ps, hold %.1f ps" $setup $hold]
 report_port_skew [gate_port_skew] "routed database"
-while {($setup < $aim || $hold < $aim) && $round < 3} {
+while {($setup < $setup_aim || $hold < $hold_aim) && $round < 3} {
   incr round
   eco_round $round
   lassign [extract_and_time $build/5_2_eco.spef] setup hold

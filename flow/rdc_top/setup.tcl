@@ -124,6 +124,36 @@ proc port_registers {} {
   return $registers
 }
 
+# Repair margins of the ECO and the Vt stages
+# Chain ends of the tiles: flat timing counts the port budgets from the mean arrival of
+# every register, the tiles' flops included, and in P48 that mean came 31 ps before the
+# top's own. The chains that end in a tile cross the die to the west edge on small
+# buffers, and scan_out[14] kept +1.0 ps in flat timing where the top's own timing read it
+# some 30 ps better. These stages therefore time chain ends 0 to 15 with 35 ps more than
+# the SDC's token 100 ps of the functional mode.
+proc tile_chain_ends {} {
+  set ports {}
+  for {set chain 0} {$chain < 16} {incr chain} {
+    lappend ports "scan_out\[$chain\]"
+  }
+  set_output_delay {*}[at_mean_arrival clk] -max 135 -add_delay [get_ports $ports]
+}
+
+# Scan enable: the flow leaves scan_en free but gives it no budget, so no stage before the
+# ECO times its paths, and sign-off's shift mode read them at +4.5 ps of hold in run S5.
+# These stages give it the shift mode's earliest arrival, less 5 ps, so that the ECO's
+# rounds hold those paths to 10 ps on the flow's wires: sign-off's extraction read the
+# worst of them 4.5 ps below the flow's extraction on S5's layout (reader r2's timing loop,
+# +4.5 against +9.0 ps at FF). Its latest arrival is not set: the shift mode gives it
+# 1000 ps at 5 ns, which the functional clocks can't judge. Its paths to the axi_clk
+# registers would take on the 20 ps of pin skew that the repair keeps between the two
+# clocks, which the shift mode, with both clocks from the tester, doesn't have. They are
+# left to sign-off; on S5's layout the flow read them 33 ps over their hold at FF.
+proc shift_enable_hold {} {
+  set_input_delay {*}[at_mean_arrival clk] -min -5 [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en] -to [get_clocks axi_clk]
+}
+
 # Arrivals
 # A pin's arrival is taken midway between early and late, at the rising edge, as the SDC's
 # helper takes the registers' mean.

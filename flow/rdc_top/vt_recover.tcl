@@ -23,10 +23,11 @@ set ::clock_tree_built 1
 read_flow_constraints $::env(SDC)
 
 # Repair margins of the ECO stage
-# The swaps keep the hold budget on scan_en and the window between the clock pins that the
-# ECO's rounds closed to, so they undo none of its repair.
-set_input_delay {*}[at_mean_arrival clk] -min -5 [get_ports scan_en]
-set_false_path -hold -from [get_ports scan_en] -to [get_clocks axi_clk]
+# The swaps keep the hold budget on scan_en, the margin of the tiles' chain ends and the
+# window between the clock pins that the ECO's rounds closed to, so they undo none of its
+# repair.
+shift_enable_hold
+tile_chain_ends
 keep_clock_window
 set_propagated_clock [all_clocks]
 set before [vt_figures]
