@@ -105,13 +105,20 @@ set register_net [clock_buffer clk_register_root BUFx12f_ASAP7_75t_L $port_x [ex
 set request_net [clock_buffer clk_request_root BUFx12f_ASAP7_75t_L $port_x [expr {$spine_bottom + 2.6}] $spine_net]
 set read_net [clock_buffer clk_read_root BUFx12f_ASAP7_75t_L $port_x [expr {$spine_bottom + 3.2}] $spine_net]
 # Register gates
-# The register file's read gate gets a root of its own beside the register tree's. The
-# master copies' gates get roots by reader once the trunk stands (below).
+# The register file's read gate gets a root of its own beside the register tree's. In the
+# standard grade the master copies' gates get roots by reader once the trunk stands (below):
+# on the shared root their branch crossed the die and reached them 33 ps after the aim on
+# the routed wires of P51, and the update's path out of them to the settings port missed.
+# In the fast grade they share the read gate's root: on roots by reader the paths into them
+# from the reader's gated tree missed by 3.7 ps after the ECO in P52 and P56, and on the
+# shared root the routed top kept +11.3 ps (P54).
+set master_roots [by_grade {1470 reader 1600 shared}]
 set gate_roots [dict create]
 set group_gates [dict create]
 set master_gate_pins [dict create]
 foreach iterm $register_gate_pins {
-  if {[regexp {^u_reader_(r\d)\.u_lms_update\.g_master} [[$iterm getInst] getName] -> reader]} {
+  if {$master_roots eq "reader"
+      && [regexp {^u_reader_(r\d)\.u_lms_update\.g_master} [[$iterm getInst] getName] -> reader]} {
     dict lappend master_gate_pins $reader $iterm
     continue
   }
@@ -199,10 +206,8 @@ foreach iterm $gate_pins {
 }
 
 # Master copy gates
-# A reader's fourteen master copy gates hang on a root of their own, a tap on the trunk
-# buffer nearest to them, as the reader's own gate does. On the register gates' root at
-# the port their branch crossed the die, and the routed wires brought them 33 ps after the
-# aim where the balance had put them on it (P51, at 680 ps).
+# In the standard grade a reader's fourteen master copy gates hang on a root of their own,
+# a tap on the trunk buffer nearest to them, as the reader's own gate does.
 dict for {reader pins} $master_gate_pins {
   set sum_x 0.0
   set sum_y 0.0
@@ -354,20 +359,10 @@ estimate_parasitics -placement
 
 # Each branch: the pin in front of which it is delayed, the pins whose mean arrival
 # counts, and what comes on top of that arrival
-# A reader's port registers lie at the far side of its gated branch, about 7 ps after the
-# branch's mean in release 1.2 (runs/top_port_skew.rst), and sign-off holds them, not the
-# branch, to the tree's mean. A reader branch is therefore balanced on its port registers.
-set ports [port_registers]
 set branches [list [list clk_register_root_buf/A [tree_sinks $register_net] 0.0]]
 foreach iterm $gate_pins {
   set gate [$iterm getInst]
-  set sinks [tree_sinks [[$gate findITerm GCLK] getNet]]
-  set port_sinks [lmap pin $sinks {expr {[dict exists $ports [file dirname $pin]] ? $pin : [continue]}}]
-  puts "clock balance: [$gate getName] on [llength $port_sinks] port registers of [llength $sinks]"
-  if {![llength $port_sinks]} {
-    set port_sinks $sinks
-  }
-  lappend branches [list [dict get $taps [$gate getName]/CLK]/A $port_sinks 0.0]
+  lappend branches [list [dict get $taps [$gate getName]/CLK]/A [tree_sinks [[$gate findITerm GCLK] getNet]] 0.0]
 }
 set axi_root [lindex [get_pins -of_objects [get_nets axi_clk] -filter "direction == input"] 0]
 lappend branches [list [get_full_name $axi_root] [tree_sinks [[$block findBTerm axi_clk] getNet]] 0.0]
