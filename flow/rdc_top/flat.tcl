@@ -41,13 +41,27 @@ report_checks -path_delay min -group_path_count 20 > $reports/flat_${mode}_hold.
 report_tns
 
 # Verdict
-# Setup and hold are both judged with the slow and the fast corner loaded, so each counts
-# its worst corner.
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "flat %s setup %.2f ps, hold %.2f ps" $mode $setup $hold]
-if {$setup < 0 || $hold < 0} {
-  puts "FAIL  flat timing of mode $mode"
+# The verdict is on the paths that cross the boundary, at least 5 ps in setup and hold, each
+# judged with the slow and the fast corner loaded, so each counts its worst corner. Paths
+# inside one level are each level's own sign-off's. Here the port budgets count from the
+# mean arrival of every register, the tiles' flops included, which came some 30 ps before
+# the top's own mean in P48 and P58, so the top's port paths read that much worse than in
+# the top's sign-off, and the whole design's worst slack is printed but not judged.
+proc worst_through {pins side} {
+  set path [lindex [find_timing_paths -path_delay $side -through $pins -sort_by_slack] 0]
+  if {$path eq ""} {
+    error "flat: no path through the tile pins"
+  }
+  get_property $path slack
+}
+set margin 5.0
+set setup [worst_through $tile_pins max]
+set hold [worst_through $tile_pins min]
+puts [format "flat %s setup %.2f ps, hold %.2f ps across the boundary" $mode $setup $hold]
+puts [format "flat %s setup %.2f ps, hold %.2f ps on every path, not judged" $mode \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+if {$setup < $margin || $hold < $margin} {
+  puts "FAIL  flat timing of mode $mode across the boundary, below $margin ps"
   exit 1
 }
-puts "PASS  flat timing of mode $mode"
+puts "PASS  flat timing of mode $mode across the boundary, at least $margin ps"
