@@ -210,16 +210,47 @@ proc scan_stitch {chains {groups {}}} {
       }
       lappend keyed [list [expr {double($sum) / [llength $members]}] $members]
     }
-    set sorted {}
+    set apart [lmap group $groups { lindex $group 1 }]
+    set order {}
+    set later {}
     foreach entry [lsort -real -index 0 $keyed] {
+      set tree [lindex $entry 1 0 3]
+      if {![llength $order] && $tree in $apart} {
+        lappend later $entry
+      } else {
+        lappend order $entry
+        lappend order {*}$later
+        set later {}
+      }
+    }
+    lappend order {*}$later
+    set sorted {}
+    foreach entry $order {
       lappend sorted {*}[lsort -integer -index 0 [lindex $entry 1]]
     }
 
+    # A group's tree is clocked apart from the others, and the flops at either end of a
+    # chain are port registers in the functional mode, which sign-off holds near the
+    # tree's mean. So no chain starts or ends in a group: the first tree is none of
+    # them, and each boundary moves on until the flops on both sides of it are not.
     set total [llength $sorted]
+    set bounds {0}
+    for {set chain 1} {$chain < $count} {incr chain} {
+      set bound [expr {max($chain * $total / $count, [lindex $bounds end] + 1)}]
+      while {$bound < $total - 1 && ([lindex $sorted $bound 3] in $apart
+                                     || [lindex $sorted [expr {$bound - 1}] 3] in $apart)} {
+        incr bound
+      }
+      lappend bounds $bound
+    }
+    lappend bounds $total
+    if {[lindex $sorted end 3] in $apart} {
+      error "scan: the last flop on clock '$clock' is in a group that is clocked apart"
+    }
     for {set chain 0} {$chain < $count} {incr chain} {
       lassign [lindex $ports $chain] -> in_port out_port
-      set first [expr {$chain * $total / $count}]
-      set last [expr {($chain + 1) * $total / $count - 1}]
+      set first [lindex $bounds $chain]
+      set last [expr {[lindex $bounds [expr {$chain + 1}]] - 1}]
       set runs {}
       set run {}
       set tree ""

@@ -394,6 +394,8 @@ lappend branches [list clk_request_root_buf/A [tree_sinks $request_net] $request
 # loads are the slave's axi_clk flops beside them, which the crossing gives a whole core
 # period. Sign-off's extraction read those paths 13.7 to 15.6 ps below the flow's in P48
 # and P50, so the read stages get a tree of their own that arrives 25 ps after the aim.
+# A lag of 40 ps in the fast grade moved the rest of the tree and left the routed top at
+# -25 ps (P62).
 set read_lag 25.0
 lappend branches [list clk_read_root_buf/A [tree_sinks $read_net] [expr {-$read_lag}]]
 

@@ -458,15 +458,55 @@ foreach reader {0 1 2 3} {
 # the two clock pins does not count, and the crossing to the slave's axi_clk flops is short.
 # The inverter or buffer that a register's output drives goes with it: the scan flop has
 # only QN, and synthesis puts its inverter in the reader, whose region took the crossing's
-# wire there and back (run P41).
+# wire there and back (run P41). In the standard grade so does the logic in front of its D
+# input that feeds nothing else (the select, enable and reset of the read stage), up to
+# four levels: left in the reader, the select from the request register and the reset
+# from the reset pipeline went out to it and back, and sign-off read those paths 13 to
+# 16 ps below the flow (P50, P58, P59). The data then crosses the die once. The fast grade
+# keeps that logic in the reader, because with it in the column the clock tree came out
+# otherwise and the update into reader r3's master copies missed by 16 ps (P60).
+proc read_stage_cone {inst levels} {
+  set cone {}
+  set front [list $inst]
+  for {set level 0} {$level < $levels && [llength $front]} {incr level} {
+    set next {}
+    foreach cell $front {
+      foreach iterm [$cell getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set net [$iterm getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          continue
+        }
+        set gate [$driver getInst]
+        if {[[$gate getMaster] isSequential] || ![string match u_reader_r* [$gate getName]]
+            || [llength [$net getITerms]] != 2} {
+          continue
+        }
+        lappend cone $gate
+        lappend next $gate
+      }
+    }
+    set front $next
+  }
+  return $cone
+}
+
 set read_stages 0
 set read_drivers 0
+set read_cone 0
 foreach inst [$block getInsts] {
   if {![regexp {^u_reader_r\d\.read_value} [$inst getName]] || ![[$inst getMaster] isSequential]} {
     continue
   }
   claim $inst axi_column
   incr read_stages
+  foreach gate [read_stage_cone $inst [by_grade {1470 4 1600 0}]] {
+    claim $gate axi_column
+    incr read_cone
+  }
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
       continue
@@ -480,7 +520,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "read-stage registers beside the slave: $read_stages, with $read_drivers output inverters and buffers"
+puts "read-stage registers beside the slave: $read_stages, with $read_drivers output inverters and buffers and $read_cone gates of their input logic"
 
 # A settings register that feeds one reader stands in that reader's region, with the
 # enable mux in front of it, so the long wires of a setting are its write and its read
