@@ -648,10 +648,11 @@ Release 1.4 changes the order in which the AXI4-Lite slave issues reads and
 writes, and what a core reset does to a write of which only one half has
 arrived. Rows E1 to E3 were found by reading the interface description and the
 slave's RTL, and by one review of the planned change, each traced signal by
-signal. The change is made as a metal-only ECO on 1.3's routed top, so the
-runs below are in the ECO's patched bench (``eco/axi_ordering.patch``). Each
-was also run on 1.3's RTL with the same vectors, where it fails, which is the
-evidence that the fault was there.
+signal. Release 1.4 made the change as a metal-only ECO on 1.3's routed top,
+with the runs below in the ECO's patched bench, and release 1.5 takes it into
+the RTL, the model and the locked vectors. Each run was also made on 1.3's
+RTL with the same vectors, where it fails, which is the evidence that the
+fault was there.
 
 A second reviewer who had no part in the patch read it against the AXI
 dependency rules and the interface description, traced every arrival order
@@ -736,11 +737,102 @@ model.
      - none; the text alone changed
      - met
 
-The runs of the change are an extra bench of the ECO's sign-off
-configuration, like 1.3's two extra runs, and ``make sim-extra-eco`` runs
-them. The one locked run whose expected order changed is ``port_collisions``:
+The runs of the change are in the top's extra bench at both grades, and
+``make sim-extra`` runs them. The one locked run whose expected order changed is ``port_collisions``:
 a ``SCRATCH`` read that arrives with a lone AW now passes it and returns the
 old value eight edges sooner.
+
+Review of the fast grade
+========================
+
+Release 1.5 adds a 1.6 GHz grade of the same RTL (see *Birchwood-RDC
+specification*, section *Fast grade*). Rows S1 to S4 were found by scaling
+release 1.4's routed slack to 625 ps before any fast layout existed. V1 and V2
+came from a reading of release 1.4's deliverables and records. The covering
+runs are those of the release run S11 and its project checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 32 17 6
+
+   * - id
+     - severity
+     - failing case
+     - answer
+     - covered by
+     - status
+   * - S1
+     - high
+     - The error return from the tiles' ``ted_error`` registers to the
+       proportional and integral terms had +9.1 ps at 680 ps in S10, so
+       about -46 ps at 625 ps. The bench sees ``ted_error``'s cycle, so
+       neither side could take the sum or the gain shifts.
+     - The terms register holds the three-tile sum, with ``kp_shift`` and
+       ``ki_shift`` registered beside it, and the shifts open the
+       accumulate cycle. A gain write reaches the phase on the same edge.
+       The trial (P40) read the error return at +11.8 ps, and synthesis had
+       made the sum a ripple of full adders, so both loops' sums and the LMS
+       update's three-operand add became a carry-save row with a kept
+       Sklansky network.
+     - fast top's sign-off timing at SS; ``s1_gain_write`` (extra bench) and
+       ``make sim-gain-late``, which fails the run on a copy with the gains
+       one edge late
+     - met
+   * - S2
+     - high
+     - The ``clk`` to ``axi_clk`` crossing from the readers' read stages to
+       the slave had one core period and +41.7 ps at 680 ps (S10), about
+       -13 ps at 625 ps with the clock pins aligned, so the 20 ps window
+       would not hold.
+     - Each reader's read-stage register, with the inverter on its output,
+       stands in the AXI column beside the slave, so the long wire lies in
+       the ``clk`` to ``clk`` cycle into it.
+     - ``make clock-alignment`` and ``clock-alignment-signoff`` of the fast
+       top at SS, TT and FF
+     - met
+   * - S3
+     - high
+     - The tile's ``phase_mu`` input path held two hold buffers (about 21
+       and 29 ps at SS) and had +6.1 ps in T8, so about -7.7 ps at 625 ps.
+       The trial tile T15 read it at +0.05 ps.
+     - The fast tile takes its earliest input delay on ``phase_mu`` (15 ps)
+       and ``adc_word`` (12 ps) from the top's fastest arrival at FF, 17.8
+       and 15.5 ps in the flat run of release 1.4's layout, with the reason
+       in the SDC. The hold buffers leave the path.
+     - fast tile's sign-off timing; ``make GRADE=1600 flat-top`` at SS and FF
+     - met
+   * - S4
+     - medium
+     - 155.1 mW at 680 ps scales to about 168.7 mW at 625 ps, which leaves
+       2.9 mW of the 171.6 mW for all closure growth.
+     - The coefficient master copies and update history sit behind one
+       clock gate a tap, opened by that tap's own loads and never by an
+       actuator's enable, and with no load enable behind the gate. A stage
+       after routing returns SLVT cells with slack to LVT at both levels and
+       both grades.
+     - sign-off power of both tops at the workload
+     - met
+   * - V1
+     - medium
+     - ``views/rdc_top_eco/`` committed the ECO'd top's netlist, GDS and
+       SPEF, which the deliverable rules exclude.
+     - Removed with the in-tree ECO. Only LEF and Liberty views are
+       committed, under ``views/`` and ``views/1600/``, and the hand-off
+       check reads the built netlist, GDS and SPEF.
+     - ``rebuilt`` at all four levels; ``make handoff-check`` at both grades
+     - met
+   * - V2
+     - medium
+     - S8's record read release 1.3's top at 0.61% static drop and S10 read
+       the same layout at 0.66%, and the difference was put down to the
+       command without a trace.
+     - The 0.61% was the top's drop with the twelve tiles counted at 0 mW,
+       which sign-off does when no tile run has judged the tile GDS of the
+       build. With the tiles' own power the layout reads 0.659%, repeatably
+       (``runs/top_ir_drop.rst``).
+     - two ``--only ir`` runs on one build and the input comparison in the
+       IR record
+     - met
 
 Notes on the covering runs
 ==========================
