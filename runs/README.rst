@@ -31,6 +31,9 @@ T11    routed            -0.4      -0.6          +8.0       -         -      2,4
 T12    routed            +7.4      0             +8.1       -         -      2,416            15,268  69%    `power_and_cells`_
 T13    routed            +7.4      0             +7.3       -         -      2,396            15,226  68%    `power_and_cells`_
 T14    routed            +9.8      0             +6.6       0.099     0      2,437            15,471  69%    `spare_cells`_
+T15    routed, fast      +0.05     0             +6.3       -         0      2,504            16,199  70%    `fast_grade_trial`_
+T16    routed, fast      +12.0     0             +7.9       -         0      2,502            16,185  70%    `fast_grade_closure`_
+T17    routed            +10.0     0             +7.0       -         0      2,437            15,471  69%    `fast_grade_closure`_
 =====  ================  ========  ============  =========  ========  =====  ===============  ======  =====  ======================
 
 T9 to T13 are release 1.2's tiles, all with the scan chains ordered by clock
@@ -92,6 +95,31 @@ P36    final, ECO, GDS, views      +12.0       0             +9.6       2 edges 
 P37    final, ECO, GDS, views      +10.0       0             +9.3       1 edge     0      4,245            27,226  `top_ir_drop`_
 P38    final, ECO, GDS, views      +12.0       0             +9.4       0.095      0      3,961            26,198  `spare_cells`_
 P39    metal ECO, GDS, views       +12.0       0             +9.4       -          0      3,961            26,198  `metal_eco`_
+P40    final, fast                 +5.3        0             +8.7       -          0      4,291            27,877  `fast_grade_trial`_
+P41    global route                -3.1        -3.4          +3.5       -          -      -                26,460  `fast_grade_closure`_
+P42    global route, fast          -35.3       -1,477        +6.8       -          -      4,582            29,791  `fast_grade_closure`_
+P43    final, ECO                  +11.8       0             +8.0       -          0      4,217            27,075  `fast_grade_closure`_
+P44    final, ECO, fast            -6.1        -47.7         +7.6       1 edge     0      4,035            25,820  `fast_grade_closure`_
+P45    final, ECO                  +12.0       0             +8.9       -          0      4,054            25,214  `fast_grade_closure`_
+P46    final, ECO, fast            +10.3       0             +8.1       -          0      4,100            25,426  `fast_grade_closure`_
+P47    final, ECO                  +12.0       0             +7.0       -          0      4,031            25,122  `fast_grade_closure`_
+P48    final, ECO, fast            +8.6        0             +9.0       -          0      4,270            27,231  `fast_grade_closure`_
+P49    final, ECO                  +12.0       0             +7.0       -          0      4,031            25,122  `fast_grade_closure`_
+P50    final, ECO, fast            +8.9        0             +9.0       -          0      4,277            27,301  `fast_grade_closure`_
+P51    final, ECO                  -0.9        -1.6          +9.7       -          0      4,089            25,245  `fast_grade_closure`_
+P52    final, ECO, fast            -3.6        -34.1         +7.1       -          0      4,400            28,081  `fast_grade_closure`_
+P53    final, ECO                  +9.9        0             +7.9       -          0      4,087            25,401  `fast_grade_closure`_
+P54    final, ECO, fast            +11.3       0             +8.6       -          0      4,273            27,358  `fast_grade_closure`_
+P55    final, ECO                  -0.9        -1.6          +9.7       -          0      4,089            25,245  `fast_grade_closure`_
+P56    final, ECO, fast            -3.6        -34.1         +7.1       -          0      4,400            28,081  `fast_grade_closure`_
+P57    final, ECO                  +9.9        0             +7.9       -          0      4,087            25,401  `fast_grade_closure`_
+P58    final, ECO, fast            +11.3       0             +8.6       -          0      4,273            27,358  `fast_grade_closure`_
+P59    final, ECO                  +9.9        0             +7.9       -          0      4,087            25,401  `fast_grade_closure`_
+P60    final, ECO, fast            -16.0       -836.9        +7.7       -          0      4,419            27,963  `fast_grade_closure`_
+P61    final, ECO                  +11.5       0             +5.7       -          0      4,045            25,007  `fast_grade_closure`_
+P62    ECO, fast                   -25.1       -             +7.8       -          -      -                -       `fast_grade_closure`_
+P63    final, ECO, GDS, fast       +11.3       0             +8.6       -          0      4,273            27,358  `fast_grade_closure`_
+P64    final, ECO, GDS, views      +10.8       0             +9.9       -          0      4,116            25,471  `fast_grade_closure`_
 =====  ==========================  ==========  ============  =========  =========  =====  ===============  ======  ======================
 
 The overflow column gives global placement's final overflow until a level is
@@ -223,3 +251,5 @@ S10    4d0dea7   PASS, tile, 1.3's  +11.763        +9.070         +8.857        
 .. _spare_cells: spare_cells.rst
 .. _top_ir_drop: top_ir_drop.rst
 .. _metal_eco: metal_eco.rst
+.. _fast_grade_trial: fast_grade_trial.rst
+.. _fast_grade_closure: fast_grade_closure.rst
