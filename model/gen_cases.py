@@ -2078,6 +2078,74 @@ def run_gain_write(taps):
     return sc, result
 
 
+def run_coef_every_tap(taps):
+    """A distinct value written to every coefficient of every reader with
+    LMS off, some taps changed again in one byte lane, and all read back."""
+    sc = Scenario("s4_coef_every_tap", 1200, taps, seed=21)
+    standard_channels(sc, ppm=-200.0)
+    reset = reset_values(taps)
+    for r in range(4):
+        sc.write(reader_base(r) + LMS, lms_value(en=0), at=24, tag="lms_off")
+
+    # Whole-word writes, negative values sign-extended as software writes them
+    expected = {}
+    lost = {}
+    for r in range(4):
+        for k in range(taps):
+            addr = coef_addr(r, k)
+            value = (0x2A5 + 37 * (taps * r + k)) & 0x3FF
+            word = value | (0xFFFFFC00 if value & 0x200 else 0)
+            sc.write(addr, word, at=24, tag="word")
+            expected[addr] = value
+            lost[addr] = [reset[addr]]
+
+    # One byte lane rewritten on every third tap, the other lanes carrying
+    # wrong values. The lane is chosen so that a lost whole-word write still
+    # leaves another value.
+    for r in range(4):
+        for k in range(taps):
+            if (r + k) % 3:
+                continue
+            addr = coef_addr(r, k)
+            old = expected[addr]
+            if k % 2 or (old ^ reset[addr]) & 0x300 == 0:
+                strobes = 0x2
+                high = ((old >> 8) + 1 + r % 3) & 0x3
+                data = 0x5A00A4FC | high << 8
+                merged = (old & 0xFF) | high << 8
+                without_word = (reset[addr] & 0xFF) | high << 8
+            else:
+                strobes = 0x1
+                low = (old + 0x5B) & 0xFF
+                data = 0xC3A5FF00 | low
+                merged = (old & 0x300) | low
+                without_word = (reset[addr] & 0x300) | low
+            sc.write(addr, data, strobes=strobes, at=24, tag="lane")
+            lost[addr] = [reset[addr], old, without_word]
+            expected[addr] = merged
+
+    for addr in expected:
+        sc.read(addr, at=24, tag="read")
+    result = simulate(sc)
+    assert not sc.manager.busy(), "a transfer never completed"
+    assert all(item["result"][:2] in (("b", 0), ("r", 0)) for item in sc.manager.log)
+
+    # Every tap ends on its own value, which no lost write would give
+    values = list(expected.values())
+    assert len(set(values)) == len(values)
+    assert all(expected[addr] not in lost[addr] for addr in expected)
+    reads = [(item["addr"], item["result"][2]) for item in sc.manager.log if item["tag"] == "read"]
+    wrong = [(hex(addr), hex(value)) for addr, value in reads if value != expected[addr]]
+    masters = [[v & 0x3FF for v in reader.master] for reader in result["model"].readers]
+    lanes = sum(1 for item in sc.manager.log if item["tag"] == "lane")
+    last = max(item["result"][-1] for item in sc.manager.log)
+    print("s4_coef_every_tap: %d whole-word and %d lane writes, %d reads, last response at"
+          " %d, differing %s" % (len(expected), lanes, len(reads), last, wrong))
+    assert len(reads) == len(expected) and not wrong
+    assert masters == [[expected[coef_addr(r, k)] for k in range(taps)] for r in range(4)]
+    return sc, result
+
+
 def run_tile_settings(taps):
     sc = Scenario("tile_settings_top", 1600, taps, seed=12)
     sc.trace(2, 1, "tile_settings", idle_noise=True)
@@ -2125,6 +2193,7 @@ RUNS = {
     "e3_reset_half_write": run_reset_half_write,
     "reset_first_access": run_reset_first_access,
     "s1_gain_write": run_gain_write,
+    "s4_coef_every_tap": run_coef_every_tap,
     "tile_settings": run_tile_settings,
 }
 
