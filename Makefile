@@ -227,8 +227,9 @@ GRADE_CHECKS = flat-top check-vt check-scan-tile check-scan-top check-floorplan 
 GRADE_FREE_CHECKS := check-latency check-four-state mutant-proofs sim-extra sim-gain-late
 
 .PHONY: layout layouts $(addprefix layout-,$(GRADES)) signoff signoff-grade $(addprefix signoff-,$(GRADES))
+# A grade's layout runs its stages one at a time, whatever the -j of the make above it.
 layout:
-	$(MAKE) THREADS=$(THREADS) gds-tile views-tile picture-tile gds-top views-top picture-top
+	$(MAKE) -j1 THREADS=$(THREADS) gds-tile views-tile picture-tile gds-top views-top picture-top
 
 $(addprefix layout-,$(GRADES)): layout-%:
 	$(MAKE) GRADE=$(call grade_setting,$*) THREADS=$(THREADS) layout

@@ -151,6 +151,10 @@ clock-alignment-signoff: $(foreach corner,SS TT FF,$(TOP_BUILD)/reports/signoff/
 	@cat $^
 
 # Pictures, drawn by OpenROAD from the DEF, since the placement and routing tool draws none
+# The placement stage writes its DEF beside the database
+$(TOP_BUILD)/3_place.def: $(TOP_PLACE)
+	@test -f $@
+
 $(TOP_BUILD)/rdc_top_placed.png: $(TOP_BUILD)/3_place.def $(TOP_SCRIPTS)/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< PICTURE=$@ TILE_LEF=$(TILE_LEF) FLOW_LIB=$(FLOW_LIB) \
 	  openroad -no_init -no_splash -exit -threads $(THREADS) $(TOP_SCRIPTS)/picture.tcl \
