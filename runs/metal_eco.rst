@@ -254,9 +254,12 @@ the release's 0.61%, which was S8's reading of 1.3's top; S10 reads 1.3's
 unchanged top at 0.659% as well, at a different worst point (the tile
 instance ``u_tile_r3_p1`` at (128.9, 44.0) um, where S7 gave a reader r1
 gate tree buffer). The top's wire length, power and slacks equal S8's
-recorded figures (``runs/signoff.csv``), so the difference is taken to lie
-in the sign-off command's reading on this machine, not in the layout; it was
-not traced further, and the bound of 0.61% is listed as not met.
+recorded figures (``runs/signoff.csv``). The difference was put down to the
+sign-off command's reading on this machine without a trace, and the bound of
+0.61% was listed as not met. Release 1.5 traced it (``runs/top_ir_drop.rst``):
+the 0.61% was the top's drop with the twelve tiles counted at 0 mW, which
+sign-off does when no tile run has judged the build's tile GDS, and with the
+tiles' own power 1.3's top reads 0.659%, repeatably, as here.
 
 The flow's own timing of the ECO'd top (``reports/6_final.figures``) is the
 same as 1.3's: setup +12.0 ps and hold +9.4 ps, 26,198 cells, 3,961.4 um2

@@ -449,4 +449,5 @@ S9's byte for byte (the three DEFs, netlists and SPEFs), since the two
 commits differ only in the goal, the ECO stage's new list and the target.
 The tile's and 1.3's top's sign-off figures equal S8's, but for the top's
 static drop, 0.659% against S8's 0.61%, with the top's wire length, power
-and slacks equal to S8's (``runs/metal_eco.rst``).
+and slacks equal to S8's (``runs/metal_eco.rst``). The 0.61% was a reading
+with the tiles counted at 0 mW (``runs/top_ir_drop.rst``, release 1.5).
