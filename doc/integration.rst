@@ -9,10 +9,12 @@ readers, feeds it the ADC words, the core clock and the AXI4-Lite bus, and
 takes the equalized samples to the detector. The function and the cycle
 relations are given in *Birchwood-RDC specification* and *Birchwood-RDC ports
 and registers*. This note covers what the SoC's floorplan, clocks, power grid
-and sign-off must provide. Figures come from the release run S10 of
-release 1.4 on commit 4d0dea7, whose top is release 1.3's with a metal-only
-change, from release 1.3's run S8 where a section says so, or from timing
-sessions on the final databases.
+and sign-off must provide. The macro comes in two speed grades built from one
+RTL: the standard grade at 1.47 GHz and the fast grade at 1.6 GHz, whose
+outline, pins, obstructions and function are the same, so the SoC can place
+either in the same hole (see `Fast grade`_). Figures are the standard grade's
+unless a section says otherwise, and come from the release run S13 of release
+1.5, or from timing sessions on its final databases.
 
 Outline
 =======
@@ -137,8 +139,8 @@ above and have no slots.
 Clocks
 ======
 
-``clk`` (680 ps, 1.47 GHz) enters on the notch's north edge at the inner
-corner. ``axi_clk`` is ``clk`` divided by two in the SoC, with its rising edges
+``clk`` (680 ps, 1.47 GHz; 625 ps in the fast grade) enters on the notch's
+north edge at the inner corner. ``axi_clk`` is ``clk`` divided by two in the SoC, with its rising edges
 on every other rising edge of ``clk``, and enters on the west edge beside the
 AXI4-Lite pins. The block times the AXI interface and its register file
 against each other at that phase, with no exception, so the SoC must deliver
@@ -149,15 +151,16 @@ from the final database with the flow's extraction, one corner at a time, with
 the BUFx4 driver that the constraints put on each clock pin (an ideal edge at
 the pin gives 3 to 8 ps less at the top). The tiles' flops are balanced to the
 same arrival: each tile pin gets the clock early by the tile's own insertion
-delay (179.5 ps at SS in the tile's final database).
+delay.
 
-======  ==================  ==================
-corner  ``clk`` insertion   ``axi_clk`` insertion
-======  ==================  ==================
-SS      349.6 ps            342.9 ps
-TT      256.3 ps            248.3 ps
-FF      202.9 ps            192.9 ps
-======  ==================  ==================
+======  ==================  ==================  ==================  ==================
+corner  ``clk``, standard   ``axi_clk``,        ``clk``, fast       ``axi_clk``, fast
+                            standard
+======  ==================  ==================  ==================  ==================
+SS      360.4 ps            343.5 ps            358.4 ps            358.4 ps
+TT      266.9 ps            248.4 ps            264.5 ps            259.8 ps
+FF      213.3 ps            192.7 ps            210.8 ps            202.1 ps
+======  ==================  ==================  ==================  ==================
 
 The SoC may deliver ``axi_clk`` up to 20 ps before or after ``clk`` at the
 pins, at every corner. Every signal from the AXI interface goes into a row of
@@ -166,31 +169,30 @@ so the paths between the two clocks are short, and the layout keeps 20 ps
 more setup and hold on them than the constraints ask for. With ``axi_clk``
 arriving d ps after ``clk``, the paths from ``axi_clk`` lose d of setup and
 gain d of hold, and the paths back the other way round, so each corner gives
-a window for d (``make clock-alignment-eco``, flow extraction of release
-1.4's ECO'd top):
+a window for d (``make clock-alignment``, flow extraction of run S13):
 
-======  ======================  ======================  ====================
-corner  axi_clk to clk          clk to axi_clk          window for d
-        setup / hold            setup / hold
-======  ======================  ======================  ====================
-SS      322.18 / 135.40 ps      41.70 / 75.59 ps        -41.7 to +75.6 ps
-TT      429.74 / 86.05 ps       123.40 / 55.02 ps       -86.1 to +55.0 ps
-FF      489.81 / 56.39 ps       163.26 / 46.10 ps       -56.4 to +46.1 ps
-======  ======================  ======================  ====================
+=====  ======  ======================  ======================  ====================
+grade  corner  axi_clk to clk          clk to axi_clk          window for d
+               setup / hold            setup / hold
+=====  ======  ======================  ======================  ====================
+std    SS      323.09 / 123.46 ps      59.30 / 74.37 ps        -59.3 to +74.4 ps
+std    TT      435.53 / 76.33 ps       133.49 / 55.52 ps       -76.3 to +55.5 ps
+std    FF      498.90 / 49.84 ps       170.69 / 46.94 ps       -49.8 to +46.9 ps
+fast   SS      276.41 / 114.10 ps      29.97 / 68.87 ps        -30.0 to +68.9 ps
+fast   TT      383.32 / 73.19 ps       91.66 / 53.50 ps        -73.2 to +53.5 ps
+fast   FF      445.00 / 47.84 ps       123.98 / 48.09 ps       -47.8 to +48.1 ps
+=====  ======  ======================  ======================  ====================
 
-Over the three corners ``axi_clk`` may arrive from 41.7 ps before to 46.1 ps
-after ``clk`` (release 1.4, run S10). On sign-off's own extraction
-(``make clock-alignment-signoff-eco``) the window is -39.5 to +51.0 ps (SS
--39.5 to +81.1, TT -79.1 to +60.3, FF -51.2 to +51.0 ps). Release 1.3's top
-had -41.8 to +43.0 ps on the flow's extraction and -38.4 to +48.1 ps on
-sign-off's. The late side, the hold of the paths from ``clk`` to
-``axi_clk`` at FF, moved by 3.1 ps with the ECO; which path moved it was not
-traced. Release 1.2 had -67.8 to +42.0 ps.
-The early side is set by the setup of the paths from ``clk`` to ``axi_clk``
-at SS, which narrowed with release 1.3's placement and clock stage; which of
-the two moved it was not traced.
-How the window was opened from release 1.0's 51 ps early to 4 ps late is
-recorded in ``runs/top_clock_alignment.rst``.
+Over the three corners ``axi_clk`` may arrive from 49.8 ps before to 46.9 ps
+after ``clk`` in the standard grade, and from 30.0 ps before to 48.1 ps after
+it in the fast grade. On sign-off's own extraction (``make
+clock-alignment-signoff``) the windows are -43.9 to +50.7 ps in the standard grade (SS -59.4 to +78.3, TT -69.5 to +59.3, FF -43.9 to +50.7 ps) and -26.9 to +50.8 ps in the fast grade (SS -26.9 to +71.7, TT -68.1 to +56.5, FF -43.2 to +50.8 ps). Each reader's
+read-stage register stands in the AXI column beside the slave, with its own
+clock tree 25 ps after the others, so the long wire from the reader lies in
+the ``clk`` to ``clk`` cycle into it and the crossing to the slave is short;
+the early side is set by the setup of that crossing at SS. How the window
+was opened from release 1.0's 51 ps early to 4 ps late is recorded in
+``runs/top_clock_alignment.rst``.
 
 The port delays of `Pins`_ count from the mean register arrival of their
 clock, which is the clock pin's edge plus the insertion delay above. The SoC's
@@ -253,25 +255,63 @@ one of them, because the drop figures below assume each M9 pin shape to be an
 ideal source over its whole length. Inside, M7 straps join the mesh to the
 top's rows and to the tiles' M6 supply pins (15 on each net in every tile).
 
-==============================  ===========  ==============  ==================
-figure                          limit        measured        run
-==============================  ===========  ==============  ==================
-static drop in the tile         0.8%         0.37% (2.6 mV)  S10, tile sign-off
-static drop in the top          1.2%         0.66% (4.6 mV)  S10, top sign-off
-sum of the two                  2%           1.03%           S10
-power at the workload, TT       not limited  155.1 mW        S10, top sign-off
-==============================  ===========  ==============  ==================
+=============================  ===========  ==============  ==============
+figure                         limit        standard        fast
+=============================  ===========  ==============  ==============
+static drop in the tile        0.8%         0.36%           0.44%
+static drop in the top         1.2%         0.83%           0.78%
+power at the workload, TT      157.7 and    149.6 mW        165.6 mW
+                               171.6 mW
+=============================  ===========  ==============  ==============
 
 The specification's 2% limit is shared between the levels because their drops
-add. S8 read the same top layout at 0.61% (4.3 mV), and S10 puts the worst
-point at a tile instance; the grid and the current are unchanged
-(``runs/metal_eco.rst``). The figures rest on the ideal feed above. Fed from bumps, the top's own
-drop will be higher by the resistance from each bump to the M9 straps, which
-depends on the SoC's bump plan and is not known here, so the SoC's power
-analysis must take the block's current (155.1 mW at 0.7 V typical, about 0.22
-A) at its own bump positions. The power figure counts each of the twelve tiles
-with the 11.07 mW of its own sign-off run, with activity from the sustained
-workload run without cell delays, so glitches are not counted.
+add. The figures are those of run S13 and rest on the ideal feed above. Fed
+from bumps, the top's own drop will be higher by the resistance from each
+bump to the M9 straps, which depends on the SoC's bump plan and is not known
+here, so the SoC's power analysis must take the block's current at its own
+bump positions. The power figure counts each of the twelve tiles with the
+power of its own sign-off run, with activity from the sustained workload run
+without cell delays, so glitches are not counted. The top's drop counts the
+tiles' current too: a top run without a tile run for the tile's GDS in the
+build counts the tiles at 0 mW and reads lower (release 1.3's top read 0.61%
+that way and 0.66% with the tiles, ``runs/top_ir_drop.rst``).
+
+Fast grade
+==========
+
+The fast macro is the same function in the same L at 1.6 GHz, for a drive
+whose ADC delivers 4.8 GS/s. Its LEF equals the standard grade's in size,
+notch, every pin's layer and shapes and every obstruction (``make
+check-dropin`` compares the two), so the SoC swaps one macro for the other
+without touching its floorplan, routing or grid. What changes is timing and
+power:
+
+=================================  =======================  =======================
+item                               standard grade           fast grade
+=================================  =======================  =======================
+``clk``                            680 ps (1.47 GHz)        625 ps (1.6 GHz)
+``axi_clk``                        1,360 ps                 1,250 ps (800 MHz),
+                                                            ``clk`` divided by two
+scan shift                         5 ns on both clocks      5 ns on both clocks
+port budgets (ADC, VGA and         240, 270, 340 ps         the same picoseconds
+coarse code, detector)
+AXI4-Lite budgets                  680 ps                   625 ps, half of the period
+clock-pin window at SS, TT, FF     -49.8 to +46.9 ps        -30.0 to +48.1 ps
+power at the workload, TT          149.6 mW                 165.6 mW
+Liberty views, hand-off set        ``views/``,              ``views/1600/``,
+                                   ``build/handoff/``       ``build/handoff_1600/``
+=================================  =======================  =======================
+
+The neighbours' delays don't scale with the block's clock, so the port
+budgets keep their picoseconds and the block's share of each cycle shrinks by
+55 ps. The SoC must therefore deliver the same input arrivals and take the
+same output delays as for the standard grade, against a shorter period. The
+clock-pin window holds 20 ps on each side at every corner in both grades; in
+the fast grade the early side is the narrower (30 ps at SS). The fast macro's
+hand-off set is built by ``make GRADE=1600 handoff`` and checked by ``make
+GRADE=1600 handoff-check``, and its views are committed under
+``views/1600/``. Its supply, pins and IR figures follow `Power`_, with the
+fast grade's figures in the table there.
 
 Hand-off views
 ==============
@@ -284,7 +324,7 @@ the top's set. The tile's set is what the top was built and timed with.
 ==============================  ======================================  ==========================================
 view                            written by                              checked against
 ==============================  ======================================  ==========================================
-GDS (``rdc_top.gds``)           the GDS merge of the final DEF with     sign-off's DRC and LVS (runs S8 and S10)
+GDS (``rdc_top.gds``)           the GDS merge of the final DEF with     sign-off's DRC and LVS (run S13)
                                 the kit's and the tile's GDS
 LEF (``rdc_top.lef``)           the router's abstract, its              the final DEF and the GDS: pins, outline,
                                 obstructions cut to the L less the      obstructions, notch and its clearance,
@@ -307,24 +347,17 @@ scan chains                     traced from the final netlist           ``check-
 ==============================  ======================================  ==========================================
 
 The results are recorded in ``runs/handoff_views.rst``. On the build of
-release run S8 the LEF and the
-stand-alone SDCs pass at both levels, and so do the tile's Liberty views. Of
-the top's Liberty views, every arc agrees with the routed timing within 1% or
-0.5 ps but four setup arcs at SS from ``s_axi_araddr`` inputs to ``axi_clk``,
-where the view asks 0.59 to 0.74 ps more than the routed timing, which is on
-the safe side.
+release run S13 every check passes at both levels of both grades: the LEF,
+the stand-alone SDCs (every port slack equal to the project's SDC) and the
+Liberty views, whose every arc agrees with the routed timing within 1% or
+0.5 ps. The four setup arcs of ``s_axi_araddr`` that the views of releases
+1.2 to 1.4 gave up to 0.74 ps beyond that bound are within it in the new
+layouts.
 
-Release 1.4's top is release 1.3's with the AXI slave's ordering change made
-in metal, so what the SoC sees differs only in the order of AXI4-Lite reads
-and writes (*Birchwood-RDC ports and registers*, section AXI4-Lite
-transfers). Its netlist, SPEF, Liberty views at SS, TT and FF and GDS are in
-``views/rdc_top_eco/``, and its LEF and stand-alone SDCs are 1.3's, because
-the ECO keeps the outline, pins, obstructions, clock tree and M5 to M9.
-``make handoff HANDOFF_TOP=eco`` collects that set under
-``build/handoff_eco/`` and ``make handoff-check HANDOFF_TOP=eco`` holds it to
-the ECO'd database. On the build of release run S10 the results are 1.3's:
-the LEF and SDCs pass, and the Liberty views fail on the same four setup arcs
-at SS (+0.60 to +0.74 ps beyond the limit).
+Release 1.4's top was release 1.3's with the AXI slave's ordering change made
+in metal. Release 1.5 takes that change into the RTL and lays out both grades
+anew, so every view comes from the release's own databases, and no netlist,
+GDS or SPEF is committed: ``make handoff`` builds them.
 
 Each output pin of the views carries the wire inside the block as its
 capacitance (up to 4.6 fF, on ``pi_coarse[11]``), and its delay tables count

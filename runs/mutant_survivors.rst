@@ -457,3 +457,30 @@ surviving. The ECO does not touch the tiles, so 1.3's answer holds, and
 ``make mutant-proofs-eco``, the same entries run on the patched copy, gave
 ``top-8`` and ``top-8-phase0`` as caught and every other entry and
 self-test as in 1.3, 20 passed.
+
+Release 1.5: one source, two grades
+===================================
+
+Release 1.5 changes the top's RTL (the ordering change, the retimed error
+return, the master copies' clock gates and the three-operand adders), so the
+top's draw changed. Sign-off's first mutant run of the new RTL, before the
+run below existed, left survivors 6, 20 and 92. Survivor 92 is new: the
+coefficient write term stuck at 0 in the clock gate enable of reader 3's tap
+9, so a register write to that tap would not reach its master copy. No run
+wrote that tap and read it back without an LMS update of it. The run
+``s4_coef_every_tap`` now writes every coefficient of every reader, some in
+one byte lane, and reads all back with the LMS off. It fails on a copy with
+that mutant (``det_data`` at cycle 655, where the byte-lane write merges with
+the stale master copy) and on one with the same fault on tap 10
+(``s_axi_rdata`` at cycle 1078), and passes on the RTL.
+
+With it in the top's extra bench, the whole sign-off runs of the four levels
+with ``--record`` (on the build of P63 and P64) gave the same draw at both
+grades, since the grades share the RTL and the bench: the top caught 28 of
+30 and, with the extra bench, 20 of 20 (19 of 20 by the design's own bench
+alone, which is what binds at a release; the bars are 26 and 14), with
+survivors 6 (``a_last_q[4]`` stuck at 1) and 20, which is 1.3's survivor 18
+(``refill_count[5]`` stuck at 0) renumbered. Both are proved equivalent by
+their entries of ``make mutant-proofs``, which passed 20 of 20 on the new
+RTL. The tile's RTL is unchanged, and its draw and survivor 100 are as
+before, at both grades.
