@@ -171,7 +171,7 @@ HANDOFF_DAMAGED := $(HANDOFF_CHECKS)/damaged
 
 $(HANDOFF_DAMAGED)/rdc_tile_func_SS.sdc: $(HANDOFF)/rdc_tile/rdc_tile_func_SS.sdc
 	@mkdir -p $(@D)
-	sed '0,/0\.60 \* \$$period/s//0.55 * $$period/' $< > $@
+	sed 's/^set inputs_outside 0\.60$$/set inputs_outside 0.55/' $< > $@
 	@! cmp -s $< $@ || { echo "FAIL  self-test: the damage does not apply to $<"; exit 1; }
 
 $(HANDOFF_DAMAGED)/func_SS.handoff.txt: $(HANDOFF_DAMAGED)/rdc_tile_func_SS.sdc $(HANDOFF_INPUTS_rdc_tile) $(HANDOFF_SCRIPTS)/timing.tcl
