@@ -777,7 +777,9 @@ runs are those of the release run S11 and its project checks.
      - fast top's sign-off timing at SS; ``s1_gain_write`` (extra bench) and
        ``make sim-gain-late``, which fails the run on a copy with the gains
        one edge late
-     - met
+     - met in S13: the five worst ``clk`` paths of the fast top (+1.6 to
+       +4.9 ps) are read-stage and ``port_busy`` paths, not the error
+       return; the top's +5 ps target is open (README)
    * - S2
      - high
      - The ``clk`` to ``axi_clk`` crossing from the readers' read stages to
@@ -789,7 +791,7 @@ runs are those of the release run S11 and its project checks.
        the ``clk`` to ``clk`` cycle into it.
      - ``make clock-alignment`` and ``clock-alignment-signoff`` of the fast
        top at SS, TT and FF
-     - met
+     - met in S13: -30.0 to +48.1 ps (flow), -26.9 to +50.8 ps (sign-off)
    * - S3
      - high
      - The tile's ``phase_mu`` input path held two hold buffers (about 21
@@ -800,7 +802,8 @@ runs are those of the release run S11 and its project checks.
        and 15.5 ps in the flat run of release 1.4's layout, with the reason
        in the SDC. The hold buffers leave the path.
      - fast tile's sign-off timing; ``make GRADE=1600 flat-top`` at SS and FF
-     - met
+     - met in S13: tile +15.0 ps setup (the five worst are LMS gradient
+       paths), flat +9.83 ps setup and +30.75 ps hold across the boundary
    * - S4
      - medium
      - 155.1 mW at 680 ps scales to about 168.7 mW at 625 ps, which leaves
@@ -811,7 +814,8 @@ runs are those of the release run S11 and its project checks.
        after routing returns SLVT cells with slack to LVT at both levels and
        both grades.
      - sign-off power of both tops at the workload
-     - met
+     - met in S13: 165.6 mW (fast, bound 171.6), 149.6 mW (standard, bound
+       157.7)
    * - V1
      - medium
      - ``views/rdc_top_eco/`` committed the ECO'd top's netlist, GDS and
@@ -820,7 +824,7 @@ runs are those of the release run S11 and its project checks.
        committed, under ``views/`` and ``views/1600/``, and the hand-off
        check reads the built netlist, GDS and SPEF.
      - ``rebuilt`` at all four levels; ``make handoff-check`` at both grades
-     - met
+     - met in S13
    * - V2
      - medium
      - S8's record read release 1.3's top at 0.61% static drop and S10 read

@@ -201,8 +201,9 @@ Sign-off runs
 Whole runs of ``make signoff``: both levels rebuilt from a clean checkout, the
 sign-off of the tile and then of the top, and every project check on the same
 build. From S9 on the run also makes the metal ECO and signs off the ECO'd
-top, whose slack the top columns then give (it equals 1.3's top's). Slack is
-sign-off's own, at SS for setup and FF for hold.
+top, whose slack the top columns then give (it equals 1.3's top's). From S11
+on it lays out and signs off both speed grades. Slack is sign-off's own, at
+SS for setup and FF for hold.
 
 =====  ========  =================  =============  =============  =============  ==========================
 run    commit    verdict            tile setup ps  top setup ps   top hold ps    record
@@ -232,6 +233,15 @@ S10    4d0dea7   PASS, tile, 1.3's  +11.763        +9.070         +8.857        
                  top and ECO'd
                  top, with
                  --release
+S11    6551b3b   stopped: layout    -              -              -              `signoff_clean`_
+                 (a missing rule
+                 under make -j)
+S12    8b730ed   stopped: tile      +11.268        -              -              `signoff_clean`_
+                 FAIL on record
+S13    f9bba67   PASS, four levels  +11.268        +7.158         +9.201         `signoff_clean`_
+                 with --release;    fast: +14.951  fast: +1.645   fast: +8.707
+                 standard, then
+                 fast grade
 =====  ========  =================  =============  =============  =============  ==========================
 
 .. _signoff_clean: signoff_clean.rst

@@ -447,3 +447,39 @@ netlist, the Liberty views and the compressed SPEF byte for byte (sign-off's
 ``rebuilt`` holds the first two to every build), and the GDS shape for shape
 by KLayout's layout comparison, its stream differing only in the time
 stamps of its library and cells.
+
+Release 1.5: both grades
+========================
+
+Release 1.5 lays out both grades anew from one RTL, and no netlist, GDS or
+SPEF is committed any more: ``make handoff`` (``make GRADE=1600 handoff``)
+collects the views from the build's final databases under
+``build/handoff/`` (``build/handoff_1600/``), and ``make handoff-check``
+holds them to those databases. Both ran on the build of the release run S13
+(commit ``f9bba67``) beside its sign-off, at ``make -j3 THREADS=1``, and
+every check passed at both levels of both grades:
+
+======================  ============================  ============================
+check                   standard grade                fast grade
+======================  ============================  ============================
+stand-alone SDC         36 passed, every port slack   36 passed, every port slack
+                        +0.000 ps from the project's  +0.000 ps from the project's
+Liberty                 44 passed                     44 passed
+LEF                     tile 6, top 11 passed         tile 6, top 11 passed
+======================  ============================  ============================
+
+The top's worst Liberty arcs are well inside the limit of 1% or 0.5 ps. In
+the standard grade the worst setup arc at SS is ``s_axi_araddr[11]`` rising,
++0.41 ps, and the worst hold arc ``scan_in[18]`` falling at FF, -0.22 ps; in
+the fast grade +0.46 ps on the same setup arc and -0.24 ps on the same hold
+arc. The four setup arcs of ``s_axi_araddr`` falling that releases 1.2 to 1.4
+read +0.60 to +0.74 ps beyond the limit are inside it in both new layouts,
+whose AXI column was placed anew; why they moved was not traced.
+
+``make handoff-selftest`` stopped on S13's build of ``f9bba67``, because its
+damaged SDC still looked for the tile's input share in the budget line, which
+the grade's values at the top of the SDC now hold. ``c122724`` makes the edit
+there, and with its ``flow/handoff.mk`` the self-test passed 6 of 6 on S13's
+build at both grades (a stand-alone SDC with the input share cut to 55%, a
+Liberty arc 5 ps late, a tile pin a track off, the notch closed, a pin slot
+closed, a missing view).

@@ -451,3 +451,66 @@ The tile's and 1.3's top's sign-off figures equal S8's, but for the top's
 static drop, 0.659% against S8's 0.61%, with the top's wire length, power
 and slacks equal to S8's (``runs/metal_eco.rst``). The 0.61% was a reading
 with the tiles counted at 0 mW (``runs/top_ir_drop.rst``, release 1.5).
+
+S11 to S13: the release runs of 1.5
+===================================
+
+Release 1.5 builds both grades from one RTL, so ``make signoff`` lays out
+the standard and the fast grade side by side, each at 4 threads, then signs
+off ``rdc_tile``, ``rdc_top``, ``rdc_tile_1600`` and ``rdc_top_1600`` one
+at a time at 8 threads, runs after each grade the project checks that read
+its layout, and at the end those that read only the RTL and the bench. Each
+run is one ``make signoff THREADS=4 SIGNOFF_THREADS=8
+SIGNOFF_FLAGS=--release`` from a fresh clone with an empty build folder and a
+copy of the locked files beside it.
+
+S11 (``6551b3b``) stopped at once: with both grades laid out side by side
+under ``make -j2``, the placed picture of each top was considered before
+placement had written its DEF, which had no rule of its own. ``8b730ed``
+gives it one and runs each grade's stages one at a time.
+
+S12 (``8b730ed``) laid out both grades and failed the standard tile on
+``record`` alone (``power_mw`` 10.81 against release 1.4's recorded
+11.066 mW), since ``runs/signoff.csv`` still held 1.4's figures. It was
+stopped there. Whole sign-off runs of the four levels with ``--record`` on
+the build of P63 and P64, whose layouts S13 later equalled byte for byte,
+each gave SIGNOFF PASS and wrote the new figures (``f9bba67``).
+
+S13 (``f9bba67``) ended with::
+
+   SIGNOFF PASS rdc_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   SIGNOFF PASS rdc_top: 31 passed; not applicable: frozen, antenna, faults
+   PASS  make flat-top (rdc_top)
+   PASS  make check-vt (rdc_top)
+   PASS  make check-scan-tile (rdc_top)
+   PASS  make check-scan-top (rdc_top)
+   PASS  make check-floorplan (rdc_top)
+   PASS  make equiv-tile (rdc_top)
+   PASS  make equiv-top (rdc_top)
+   PASS  make clock-alignment (rdc_top)
+   PASS  make clock-alignment-signoff (rdc_top)
+   SIGNOFF PASS rdc_tile_1600: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   SIGNOFF PASS rdc_top_1600: 31 passed; not applicable: frozen, antenna, faults
+   PASS  make flat-top (rdc_top_1600)
+   PASS  make check-vt (rdc_top_1600)
+   PASS  make check-scan-tile (rdc_top_1600)
+   PASS  make check-scan-top (rdc_top_1600)
+   PASS  make check-floorplan (rdc_top_1600)
+   PASS  make equiv-tile (rdc_top_1600)
+   PASS  make equiv-top (rdc_top_1600)
+   PASS  make clock-alignment (rdc_top_1600)
+   PASS  make clock-alignment-signoff (rdc_top_1600)
+   PASS  make check-dropin (rdc_top_1600)
+   PASS  make check-latency
+   PASS  make check-four-state
+   PASS  make mutant-proofs
+   PASS  make sim-extra
+   PASS  make sim-gain-late
+   make signoff exit 0
+
+``lock``, ``rebuilt`` and ``record`` passed at each of the four levels. It
+took 63 minutes. Its sign-off figures are those of ``runs/signoff.csv``, and
+its four final DEFs equal those of P63 and P64. ``make handoff`` and ``make
+handoff-check`` of both grades ran on its build beside its sign-off and
+passed every check (``runs/handoff_views.rst``). The excerpts of its four
+sign-off runs are in ``runs/signoff/``.
