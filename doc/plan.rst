@@ -1151,6 +1151,15 @@ figure counts its sinks' spread about their mean, not this tail). Without the le
 the ``axi_clk`` flops beside it and gain the lead in hold, and the short paths
 from it into the register file get hold buffers for it.
 
+Each reader's read-stage register stands in the AXI column and has a tree of
+its own from the root, balanced to arrive 25 ps after the aim. Its data comes
+from the reader across the die in one cycle, and its only loads are the
+slave's ``axi_clk`` flops beside it, which the crossing gives a whole core
+period. The master copies' clock gates hang, in the standard grade, on a
+root by reader, a tap on the trunk buffer nearest to them, and in the fast
+grade on the register gates' root beside the register tree's; each grade
+keeps the one with which its top closed (``runs/fast_grade_closure.rst``).
+
 The SoC may deliver ``axi_clk`` up to 20 ps before or after ``clk`` at the
 pins, at every corner. The repair stages therefore time the paths between the
 two clocks with 20 ps more uncertainty than the specification's, in setup and
