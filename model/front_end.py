@@ -108,6 +108,26 @@ class RandomSamples:
         return [rng.randint(self.low, self.high) for _ in range(3)]
 
 
+class ToneSamples:
+    """ADC words of a sampled sine. Sample k of word w is sample
+    3 (w - origin) + k + shift of the tone."""
+
+    def __init__(self, origin, shift, period, mean, amplitude):
+        self.origin = origin
+        self.shift = shift
+        self.period = period
+        self.mean = mean
+        self.amplitude = amplitude
+
+    def sample_word(self, word, coarse, vga_code, extra_phase=0.0):
+        samples = []
+        for k in range(3):
+            index = 3 * (word - self.origin) + k + self.shift
+            value = self.mean + self.amplitude * math.sin(2.0 * math.pi * index / self.period)
+            samples.append(max(-32, min(31, int(math.floor(value + 0.5)))))
+        return samples
+
+
 class LevelSamples:
     """ADC words that hold one level."""
 

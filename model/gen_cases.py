@@ -4,6 +4,7 @@
 import argparse
 import copy
 import filecmp
+import hashlib
 import random
 import sys
 import tempfile
@@ -12,11 +13,13 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from front_end import (BoundaryChannel, EdgeChannel, LevelSamples,  # noqa: E402
-                       RandomSamples, ReadChannel, SwitchedChannel)
-from rdc_model import Reader, RdcTop, Tile, package_taps, sat, SYNC_LEN  # noqa: E402
+                       RandomSamples, ReadChannel, SwitchedChannel, ToneSamples)
+from rdc_model import (AxiSlave, MASK24, Reader, RdcTop, Tile, package_taps,  # noqa: E402
+                       sat, sext, SYNC_LEN)
 
 REPO = Path(__file__).resolve().parent.parent
 CASES = REPO / "tests" / "cases"
+COMMITTED = CASES
 
 # register offsets
 ACT_ENABLE = 0x004
@@ -255,6 +258,21 @@ class AxiManager:
         return dict(s)
 
 
+class HeldReadyManager(AxiManager):
+    """Holds BREADY and RREADY low on the lines of held, through an AXI reset
+    as well, where the manager itself would raise them."""
+
+    def __init__(self):
+        super().__init__()
+        self.held = []
+
+    def drive(self, cycle, model, previous, in_reset):
+        signals = super().drive(cycle, model, previous, in_reset)
+        if any(start <= cycle < end for start, end in self.held):
+            signals.update(bready=0, rready=0)
+        return signals
+
+
 # scenario and simulation
 
 class Scenario:
@@ -275,7 +293,6 @@ class Scenario:
         self.post_hooks = []
         self.info = [0] * 16
         self.traces = []
-        self.top_case = True
 
     def in_window(self, windows, cycle):
         return any(start <= cycle < end for start, end in windows)
@@ -312,11 +329,9 @@ class Scenario:
                 return 0
         return 1
 
-    def trace(self, reader, phase, name, idle_noise=False):
-        """Writes the port trace of one tile as the tile run of that name. With
-        idle_noise, cfg_addr and cfg_data carry random values while cfg_we is
-        0, which the tile must ignore."""
-        self.traces.append((reader, phase, name, idle_noise))
+    def trace(self, reader, phase, name):
+        """Writes the port trace of one tile as the tile run of that name."""
+        self.traces.append((reader, phase, name))
 
     def write(self, addr, data, **kw):
         return self.manager.add("w", addr, data, **kw)
@@ -394,7 +409,7 @@ def simulate(scenario):
         stim_lines.append(stim_line(stim))
         stimuli.append(stim)
         expect_lines.append(expect_line(out, scenario.check_bits(cycle)))
-        for index, (r, p, _, _) in enumerate(scenario.traces):
+        for index, (r, p, _) in enumerate(scenario.traces):
             tile_inputs[index].append(model.tile_port_inputs(r, p))
             tile_outputs[index].append(model.tiles[r][p].outputs())
         tile_checks.append(scenario.tile_check(cycle))
@@ -418,37 +433,18 @@ def write_case(name, info, stim, expect):
 def store(scenario, result):
     info = list(scenario.info)
     info[0] = scenario.cycles
-    if scenario.top_case:
-        write_case(scenario.name, info, result["stim"], result["expect"])
-    for index, (reader, phase, name, idle_noise) in enumerate(scenario.traces):
+    write_case(scenario.name, info, result["stim"], result["expect"])
+    for index, (reader, phase, name) in enumerate(scenario.traces):
         tile_info = [0] * 16
         tile_info[0] = scenario.cycles
         tile_info[6] = phase
         tile_info[7] = reader
         inputs = result["tile_inputs"][index]
         outputs = result["tile_outputs"][index]
-        if idle_noise:
-            inputs = with_idle_noise(inputs, scenario.seed)
-            alone = Tile(phase, scenario.taps)
-            for cycle, line in enumerate(inputs):
-                assert alone.outputs() == outputs[cycle], (name, cycle)
-                alone.step(*line)
         stim = [tile_stim_line(line) for line in inputs]
         expect = [tile_expect_line(line, check)
                   for line, check in zip(outputs, result["tile_checks"])]
         write_case(name, tile_info, stim, expect)
-
-
-def with_idle_noise(inputs, seed):
-    rng = random.Random(seed)
-    noisy = []
-    for line in inputs:
-        line = list(line)
-        if not line[9]:
-            line[10] = rng.randrange(32)
-            line[11] = rng.randrange(1 << 16)
-        noisy.append(tuple(line))
-    return noisy
 
 
 def standard_channels(scenario, ppm=0.0, words=None):
@@ -598,7 +594,7 @@ class ArbiterVariant:
         self.right = right
         self.hold = 0
 
-    def step(self, reader):
+    def step(self, reader, refill=False):
         metric = ([reader.last_metric if self.left else 0] + reader.word_metric
                   + [reader.next_metric[0] if self.right else 0])
         found = None
@@ -609,7 +605,9 @@ class ArbiterVariant:
                     and k >= self.hold):
                 found = k
                 break
-        if found is None:
+        if refill:
+            self.hold = 0
+        elif found is None:
             self.hold = max(self.hold - 3, 0)
         else:
             self.hold = self.hold_after + found
@@ -664,7 +662,7 @@ def run_sync_phases(taps):
             found, index, _ = reader.sync_decision()
             visible = model.run_top[r // 2] and model.refill[r // 2] == 0
             for name, variant in variants[r].items():
-                other = variant.step(reader)
+                other = variant.step(reader, model.refill[r // 2] != 0)
                 if visible and (other if other is not None else -1) != (index if found else -1):
                     differences[r][name] += 1
 
@@ -887,8 +885,6 @@ def run_coef_writes(taps):
     for r in range(4):
         sc.read(coef_addr(r, taps - 1), at=stress_word, tag="last_coef")
         sc.read(reader_base(r) + GAIN, at=stress_word, tag="gain")
-    sc.trace(2, 0, "tile_datapath")
-    sc.trace(3, 2, "tile_datapath_p2")
 
     result = simulate(sc)
     print("r6_coef_writes: stopped write/read %s %s, after restart %s" % (
@@ -982,7 +978,6 @@ def run_batches(taps):
     sc.hooks.append(record_limits)
     sc.post_hooks.append(record_lengths)
     sc.trace(0, 2, "tile_lms_saturation")
-    sc.trace(3, 0, "tile_batch_code")
     result = simulate(sc)
     model = result["model"]
     codes = [(item["addr"], item["result"][2] >> 12 & 7) for item in sc.manager.log
@@ -1915,7 +1910,7 @@ class GainSlipReader(Reader):
         self.early = early
         self.gains_before = None
 
-    def step(self, reset, run, refill, refill_last, adc_pins, regs, *rest):
+    def step(self, reset, run, refill, refill_last, adc_pins, regs, *rest, **named):
         edge = self.top.cycle + 1
         gains = {name: regs[name] for name in ("kp_shift", "ki_shift")}
         if self.early and edge == self.edge:
@@ -1924,7 +1919,7 @@ class GainSlipReader(Reader):
         elif not self.early and edge == self.edge + 1:
             regs = dict(regs, **self.gains_before)
         self.gains_before = gains
-        super().step(reset, run, refill, refill_last, adc_pins, regs, *rest)
+        super().step(reset, run, refill, refill_last, adc_pins, regs, *rest, **named)
 
 
 def errors_ahead(model, reader, count):
@@ -2146,31 +2141,375 @@ def run_coef_every_tap(taps):
     return sc, result
 
 
-def run_tile_settings(taps):
-    sc = Scenario("tile_settings_top", 1600, taps, seed=12)
-    sc.trace(2, 1, "tile_settings", idle_noise=True)
-    sc.top_case = False
+# restart, refill and AXI reset
+
+class Release15Reader(Reader):
+    """Reader with release 1.5's refill. With terms, the loop terms load the
+    last word's errors on the last active edge before a stop and apply them
+    on the first active edge after the restart. With hold_off, a selection
+    made before the stop or in the refill holds off samples of valid words."""
+
+    def __init__(self, taps, terms=False, hold_off=False):
+        super().__init__(taps)
+        self.terms = terms
+        self.hold_off = hold_off
+
+    def step(self, *args, **named):
+        if self.terms:
+            named["run_next"] = 1
+        super().step(*args, **named)
+
+    def gated_next(self, refill, adc_pins, regs, ack_coef, tile_outputs, hold_next,
+                   run_next=1):
+        result = super().gated_next(refill, adc_pins, regs, ack_coef, tile_outputs,
+                                    hold_next, run_next)
+        if self.hold_off:
+            result["hold_count"] = hold_next
+        return result
+
+
+class Release15Slave(AxiSlave):
+    """AXI slave of release 1.5, whose BVALID and RVALID still follow the
+    handshakes on the first edge that samples s_axi_aresetn low."""
+
+    def edge(self, stim, *rest):
+        if stim["aresetn"] or self.axi_rst_q:
+            super().edge(stim, *rest)
+            return
+        super().edge(dict(stim, aresetn=1), *rest)
+        self.axi_rst_q = 1
+
+
+def release15(terms=False, hold_off=False, slave=False):
+    def install(model):
+        if terms or hold_off:
+            model.readers = [Release15Reader(model.taps, terms, hold_off) for _ in range(4)]
+        if slave:
+            model.axi = Release15Slave()
+    return install
+
+
+def replay(scenario, result, install):
+    """Outputs of a model changed by install on the run's own stimulus, and
+    the first line and ports at which they differ from the run's, or None."""
+    model = RdcTop(scenario.taps)
+    install(model)
+    outputs = []
+    first = None
+    for line, stim in enumerate(result["stimuli"]):
+        out = model.outputs()
+        outputs.append(out)
+        if first is None:
+            ports = ports_differing(out, result["outputs"][line], scenario.check_bits(line))
+            if ports:
+                first = (line, ports)
+        model.step(stim)
+    return outputs, first
+
+
+def read_data(item, outputs):
+    """RDATA of a read as the manager took it, from the given outputs."""
+    line = item["result"][-1] - 1
+    assert outputs[line]["rvalid"], item["result"]
+    return outputs[line]["rdata"]
+
+
+def run_restart_terms(taps):
+    """Actuator 0 stopped and restarted six times while the loops of readers
+    0 and 1 track random words, with FREQ, GAIN and PHASE of reader 0 read
+    before each restart and again inside its refill."""
+    sc = Scenario("f1_restart_terms", 1300, taps, seed=22)
     standard_channels(sc, ppm=-200.0)
-    sc.configure_all(at=24)
-    add_marks(sc, 2, [3 * 500, 3 * 700 + 1])
-    base = reader_base(2)
-    sc.write(base + SLICER, 24 | 56 << 8, at=400)
-    sc.write(base + SYNC_THRESHOLD, 500, at=400)
-    sc.write(coef_addr(2, 1), 0x3E0, at=450)
-    sc.write(base + SYNC_PATTERN, 0x5A5A, at=520)
-    sc.write(base + SYNC_PATTERN, PATTERN, at=560)
-    sc.write(base + SLICER, THRESHOLD | LEVEL << 8, strobes=0x1, at=600)
-    sc.write(ACT_ENABLE, 0b01, at=700)
-    sc.write(base + LMS, lms_value(batch_code=6), at=700)
-    sc.write(coef_addr(2, taps - 1), 0x005, at=700)
-    sc.write(base + SLICER, 40 | 60 << 8, at=700)
-    sc.write(ACT_ENABLE, 0b11, at=700)
-    reset_start = 1200
-    sc.core_reset.append((reset_start, reset_start + 20))
-    sc.configure_all(at=reset_start + 22, startup=False)
+    for r in (0, 1):
+        sc.channels[r] = RandomSamples(80 + r)
+        base = reader_base(r)
+        sc.config_items += [sc.write(base + TLOOP, tloop_value(kp=8, ki=4), at=24),
+                            sc.write(base + GLOOP, 1 | 3 << 4, at=24)]
+    registers = [reader_base(0) + offset for offset in (FREQ, GAIN, PHASE)]
+    preset = 0x012346
+    later = 1 << 30
+    rng = random.Random(sc.seed)
+    trials = []
+    for index in range(6):
+        trial = {"wait": rng.randint(60, 200),
+                 "stop": sc.write(ACT_ENABLE, 0b10, at=later, tag="stop"),
+                 "before": [sc.read(addr, at=later, tag="before") for addr in registers]}
+        if index % 2:
+            trial["preset"] = sc.write(registers[0], preset, at=later, tag="preset")
+            trial["preset_read"] = sc.read(registers[0], at=later, tag="preset_read")
+        trial["restart"] = sc.write(ACT_ENABLE, 0b11, at=later, tag="restart")
+        trial["refill"] = [sc.read(addr, at=later, tag="refill") for addr in registers]
+        trials.append(trial)
+    acts = []
+
+    # The stop comes 60 to 200 cycles after the traffic starts or the refill
+    # before it ends, and the reads before the restart 20 cycles after it
+    def schedule(scenario, model, cycle, out):
+        if scenario.traffic_start is not None and trials[0]["stop"]["at"] == later:
+            trials[0]["stop"]["at"] = scenario.traffic_start + trials[0]["wait"]
+
+    def follow(scenario, model, cycle):
+        edge = cycle + 1
+        if acts and acts[-1][1] == model.regfile.act:
+            return
+        acts.append((edge, model.regfile.act))
+        count = len(acts) - 1
+        if count % 2:
+            trial = trials[count // 2]
+            for item in trial["before"] + [trial.get("preset"), trial.get("preset_read"),
+                                           trial["restart"]] + trial["refill"]:
+                if item is not None:
+                    item["at"] = edge + 20
+        elif count // 2 < len(trials):
+            # the write is performed four edges after its first line
+            trials[count // 2]["stop"]["at"] = edge + 35 + trials[count // 2]["wait"] - 4
+
+    sc.hooks.append(schedule)
+    sc.post_hooks.append(follow)
     result = simulate(sc)
-    print("tile_settings: traced tile reader 2 phase 1 over %d cycles" % sc.cycles)
+    assert not sc.manager.busy(), "a transfer never completed"
+    assert [act for _, act in acts] == [3] + [2, 3] * len(trials), acts
+    old, first = replay(sc, result, release15(terms=True))
+
+    # Inside the refill the integrators hold, the preset included, and the
+    # accumulator moves by FREQ alone from the first active edge f + 3
+    moved = 0
+    for index, trial in enumerate(trials):
+        stop, restart = acts[1 + 2 * index][0], acts[2 + 2 * index][0]
+        before = [item["result"][2] for item in trial["before"]]
+        refill = [item["result"][2] for item in trial["refill"]]
+        edges = [item["result"][4] + 2 for item in trial["refill"]]
+        old_refill = [read_data(item, old) for item in trial["refill"]]
+        held = list(before[:2])
+        if "preset" in trial:
+            assert trial["preset_read"]["result"][2] == preset, trial["preset_read"]["result"]
+            held[0] = preset
+        print("f1_restart_terms: stop on edge %d, restart on edge %d; FREQ, GAIN, PHASE before"
+              " %s, read on edges %s inside the refill %s; release 1.5 %s" % (
+                  stop, restart, [hex(v) for v in before], [edge - restart for edge in edges],
+                  [hex(v) for v in refill], [hex(v) for v in old_refill]))
+        assert all(item["result"][4] + 2 > stop + 2 for item in trial["before"])
+        assert all(restart + 4 <= edge <= restart + 35 for edge in edges), edges
+        assert refill[:2] == held, (refill, held)
+        assert refill[2] == (before[2] + held[0] * (edges[2] - restart - 3)) & MASK24
+        if old_refill[:2] != refill[:2]:
+            moved += 1
+    print("f1_restart_terms: release 1.5 moves FREQ or GAIN inside %d of %d refills, first"
+          " port changed %s" % (moved, len(trials), first))
+    assert moved == len(trials) and first is not None
     return sc, result
+
+
+def tone_channel(origin, shift=0):
+    """Sample i = 3 (word - origin) + k + shift is round(12 + 12 sin(2 pi i / 10))."""
+    return ToneSamples(origin, shift, period=10, mean=12.0, amplitude=12.0)
+
+
+def strobe_text(outputs, reader, first, count=12):
+    return "".join(str(out["det_sync_phase"][reader]) if out["det_sync"][reader] else "."
+                   for out in outputs[first:first + count])
+
+
+def run_refill_sync(taps):
+    """Sync marks every ten samples, so that every selection holds off the
+    next peak. Two restarts differ only in the stream before the stop, which
+    is shifted by five samples in the second, and a core reset follows."""
+    sc = Scenario("f2_refill_sync", 1000, taps, seed=23)
+    readers = (0, 2)
+    for r in range(4):
+        sc.channels[r] = SwitchedChannel([(0, tone_channel(0))])
+
+    def settings(at, chosen):
+        return [sc.write(reader_base(r) + offset, value, at=at)
+                for r in chosen for offset, value in ((SYNC_PATTERN, 0xFFFF),
+                                                      (SYNC_THRESHOLD, 100))]
+
+    sc.config_items += settings(24, readers)
+
+    # Trials (kind, line of the stop or reset, shift of the stream before it).
+    # The stream of a restart trial starts 200 cycles before the stop, and
+    # the restart is written 20 cycles after it.
+    trials = [("restart", 296, 0), ("restart", 596, 5), ("reset", 800, 0)]
+    for kind, line, shift in trials:
+        for r in range(4):
+            sc.channels[r].sources.append((line - 200, tone_channel(0, shift)))
+        if kind == "restart":
+            sc.write(ACT_ENABLE, 0b00, at=line, tag="stop")
+            sc.write(ACT_ENABLE, 0b11, at=line + 20, tag="restart")
+        else:
+            sc.core_reset.append((line, line + 20))
+            settings(line + 22, readers[:1])
+    starts = []
+    state = {"act": 3, "reset": 1}
+
+    # After the restart or the reset every trial drives the same stream. Its
+    # sample 0 is in the word that the port would take on the edge after f.
+    def follow(scenario, model, cycle):
+        edge = cycle + 1
+        restart = model.regfile.act == 3 and state["act"] == 0
+        reset = not model.reset_q2 and state["reset"] and edge > 30
+        state.update(act=model.regfile.act, reset=model.reset_q2)
+        if restart or reset:
+            starts.append((edge, "restart" if restart else "reset"))
+            origin = edge if restart else edge + 1
+            for r in range(4):
+                sources = scenario.channels[r].sources
+                sources.append((edge, tone_channel(origin)))
+                sources.sort(key=lambda item: item[0])
+
+    sc.post_hooks.append(follow)
+    result = simulate(sc)
+    outs = result["outputs"]
+    assert [kind for _, kind in starts] == [kind for kind, _, _ in trials], starts
+    old, first = replay(sc, result, release15(hold_off=True))
+    texts = {}
+    old_texts = {}
+    for (edge, kind), (_, line, shift) in zip(starts, trials):
+        valid = next(n for n in range(edge, sc.cycles) if outs[n]["det_valid"][0])
+        assert valid == edge + (35 if kind == "restart" else 33), (edge, valid)
+        for r in readers:
+            texts[line, r] = strobe_text(outs, r, valid)
+            old_texts[line, r] = strobe_text(old, r, valid)
+        print("f2_refill_sync: %s on edge %d, stream shifted by %d before it, first valid word"
+              " on line %d; det_sync of readers %s over the first 12 valid words %s, release"
+              " 1.5 %s" % (kind, edge, shift, valid, readers,
+                           [texts[line, r] for r in readers],
+                           [old_texts[line, r] for r in readers]))
+    print("f2_refill_sync: first port that release 1.5 changes %s" % (first,))
+
+    # The two restarts give the same strobes, which release 1.5 does not, and
+    # after the reset it holds off a sample that the refill selected
+    first_stop, second_stop, reset = (line for _, line, _ in trials)
+    for r in readers:
+        assert texts[first_stop, r] == texts[second_stop, r], r
+        assert sum(c != "." for c in texts[first_stop, r]) >= 2, texts[first_stop, r]
+        assert old_texts[first_stop, r] != old_texts[second_stop, r], r
+    assert sum(c != "." for c in texts[reset, 0]) >= 2, texts[reset, 0]
+    assert old_texts[reset, 0] != texts[reset, 0]
+    return sc, result
+
+
+def run_axi_reset_valid(taps):
+    """AXI resets that meet a write response and a read response waiting for
+    BREADY and RREADY, and a response that completes on the edge that first
+    samples the reset."""
+    sc = Scenario("f3_axi_reset_valid", 260, taps, seed=24)
+    standard_channels(sc, ppm=-200.0)
+    sc.manager = HeldReadyManager()
+    cases = []
+
+    # Edge 74 is the first to sample the reset low. The write is performed on
+    # 62 and its BVALID rises on 64, the read on 66 and its RVALID on 68.
+    write = sc.write(SCRATCH, 0x600DF00D, at=58, bready_delay=100, tag="waiting_write")
+    read = sc.read(0x000, at=62, together=True, rready_delay=100, tag="waiting_read")
+    sc.axi_reset.append((72, 80))
+    sc.manager.held.append((72, 80))
+    after = sc.read(SCRATCH, at=80, tag="after")
+    cases.append(("waiting", 74, 80, [write, read], after))
+
+    # A write and a read whose responses would rise on the edge that first
+    # samples the reset
+    write = sc.write(SCRATCH, 0x0BADCAFE, at=128, tag="done_write")
+    sc.axi_reset.append((132, 136))
+    after = sc.read(SCRATCH, at=136, tag="after")
+    cases.append(("write done", 134, 136, [write], after))
+    read = sc.read(0x000, at=178, tag="done_read")
+    sc.axi_reset.append((182, 186))
+    after = sc.read(SCRATCH, at=186, tag="after")
+    cases.append(("read done", 184, 186, [read], after))
+
+    performed = []
+
+    def watch(scenario, model, cycle):
+        if model.write_done is not None:
+            performed.append(cycle + 1)
+
+    sc.post_hooks.append(watch)
+    result = simulate(sc)
+    assert not sc.manager.busy(), "a transfer never completed"
+    outs = result["outputs"]
+    old, first = replay(sc, result, release15(slave=True))
+    valid = lambda outputs, n: (outputs[n]["bvalid"], outputs[n]["rvalid"])
+    for name, sampled, end, items, after in cases:
+        lines = range(sampled, end + 2)
+        print("f3_axi_reset_valid: %s, reset first sampled on edge %d; (BVALID, RVALID) on"
+              " lines %d to %d %s, release 1.5 %s; transfers %s; read after %s" % (
+                  name, sampled, sampled - 2, end + 1,
+                  [valid(outs, n) for n in range(sampled - 2, end + 2)],
+                  [valid(old, n) for n in range(sampled - 2, end + 2)],
+                  [item["result"] for item in items], after["result"]))
+        assert all(valid(outs, n) == (0, 0) for n in lines), name
+        assert valid(old, sampled) != (0, 0), name
+        assert all(item["result"] == ("dropped", sampled - 2) for item in items), name
+        assert after["result"][:3] == ("r", 0, items[0]["data"] if name != "read done"
+                                       else 0x0BADCAFE), after["result"]
+        assert after["result"][4] == end + 4, after["result"]
+    assert valid(outs, 73) == (1, 1)
+    assert performed[:2] == [62, 132], performed
+    print("f3_axi_reset_valid: writes performed on edges %s; first port that release 1.5"
+          " changes %s" % (performed, first))
+    assert first is not None
+    return sc, result
+
+
+# Tile runs kept as committed, by (reader, phase). Their top runs have changed
+# since they were traced, and the tile bench is locked, so the tile model runs
+# on each committed stim.hex and must give the committed expect.hex. The
+# digests also catch a change in inputs that the tile ignores, such as the
+# random address and data on the idle cfg port of tile_settings.
+KEPT_TILE_RUNS = {
+    "tile_datapath": (2, 0, ("b4648ffa2a47feac4719901887e431a11520aced94b93cb6bdba428ec076e200",
+                             "ba5db4fb7332a646eac801e73f01b8f0ee76d43c193f39b33fc8a6b416d7e1c3",
+                             "c2fefafd4256520fb6657a694427566da3222bf2e0ea1bb36476da7f3ac738fa")),
+    "tile_datapath_p2": (3, 2, ("6f525f86eb0ef2e7239d141dabce6138e411039d634ea542bc0647d1d9df79c5",
+                                "8df3aab58ccf2d7d189d8472f6999de2466b11767f87c7ec13662fd4ad204f4d",
+                                "947c5590ed7616b12e8d96d20a432f1e03198bb2d4941d7d046258b48aafc594")),
+    "tile_batch_code": (3, 0, ("8dcdfef71662b283ffc23ef59437d70ea8e134dd04d4208ee85f7414a9c7eb68",
+                               "57370fbe8dd03f9e836eb55eae6bbb8f218d352679ede7b795b71920f75c38f9",
+                               "cf84fec86ec62fcc8e7cc197066058eaa73366787919c2f7161d44439ef7a132")),
+    "tile_settings": (2, 1, ("80b6a3a55f88c4f0d1776632dd5f39fd937a0ca865eca58b993824a727f2759e",
+                             "a7b6d7fcdceab3082ae20c8d8b7551b6c30a24bcdd571d7dfc284f7ec991e313",
+                             "977c6acf6ef845d20ca2c06183a95d29f738398533caa4950c00dd336dbff938")),
+}
+
+
+def tile_stim_inputs(text):
+    """Tile inputs of one stim line, the inverse of tile_stim_line."""
+    value = int(text, 16)
+    fields = []
+    for bits in (16, 5, 1, 1, 8, 8, 9, 9, 6, 6, 6, 6, 1, 1):
+        fields.append(value & ((1 << bits) - 1))
+        value >>= bits
+    (cfg_data, cfg_addr, cfg_we, restart, eq_b, eq_a, interp_b, interp_a, mu,
+     adc0, adc1, adc2, clk_en, rst_n) = fields
+    adc_word = [sext(adc0, 6), sext(adc1, 6), sext(adc2, 6)]
+    return (rst_n, clk_en, adc_word, mu, sext(interp_a, 9), sext(interp_b, 9), sext(eq_a, 8),
+            sext(eq_b, 8), restart, cfg_we, cfg_addr, cfg_data)
+
+
+def keep_tile_run(name, taps):
+    reader, phase, digests = KEPT_TILE_RUNS[name]
+    texts = {}
+    for file, digest in zip(("info.hex", "stim.hex", "expect.hex"), digests):
+        data = (COMMITTED / name / file).read_bytes()
+        assert hashlib.sha256(data).hexdigest() == digest, "%s/%s differs from the kept copy" % (
+            name, file)
+        texts[file] = data.decode().split()
+    info = [int(word, 16) for word in texts["info.hex"]]
+    stim, expect = texts["stim.hex"], texts["expect.hex"]
+    assert info[0] == len(stim) == len(expect) and info[6:8] == [phase, reader], name
+    tile = Tile(phase, taps)
+    checked = 0
+    for line, (stim_text, expect_text) in enumerate(zip(stim, expect)):
+        inputs = tile_stim_inputs(stim_text)
+        check = int(expect_text, 16) >> 80 & 1
+        assert tile_stim_line(inputs) == stim_text, (name, line)
+        assert tile_expect_line(tile.outputs(), check) == expect_text, (name, line)
+        checked += check
+        tile.step(*inputs)
+    write_case(name, info, stim, expect)
+    print("%s: kept, reader %d phase %d, the tile model gives every line of expect.hex"
+          " (%d lines, %d checked)" % (name, reader, phase, len(expect), checked))
 
 
 RUNS = {
@@ -2194,7 +2533,9 @@ RUNS = {
     "reset_first_access": run_reset_first_access,
     "s1_gain_write": run_gain_write,
     "s4_coef_every_tap": run_coef_every_tap,
-    "tile_settings": run_tile_settings,
+    "f1_restart_terms": run_restart_terms,
+    "f2_refill_sync": run_refill_sync,
+    "f3_axi_reset_valid": run_axi_reset_valid,
 }
 
 
@@ -2216,8 +2557,11 @@ def main():
     elif args.out:
         CASES = Path(args.out)
     taps = args.taps or package_taps(REPO)
-    names = args.runs or list(RUNS)
+    names = args.runs or list(RUNS) + list(KEPT_TILE_RUNS)
     for name in names:
+        if name in KEPT_TILE_RUNS:
+            keep_tile_run(name, taps)
+            continue
         sc, result = RUNS[name](taps)
         store(sc, result)
     if not args.verify:

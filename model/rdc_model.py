@@ -397,11 +397,12 @@ class Reader:
         return 0, 0, max(self.hold_count - 3, 0)
 
     def step(self, reset, run, refill, refill_last, adc_pins, regs, freq_write,
-             cfg_ack, tile_outputs):
+             cfg_ack, tile_outputs, run_next=1):
         """regs holds this reader's register fields. freq_write is None or the
         24-bit value written to FREQ at this edge. cfg_ack is None or the
         (addr, data) of the register file's write performed on the cfg port at
-        this edge."""
+        this edge. run_next is the actuator's run_tile flag, which is already
+        0 on the last active edge before a stop."""
         taps = self.taps
         output_en = run and not refill and not reset
         found, index, hold_next = self.sync_decision()
@@ -445,7 +446,7 @@ class Reader:
         gated = None
         if not reset and run:
             gated = self.gated_next(refill, adc_pins, regs, ack_coef, tile_outputs,
-                                    hold_next)
+                                    hold_next, run_next)
 
         # commit
         self.freq = next_freq
@@ -462,14 +463,16 @@ class Reader:
             for name, value in gated.items():
                 setattr(self, name, value)
 
-    def gated_next(self, refill, adc_pins, regs, ack_coef, tile_outputs, hold_next):
+    def gated_next(self, refill, adc_pins, regs, ack_coef, tile_outputs, hold_next,
+                   run_next=1):
         taps = self.taps
         error_sum = tile_outputs[0][3] + tile_outputs[1][3] + tile_outputs[2][3]
         gain_sum = tile_outputs[0][4] + tile_outputs[1][4] + tile_outputs[2][4]
         result = {}
 
-        # timing loop
-        if regs["loop_en"] and not refill:
+        # timing loop. The terms load 0 on the last active edge before a stop
+        # and through the refill, so they are 0 while the refill counter is not.
+        if regs["loop_en"] and run_next and not refill:
             result["prop"] = (error_sum << regs["kp_shift"]) & MASK24
             result["intg"] = (error_sum << regs["ki_shift"]) & MASK24
         else:
@@ -482,7 +485,7 @@ class Reader:
         result["history"] = [self.pi_coarse] + self.history[:-1]
 
         # gain loop
-        if regs["gain_en"] and not refill:
+        if regs["gain_en"] and run_next and not refill:
             result["gterm"] = gain_sum << regs["kg_shift"]
         else:
             result["gterm"] = 0
@@ -520,7 +523,9 @@ class Reader:
         result["word_hit"] = self.next_hit
         result["next_metric"] = [t[6] for t in tile_outputs]
         result["next_hit"] = [t[5] for t in tile_outputs]
-        result["hold_count"] = hold_next
+        # no sample chosen in the refill, or before the stop, holds off a
+        # sample of a valid word
+        result["hold_count"] = 0 if refill else hold_next
         return result
 
     def det_data(self):
@@ -786,6 +791,12 @@ class AxiSlave:
             self.rvalid = 0
         self.ar_held, self.rd_busy = ar_held, rd_busy
 
+        # The responses clear on the first edge that samples the AXI reset,
+        # one edge before axi_rst_q holds the interface idle.
+        if not stim["aresetn"]:
+            self.bvalid = 0
+            self.rvalid = 0
+
         self.axi_rst_q = next_axi_rst
         self.core_rst = next_core_rst
 
@@ -922,7 +933,8 @@ class RdcTop:
             a = r // 2
             readers[r].step(reset_active, self.run_top[a], refill[a],
                             self.refill[a] == 1, stim["adc"][r], fields_now[r],
-                            freq_write[r], cfg_ack[r], tile_outputs[r])
+                            freq_write[r], cfg_ack[r], tile_outputs[r],
+                            run_next=self.run_tile[a])
 
         # tiles
         for r in range(4):

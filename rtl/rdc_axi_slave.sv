@@ -209,8 +209,10 @@ module rdc_axi_slave (
   end
 
   // Write response
+  // BVALID and RVALID clear on the first edge that samples s_axi_aresetn low,
+  // from the pin itself, and stay 0 while axi_reset holds the interface idle.
   always_ff @(posedge axi_clk) begin
-    if (axi_reset) begin
+    if (axi_reset || !s_axi_aresetn) begin
       s_axi_bvalid <= 1'b0;
     end else if (write_abort || write_done) begin
       s_axi_bvalid <= 1'b1;
@@ -319,7 +321,7 @@ module rdc_axi_slave (
 
   // Read response
   always_ff @(posedge axi_clk) begin
-    if (axi_reset) begin
+    if (axi_reset || !s_axi_aresetn) begin
       s_axi_rvalid <= 1'b0;
     end else if (read_abort || read_done) begin
       s_axi_rvalid <= 1'b1;

@@ -2,6 +2,7 @@
 module rdc_gain_loop (
   input  logic        gated_clk,
   input  logic        reset,
+  input  logic        run_next,
   input  logic        refill,
   input  logic        gain_en,
   input  logic [2:0]  kg_shift,
@@ -27,7 +28,9 @@ module rdc_gain_loop (
     .sum      (error_sum)
   );
   assign error_wide = {{7{error_sum[11]}}, error_sum};
-  assign term_en = gain_en & ~refill;
+  // As the timing loop's terms register: 0 from the last active edge before a
+  // stop to the end of the refill
+  assign term_en = gain_en & run_next & ~refill;
 
   always_ff @(posedge gated_clk) begin
     if (reset || !term_en) begin

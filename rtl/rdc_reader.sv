@@ -103,6 +103,7 @@ module rdc_reader (
     .gated_clk  (gated_clk),
     .reset      (reset),
     .run        (run),
+    .run_next   (run_next),
     .refill     (refill),
     .loop_en    (loop_en),
     .kp_shift   (kp_shift),
@@ -121,6 +122,7 @@ module rdc_reader (
   rdc_gain_loop u_gain_loop (
     .gated_clk (gated_clk),
     .reset     (reset),
+    .run_next  (run_next),
     .refill    (refill),
     .gain_en   (gain_en),
     .kg_shift  (kg_shift),
@@ -180,6 +182,7 @@ module rdc_reader (
   rdc_sync_arbiter u_sync_arbiter (
     .gated_clk   (gated_clk),
     .reset       (reset),
+    .refill      (refill),
     .sync_hit    (tile_sync_hit),
     .sync_metric (tile_sync_metric),
     .sync_found  (sync_found),

@@ -8,6 +8,7 @@ module rdc_sync_arbiter
 (
   input  logic        gated_clk,
   input  logic        reset,
+  input  logic        refill,
   input  logic [2:0]  sync_hit,
   input  logic [38:0] sync_metric,
   output logic        sync_found,
@@ -86,7 +87,9 @@ module rdc_sync_arbiter
   // Hold-off
   // hold_count is the number of samples, from the start of the word being
   // decided, that may not be chosen. A chosen sample sets it to cover the
-  // rest of the mark length beyond this word.
+  // rest of the mark length beyond this word. It loads 0 on every edge of the
+  // refill, so a sample chosen on the refill's frozen or mixed words, or
+  // before the stop, never holds off a sample of a valid word.
   always_comb begin
     if (sync_found) begin
       hold_next = HoldAfterLast + HoldWidth'(sync_index);
@@ -98,7 +101,7 @@ module rdc_sync_arbiter
   end
 
   always_ff @(posedge gated_clk) begin
-    if (reset) begin
+    if (reset || refill) begin
       hold_count <= '0;
     end else begin
       hold_count <= hold_next;

@@ -11,6 +11,7 @@ module rdc_timing_loop
   input  logic        gated_clk,
   input  logic        reset,
   input  logic        run,
+  input  logic        run_next,
   input  logic        refill,
   input  logic        loop_en,
   input  logic [3:0]  kp_shift,
@@ -94,7 +95,11 @@ module rdc_timing_loop
     .carry_in (1'b0),
     .sum      (error_sum)
   );
-  assign terms_en = loop_en & ~refill;
+  // The terms register loads 0 on the last active edge before a stop, where
+  // run_next has already cleared, and on every edge of the refill. It is then
+  // 0 from the stop to the end of the refill, so the first active edge after
+  // a restart applies no term from data taken before the stop.
+  assign terms_en = loop_en & run_next & ~refill;
 
   always_ff @(posedge gated_clk) begin
     if (reset || !terms_en) begin

@@ -63,15 +63,18 @@ sdc = ["constraints/rdc_top_1600_shift.sdc"]
 # Runs past the bench's limit of twelve, from the same testbench: a batch that ends inside the
 # refill (review row G13), one-cycle AXI resets against a waiting tile setting, the
 # AXI4-Lite ordering runs (review rows E1 to E3), loop gains written in traffic (review
-# row S1) and every coefficient of every reader written and read back. The bench check runs
-# only the runs of design.json, so these count for coverage and mutants alone.
+# row S1), every coefficient of every reader written and read back, the loop terms and
+# the sync hold-off across a restart and its refill, and the responses in an AXI reset.
+# The bench check runs only the runs of design.json, so these count for coverage and
+# mutants alone.
 [[extra_bench]]
 top = "rdc_top_tb"
 files = ["tb/rdc_top_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=g13_refill_batch", "+test=axi_reset_mask", "+test=e1_half_write",
   "+test=e2_coef_read_write", "+test=e3_reset_half_write", "+test=reset_first_access",
-  "+test=s1_gain_write", "+test=s4_coef_every_tap"]
+  "+test=s1_gain_write", "+test=s4_coef_every_tap", "+test=f1_restart_terms",
+  "+test=f2_refill_sync", "+test=f3_axi_reset_valid"]
 
 # Twelve placed copies of the fast grade's hardened tile
 [[macro]]
