@@ -133,8 +133,9 @@ Reset values
    * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``
      - 0 while the core reset or the AXI reset is active
    * - ``s_axi_bvalid``, ``s_axi_rvalid``
-     - 0 after an AXI reset. A core reset that cuts a transfer raises an
-       SLVERR response
+     - 0 from the first ``axi_clk`` edge that samples ``s_axi_aresetn`` low
+       until a response after the AXI reset. A core reset that cuts a transfer
+       raises an SLVERR response
 
 Every output reaches its reset value within 16 cycles of ``rst_n`` falling.
 The core logic is in reset from the second core edge that samples ``rst_n``
@@ -304,9 +305,11 @@ performed on the registers' reset values and answered as usual. Release 1.3
 answered such a write with SLVERR at the reset, and its late W was then paired
 with the next AW.
 
-An AXI reset returns the slave to idle. The slave registers
-``s_axi_aresetn``, so the READY outputs fall after the first edge that sees it
-low, and BVALID and RVALID fall one ``axi_clk`` edge later. The register file
+An AXI reset returns the slave to idle. BVALID, RVALID and the READY outputs
+fall after the first ``axi_clk`` edge that samples ``s_axi_aresetn`` low, and
+stay low while it is low. The slave registers ``s_axi_aresetn`` for the rest of
+the interface, but clears BVALID and RVALID from the pin itself, so a response
+that would complete on that edge is not raised. The register file
 sees the AXI reset through its request register, one core edge after the
 slave. If the ``axi_clk`` edge that first samples ``s_axi_aresetn`` low is
 edge e, a request can still be performed at core edge e+1, and a request that

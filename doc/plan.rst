@@ -245,7 +245,9 @@ powers of two from the ``TLOOP`` register, so both terms are shifts::
    freq  <= freq - intg                               mod 2^24
    acc   <= acc + freq - prop                         mod 2^24
 
-``en`` is the loop enable, forced low during refill. The three-tile sum is
+``en`` is the loop enable. It is forced low during refill and on the last
+active edge before a stop, where ``run_tile`` is already 0, so ``sum`` is 0
+from the stop to the end of the refill. The three-tile sum is
 registered one edge before the accumulator (``terms_sum``), and the gains
 ``kp_shift`` and ``ki_shift`` are registered on the same edge
 (``kp_shift_held``, ``ki_shift_held``), so a gain write reaches the phase on
@@ -310,12 +312,13 @@ The gain loop integrates the three gain errors into an 18-bit integrator whose
 top eight bits are the VGA code::
 
    G     = ged_p0 + ged_p1 + ged_p2                  12 bits
-   gterm = en ? sext(G) << kg_shift : 0
+   gterm <= en ? sext(G) << kg_shift : 0
 
    gint  <= clamp(gint - gterm, 0, 2^18 - 1)
    vga_code <= gint[17:10]
 
-A positive gain error lowers the VGA code. The integrator resets to
+``gterm`` is a register, and ``en`` (the ``GLOOP`` enable) is forced low as in
+the timing loop. A positive gain error lowers the VGA code. The integrator resets to
 ``128 << 10``, so ``vga_code`` starts at 128.
 
 LMS update
@@ -359,7 +362,9 @@ correlators report. Sample m is selected when::
    H[m]  and  M[m] > M[m-1]  and  M[m] >= M[m+1]
 
 and m is not among the ``SYNC_LEN - 1`` samples that follow a selected sample.
-A tie between neighbours goes to the earlier sample, and at most one sample
+The hold-off clears on every edge of a refill, so a sample selected before a
+stop, after a reset or inside the refill never suppresses a sample of a valid
+word. A tie between neighbours goes to the earlier sample, and at most one sample
 per word is selected (the earliest). ``det_sync`` then rises together with
 ``det_data`` of the word that holds the mark's last sample, and
 ``det_sync_phase`` gives its position ``m - 3w``. For example, with metric 34
@@ -698,7 +703,8 @@ edge     stop
 e        ``act_q`` clears
 e+1      ``run_tile`` clears and the tiles' ``clk_en`` pins go low
 e+2      ``run_top`` and the tiles' ``clk_en_q`` clear. This is the last active
-         edge, and the ``det_data`` word loaded on it still has ``det_valid`` high
+         edge, and the ``det_data`` word loaded on it still has ``det_valid`` high.
+         The loop terms load 0
 e+3      first frozen edge. ``det_valid``, ``det_sync`` and ``det_sync_phase``
          load 0, and ``rf`` loads 32
 =======  =====================================================================
@@ -721,9 +727,11 @@ f+35     ``det_valid`` rises with ``det_data`` of the word taken at the port at
 ``det_valid``, ``det_sync`` and ``det_sync_phase`` load
 ``run_top & (rf == 0) & !reset_active`` (the sync outputs also need a
 selected sample). The loop terms ``prop``, ``intg`` and ``gterm`` are 0 while
-``rf`` is not 0, LMS results are taken only when ``run_top & (rf == 0)``, and
-``lms_restart`` loads ``run_top & (rf == 1) & !reset_active``. Any LMS result
-from before the stop is discarded.
+``rf`` is not 0, so ``FREQ`` and ``GAIN`` hold through the refill and ``PHASE``
+moves by ``FREQ`` alone. LMS results are taken only when
+``run_top & (rf == 0)``, and ``lms_restart`` loads
+``run_top & (rf == 1) & !reset_active``. Any LMS result from before the stop is
+discarded.
 
 The refill count must cover a word's trip through the pipeline (16 edges) and
 the words that its sample and its sync metric depend on. At ``EQ_TAPS`` 14 the
