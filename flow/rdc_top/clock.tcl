@@ -274,14 +274,6 @@ proc tree_sinks {net} {
   return $sinks
 }
 
-proc mean_arrival {pins corner} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [arrival $pin $corner]}]
-  }
-  expr {$sum / [llength $pins]}
-}
-
 # Delay by buffers
 # Small buffers go in front of a pin one at a time while what the pin drives arrives before
 # the aim, as long as each brings it nearer. A branch that lies later than the aim loses

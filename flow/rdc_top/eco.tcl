@@ -107,36 +107,6 @@ proc eco_round {round} {
 # run P30.
 set port_skew_bound 16.0
 
-# Registers clocked through a net, through buffers and clock gates
-proc clock_sinks {net} {
-  set sinks {}
-  set front [list $net]
-  while {[llength $front]} {
-    set net [lindex $front 0]
-    set front [lrange $front 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      set output ""
-      if {[string match ICG* [$master getName]]} {
-        set output GCLK
-      } elseif {[$master isSequential]} {
-        lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
-      } elseif {[string match BUF* [$master getName]]} {
-        set output Y
-      }
-      # A buffer or gate on the tree whose output drives nothing has no sinks
-      if {$output ne "" && [[$inst findITerm $output] getNet] ne "NULL"} {
-        lappend front [[$inst findITerm $output] getNet]
-      }
-    }
-  }
-  return $sinks
-}
-
 # For each reader's gate: its port registers' latest and earliest arrival after the
 # mean of the clk tree, in ps, as {corner {latest earliest}}
 proc gate_port_skew {} {

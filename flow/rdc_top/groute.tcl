@@ -21,6 +21,55 @@ set_extraction_rules_file $::kit_dir/rcx_patterns.rules
 # report would otherwise stand for this run.
 file delete $reports/5_1_grt_congestion.rpt
 global_route -verbose -congestion_report_file $reports/5_1_grt_congestion.rpt
+estimate_parasitics -global_routing
+
+# Reader branches on the global routes
+# The clock stage balances the branches on wires estimated from placement, and a reader
+# gate's branch can come out well later on the global routes, which the detailed routes
+# then follow. In P66 reader r3's branch lay 15 ps after the clk tree's mean on the global
+# routes and more once routed, where the update's paths from its pipeline into the
+# settings port and the master copies missed by 10.7 ps and its port registers lay up to
+# 21 ps late. A branch later than the mean by more than half of its last delay buffer
+# loses that buffer here, ahead of repair. An early branch keeps its delay, because it
+# costs only hold, which repair mends.
+set corner SS
+set block [ord::get_db_block]
+set reference [mean_arrival [clock_sinks [[$block findBTerm clk] getNet]] $corner]
+global_route -start_incremental
+foreach gate [lsort [lmap inst [$block getInsts] {
+  expr {[string match u_reader_r?.u_clock_gate.* [$inst getName]]
+        && [string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
+}]] {
+  regexp {u_reader_(r\d)} [$gate getName] -> reader
+  set late [expr {[mean_arrival [clock_sinks [[$gate findITerm GCLK] getNet]] $corner] - $reference}]
+  set buffer [[[[$block findITerm clk_tap_gate_${reader}_buf/A] getNet] getFirstOutput] getInst]
+  set action "kept"
+  if {[string match *_delay* [$buffer getName]]} {
+    set name [$buffer getName]
+    set delay [expr {[arrival $name/Y $corner] - [arrival $name/A $corner]}]
+    if {$late > $delay / 2} {
+      # The tree's cells are kept from repair, so each load is freed for the move.
+      set input [[$buffer findITerm A] getNet]
+      set output [[$buffer findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        set load [$iterm getInst]
+        if {$load ne $buffer} {
+          set kept [$load isDoNotTouch]
+          $load setDoNotTouch 0
+          $iterm disconnect
+          $iterm connect $input
+          $load setDoNotTouch $kept
+        }
+      }
+      $buffer setDoNotTouch 0
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      set action [format "%s (%.1f ps) taken out" $name $delay]
+    }
+  }
+  puts [format "reader branches: %s %+.1f ps after the mean at %s, delay %s" $reader $late $corner $action]
+}
+global_route -end_incremental
 
 # Repair on global routes
 # Timing only. The global routes bring no slew or capacitance miss, and repair_design

@@ -165,6 +165,44 @@ proc arrival {pin corner} {
   expr {($early + $late) / 2}
 }
 
+proc mean_arrival {pins corner} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [arrival $pin $corner]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+# Registers clocked through a net, through buffers and clock gates
+proc clock_sinks {net} {
+  set sinks {}
+  set front [list $net]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set output ""
+      if {[string match ICG* [$master getName]]} {
+        set output GCLK
+      } elseif {[$master isSequential]} {
+        lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
+      } elseif {[string match BUF* [$master getName]]} {
+        set output Y
+      }
+      # A buffer or gate on the tree whose output drives nothing has no sinks
+      if {$output ne "" && [[$inst findITerm $output] getNet] ne "NULL"} {
+        lappend front [[$inst findITerm $output] getNet]
+      }
+    }
+  }
+  return $sinks
+}
+
 # The tile's insertion delay at a corner: the mean arrival at its registers from its clock
 # pin, as its own flow reports it
 proc tile_insertion {report corner} {
