@@ -26,14 +26,14 @@ proc extract_and_time {spef} {
 }
 
 # One round
-# Setup is repaired by sizing, with 10 ps in hand for the wires that the round's own
-# routing changes, then hold by buffers and sizing. The cells that stay as they were are
+# Setup is repaired by sizing, with 15 ps in hand for the wires that the round's own
+# routing changes and for sign-off's extraction (below), then hold by buffers and sizing. The cells that stay as they were are
 # locked while the new and resized ones are legalized (repair sizes no locked cell, so
 # they are locked only then). The nets of new, resized or moved cells lose their wires,
 # and the incremental global route gives them new guides.
 proc eco_round {round} {
-  set setup_margin [by_grade {1470 10 1600 15}]
-  set hold_margin [by_grade {1470 5 1600 5}]
+  set setup_margin 15
+  set hold_margin 5
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
@@ -164,13 +164,13 @@ proc warn_port_skew {skew} {
 
 # Rounds
 # Three at most: each reroutes its nets from the start of the router's passes, which
-# costs a few minutes however small the change. Rounds run until 5 ps of setup and hold
-# are in hand, not just 0, because sign-off's own extraction read the top's setup 1.5 ps
-# below the flow's in run S1. The fast grade aims at 8 ps of setup and repairs it with
-# 15 ps in hand, because sign-off read long paths across the die 10 to 16 ps below the flow
-# in P48 and P50 (eight stages of long wire from the request register to a reader's read
-# stage); with 20 ps in hand the first round resized 1,178 cells and rerouted 8,638 nets.
-set setup_aim [by_grade {1470 5.0 1600 8.0}]
+# costs a few minutes however small the change. Rounds run until 8 ps of setup and 5 ps of
+# hold are in hand, not just 0, and setup is repaired with 15 ps in hand, because sign-off
+# reads long paths across the die below the flow: 10 to 16 ps in the fast grade's P48 and
+# P50 (eight stages of long wire from the request register to a reader's read stage) and
+# 8.8 ps in the standard grade's P67 (the request register to reader r0's master copies).
+# With 20 ps in hand the first round resized 1,178 cells and rerouted 8,638 nets.
+set setup_aim 8.0
 set hold_aim 5.0
 set round 0
 lassign [extract_and_time $build/5_route.spef] setup hold

@@ -4,8 +4,11 @@ source [file join [file dirname [info script]] setup.tcl]
 source $::env(FLOW_LIB)/vt_recover.tcl
 
 # Margins after the swaps, in ps
-set ::vt_setup_margin [by_grade {1470 12 1600 12}]
-set ::vt_hold_margin [by_grade {1470 5 1600 5}]
+# Setup keeps 16 ps, so that paths across the die, which sign-off's extraction reads up to
+# 16 ps below the flow's, stay on SLVT. With 12 ps the standard top of P67 kept +12.0 ps in
+# the flow and +3.2 ps at sign-off, and with 16 ps (P69) +15.9 and +8.7 ps.
+set ::vt_setup_margin 16
+set ::vt_hold_margin 5
 
 set start [clock milliseconds]
 set input $build/5_2_eco.odb
