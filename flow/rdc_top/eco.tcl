@@ -42,6 +42,9 @@ proc eco_round {round} {
 
   remove_fillers
   global_route -start_incremental
+  if {[info exists ::env(ECO_SETTINGS)]} {
+    source $::env(ECO_SETTINGS)
+  }
   repair_timing -setup -skip_pin_swap -setup_margin $setup_margin
   repair_timing -hold -hold_margin $hold_margin
   foreach inst [$block getInsts] {

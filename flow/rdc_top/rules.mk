@@ -80,11 +80,14 @@ $(TOP_ROUTE): $(TOP_KEYS)/5_route.key | $(TOP_GROUTE)
 
 # ECO on the routed database: the last hold and setup misses on extracted wires, by
 # buffers and sizing, with the nets they touch routed again
+TOP_ECO_SETTINGS := tools/eco_settings.tcl
+
 $(TOP_KEYS)/5_2_eco.key: $(TOP_KEYS)/5_route.key FORCE
-	$(call content_key,$< $(TOP_SCRIPTS)/eco.tcl)
+	$(call content_key,$< $(TOP_SCRIPTS)/eco.tcl $(TOP_ECO_SETTINGS))
 
 $(TOP_ECO): $(TOP_KEYS)/5_2_eco.key | $(TOP_ROUTE)
-	$(call run_pnr,$(TOP_SCRIPTS)/eco.tcl,$(TOP_BUILD)/logs/5_2_eco.log,$(TOP_LAYOUT))
+	$(call run_pnr,$(TOP_SCRIPTS)/eco.tcl,$(TOP_BUILD)/logs/5_2_eco.log,$(TOP_LAYOUT) \
+	  ECO_SETTINGS=$(TOP_ECO_SETTINGS))
 
 # SLVT cells with slack go back to LVT. The power before and after reads the tile's typical view.
 $(TOP_KEYS)/5_3_vt.key: $(TOP_KEYS)/5_2_eco.key FORCE
