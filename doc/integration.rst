@@ -212,7 +212,8 @@ flop is a scan flop without a reset pin, so the resets act through the data
 inputs and need the clocks running. A core reset returns the datapath, the
 loops, the actuator control and the registers to their reset values, and the
 AXI interface accepts no transfer while it lasts. An AXI reset returns only
-the interface to idle. Which transfer each interface accepts first after each
+the interface to idle, and BVALID and RVALID are low from the first
+``axi_clk`` edge that samples ``s_axi_aresetn`` low. Which transfer each interface accepts first after each
 reset, and what happens to a transfer that a reset cuts, are given in
 *Birchwood-RDC ports and registers* (sections Reset values and AXI4-Lite
 transfers). After a core reset both actuators run, and ``det_valid`` rises 33

@@ -120,6 +120,13 @@ P61    final, ECO                  +11.5       0             +5.7       -       
 P62    ECO, fast                   -25.1       -             +7.8       -          -      -                -       `fast_grade_closure`_
 P63    final, ECO, GDS, fast       +11.3       0             +8.6       -          0      4,273            27,358  `fast_grade_closure`_
 P64    final, ECO, GDS, views      +10.8       0             +9.9       -          0      4,116            25,471  `fast_grade_closure`_
+P65    final, ECO, GDS, views      +10.5       0             +8.3       -          0      4,100            25,840  `restart_refill_axi_reset`_
+P66    final, ECO, GDS, fast       -10.7       -411.5        +9.0       -          0      4,390            27,897  `restart_refill_axi_reset`_
+P67    final, ECO, GDS, views      +12.0       0             +9.0       -          0      4,090            25,845  `restart_refill_axi_reset`_
+P68    final, ECO, GDS, fast       +0.4        0             +7.6       -          0      -                -       `restart_refill_axi_reset`_
+P69    final, ECO, GDS, views      +15.9       0             +9.0       -          0      4,090            25,845  `restart_refill_axi_reset`_
+P70    final, ECO, GDS, fast       +0.3        0             +7.6       -          0      4,376            27,628  `restart_refill_axi_reset`_
+P71    final, ECO, GDS, fast       +2.2        0             +7.6       -          0      4,376            27,630  `restart_refill_axi_reset`_
 =====  ==========================  ==========  ============  =========  =========  =====  ===============  ======  ======================
 
 The overflow column gives global placement's final overflow until a level is
@@ -195,6 +202,14 @@ count are P38's, and its flow slack equals P38's (the worst paths lie
 elsewhere). Its DRC column is the ECO routing session's; sign-off's ``drc``
 of the merged GDS is in S9.
 
+P65 to P70 are release 1.6's layouts, on the RTL that mends the restart, the
+refill and the AXI reset; the tiles of T16 and T17 stand. P65 and P66 use
+release 1.5's flow, P67 and P68 rebalance the reader branches on the global
+routes, and P69 and P70 keep more setup in the ECO and the Vt stage, from the
+routed databases of P67 and P68. P71 lets the fast top's ECO spend more area
+for slack, from P68's routed database; the standard top's ECO came out the
+same, so P69 is its layout. The cell area and count of P68 were not recorded.
+
 Sign-off runs
 =============
 
@@ -263,3 +278,4 @@ S13    f9bba67   PASS, four levels  +11.268        +7.158         +9.201        
 .. _metal_eco: metal_eco.rst
 .. _fast_grade_trial: fast_grade_trial.rst
 .. _fast_grade_closure: fast_grade_closure.rst
+.. _restart_refill_axi_reset: restart_refill_axi_reset.rst

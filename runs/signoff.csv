@@ -25,32 +25,32 @@ rdc_tile_1600,timed_endpoints,9974
 rdc_tile_1600,wire_length_um,70823.2
 rdc_top,bench_loop_latency_cycles,15
 rdc_top,bench_samples_per_cycle,12
-rdc_top,cell_area_um2,4115.9
+rdc_top,cell_area_um2,4090.42
 rdc_top,core_area_um2,77176.1
 rdc_top,die_area_um2,78453.5
 rdc_top,excepted_endpoints,0
 rdc_top,exceptions,1
-rdc_top,hold_slack_ns,0.009201
+rdc_top,hold_slack_ns,0.008791
 rdc_top,period_ns,0.68
-rdc_top,power_mw,149.595
-rdc_top,setup_slack_ns,0.007158
-rdc_top,synth_cells,19077
+rdc_top,power_mw,149.652
+rdc_top,setup_slack_ns,0.008688
+rdc_top,synth_cells,19157
 rdc_top,timed_endpoints,27057
-rdc_top,wire_length_um,366423
+rdc_top,wire_length_um,372324
 rdc_top_1600,bench_loop_latency_cycles,15
 rdc_top_1600,bench_samples_per_cycle,12
-rdc_top_1600,cell_area_um2,4272.49
+rdc_top_1600,cell_area_um2,4376.22
 rdc_top_1600,core_area_um2,77176.1
 rdc_top_1600,die_area_um2,78453.5
 rdc_top_1600,excepted_endpoints,0
 rdc_top_1600,exceptions,1
-rdc_top_1600,hold_slack_ns,0.008707
+rdc_top_1600,hold_slack_ns,0.007484
 rdc_top_1600,period_ns,0.625
-rdc_top_1600,power_mw,165.598
-rdc_top_1600,setup_slack_ns,0.001645
-rdc_top_1600,synth_cells,19138
+rdc_top_1600,power_mw,165.896
+rdc_top_1600,setup_slack_ns,0.004923
+rdc_top_1600,synth_cells,19193
 rdc_top_1600,timed_endpoints,27057
-rdc_top_1600,wire_length_um,364865
+rdc_top_1600,wire_length_um,374107
 rdc_top_eco,bench_loop_latency_cycles,15
 rdc_top_eco,bench_samples_per_cycle,12
 rdc_top_eco,cell_area_um2,3961.36
