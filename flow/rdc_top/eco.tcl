@@ -31,7 +31,7 @@ proc extract_and_time {spef} {
 # locked while the new and resized ones are legalized (repair sizes no locked cell, so
 # they are locked only then). The nets of new, resized or moved cells lose their wires,
 # and the incremental global route gives them new guides.
-proc eco_round {round} {
+proc eco_round {round {delays {}}} {
   set setup_margin 15
   set hold_margin 5
   set block [ord::get_db_block]
@@ -42,6 +42,11 @@ proc eco_round {round} {
 
   remove_fillers
   global_route -start_incremental
+  set touched [dict create]
+  foreach name $delays {
+    set net [take_out_delay $name]
+    dict set touched [$net getName] $net
+  }
   if {[info exists ::env(ECO_SETTINGS)]} {
     source $::env(ECO_SETTINGS)
   }
@@ -65,7 +70,6 @@ proc eco_round {round} {
   global_connect
   check_placement -verbose
 
-  set touched [dict create]
   set added 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -103,9 +107,9 @@ proc eco_round {round} {
 # Port registers against the tree's mean
 # Sign-off holds each register at a port within 34 ps of the clock tree's mean arrival,
 # the reference of the port budgets. The tree stage balances the branches on wires
-# estimated from the extraction rules, and this stage only reports how far each reader
-# gate's port registers lie from the mean on the extracted wires, with a warning beyond
-# port_skew_bound. The bound is 10 ps inside the limit, less the 7 to 8 ps by which
+# estimated from the extraction rules, and this stage reports how far each reader gate's
+# port registers lie from the mean on the extracted wires, takes a delay out of a late
+# branch (below), and warns of any left beyond port_skew_bound. The bound is 10 ps inside the limit, less the 7 to 8 ps by which
 # sign-off's extraction read reader r2's latest port register later than the flow's in
 # run P30.
 set port_skew_bound 16.0
@@ -165,6 +169,77 @@ proc warn_port_skew {skew} {
   }
 }
 
+# Reader branches on the extracted wires
+# The global-route stage takes the last delay buffer out of a reader branch that lies late
+# on the global routes, but a branch can come out later once routed. In P69 reader r2's
+# branch lay 7.2 ps after the mean on the global routes and kept its buffer; routed, its
+# port registers lay 14.1 to 21.7 ps after the mean at SS, and sign-off read the latest
+# 28.2 ps after it (run S14), beyond the release bound of 24 ps. A branch whose port
+# registers lie beyond port_skew_bound at a corner loses its last delay buffer here, if
+# they then lie within the bound at every corner; the first round then repairs the paths
+# into and out of the branch, and routes its clock net again.
+proc late_delays {skew} {
+  set block [ord::get_db_block]
+  set delays {}
+  dict for {gate corners} $skew {
+    regexp {u_reader_(r\d)} $gate -> reader
+    set beyond 0
+    dict for {corner range} $corners {
+      lassign $range latest earliest
+      if {max($latest, -$earliest) > $::port_skew_bound} {
+        set beyond 1
+      }
+    }
+    set buffer [[[[$block findITerm clk_tap_gate_${reader}_buf/A] getNet] getFirstOutput] getInst]
+    set name [$buffer getName]
+    if {!$beyond || ![string match *_delay* $name]} {
+      continue
+    }
+    set within 1
+    set text {}
+    dict for {corner range} $corners {
+      lassign $range latest earliest
+      set delay [expr {[arrival $name/Y $corner] - [arrival $name/A $corner]}]
+      set latest [expr {$latest - $delay}]
+      set earliest [expr {$earliest - $delay}]
+      lappend text [format "%s %+.1f to %+.1f ps" $corner $earliest $latest]
+      if {max($latest, -$earliest) > $::port_skew_bound} {
+        set within 0
+      }
+    }
+    if {$within} {
+      lappend delays $name
+      puts "eco: $reader branch loses $name, its port registers then [join $text {, }]"
+    } else {
+      puts "eco: $reader branch keeps $name, without which its port registers would lie [join $text {, }]"
+    }
+  }
+  return $delays
+}
+
+# Takes a delay buffer out of a branch and returns the net that drives its loads now.
+# The tree's cells are kept from repair, so each load is freed for the move.
+proc take_out_delay {name} {
+  set block [ord::get_db_block]
+  set buffer [$block findInst $name]
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    set load [$iterm getInst]
+    if {$load ne $buffer} {
+      set kept [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $input
+      $load setDoNotTouch $kept
+    }
+  }
+  $buffer setDoNotTouch 0
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  return $input
+}
+
 # Rounds
 # Three at most: each reroutes its nets from the start of the router's passes, which
 # costs a few minutes however small the change. Rounds run until 8 ps of setup and 5 ps of
@@ -178,10 +253,13 @@ set hold_aim 5.0
 set round 0
 lassign [extract_and_time $build/5_route.spef] setup hold
 puts [format "eco: routed database, setup %.1f ps, hold %.1f ps" $setup $hold]
-report_port_skew [gate_port_skew] "routed database"
-while {($setup < $setup_aim || $hold < $hold_aim) && $round < 3} {
+set skew [gate_port_skew]
+report_port_skew $skew "routed database"
+set delays [late_delays $skew]
+while {($setup < $setup_aim || $hold < $hold_aim || [llength $delays]) && $round < 3} {
   incr round
-  eco_round $round
+  eco_round $round $delays
+  set delays {}
   lassign [extract_and_time $build/5_2_eco.spef] setup hold
   puts [format "eco round %d: setup %.1f ps, hold %.1f ps" $round $setup $hold]
 }
