@@ -127,6 +127,7 @@ P68    final, ECO, GDS, fast       +0.4        0             +7.6       -       
 P69    final, ECO, GDS, views      +15.9       0             +9.0       -          0      4,090            25,845  `restart_refill_axi_reset`_
 P70    final, ECO, GDS, fast       +0.3        0             +7.6       -          0      4,376            27,628  `restart_refill_axi_reset`_
 P71    final, ECO, GDS, fast       +2.2        0             +7.6       -          0      4,376            27,630  `restart_refill_axi_reset`_
+P72    final, ECO, GDS, views      +15.5       0             +9.0       -          0      4,082            25,747  `restart_refill_axi_reset`_
 =====  ==========================  ==========  ============  =========  =========  =====  ===============  ======  ======================
 
 The overflow column gives global placement's final overflow until a level is
@@ -208,7 +209,9 @@ release 1.5's flow, P67 and P68 rebalance the reader branches on the global
 routes, and P69 and P70 keep more setup in the ECO and the Vt stage, from the
 routed databases of P67 and P68. P71 lets the fast top's ECO spend more area
 for slack, from P68's routed database; the standard top's ECO came out the
-same, so P69 is its layout. The cell area and count of P68 were not recorded.
+same. P72, from P69's routed database, takes the last delay buffer out of
+reader r2's branch, which lay late on the routed wires, and is the standard
+top's layout. The cell area and count of P68 were not recorded.
 
 Sign-off runs
 =============

@@ -80,6 +80,7 @@ P68    fast   as P67                                           +0.4        +7.6 
 P69    std    ECO with 15 ps in hand, Vt stage keeps 16 ps     +15.9       +9.0       +8.7
 P70    fast   as P69                                           +0.3        +7.6       +4.5
 P71    fast   ECO repair may spend more area for slack         +2.2        +7.6       +4.9
+P72    std    ECO takes a late branch's delay out (below)      +15.5       +9.0       +7.8
 =====  =====  ===============================================  ==========  =========  ===============
 
 P66 missed on the update's paths from reader r3's pipeline into the settings
@@ -132,4 +133,30 @@ The fast top's setup stays below its +5 ps target, now by 0.1 ps, on the
 request register's paths to reader r0's settings port and read stage across
 the die. The standard top, which met +7.2 ps in release 1.5 and read +3.2 ps
 in P67, meets it again at +8.7 ps.
+
+Port registers after the routes
+===============================
+
+The release run S14 (``be7444e``) signed off all four levels, but read the
+standard top's latest port register, reader r2's ``pi_coarse[4]``, 28.2 ps
+after the clk tree's mean at SS (27.9 ps at TT, 27.5 ps at FF): within
+sign-off's 34 ps, beyond the release bound of 24 ps. On the routed wires the
+ECO had put r2's port registers 14.1 to 21.7 ps after the mean at SS and
+16.9 to 21.6 ps at FF and warned of them, while on the global routes the
+branch had lain 7.2 ps late, under half of its last delay buffer, so the
+global-route stage had kept that buffer. The branch moved some 10 ps later
+between the global and the detailed routes, and sign-off's extraction reads
+it another 6 ps later.
+
+The ECO now takes the last delay buffer out of a reader branch whose port
+registers lie beyond its bound of 16 ps at a corner, where they then lie
+within it at every corner, and its first round repairs the paths into and
+out of the branch and routes the clock net again. In the standard top (P72)
+r2's buffer (17.5 ps at SS) went, and its port registers lie at -2.7 to
++5.0 ps at SS and +7.7 to +12.4 ps at FF after the rounds. Sign-off reads
+the port registers within 15.4, 15.9 and 18.4 ps of the mean at SS, TT and
+FF, setup +7.8 ps and hold +8.8 ps. In the fast top the same rule keeps r2's
+buffer, since without it the branch would lie 25.1 ps early at SS; its
+layout is P71's byte for byte, and sign-off reads its port registers within
+19.2, 17.5 and 19.9 ps.
 

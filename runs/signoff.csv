@@ -25,18 +25,18 @@ rdc_tile_1600,timed_endpoints,9974
 rdc_tile_1600,wire_length_um,70823.2
 rdc_top,bench_loop_latency_cycles,15
 rdc_top,bench_samples_per_cycle,12
-rdc_top,cell_area_um2,4090.42
+rdc_top,cell_area_um2,4082.31
 rdc_top,core_area_um2,77176.1
 rdc_top,die_area_um2,78453.5
 rdc_top,excepted_endpoints,0
 rdc_top,exceptions,1
 rdc_top,hold_slack_ns,0.008791
 rdc_top,period_ns,0.68
-rdc_top,power_mw,149.652
-rdc_top,setup_slack_ns,0.008688
+rdc_top,power_mw,149.593
+rdc_top,setup_slack_ns,0.007844
 rdc_top,synth_cells,19157
 rdc_top,timed_endpoints,27057
-rdc_top,wire_length_um,372324
+rdc_top,wire_length_um,372250
 rdc_top_1600,bench_loop_latency_cycles,15
 rdc_top_1600,bench_samples_per_cycle,12
 rdc_top_1600,cell_area_um2,4376.22
