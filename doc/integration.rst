@@ -13,8 +13,8 @@ and sign-off must provide. The macro comes in two speed grades built from one
 RTL: the standard grade at 1.47 GHz and the fast grade at 1.6 GHz, whose
 outline, pins, obstructions and function are the same, so the SoC can place
 either in the same hole (see `Fast grade`_). Figures are the standard grade's
-unless a section says otherwise, and come from the release run S13 of release
-1.5, or from timing sessions on its final databases.
+unless a section says otherwise, and come from the release run S15 of release
+1.6, or from timing sessions on its final databases.
 
 Outline
 =======
@@ -157,9 +157,9 @@ delay.
 corner  ``clk``, standard   ``axi_clk``,        ``clk``, fast       ``axi_clk``, fast
                             standard
 ======  ==================  ==================  ==================  ==================
-SS      360.4 ps            343.5 ps            358.4 ps            358.4 ps
-TT      266.9 ps            248.4 ps            264.5 ps            259.8 ps
-FF      213.3 ps            192.7 ps            210.8 ps            202.1 ps
+SS      358.6 ps            367.5 ps            348.9 ps            340.2 ps
+TT      265.3 ps            266.2 ps            257.7 ps            246.1 ps
+FF      211.8 ps            206.8 ps            205.7 ps            191.0 ps
 ======  ==================  ==================  ==================  ==================
 
 The SoC may deliver ``axi_clk`` up to 20 ps before or after ``clk`` at the
@@ -169,24 +169,27 @@ so the paths between the two clocks are short, and the layout keeps 20 ps
 more setup and hold on them than the constraints ask for. With ``axi_clk``
 arriving d ps after ``clk``, the paths from ``axi_clk`` lose d of setup and
 gain d of hold, and the paths back the other way round, so each corner gives
-a window for d (``make clock-alignment``, flow extraction of run S13):
+a window for d (``make clock-alignment``, flow extraction of run S15):
 
 =====  ======  ======================  ======================  ====================
 grade  corner  axi_clk to clk          clk to axi_clk          window for d
                setup / hold            setup / hold
 =====  ======  ======================  ======================  ====================
-std    SS      323.09 / 123.46 ps      59.30 / 74.37 ps        -59.3 to +74.4 ps
-std    TT      435.53 / 76.33 ps       133.49 / 55.52 ps       -76.3 to +55.5 ps
-std    FF      498.90 / 49.84 ps       170.69 / 46.94 ps       -49.8 to +46.9 ps
-fast   SS      276.41 / 114.10 ps      29.97 / 68.87 ps        -30.0 to +68.9 ps
-fast   TT      383.32 / 73.19 ps       91.66 / 53.50 ps        -73.2 to +53.5 ps
-fast   FF      445.00 / 47.84 ps       123.98 / 48.09 ps       -47.8 to +48.1 ps
+std    SS      349.68 / 125.63 ps      35.78 / 75.31 ps        -35.8 to +75.3 ps
+std    TT      450.96 / 75.98 ps       114.20 / 58.84 ps       -76.0 to +58.8 ps
+std    FF      505.74 / 47.70 ps       153.69 / 49.26 ps       -47.7 to +49.3 ps
+fast   SS      261.26 / 119.03 ps      31.17 / 81.15 ps        -31.2 to +81.2 ps
+fast   TT      372.75 / 76.73 ps       92.47 / 58.71 ps        -76.7 to +58.7 ps
+fast   FF      436.30 / 51.64 ps       127.39 / 50.05 ps       -51.6 to +50.1 ps
 =====  ======  ======================  ======================  ====================
 
-Over the three corners ``axi_clk`` may arrive from 49.8 ps before to 46.9 ps
-after ``clk`` in the standard grade, and from 30.0 ps before to 48.1 ps after
+Over the three corners ``axi_clk`` may arrive from 35.8 ps before to 49.3 ps
+after ``clk`` in the standard grade, and from 31.2 ps before to 50.1 ps after
 it in the fast grade. On sign-off's own extraction (``make
-clock-alignment-signoff``) the windows are -43.9 to +50.7 ps in the standard grade (SS -59.4 to +78.3, TT -69.5 to +59.3, FF -43.9 to +50.7 ps) and -26.9 to +50.8 ps in the fast grade (SS -26.9 to +71.7, TT -68.1 to +56.5, FF -43.2 to +50.8 ps). Each reader's
+clock-alignment-signoff``) the windows are -32.4 to +52.7 ps in the standard
+grade (SS -32.4 to +80.6, TT -70.1 to +63.2, FF -42.4 to +52.7 ps) and -28.3
+to +52.6 ps in the fast grade (SS -28.3 to +84.1, TT -69.5 to +61.7, FF -46.2
+to +52.6 ps). Each reader's
 read-stage register stands in the AXI column beside the slave, with its own
 clock tree 25 ps after the others, so the long wire from the reader lies in
 the ``clk`` to ``clk`` cycle into it and the crossing to the slave is short;
@@ -260,13 +263,13 @@ top's rows and to the tiles' M6 supply pins (15 on each net in every tile).
 figure                         limit        standard        fast
 =============================  ===========  ==============  ==============
 static drop in the tile        0.8%         0.36%           0.44%
-static drop in the top         1.2%         0.83%           0.78%
-power at the workload, TT      157.7 and    149.6 mW        165.6 mW
+static drop in the top         1.2%         0.68%           0.72%
+power at the workload, TT      157.7 and    149.6 mW        165.9 mW
                                171.6 mW
 =============================  ===========  ==============  ==============
 
 The specification's 2% limit is shared between the levels because their drops
-add. The figures are those of run S13 and rest on the ideal feed above. Fed
+add. The figures are those of run S15 and rest on the ideal feed above. Fed
 from bumps, the top's own drop will be higher by the resistance from each
 bump to the M9 straps, which depends on the SoC's bump plan and is not known
 here, so the SoC's power analysis must take the block's current at its own
@@ -297,8 +300,8 @@ scan shift                         5 ns on both clocks      5 ns on both clocks
 port budgets (ADC, VGA and         240, 270, 340 ps         the same picoseconds
 coarse code, detector)
 AXI4-Lite budgets                  680 ps                   625 ps, half of the period
-clock-pin window at SS, TT, FF     -49.8 to +46.9 ps        -30.0 to +48.1 ps
-power at the workload, TT          149.6 mW                 165.6 mW
+clock-pin window at SS, TT, FF     -35.8 to +49.3 ps        -31.2 to +50.1 ps
+power at the workload, TT          149.6 mW                 165.9 mW
 Liberty views, hand-off set        ``views/``,              ``views/1600/``,
                                    ``build/handoff/``       ``build/handoff_1600/``
 =================================  =======================  =======================
@@ -307,8 +310,8 @@ The neighbours' delays don't scale with the block's clock, so the port
 budgets keep their picoseconds and the block's share of each cycle shrinks by
 55 ps. The SoC must therefore deliver the same input arrivals and take the
 same output delays as for the standard grade, against a shorter period. The
-clock-pin window holds 20 ps on each side at every corner in both grades; in
-the fast grade the early side is the narrower (30 ps at SS). The fast macro's
+clock-pin window holds 20 ps on each side at every corner in both grades; the
+early side is the narrower (36 ps standard and 31 ps fast, at SS). The fast macro's
 hand-off set is built by ``make GRADE=1600 handoff`` and checked by ``make
 GRADE=1600 handoff-check``, and its views are committed under
 ``views/1600/``. Its supply, pins and IR figures follow `Power`_, with the
@@ -325,7 +328,7 @@ the top's set. The tile's set is what the top was built and timed with.
 ==============================  ======================================  ==========================================
 view                            written by                              checked against
 ==============================  ======================================  ==========================================
-GDS (``rdc_top.gds``)           the GDS merge of the final DEF with     sign-off's DRC and LVS (run S13)
+GDS (``rdc_top.gds``)           the GDS merge of the final DEF with     sign-off's DRC and LVS (run S15)
                                 the kit's and the tile's GDS
 LEF (``rdc_top.lef``)           the router's abstract, its              the final DEF and the GDS: pins, outline,
                                 obstructions cut to the L less the      obstructions, notch and its clearance,
@@ -348,12 +351,12 @@ scan chains                     traced from the final netlist           ``check-
 ==============================  ======================================  ==========================================
 
 The results are recorded in ``runs/handoff_views.rst``. On the build of
-release run S13 every check passes at both levels of both grades: the LEF,
-the stand-alone SDCs (every port slack equal to the project's SDC) and the
-Liberty views, whose every arc agrees with the routed timing within 1% or
-0.5 ps. The four setup arcs of ``s_axi_araddr`` that the views of releases
-1.2 to 1.4 gave up to 0.74 ps beyond that bound are within it in the new
-layouts.
+release run S15 the LEF and the stand-alone SDCs (every port slack equal to
+the project's SDC) pass at both levels of both grades, and the Liberty views'
+every arc agrees with the routed timing within 1% or 0.5 ps but for two
+setup arcs of the fast top at SS: ``s_axi_araddr[11]`` rising and
+``s_axi_araddr[8]`` falling ask 0.54 and 0.53 ps more setup than the routed
+timing, so the views are that much pessimistic there.
 
 Release 1.4's top was release 1.3's with the AXI slave's ordering change made
 in metal. Release 1.5 takes that change into the RTL and lays out both grades

@@ -260,6 +260,13 @@ S13    f9bba67   PASS, four levels  +11.268        +7.158         +9.201        
                  with --release;    fast: +14.951  fast: +1.645   fast: +8.707
                  standard, then
                  fast grade
+S14    be7444e   PASS, four levels  +11.268        +8.688         +8.791         `signoff_clean`_
+                 with --release;    fast: +14.951  fast: +4.923   fast: +7.484
+                 port register
+                 beyond the
+                 release bound
+S15    9c0cb46   PASS, four levels  +11.268        +7.844         +8.791         `signoff_clean`_
+                 with --release     fast: +14.951  fast: +4.923   fast: +7.484
 =====  ========  =================  =============  =============  =============  ==========================
 
 .. _signoff_clean: signoff_clean.rst

@@ -483,3 +483,32 @@ there, and with its ``flow/handoff.mk`` the self-test passed 6 of 6 on S13's
 build at both grades (a stand-alone SDC with the input share cut to 55%, a
 Liberty arc 5 ps late, a tile pin a track off, the notch closed, a pin slot
 closed, a missing view).
+
+Release 1.6: both grades
+========================
+
+``make handoff``, ``make handoff-check`` and ``make handoff-selftest`` of
+both grades ran on the build of the release run S15 (commit ``9c0cb46``)
+beside its sign-off, at ``make -j3 THREADS=1``:
+
+======================  ============================  ============================
+check                   standard grade                fast grade
+======================  ============================  ============================
+stand-alone SDC         36 passed, every port slack   36 passed, every port slack
+                        +0.000 ps from the project's  +0.000 ps from the project's
+Liberty                 44 passed                     43 passed, 1 failed
+LEF                     tile 6, top 11 passed         tile 6, top 11 passed
+self-test               6 passed                      6 passed
+======================  ============================  ============================
+
+The fast top's Liberty views fail on two of the top's 318 setup arcs at SS:
+``s_axi_araddr[11]`` rising (view 15.34 ps, routed 14.80 ps) and
+``s_axi_araddr[8]`` falling (14.50 against 13.97 ps), 0.54 and 0.53 ps apart
+against the limit of 0.5 ps. The views ask for more setup than the routed
+timing, so they are pessimistic there. The same arcs were the worst in
+release 1.5 (+0.46 ps), and the fast top's AXI column was laid out again in
+this release; why these two moved past the limit was not traced, and no
+change was tried. In the standard grade the worst setup arc at SS is
+``s_axi_araddr[11]`` rising, +0.48 ps, inside the limit by
+0.02 ps. The same fast-grade failure was read on the build of S14, whose
+fast top is the same layout.

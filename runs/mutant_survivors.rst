@@ -484,3 +484,20 @@ survivors 6 (``a_last_q[4]`` stuck at 1) and 20, which is 1.3's survivor 18
 their entries of ``make mutant-proofs``, which passed 20 of 20 on the new
 RTL. The tile's RTL is unchanged, and its draw and survivor 100 are as
 before, at both grades.
+
+Release 1.6: the restart, refill and AXI reset mends
+====================================================
+
+Release 1.6 changes the top's RTL (the loop terms' enables, the sync
+arbiter's hold-off in the refill, and BVALID and RVALID in an AXI reset).
+The whole sign-off run of ``rdc_top`` with ``--record`` on P72, which counts
+the extra bench, caught 29 of 30 and 20 of 20; the release run S15, which
+counts the design's bench alone, caught 29 of 30 and 19 of 20. The one
+survivor of the whole draw is 20 (``refill_count[5]`` stuck at 0), which
+``make mutant-proofs`` proves equivalent (passed in S15). The control
+survivor of the design's bench alone is 92 (the coefficient write term stuck
+at 0 in reader 3's tap 9 clock gate), which the extra bench's
+``s4_coef_every_tap`` catches, as in release 1.5. Mutant 6 (``a_last_q[4]``
+stuck at 1), a survivor of release 1.5, is one of the three that sign-off
+itself proves equivalent in this draw (``mutants.csv`` of the run). The
+tile's RTL is unchanged, and its draw is as before.

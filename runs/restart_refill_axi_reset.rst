@@ -31,16 +31,16 @@ its register of ``s_axi_aresetn``, one ``axi_clk`` edge after the first edge
 that samples the reset, and a response that completed on that edge was raised
 inside the reset. Both now clear from the pin as well.
 
-===================== ==================================== ===========================================
-run                   release 1.5's RTL                    this RTL
-===================== ==================================== ===========================================
-``f1_restart_terms``  cycle 184: ``pi_coarse`` of reader   pass; FREQ and GAIN read inside each of six
-                      0 expected 0x7e, got 0x7f            refills equal the reads before the restart
-``f2_refill_sync``    cycle 355: ``det_sync`` of readers   pass; the same strobes after both restarts
-                      0 and 2 expected 1, got 0
-``f3_axi_reset_valid`` cycle 74: BVALID and RVALID         pass; both 0 from the first edge that
-                      expected 0, got 1                    samples the reset
-===================== ==================================== ===========================================
+====================== ==================================== ===========================================
+run                    release 1.5's RTL                    this RTL
+====================== ==================================== ===========================================
+``f1_restart_terms``   cycle 184: ``pi_coarse`` of reader   pass; FREQ and GAIN read inside each of six
+                       0 expected 0x7e, got 0x7f            refills equal the reads before the restart
+``f2_refill_sync``     cycle 355: ``det_sync`` of readers   pass; the same strobes after both restarts
+                       0 and 2 expected 1, got 0
+``f3_axi_reset_valid`` cycle 74: BVALID and RVALID          pass; both 0 from the first edge that
+                       expected 0, got 1                    samples the reset
+====================== ==================================== ===========================================
 
 The bench stops at its first mismatch window, so the later cases of f2 and f3
 were not reached on release 1.5's RTL there. Run against the outputs of the

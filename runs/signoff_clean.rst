@@ -514,3 +514,60 @@ its four final DEFs equal those of P63 and P64. ``make handoff`` and ``make
 handoff-check`` of both grades ran on its build beside its sign-off and
 passed every check (``runs/handoff_views.rst``). The excerpts of its four
 sign-off runs are in ``runs/signoff/``.
+
+S14 and S15: the release runs of 1.6
+====================================
+
+Both are one ``make signoff THREADS=4 SIGNOFF_THREADS=8
+SIGNOFF_FLAGS=--release`` from a fresh clone with an empty build folder and a
+copy of the locked files beside it, as for release 1.5.
+
+S14 (``be7444e``) ended with SIGNOFF PASS at all four levels and every
+project check passed, in 81 minutes. Its sign-off of the standard top read
+reader r2's ``pi_coarse[4]`` port register 28.2 ps after the clock tree's
+mean at SS, within sign-off's 34 ps but beyond the release bound of 24 ps,
+so it was not taken as the release. The ECO's new step (``6d44907``) takes
+that branch's delay buffer out, and a whole sign-off run of ``rdc_top`` with
+``--record`` on the result (P72) wrote the new figures (``9c0cb46``).
+
+S15 (``9c0cb46``) ended with::
+
+   SIGNOFF PASS rdc_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   SIGNOFF PASS rdc_top: 31 passed; not applicable: frozen, antenna, faults
+   PASS  make flat-top (rdc_top)
+   PASS  make check-vt (rdc_top)
+   PASS  make check-scan-tile (rdc_top)
+   PASS  make check-scan-top (rdc_top)
+   PASS  make check-floorplan (rdc_top)
+   PASS  make equiv-tile (rdc_top)
+   PASS  make equiv-top (rdc_top)
+   PASS  make clock-alignment (rdc_top)
+   PASS  make clock-alignment-signoff (rdc_top)
+   SIGNOFF PASS rdc_tile_1600: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   SIGNOFF PASS rdc_top_1600: 31 passed; not applicable: frozen, antenna, faults
+   PASS  make flat-top (rdc_top_1600)
+   PASS  make check-vt (rdc_top_1600)
+   PASS  make check-scan-tile (rdc_top_1600)
+   PASS  make check-scan-top (rdc_top_1600)
+   PASS  make check-floorplan (rdc_top_1600)
+   PASS  make equiv-tile (rdc_top_1600)
+   PASS  make equiv-top (rdc_top_1600)
+   PASS  make clock-alignment (rdc_top_1600)
+   PASS  make clock-alignment-signoff (rdc_top_1600)
+   PASS  make check-dropin (rdc_top_1600)
+   PASS  make check-latency
+   PASS  make check-four-state
+   PASS  make mutant-proofs
+   PASS  make sim-extra
+   PASS  make sim-gain-late
+   make signoff exit 0
+
+``lock``, ``rebuilt`` and ``record`` passed at each of the four levels. It
+took 74 minutes. Its four final DEFs equal those of the development
+build: T16 and T17 for the tiles, P72 for the standard top and P71 for the
+fast one, so its sign-off figures are those of ``runs/signoff.csv``. The
+line ``FAIL rdc_top s1_gain_write`` inside ``make sim-gain-late`` is that
+check's own expected failure of the late-gain copy. ``make handoff``,
+``make handoff-check`` and ``make handoff-selftest`` of both grades ran on
+its build beside its sign-off (``runs/handoff_views.rst``). The excerpts of
+its four sign-off runs are in ``runs/signoff/``.
