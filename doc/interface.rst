@@ -124,14 +124,17 @@ Reset values
 
    * - output
      - value in and after reset
-   * - ``det_data``, ``det_valid``, ``det_sync``, ``det_sync_phase``
+   * - ``det_data``
+     - 0 in reset. After it a word is valid only with ``det_valid``
+   * - ``det_valid``, ``det_sync``, ``det_sync_phase``
      - 0
    * - ``pi_coarse``
      - 0
    * - ``vga_code``
      - 128
    * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``
-     - 0 while the core reset or the AXI reset is active
+     - 0 from an ``axi_clk`` edge that samples ``rst_n`` or ``s_axi_aresetn``
+       low until one samples it high
    * - ``s_axi_bvalid``, ``s_axi_rvalid``
      - 0 from the first ``axi_clk`` edge that samples ``s_axi_aresetn`` low
        until a response after the AXI reset. A core reset that cuts a transfer
@@ -176,9 +179,11 @@ B + 0x80 + 4k      ``COEF`` k          RW      [9:0] coefficient k, signed Q2.8 
 =================  ==================  ======  ========================================  ==================
 
 ``COEF`` k exists for k below ``EQ_TAPS``. Bit a of ``STATUS`` is 1 while
-actuator a is stopped or in its refill, and during a core reset. In ``PHASE``, bits 23 to 17 are the
-coarse code and bits 16 to 11 the fraction. A ``batch_code`` of 6 or 7 is
-stored, and read back, as 5.
+actuator a is stopped or in its refill, and during a core reset. The refill
+ends on the edge at which its counter ``rf`` reaches 0: f+34 after a restart
+performed at edge f, and x+32 after a core reset that the core logic leaves
+at edge x. In ``PHASE``, bits 23 to 17 are the coarse code and bits 16 to 11
+the fraction. A ``batch_code`` of 6 or 7 is stored, and read back, as 5.
 
 Every other address is unmapped. A write to it changes nothing and a read
 returns 0, both with SLVERR. A write to a read-only register changes nothing
@@ -284,7 +289,10 @@ edge  event
 
 A register written at core edge p is used by the core from the cycle after p.
 A tile setting goes to the ``cfg_`` port register at p, and the tiles' FIR,
-slicer or correlator use it from the cycle after edge p+2.
+slicer or correlator use it from the cycle after edge p+2. The slicer decides
+in the error stage, so a new ``thr`` or ``L`` is first used by the errors that
+load at p+3, tile 0's decision on the previous word's phase 2 included; a new
+sync pattern or threshold is first used by the metric that loads at p+3.
 
 Resets in the middle of a transfer
 ----------------------------------
@@ -341,7 +349,8 @@ Requests that meet
        without an LMS write on the reader's ``cfg_`` port. On that edge the
        master copy and the port take the AXI value, the compensation
        history of tap k is cleared, and any LMS result for tap k still in
-       the update pipeline is dropped. Results of later batches apply to
+       the update pipeline is dropped, a result that the top takes from the
+       tiles on that edge included. Results of later batches apply to
        the new value as usual.
    * - AXI write to a tile setting and LMS writes on the same ``cfg_`` port
      - The LMS writes go first. The AXI write waits in the register file

@@ -184,8 +184,9 @@ delayed copy of the stream that lines up with ``e``. The batch length is
 ``B = 32 << batch_code`` with ``batch_code`` 0 to 5 (32 to 1024 samples). The
 settings register stores a written code of 6 or 7 as 5.
 
-A new batch code takes effect at the next ``lms_restart``: the tile takes the
-code into its batch counter at the edge r that takes ``lms_restart`` and keeps
+A new batch code takes effect at the next ``lms_restart``: at the edge r that
+takes ``lms_restart``, the batch counter takes the code that the tile's
+settings hold after edge r (a code that loads on r itself is used) and keeps
 that length until the next one, so a write of ``batch_code`` alone changes no
 batch that is counting. The top sends ``lms_restart`` at the end of the refill
 that follows an actuator start or a reset, so software stops and starts the
