@@ -267,6 +267,8 @@ S14    be7444e   PASS, four levels  +11.268        +8.688         +8.791        
                  release bound
 S15    9c0cb46   PASS, four levels  +11.268        +7.844         +8.791         `signoff_clean`_
                  with --release     fast: +14.951  fast: +4.923   fast: +7.484
+S16    e9c4c53   PASS, four levels  +11.268        +7.844         +8.791         `signoff_clean`_
+                 with --release     fast: +14.951  fast: +4.923   fast: +7.484
 =====  ========  =================  =============  =============  =============  ==========================
 
 .. _signoff_clean: signoff_clean.rst

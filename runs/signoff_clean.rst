@@ -571,3 +571,14 @@ check's own expected failure of the late-gain copy. ``make handoff``,
 ``make handoff-check`` and ``make handoff-selftest`` of both grades ran on
 its build beside its sign-off (``runs/handoff_views.rst``). The excerpts of
 its four sign-off runs are in ``runs/signoff/``.
+
+S16: the release run of 1.7
+===========================
+
+Release 1.7 (``e9c4c53``) changes only the specification and the ports and
+registers. Its release run, made as S15 was, ended with SIGNOFF PASS at
+``rdc_tile``, ``rdc_top``, ``rdc_tile_1600`` and ``rdc_top_1600``, with
+``lock``, ``rebuilt`` and ``record`` passed at each, and every project check
+of both grades and every grade-free check passed, in 65 minutes. Its four
+final DEFs equal S15's, so its figures are S15's and the excerpts in
+``runs/signoff/`` stand for it too.
